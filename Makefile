@@ -34,10 +34,16 @@ FLOORPLAN_INPUTS = $(wildcard flow/floorplan.tcl flow/bumps.tcl flow/pdn.tcl flo
   flow/cc_supply.tcl flow/post_floorplan.tcl flow/scan/*)
 PLACE_INPUTS = $(wildcard flow/post_global_place.tcl flow/cc_fence.tcl \
   flow/post_detail_place.tcl flow/scan/*)
+CTS_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_supply.tcl flow/pre_cts.tcl flow/post_cts.tcl)
+ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_supply.tcl)
+FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl)
 
 KEY_synth := $(call digest,$(SYNTH_INPUTS)) $(MQ_DEPTH)
 KEY_floorplan := $(KEY_synth) $(call digest,$(FLOORPLAN_INPUTS))
 KEY_place := $(KEY_floorplan) $(call digest,$(PLACE_INPUTS)) $(DETAIL_PLACEMENT_ARGS)
+KEY_cts := $(KEY_place) $(call digest,$(CTS_INPUTS))
+KEY_route := $(KEY_cts) $(call digest,$(ROUTE_INPUTS))
+KEY_final := $(KEY_route) $(call digest,$(FINAL_INPUTS))
 
 $(STAMPS)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -67,9 +73,25 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done $(call rerun_
 	$(ORFS) do-place
 	touch $@
 
-cts route final:
-	@echo "make $@: the flow has no scripts past placement yet"
-	@exit 1
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# The stages after placement repair setup at the slow corner and hold at the fast one.
+ORFS_CORNERS = $(ORFS) CORNERS="slow fast"
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done $(call rerun_without,4_cts.odb)
+	$(ORFS_CORNERS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done $(call rerun_without,5_route.odb)
+	$(ORFS_CORNERS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done $(call rerun_without,6_final.gds)
+	$(ORFS_CORNERS) do-finish
+	$(ORFS_CORNERS) do-gds
+	touch $@
 
 signoff: final
 	signoff run signoff/pastoral_otc.toml

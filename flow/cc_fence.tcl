@@ -19,6 +19,20 @@ foreach inst [$group getInsts] {
   }
 }
 
+# The tree builder hangs dummy loads, with no output, on some clock nets to balance them.
+# They follow their driver.
+proc dummy_load { inst } {
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # NEW CELLS OF PD_CC
 # Buffers that the flow puts on a net driven from PD_CC, or on one that feeds only PD_CC, and
 # tie cells that feed only PD_CC join the region's group. Otherwise they would stay on VDD
@@ -36,7 +50,7 @@ while {$changed} {
     set cc_loads 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       if {[$iterm isInputSignal]} {
@@ -46,7 +60,7 @@ while {$changed} {
         }
       } elseif {[$iterm isOutputSignal]} {
         foreach other [$net getITerms] {
-          if {[$other isInputSignal]} {
+          if {[$other isInputSignal] && ![dummy_load [$other getInst]]} {
             incr loads
             incr cc_loads [in_cc [$other getInst]]
           }

@@ -44,3 +44,32 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cc_fence.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export FLOW_SDC_FILES = $(SDC_FILE)
+
+# CORNERS AFTER PLACEMENT
+# The clock tree and routing stages repair setup at SS and hold at FF. The SRAMs have one
+# typical view, which serves both corners under the SDC's derate.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Timing repair waits for the SDC to be read again on the built tree.
+export OTC_CONSTRAINTS_DIR = $(FLOW_DIR)/../constraints
+export OTC_FLOW_SDC = $(OTC_CONSTRAINTS_DIR)/pastoral_otc_flow.sdc
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/region_hooks.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/region_hooks.tcl
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/region_hooks.tcl
+export POST_FILLCELL_TCL = $(FLOW_DIR)/cc_supply.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
+export PWR_NETS_VOLTAGES = VDD 0.63 VDD_CC 0.63
+export SKIP_REPORT_METRICS = 1
