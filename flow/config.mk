@@ -52,7 +52,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
-export TNS_END_PERCENT = 100
+export TNS_END_PERCENT = 10
 
 # CLOCK TREE
 # Timing repair waits for the SDC to be read again on the built tree.
@@ -60,6 +60,7 @@ export OTC_CONSTRAINTS_DIR = $(FLOW_DIR)/../constraints
 export OTC_FLOW_SDC = $(OTC_CONSTRAINTS_DIR)/pastoral_otc_flow.sdc
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
+export OTC_CTS_SETUP_MOVES = 400
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

@@ -65,7 +65,10 @@ source $::env(OTC_FLOW_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing_helper
+# Setup repair stops after a fixed number of moves, since the tree's skew leaves more than it
+# can mend here. Hold is repaired in full.
+repair_timing_helper -setup -max_iterations $::env(OTC_CTS_SETUP_MOVES)
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1
