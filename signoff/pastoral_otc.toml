@@ -1,10 +1,19 @@
 include = "signoff/pastoral_otc.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/pastoral_otc/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/pastoral_otc/base/6_final.odb"
 gds = "build/flow/results/asap7/pastoral_otc/base/6_final.gds"
+
+# POWER
+# Each bump feeds two M9 straps of its rail under its 16 um pad. The sites lie on the 48 um
+# array, and the VDD_CC sites stand only over the region.
+[power]
+sources.VDD = [["M9", 88.50, 36.21], ["M9", 82.50, 36.21], ["M9", 232.50, 36.21], ["M9", 226.50, 36.21], ["M9", 40.50, 84.21], ["M9", 34.50, 84.21]]
+sources.VDD_CC = [["M9", 136.50, 36.21], ["M9", 130.50, 36.21], ["M9", 184.50, 36.21], ["M9", 178.50, 36.21], ["M9", 136.50, 84.21], ["M9", 130.50, 84.21], ["M9", 184.50, 84.21], ["M9", 178.50, 84.21]]
+sources.VSS = [["M9", 37.50, 36.21], ["M9", 31.50, 36.21], ["M9", 85.50, 84.21], ["M9", 79.50, 84.21], ["M9", 229.50, 84.21], ["M9", 223.50, 84.21]]
 
 [[macro]]
 name = "fakeram_256x64"
