@@ -110,14 +110,18 @@ $(HANDOFF)/sdc/pastoral_otc_%.sdc: $(HANDOFF)/pastoral_otc.spef constraints/past
 
 # IR MAPS
 # The drop estimate of the placement runs again on this database, at the typical corner and the
-# activity IR_ACTIVITY, and each rail's drop is drawn on M1.
+# activity IR_ACTIVITY, and each rail's drop is drawn on M1. The GUI exits with 0 whatever
+# happened, so the maps are judged by their files.
 $(HANDOFF)/ir/VDD.png $(HANDOFF)/ir/VDD_CC.png &: $(ODB) scripts/handoff/ir_maps.tcl scripts/ir_estimate.tcl flow/bumps.tcl
 	mkdir -p $(HANDOFF)/ir $(HANDOFF_WORK)/ir $(HANDOFF_WORK)/logs
-	set -o pipefail; QT_QPA_PLATFORM=offscreen PLACED_ODB=$(ODB) SDC=constraints/pastoral_otc_func_cc_on.sdc \
+	rm -f $(HANDOFF)/ir/VDD.png $(HANDOFF)/ir/VDD_CC.png $(HANDOFF_WORK)/ir/drop.txt
+	QT_QPA_PLATFORM=offscreen PLACED_ODB=$(ODB) SDC=constraints/pastoral_otc_func_cc_on.sdc \
 	  LIB_FILES="$(call corner_libs,TC)" PLATFORM_DIR=$(ASAP7_DIR) ACTIVITY=$(IR_ACTIVITY) SUPPLY_VOLTS=0.7 \
 	  IR_REPORT=$(HANDOFF_WORK)/ir/drop.txt IR_MAPS=$(HANDOFF)/ir MAP_NETS="VDD VDD_CC" IMAGE_RESOLUTION=0.2 \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -gui scripts/handoff/ir_maps.tcl 2>&1 \
-	  | tee $(HANDOFF_WORK)/logs/ir_maps.log || { rm -f $(HANDOFF)/ir/VDD.png $(HANDOFF)/ir/VDD_CC.png; exit 1; }
+	  | tee $(HANDOFF_WORK)/logs/ir_maps.log
+	test -s $(HANDOFF)/ir/VDD.png -a -s $(HANDOFF)/ir/VDD_CC.png -a -s $(HANDOFF_WORK)/ir/drop.txt \
+	  || { rm -f $(HANDOFF)/ir/VDD.png $(HANDOFF)/ir/VDD_CC.png; echo "no drop maps"; exit 1; }
 	cp $(HANDOFF_WORK)/ir/drop.txt $(HANDOFF)/ir/drop.txt
 
 # The case spoils a copy of the hand-off, which must be built first.
