@@ -178,4 +178,7 @@ early: place
 
 test:
 	signoff run signoff/pastoral_otc.toml --only lock,design,bench,mutants
-	$(MAKE) place check-floorplan check-floorplan-cases early
+	$(MAKE) place check-floorplan check-floorplan-cases check-views-cases early
+
+# PROJECT CHECKS AND HAND-OFF VIEWS
+include views.mk
