@@ -1,0 +1,25 @@
+# Every instance whose power pin is on VDD_CC, as the flow connected it.
+read_db $::env(REGION_ODB)
+set block [ord::get_db_block]
+set vdd_cc [$block findNet VDD_CC]
+if {$vdd_cc eq "NULL"} {
+  error "region_cells: $::env(REGION_ODB) has no VDD_CC net"
+}
+
+set list [open $::env(REGION_CELLS) w]
+set count 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "POWER" && [$iterm getNet] eq $vdd_cc} {
+      puts $list [string map {\\ {}} [$inst getName]]
+      incr count
+      break
+    }
+  }
+}
+close $list
+
+if {$count == 0} {
+  error "region_cells: no instance takes VDD_CC"
+}
+puts "region_cells: $count instances on VDD_CC"

@@ -1,0 +1,112 @@
+# NETLIST SIMULATIONS
+FLOW_HOME ?= /opt/orfs/flow
+RESULTS ?= $(CURDIR)/build/flow/results/asap7/pastoral_otc/base
+NETLIST ?= $(RESULTS)/6_final.v
+NETLIST_ODB ?= $(basename $(NETLIST)).odb
+SRAM_MODEL ?= tb/models/fakeram_256x64.v
+SIM_BUILD ?= build/sim
+SIM_TIMEOUT ?= 1200
+
+SIM_CELLS = $(SIM_BUILD)/cells
+SIM_NETLIST = $(SIM_BUILD)/netlist
+SIM_RTL = $(SIM_BUILD)/rtl
+SIM_BENCH = tests/netlist/otc_netlist_tb.sv
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: scan-flush x-reset x-power bist-netlist sim-cases sim-all SIM_FORCE
+SIM_FORCE:
+
+# CELL MODELS
+$(SIM_CELLS)/asap7_cells.v: scripts/sim/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/sim/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+	  --models $@ --stubs $(SIM_CELLS)/asap7_stubs.v
+
+# SOURCES
+# The key names the netlist, its database and the macro model, so that pointing NETLIST
+# elsewhere builds the bench again.
+SIM_KEY = $(abspath $(NETLIST)) $(abspath $(NETLIST_ODB)) $(abspath $(SRAM_MODEL))
+
+$(SIM_NETLIST)/sources.key: SIM_FORCE
+	mkdir -p $(@D)
+	echo '$(SIM_KEY)' | cmp -s - $@ || echo '$(SIM_KEY)' > $@
+
+# NETLIST BENCH
+# PD_CC is every instance that the flow put on VDD_CC.
+$(SIM_NETLIST)/bench.vvp: $(SIM_NETLIST)/sources.key $(NETLIST) $(NETLIST_ODB) $(SRAM_MODEL) $(SIM_BENCH) \
+    $(SIM_CELLS)/asap7_cells.v scripts/sim/netlist_hooks.py scripts/sim/region_cells.tcl
+	set -o pipefail; REGION_ODB=$(NETLIST_ODB) REGION_CELLS=$(@D)/region_cells.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/sim/region_cells.tcl 2>&1 | tee $(@D)/region_cells.log
+	python3 scripts/sim/netlist_hooks.py --netlist $(NETLIST) --cells $(SIM_CELLS)/asap7_cells.v \
+	  --stubs $(SIM_CELLS)/asap7_stubs.v --macro $(SRAM_MODEL) --region-cells $(@D)/region_cells.txt \
+	  --hooks $(@D)/netlist_hooks.svh --chains $(@D)/chains.tsv
+	iverilog -g2012 -DNETLIST_HOOKS -I $(@D) -s otc_netlist_tb -o $@ \
+	  $(SIM_BENCH) $(SIM_CELLS)/asap7_cells.v $(SRAM_MODEL) $(NETLIST)
+
+# The power run compares with a second copy of the netlist whose region is never switched off.
+$(SIM_NETLIST)/bench_reference.vvp: $(SIM_NETLIST)/bench.vvp
+	iverilog -g2012 -DNETLIST_HOOKS -DREFERENCE_DUT -I $(@D) -s otc_netlist_tb -o $@ \
+	  $(SIM_BENCH) $(SIM_CELLS)/asap7_cells.v $(SRAM_MODEL) $(NETLIST)
+
+# RTL BENCH
+$(SIM_RTL)/bench.vvp: design.json $(RTL_FILES) $(SRAM_MODEL) $(SIM_BENCH) $(SIM_CELLS)/asap7_cells.v \
+    scripts/sim/rtl_elaborate.tcl $(SIM_NETLIST)/sources.key
+	mkdir -p $(@D)
+	RTL_FILES='$(RTL_FILES)' SRAM_MODEL=$(SRAM_MODEL) CELL_STUBS=$(SIM_CELLS)/asap7_stubs.v \
+	  RTL_NETLIST=$(@D)/pastoral_otc.v yosys -q -l $(@D)/yosys.log -c scripts/sim/rtl_elaborate.tcl
+	iverilog -g2012 -s otc_netlist_tb -o $@ $(SIM_BENCH) $(SIM_CELLS)/asap7_cells.v $(SRAM_MODEL) $(@D)/pastoral_otc.v
+
+# RUNS
+# The figures that the bench checks come from the specification. A run passes only when its
+# log holds SIM PASS, so a crash, a time-out or a missing figure fails.
+define run_bench
+	set -o pipefail; figures=$$(python3 scripts/sim/spec_figures.py doc/specification.rst); \
+	  start=$$(date +%s); \
+	  timeout $(SIM_TIMEOUT) stdbuf -oL vvp -n $(1) +test=$(2) $(3) $$figures 2>&1 | tee $(4); \
+	  echo "$(2): $$(( $$(date +%s) - start )) s of simulation" | tee -a $(4)
+	grep -qx 'SIM PASS' $(4) && ! grep -q '^SIM FAIL' $(4)
+endef
+
+scan-flush: $(SIM_NETLIST)/bench.vvp
+	$(call run_bench,$<,scan,,$(SIM_NETLIST)/scan.log)
+
+x-reset: $(SIM_RTL)/bench.vvp $(SIM_NETLIST)/bench.vvp
+	$(call run_bench,$(SIM_RTL)/bench.vvp,reset,,$(SIM_RTL)/reset.log)
+	$(call run_bench,$(SIM_NETLIST)/bench.vvp,reset,,$(SIM_NETLIST)/reset.log)
+
+# Registers start from random values, as on silicon, so that an unknown in the always-on
+# registers can only have come from the region.
+x-power: $(SIM_NETLIST)/bench_reference.vvp
+	$(call run_bench,$<,power,+random_start,$(SIM_NETLIST)/power.log)
+
+bist-netlist: $(SIM_NETLIST)/bench.vvp
+	$(call run_bench,$<,bist,,$(SIM_NETLIST)/bist.log)
+
+sim-all: scan-flush x-reset x-power bist-netlist
+
+# BAD INPUTS
+# Each case spoils a copy of the netlist or replaces the macro model, and the target that it
+# names must fail with the message on its first line.
+SIM_CASES = $(wildcard tests/cases/sim_*)
+
+sim-cases: $(SIM_NETLIST)/bench.vvp
+	test -n "$(SIM_CASES)"
+	set -e; for case in $(SIM_CASES); do \
+	  name=$$(basename $${case%.*}); \
+	  expected=$$(sed -n '1s/^\(#\|\/\/\) expect: //p' $$case); \
+	  target=$$(sed -n '2s/^\(#\|\/\/\) target: //p' $$case); \
+	  directory=$(SIM_BUILD)/cases/$$name; \
+	  mkdir -p $$directory; \
+	  if [ "$${case##*.}" = py ]; then \
+	    python3 $$case --netlist $(NETLIST) --chains $(SIM_NETLIST)/chains.tsv --output $$directory/netlist.v; \
+	    arguments="NETLIST=$$directory/netlist.v NETLIST_ODB=$(abspath $(NETLIST_ODB))"; \
+	  else \
+	    arguments="NETLIST=$(abspath $(NETLIST)) NETLIST_ODB=$(abspath $(NETLIST_ODB)) SRAM_MODEL=$$case"; \
+	  fi; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target SIM_BUILD=$$directory $$arguments \
+	      > $$directory/run.log 2>&1; then \
+	    echo "$$name: $$target passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q -- "$$expected" $$directory/run.log || { echo "$$name: no '$$expected' in $$directory/run.log"; exit 1; }; \
+	  echo "$$name: $$target failed as expected"; \
+	done

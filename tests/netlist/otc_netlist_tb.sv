@@ -1,0 +1,967 @@
+// Four-state Icarus testbench for resets, power sequencing, scan shift and BIST of the netlist.
+`timescale 1ns/1ps
+
+// Icarus gets $isunknown wrong on a concatenation, and a reduction XOR is unknown exactly
+// when some bit is.
+`define UNKNOWN(value) ((^(value)) === 1'bx)
+
+module otc_netlist_tb;
+
+  // REGISTER OFFSETS
+  localparam bit [11:0] ID_ADDRESS = 12'h000;
+  localparam bit [11:0] CTRL_ADDRESS = 12'h004;
+  localparam bit [11:0] STATUS_ADDRESS = 12'h008;
+  localparam bit [11:0] PT_ROOT_BASE_ADDRESS = 12'h00C;
+  localparam bit [11:0] OWN_BASE_ADDRESS = 12'h010;
+  localparam bit [11:0] BIST_STATUS_ADDRESS = 12'h034;
+  localparam bit [31:0] ID_VALUE = 32'h4F54_4301;
+
+  // STATUS CODES
+  localparam bit [2:0] STATUS_PASS = 3'd0;
+  localparam bit [2:0] STATUS_BYPASS = 3'd1;
+
+  // MEMORY MAP
+  // The root table sits at address 0, the reset value of PT_ROOT_BASE, so the first request
+  // after a core reset is answered before any APB write.
+  localparam bit [43:0] TABLE_BASE = 44'h0001_0000;
+  localparam bit [43:0] OWN_TABLE_BASE = 44'h8_0000_0000;
+  localparam int REQUEST_TD = 5;
+  localparam int PAGE_COUNT = 4;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic pclk;
+  logic presetn;
+  logic in_valid;
+  wire in_ready;
+  logic [47:0] in_va;
+  logic [35:0] in_tag;
+  logic [7:0] in_td;
+  logic [3:0] in_access;
+  wire out_valid;
+  logic out_ready;
+  wire [43:0] out_pa;
+  wire [35:0] out_tag;
+  wire [7:0] out_key;
+  wire [2:0] out_status;
+  wire mem_req_valid;
+  logic mem_req_ready;
+  wire [43:5] mem_req_addr;
+  wire [3:0] mem_req_id;
+  logic mem_rsp_valid;
+  logic [3:0] mem_rsp_id;
+  logic [255:0] mem_rsp_data;
+  logic mem_rsp_err;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire apb_irq;
+  wire pwr_cc_req;
+  logic pwr_cc_ack;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+  logic mbist_start;
+  wire mbist_done;
+  wire mbist_fail;
+
+  pastoral_otc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_va(in_va),
+    .in_tag(in_tag),
+    .in_td(in_td),
+    .in_access(in_access),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_pa(out_pa),
+    .out_tag(out_tag),
+    .out_key(out_key),
+    .out_status(out_status),
+    .mem_req_valid(mem_req_valid),
+    .mem_req_ready(mem_req_ready),
+    .mem_req_addr(mem_req_addr),
+    .mem_req_id(mem_req_id),
+    .mem_rsp_valid(mem_rsp_valid),
+    .mem_rsp_id(mem_rsp_id),
+    .mem_rsp_data(mem_rsp_data),
+    .mem_rsp_err(mem_rsp_err),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .pwr_cc_req(pwr_cc_req),
+    .pwr_cc_ack(pwr_cc_ack),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+`ifdef REFERENCE_DUT
+  // REFERENCE NETLIST
+  // The same netlist on the same inputs, with its region never switched off.
+  wire reference_in_ready;
+  wire reference_out_valid;
+  wire [43:0] reference_out_pa;
+  wire [35:0] reference_out_tag;
+  wire [7:0] reference_out_key;
+  wire [2:0] reference_out_status;
+  wire reference_mem_req_valid;
+  wire [43:5] reference_mem_req_addr;
+  wire [3:0] reference_mem_req_id;
+  wire [31:0] reference_apb_prdata;
+  wire reference_apb_pready;
+  wire reference_apb_pslverr;
+  wire reference_apb_irq;
+  wire reference_pwr_cc_req;
+  wire [7:0] reference_scan_out;
+  wire reference_mbist_done;
+  wire reference_mbist_fail;
+
+  pastoral_otc reference_dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .in_valid(in_valid),
+    .in_ready(reference_in_ready),
+    .in_va(in_va),
+    .in_tag(in_tag),
+    .in_td(in_td),
+    .in_access(in_access),
+    .out_valid(reference_out_valid),
+    .out_ready(out_ready),
+    .out_pa(reference_out_pa),
+    .out_tag(reference_out_tag),
+    .out_key(reference_out_key),
+    .out_status(reference_out_status),
+    .mem_req_valid(reference_mem_req_valid),
+    .mem_req_ready(mem_req_ready),
+    .mem_req_addr(reference_mem_req_addr),
+    .mem_req_id(reference_mem_req_id),
+    .mem_rsp_valid(mem_rsp_valid),
+    .mem_rsp_id(mem_rsp_id),
+    .mem_rsp_data(mem_rsp_data),
+    .mem_rsp_err(mem_rsp_err),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(reference_apb_prdata),
+    .apb_pready(reference_apb_pready),
+    .apb_pslverr(reference_apb_pslverr),
+    .apb_irq(reference_apb_irq),
+    .pwr_cc_req(reference_pwr_cc_req),
+    .pwr_cc_ack(pwr_cc_ack),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(reference_scan_out),
+    .mbist_start(mbist_start),
+    .mbist_done(reference_mbist_done),
+    .mbist_fail(reference_mbist_fail)
+  );
+`endif
+
+`ifdef NETLIST_HOOKS
+  `include "netlist_hooks.svh"
+`endif
+
+  // SPECIFICATION FIGURES
+  int hit_latency;
+  int core_reset_cycles;
+  int apb_reset_cycles;
+  int ingress_open_cycles;
+  string test_name;
+  bit random_start;
+  bit verbose;
+
+  // ERRORS
+  int error_count;
+  bit core_outputs_armed;
+  bit apb_outputs_armed;
+  longint cycle;
+  longint pclk_cycle;
+
+  task automatic report_error(string message);
+    error_count++;
+    if (error_count <= 20)
+      $display("ERROR at %0t, cycle %0d: %s", $time, cycle, message);
+  endtask
+
+  task automatic finish();
+    if (error_count == 0) begin
+      $display("SIM PASS");
+    end else begin
+      $display("SIM FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // CLOCKS
+
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #0.471 clk = 1'b1;
+      #0.472 clk = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    forever begin
+      #5 pclk = 1'b1;
+      #5 pclk = 1'b0;
+    end
+  end
+
+  // One process per clock samples and drives in a fixed order, after the cycle count has moved on.
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    check_core_outputs();
+`ifdef NETLIST_HOOKS
+    check_aon_registers();
+`endif
+    respond_sectors();
+    drive_ingress();
+    take_results();
+  end
+
+  always @(posedge clk)
+    if (verbose && cycle % 100 == 0)
+      $display("cycle %0d: pwr_cc_req %b ack %b in_ready %b", cycle, pwr_cc_req, pwr_cc_ack, in_ready);
+
+  always @(posedge pclk) begin
+    pclk_cycle = pclk_cycle + 1;
+    check_apb_outputs();
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // SPARSE MEMORY
+  localparam int WORD_SLOTS = 256;
+  bit [43:0] word_address [WORD_SLOTS];
+  bit [63:0] word_value [WORD_SLOTS];
+  int word_count;
+  bit [43:0] next_table;
+
+  function automatic bit [63:0] read_word(bit [43:0] address);
+    for (int slot = 0; slot < word_count; slot++)
+      if (word_address[slot] == address)
+        return word_value[slot];
+    return 64'd0;
+  endfunction
+
+  task automatic write_word(bit [43:0] address, bit [63:0] value);
+    for (int slot = 0; slot < word_count; slot++) begin
+      if (word_address[slot] == address) begin
+        word_value[slot] = value;
+        return;
+      end
+    end
+    word_address[word_count] = address;
+    word_value[word_count] = value;
+    word_count++;
+  endtask
+
+  // A present non-leaf entry, made on first use.
+  task automatic table_entry(bit [43:0] address, output bit [43:0] next);
+    bit [63:0] entry;
+    entry = read_word(address);
+    if (entry[0]) begin
+      next = {entry[43:12], 12'd0};
+    end else begin
+      next = next_table;
+      next_table = next_table + 44'h1000;
+      write_word(address, {20'd0, next[43:12], 12'd1});
+    end
+  endtask
+
+  // PAGES
+  bit [47:0] page_va [PAGE_COUNT];
+  bit [43:16] page_ppn [PAGE_COUNT];
+  bit [7:0] page_key [PAGE_COUNT];
+
+  task automatic map_pages();
+    bit [43:0] level0;
+    bit [43:0] level1;
+    bit [43:0] level2;
+    bit [43:0] level3;
+    next_table = TABLE_BASE;
+    for (int page = 0; page < PAGE_COUNT; page++) begin
+      page_va[page] = 48'h1234_5670_0000 + 48'(page) * 48'h1_0000;
+      page_ppn[page] = 28'h00A_B000 + 28'(page) * 28'h11;
+      page_key[page] = 8'h40 + 8'(page);
+      table_entry(44'(REQUEST_TD) * 8, level0);
+      table_entry(level0 + 44'(page_va[page][47:39]) * 8, level1);
+      table_entry(level1 + 44'(page_va[page][38:30]) * 8, level2);
+      table_entry(level2 + 44'(page_va[page][29:21]) * 8, level3);
+      write_word(level3 + 44'(page_va[page][20:16]) * 8, {20'd0, page_ppn[page], 16'h0007});
+
+      // private granule of the requester, so CC on passes with the granule's key
+      write_word(OWN_TABLE_BASE + 44'(page_ppn[page]) * 8,
+                 {46'd0, 2'd1, page_key[page], 8'(REQUEST_TD)});
+    end
+  endtask
+
+  // SECTOR PORT RESPONDER
+  // Reads are answered in order, a fixed number of cycles after they were taken.
+  localparam int READ_LATENCY = 8;
+  localparam int READ_SLOTS = 64;
+  bit [43:5] read_address [READ_SLOTS];
+  bit [3:0] read_id [READ_SLOTS];
+  longint read_due [READ_SLOTS];
+  int read_head;
+  int read_tail;
+  int read_total;
+
+  // Functional ports mean nothing while test_mode is high.
+  task automatic respond_sectors();
+    if (test_mode !== 1'b0)
+      return;
+    if (rst_n === 1'b1 && mem_req_valid === 1'b1 && mem_req_ready === 1'b1) begin
+      if (`UNKNOWN({mem_req_addr, mem_req_id}))
+        report_error("unknown sector read address or ID");
+      read_address[read_tail % READ_SLOTS] = mem_req_addr;
+      read_id[read_tail % READ_SLOTS] = mem_req_id;
+      read_due[read_tail % READ_SLOTS] = cycle + READ_LATENCY;
+      read_tail++;
+      read_total++;
+    end
+
+    if (read_head != read_tail && read_due[read_head % READ_SLOTS] <= cycle) begin
+      bit [255:0] data;
+      for (int word = 0; word < 4; word++)
+        data[64 * word +: 64] = read_word({read_address[read_head % READ_SLOTS], 5'd0} + 44'(word) * 8);
+      mem_rsp_valid <= 1'b1;
+      mem_rsp_id <= read_id[read_head % READ_SLOTS];
+      mem_rsp_data <= data;
+      read_head++;
+    end else begin
+      mem_rsp_valid <= 1'b0;
+    end
+  endtask
+
+  // POWER MANAGER
+  // VDD_CC follows the request, and the acknowledge follows the supply.
+  localparam int SUPPLY_CYCLES = 20;
+  localparam int ACK_CYCLES = 10;
+  bit manage_region;
+  int power_ups;
+  int power_downs;
+
+  // It follows the request only once the core reset has acted on it.
+  task automatic power_manager();
+    wait (core_outputs_armed);
+    forever begin
+      wait (pwr_cc_req === 1'b1);
+      wait_cycles(SUPPLY_CYCLES);
+`ifdef NETLIST_HOOKS
+      if (manage_region)
+        region_on();
+`endif
+      power_ups++;
+      wait_cycles(ACK_CYCLES);
+      pwr_cc_ack = 1'b1;
+
+      wait (pwr_cc_req === 1'b0);
+      wait_cycles(SUPPLY_CYCLES);
+`ifdef NETLIST_HOOKS
+      if (manage_region)
+        region_off();
+`endif
+      power_downs++;
+      wait_cycles(ACK_CYCLES);
+      pwr_cc_ack = 1'b0;
+    end
+  endtask
+
+  // APB MASTER
+  task automatic apb_transfer(bit write, bit [11:0] address, bit [31:0] write_data,
+                              output bit [31:0] read_data, output bit error);
+    int waited;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write_data;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1)
+        break;
+      waited++;
+      if (waited > 200) begin
+        report_error($sformatf("APB transfer at %h never ends", address));
+        break;
+      end
+    end
+    if (`UNKNOWN({apb_prdata, apb_pslverr}))
+      report_error($sformatf("unknown APB response at %h", address));
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if (verbose)
+      $display("cycle %0d: APB %s %h data %h error %b", cycle, write ? "write" : "read", address, write ? write_data : apb_prdata, apb_pslverr);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+  endtask
+
+  // The register bank refuses transfers for a while after a core reset, so a transfer is
+  // repeated until it is served.
+  task automatic apb_access(bit write, bit [11:0] address, bit [31:0] write_data, output bit [31:0] read_data);
+    bit error;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      apb_transfer(write, address, write_data, read_data, error);
+      if (!error)
+        return;
+    end
+    report_error($sformatf("APB transfer at %h still fails", address));
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    apb_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data);
+    apb_access(1'b0, address, 32'd0, data);
+  endtask
+
+  task automatic apb_poll(bit [11:0] address, bit [31:0] mask, bit [31:0] value, int limit, string what);
+    bit [31:0] data;
+    longint deadline;
+    deadline = cycle + limit;
+    forever begin
+      apb_read(address, data);
+      if ((data & mask) == value)
+        return;
+      if (cycle > deadline) begin
+        report_error($sformatf("%s: register %h still reads %h", what, address, data));
+        return;
+      end
+    end
+  endtask
+
+  // CONTROL OUTPUTS
+  // Checked in every cycle once the reset of their clock has been released.
+
+  task automatic check_core_outputs();
+    if (core_outputs_armed) begin
+      if (`UNKNOWN({in_ready, out_valid, mem_req_valid, pwr_cc_req, mbist_done, mbist_fail}))
+        report_error($sformatf("unknown control output: in_ready %b out_valid %b mem_req_valid %b pwr_cc_req %b mbist_done %b mbist_fail %b",
+                               in_ready, out_valid, mem_req_valid, pwr_cc_req, mbist_done, mbist_fail));
+      if (out_valid === 1'b1 && `UNKNOWN({out_pa, out_tag, out_key, out_status}))
+        report_error("unknown result fields with out_valid");
+    end
+  endtask
+
+  task automatic check_apb_outputs();
+    if (apb_outputs_armed && `UNKNOWN({apb_pready, apb_pslverr, apb_irq}))
+      report_error($sformatf("unknown APB output: pready %b pslverr %b irq %b", apb_pready, apb_pslverr, apb_irq));
+  endtask
+
+  // ALWAYS-ON STATE
+  bit aon_check_armed;
+  int aon_unknown_cycles;
+
+`ifdef NETLIST_HOOKS
+  // Registers that are also unknown in the reference took the unknown from elsewhere (the
+  // macro model reads X while its enable is low), not from the region.
+  task automatic check_aon_registers();
+    int count;
+    if (!aon_check_armed || !aon_registers_unknown())
+      return;
+`ifdef REFERENCE_DUT
+    count = region_unknowns(aon_unknown_cycles < 3 ? 10 : 0);
+`else
+    count = 1;
+    if (aon_unknown_cycles < 3)
+      report_aon_unknown(10);
+`endif
+    if (count > 0) begin
+      if (aon_unknown_cycles < 3)
+        report_error($sformatf("%0d always-on registers unknown", count));
+      aon_unknown_cycles++;
+    end
+  endtask
+`endif
+
+  // REQUESTS
+  // A request's tag is its index in these tables.
+  localparam int TAG_SLOTS = 256;
+  bit [43:0] expect_pa [TAG_SLOTS];
+  bit [2:0] expect_status [TAG_SLOTS];
+  bit [7:0] expect_key [TAG_SLOTS];
+  bit expect_hit [TAG_SLOTS];
+  bit answered [TAG_SLOTS];
+  bit accepted [TAG_SLOTS];
+  longint accept_cycle [TAG_SLOTS];
+  int latency [TAG_SLOTS];
+  int tag_count;
+  bit cc_expected;
+  int send_queue [$];
+  int hit_count;
+  int hits_expected;
+  int hit_latency_errors;
+
+  task automatic queue_request(int page, bit hit);
+    int tag;
+    tag = tag_count++;
+    expect_pa[tag] = {page_ppn[page], page_va[page][15:0]};
+    expect_status[tag] = cc_expected ? STATUS_PASS : STATUS_BYPASS;
+    expect_key[tag] = cc_expected ? page_key[page] : 8'd0;
+    expect_hit[tag] = hit;
+    hits_expected += hit;
+    answered[tag] = 1'b0;
+    accepted[tag] = 1'b0;
+    send_queue.push_back(tag);
+  endtask
+
+  function automatic int page_of(int tag);
+    for (int page = 0; page < PAGE_COUNT; page++)
+      if (expect_pa[tag][43:16] == page_ppn[page])
+        return page;
+    return 0;
+  endfunction
+
+  task automatic drive_ingress();
+    if (in_valid === 1'b1 && in_ready === 1'b1) begin
+      accept_cycle[in_tag] = cycle;
+      accepted[in_tag] = 1'b1;
+      void'(send_queue.pop_front());
+    end
+    if (send_queue.size() > 0) begin
+      int tag;
+      tag = send_queue[0];
+      in_valid <= 1'b1;
+      in_va <= page_va[page_of(tag)] | 48'(tag);
+      in_tag <= 36'(tag);
+      in_td <= 8'(REQUEST_TD);
+      in_access <= 4'b0001;
+    end else begin
+      in_valid <= 1'b0;
+    end
+  endtask
+
+  // The va's low bits carry the tag, so the expected address takes them too.
+  task automatic take_results();
+    if (test_mode !== 1'b0 || !core_outputs_armed)
+      return;
+    if (out_valid === 1'b1 && out_ready === 1'b1) begin
+      int tag;
+      tag = out_tag;
+      if (tag >= tag_count || answered[tag]) begin
+        report_error($sformatf("result for tag %0d that is not pending", tag));
+      end else begin
+        answered[tag] = 1'b1;
+        latency[tag] = cycle - 1 - accept_cycle[tag];
+        if (out_pa !== (expect_pa[tag] | 44'(tag)) || out_status !== expect_status[tag] || out_key !== expect_key[tag])
+          report_error($sformatf("tag %0d: pa %h status %0d key %h, expected pa %h status %0d key %h", tag,
+                                 out_pa, out_status, out_key, expect_pa[tag] | 44'(tag), expect_status[tag], expect_key[tag]));
+        if (expect_hit[tag]) begin
+          hit_count++;
+          if (latency[tag] != hit_latency) begin
+            hit_latency_errors++;
+            report_error($sformatf("tag %0d: hit latency %0d cycles, expected %0d", tag, latency[tag], hit_latency));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_answers(int limit, string what);
+    longint deadline;
+    deadline = cycle + limit;
+    forever begin
+      bit all;
+      all = send_queue.size() == 0;
+      for (int tag = 0; tag < tag_count; tag++)
+        all = all && answered[tag];
+      if (all)
+        return;
+      if (cycle > deadline) begin
+        report_error($sformatf("%s: requests not answered within %0d cycles", what, limit));
+        return;
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // One request per page that walks, then one hit per page.
+  task automatic traffic(string what, bit first_misses);
+    int first_tag;
+    int latency_seen;
+    for (int page = 0; page < PAGE_COUNT; page++)
+      queue_request(page, !first_misses);
+    wait_answers(3000, what);
+    first_tag = tag_count;
+    for (int page = 0; page < PAGE_COUNT; page++)
+      queue_request(page, 1'b1);
+    wait_answers(200, what);
+    latency_seen = latency[first_tag];
+    $display("%s: %0d requests answered, hit latency %0d cycles", what, tag_count, latency_seen);
+  endtask
+
+  // RESETS
+  longint core_release_cycle;
+
+  // Both reset pins are held for the specification's minimum and change between edges.
+  task automatic reset_both();
+    #0.2;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        repeat (core_reset_cycles) @(posedge clk);
+        #0.3 rst_n = 1'b1;
+        core_release_cycle = cycle;
+        core_outputs_armed = 1'b1;
+      end
+      begin
+        repeat (apb_reset_cycles) @(posedge pclk);
+        #2 presetn = 1'b1;
+        apb_outputs_armed = 1'b1;
+      end
+    join
+  endtask
+
+  // The core reset has acted once the synchronizer and one more edge have passed.
+  task automatic region_off_after_reset();
+    wait_cycles(6);
+`ifdef NETLIST_HOOKS
+    if (manage_region)
+      region_off();
+`endif
+    aon_check_armed = test_name == "power";
+  endtask
+
+  task automatic power_up();
+    apb_write(CTRL_ADDRESS, 32'h1);
+    apb_poll(STATUS_ADDRESS, 32'h3, 32'h1, 6000, "power-up");
+  endtask
+
+  task automatic power_down();
+    apb_write(CTRL_ADDRESS, 32'h0);
+    apb_poll(STATUS_ADDRESS, 32'h3, 32'h0, 2000, "power-down");
+  endtask
+
+  // TESTS
+  // reset: four-state start, both resets at their minimum, then the first request after the clear.
+  task automatic test_reset();
+    longint opened;
+    bit [31:0] data;
+
+    fork
+      reset_both();
+      region_off_after_reset();
+    join
+
+    // The request waits at the port from the release on, so it is taken in the first cycle
+    // that in_ready is high. Ingress must stay shut for the clear and the quiet period.
+    queue_request(0, 1'b0);
+    wait (accepted[0]);
+    opened = accept_cycle[0] - core_release_cycle;
+    $display("reset: ingress opened at the %0dth edge after the core reset was released", opened);
+    if (opened < ingress_open_cycles)
+      report_error($sformatf("ingress opened %0d cycles after release, before the %0d of the clear", opened, ingress_open_cycles));
+    wait_answers(2000, "first request after the clear");
+    queue_request(0, 1'b1);
+    wait_answers(200, "hit after the clear");
+    $display("reset: first request answered, hit latency %0d cycles", latency[1]);
+
+    apb_read(ID_ADDRESS, data);
+    if (data !== ID_VALUE)
+      report_error($sformatf("ID reads %h", data));
+  endtask
+
+  // power: VDD_CC off, on, off, with the region unknown while off.
+  task automatic test_power();
+`ifdef NETLIST_HOOKS
+    fork
+      reset_both();
+      region_off_after_reset();
+    join
+
+    traffic("off", 1'b1);
+    apb_write(OWN_BASE_ADDRESS, 32'(OWN_TABLE_BASE >> 12));
+    power_up();
+    cc_expected = 1'b1;
+    $display("on: CC on at cycle %0d", cycle);
+    traffic("on", 1'b1);
+    power_down();
+    cc_expected = 1'b0;
+    wait (power_downs == 1 && pwr_cc_ack === 1'b0);
+    $display("off: region off again at cycle %0d", cycle);
+    traffic("off again", 1'b0);
+
+    if (power_ups != 1 || power_downs != 1)
+      report_error($sformatf("%0d power-ups and %0d power-downs, expected one each", power_ups, power_downs));
+    if (aon_macro_unknown_words() != 0)
+      report_error($sformatf("%0d unknown words in the always-on macros", aon_macro_unknown_words()));
+    $display("power: %0d region outputs forced unknown while off, %0d cycles with an unknown from the region in the %0d always-on registers",
+             REGION_OUTPUT_COUNT, aon_unknown_cycles, AON_REGISTER_COUNT);
+`ifdef REFERENCE_DUT
+    report_reference_unknown(20);
+`endif
+`else
+    report_error("the power test needs the netlist hooks");
+`endif
+  endtask
+
+  // scan: shift a pattern with a single marker through every chain.
+  localparam int PATTERN_BITS = 32;
+  localparam bit [PATTERN_BITS-1:0] PATTERN = 32'b0000_0000_0000_0001_0000_0000_1100_1100;
+
+  int chains_done;
+
+  task automatic test_scan();
+`ifdef NETLIST_HOOKS
+    bit request;
+    bit clamp;
+    bit region_reset;
+    bit request_port;
+    int changes;
+
+    fork
+      reset_both();
+      region_off_after_reset();
+    join
+    power_up();
+
+    test_mode <= 1'b1;
+    wait_cycles(4);
+    scan_en <= 1'b1;
+    core_outputs_armed = 1'b0;
+    wait_cycles(1);
+    request = sequencer_request;
+    clamp = sequencer_clamp;
+    region_reset = sequencer_region_reset;
+    request_port = pwr_cc_req;
+    if (request_port !== 1'b1)
+      report_error("pwr_cc_req is not high when shifting starts");
+
+    changes = 0;
+    fork
+      shift_chain(0);
+      shift_chain(1);
+      shift_chain(2);
+      shift_chain(3);
+      shift_chain(4);
+      shift_chain(5);
+      shift_chain(6);
+      shift_chain(7);
+      begin
+        while (scan_en === 1'b1) begin
+          @(posedge clk);
+          if (sequencer_request !== request || sequencer_clamp !== clamp || sequencer_region_reset !== region_reset
+              || pwr_cc_req !== request_port) begin
+            changes++;
+            if (changes == 1)
+              report_error($sformatf("sequencer register moved in shift: request %b clamp %b region reset %b pwr_cc_req %b",
+                                     sequencer_request, sequencer_clamp, sequencer_region_reset, pwr_cc_req));
+          end
+        end
+      end
+      begin
+        wait (chains_done == CHAIN_COUNT);
+        scan_en <= 1'b0;
+      end
+    join
+    $display("scan: request, clamp and region-reset registers and pwr_cc_req held through the shift");
+`else
+    report_error("the scan test needs the netlist hooks");
+`endif
+  endtask
+
+  // The pattern bit driven before edge e shows at scan_out before edge e + length. The
+  // measured length is the offset at which the whole pattern, marker included, is seen.
+  localparam int MAX_SHIFT_EDGES = 4096;
+
+  task automatic shift_chain(int index);
+`ifdef NETLIST_HOOKS
+    int length;
+    int edges;
+    int measured;
+    logic seen [MAX_SHIFT_EDGES];
+    length = chain_length[index];
+    edges = length + PATTERN_BITS;
+    if (edges >= MAX_SHIFT_EDGES) begin
+      report_error($sformatf("chain %0d is longer than the bench allows", index));
+      edges = MAX_SHIFT_EDGES - 1;
+    end
+
+    scan_in[index] <= PATTERN[0];
+    for (int edge_index = 1; edge_index <= edges; edge_index++) begin
+      if (chain_on_pclk[index])
+        @(posedge pclk);
+      else
+        @(posedge clk);
+      seen[edge_index] = scan_out[index] ^ chain_inverts[index];
+      scan_in[index] <= edge_index < PATTERN_BITS ? PATTERN[edge_index] : 1'b0;
+    end
+
+    measured = -1;
+    for (int offset = 0; offset + PATTERN_BITS <= edges && measured < 0; offset++) begin
+      bit match;
+      match = 1'b1;
+      for (int bit_index = 0; bit_index < PATTERN_BITS; bit_index++)
+        if (seen[offset + 1 + bit_index] !== PATTERN[bit_index])
+          match = 1'b0;
+      if (match)
+        measured = offset;
+    end
+
+    if (measured != length)
+      report_error($sformatf("chain %0d: pattern seen after %0d edges, expected after %0d (the chain's length)", index, measured, length));
+    else
+      $display("scan: chain %0d shifted the pattern through %0d registers", index, measured);
+    chains_done++;
+`endif
+  endtask
+
+  // bist: March C- on all eight macros with CC on, then a request through the cleared caches.
+  task automatic test_bist();
+    bit [31:0] status;
+    longint start_cycle;
+
+    fork
+      reset_both();
+      region_off_after_reset();
+    join
+    apb_write(OWN_BASE_ADDRESS, 32'(OWN_TABLE_BASE >> 12));
+    power_up();
+    cc_expected = 1'b1;
+
+    start_cycle = cycle;
+    mbist_start = 1'b1;
+    wait_cycles(10);
+    mbist_start = 1'b0;
+    fork
+      wait (mbist_done === 1'b1);
+      begin
+        wait_cycles(40000);
+        report_error("mbist_done never rose");
+      end
+    join_any
+    disable fork;
+    $display("bist: done after %0d cycles, mbist_fail %b", cycle - start_cycle, mbist_fail);
+    if (mbist_fail !== 1'b0)
+      report_error($sformatf("mbist_fail is %b", mbist_fail));
+
+    apb_read(BIST_STATUS_ADDRESS, status);
+    $display("bist: BIST_STATUS %h (failed %b, run %b, done %b)", status, status[7:0], status[15:8], status[16]);
+    if (status[7:0] !== 8'h00 || status[15:8] !== 8'hFF || status[16] !== 1'b1)
+      report_error($sformatf("BIST_STATUS reads %h, expected failed 00, run FF, done 1", status));
+
+    apb_poll(STATUS_ADDRESS, 32'h18, 32'h0, 3000, "BIST and clear");
+    traffic("after BIST", 1'b1);
+  endtask
+
+  // MAIN
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    cycle = 0;
+    pclk_cycle = 0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    in_valid = 1'b0;
+    in_va = '0;
+    in_tag = '0;
+    in_td = '0;
+    in_access = '0;
+    out_ready = 1'b1;
+    mem_req_ready = 1'b1;
+    mem_rsp_valid = 1'b0;
+    mem_rsp_id = '0;
+    mem_rsp_data = '0;
+    mem_rsp_err = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    pwr_cc_ack = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_start = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)
+        || !$value$plusargs("hit_latency=%d", hit_latency)
+        || !$value$plusargs("core_reset_cycles=%d", core_reset_cycles)
+        || !$value$plusargs("apb_reset_cycles=%d", apb_reset_cycles)
+        || !$value$plusargs("ingress_open_cycles=%d", ingress_open_cycles)) begin
+      $display("SIM FAIL: +test and the specification's figures are needed");
+      $finish;
+    end
+    random_start = $test$plusargs("random_start");
+    verbose = $test$plusargs("verbose");
+`ifdef NETLIST_HOOKS
+    manage_region = 1'b1;
+    if (random_start)
+      randomize_registers();
+`ifdef REFERENCE_DUT
+    copy_registers_to_reference();
+`endif
+`endif
+    map_pages();
+
+    fork
+      power_manager();
+    join_none
+
+    if (test_name == "reset")
+      test_reset();
+    else if (test_name == "power")
+      test_power();
+    else if (test_name == "scan")
+      test_scan();
+    else if (test_name == "bist")
+      test_bist();
+    else
+      report_error($sformatf("no test %s", test_name));
+    wait_cycles(20);
+    if (hit_count != hits_expected)
+      report_error($sformatf("%0d hits timed, expected %0d", hit_count, hits_expected));
+    $display("%s: %0d cycles, %0d sector reads, %0d hits timed", test_name, cycle, read_total, hit_count);
+    finish();
+  end
+
+  // WATCHDOG
+  localparam int WATCHDOG_CYCLES = 40000;
+
+  initial begin
+    wait (cycle == WATCHDOG_CYCLES);
+    report_error($sformatf("watchdog: the test did not end within %0d cycles", WATCHDOG_CYCLES));
+    finish();
+  end
+
+endmodule
