@@ -162,6 +162,10 @@ module pastoral_otc_tb;
   otc_model model;
   otc_model alternate_model;
   bit alternate_active;
+
+  // A request can copy the result of a live entry of its page that walked the image before the
+  // last change, so that image stays an option while such an entry waits.
+  otc_model retired_model;
   otc_cache_tracker tracker;
   mode_e mode;
 
@@ -212,6 +216,7 @@ module pastoral_otc_tb;
     int option_count;
     sector_t sectors [32];
     int sector_count;
+    bit old_image;
   } pending_t;
 
   pending_t pending [bit [35:0]];
@@ -265,6 +270,7 @@ module pastoral_otc_tb;
   longint last_issue [16];
   int read_counts [sector_t];
   longint total_reads;
+  longint page_reads;
   int latency_mode;
   int mem_ready_percent;
   int mem_ready_stall_left;
@@ -290,6 +296,9 @@ module pastoral_otc_tb;
 
   // CONTROL REGISTER SHADOW
   bit [31:0] ctrl_value;
+
+  // The power request holds through a core reset in test mode.
+  bit test_hold;
 
   // TEST STATE
   bit td_group_used [64];
@@ -399,7 +408,25 @@ module pastoral_otc_tb;
         add_option(entry, old);
       end
     end
-    entry.must_hit = (mode != MODE_UNCERTAIN) && !alternate_active && !clear_in_progress
+    entry.old_image = alternate_active;
+    if (!alternate_active && retired_model != null) begin
+      bit [35:0] other_tag;
+      bit copied;
+      copied = 1'b0;
+      if (pending.first(other_tag))
+        do begin
+          if (pending[other_tag].old_image && pending[other_tag].td == stimulus.td
+              && pending[other_tag].va[47:21] == stimulus.va[47:21])
+            copied = 1'b1;
+        end while (pending.next(other_tag));
+      if (copied) begin
+        add_option(entry, retired_model.predict(stimulus.td, stimulus.va, stimulus.access, cc_on));
+        if (mode == MODE_UNCERTAIN)
+          add_option(entry, retired_model.predict(stimulus.td, stimulus.va, stimulus.access, 1'b1));
+        entry.old_image = 1'b1;
+      end
+    end
+    entry.must_hit = (mode != MODE_UNCERTAIN) && !entry.old_image && !clear_in_progress
                      && tracker.must_hit(stimulus.td, stimulus.va, prediction, cc_on);
     for (int i = 0; i < entry.sector_count; i++)
       legal_sectors[entry.sectors[i]]++;
@@ -559,6 +586,8 @@ module pastoral_otc_tb;
     sector_t sector;
     sector = address;
     total_reads++;
+    if (!id[3])
+      page_reads++;
     if (read_counts.exists(sector))
       read_counts[sector]++;
     else
@@ -701,7 +730,7 @@ module pastoral_otc_tb;
         report_error("out_valid high during the core reset");
       if (mem_req_valid !== 1'b0)
         report_error("mem_req_valid high during the core reset");
-      if (pwr_cc_req !== 1'b0)
+      if (pwr_cc_req !== 1'b0 && !test_hold)
         report_error("pwr_cc_req high during the core reset");
     end
     else if (core_reset_samples == 0 && core_release_cycle > 0) begin
@@ -709,7 +738,7 @@ module pastoral_otc_tb;
         report_error($sformatf("in_ready high %0d cycles after the core reset", since_release()));
       if (since_release() < QUIET_CYCLES && mem_req_valid !== 1'b0)
         report_error($sformatf("sector read %0d cycles after the core reset, inside the quiet period", since_release()));
-      if (since_release() < POWER_QUIET_CYCLES - 3 && pwr_cc_req !== 1'b0)
+      if (since_release() < POWER_QUIET_CYCLES - 3 && pwr_cc_req !== 1'b0 && !test_hold)
         report_error($sformatf("pwr_cc_req high %0d cycles after the core reset", since_release()));
       if (in_ready === 1'b1 && first_ready_after_release == 0)
         first_ready_after_release = cycle;
@@ -1337,6 +1366,7 @@ module pastoral_otc_tb;
         if (mode == MODE_UNCERTAIN)
           add_option(entry, model.predict(entry.td, entry.va, entry.access, 1'b1));
         entry.must_hit = 1'b0;
+        entry.old_image = 1'b1;
         for (int i = 0; i < entry.sector_count; i++)
           legal_sectors[entry.sectors[i]]++;
         pending[tag] = entry;
@@ -1345,6 +1375,13 @@ module pastoral_otc_tb;
 
   function automatic void end_change();
     alternate_active = 1'b0;
+    retired_model = null;
+  endfunction
+
+  // Ends a change that did not drain the miss queue.
+  function automatic void end_change_live();
+    alternate_active = 1'b0;
+    retired_model = alternate_model;
   endfunction
 
   // BRING-UP AND MODES
@@ -2000,6 +2037,83 @@ module pastoral_otc_tb;
     end
   endtask
 
+  // Each probe is a fresh TD whose first page has VA[47:39] and VA[29:21] zero, so its level-0
+  // and level-1 entries, and its level-2 and level-3 entries, differ in level alone. Three more
+  // pages then reuse the level-3, level-1 and level-2 entries. A probe writes seven entries, so
+  // over sixteen probes the round-robin pointer meets every entry at the first page.
+  task automatic walk_cache_levels();
+    for (int probe = 0; probe < 16; probe++) begin
+      bit [7:0] td;
+      bit [47:0] va [4];
+      int expected [4];
+      td = fresh_td();
+      va[0] = {9'd0, 9'($urandom), 9'd0, 5'($urandom), 16'd0};
+      va[1] = va[0];
+      va[1][20:16] = va[0][20:16] + 5'd1;
+      va[2] = va[0];
+      va[2][38:30] = va[0][38:30] + 9'd1;
+      va[2][29:16] = 14'($urandom);
+      va[3] = va[0];
+      va[3][29:21] = 9'd1;
+      expected = '{6, 2, 4, 3};
+      for (int i = 0; i < 4; i++) begin
+        int index;
+        longint reads_before;
+        index = add_page_at(td, va[i]);
+        reads_before = total_reads;
+        touch_alone(index, "walk-cache levels");
+        if (total_reads - reads_before != expected[i])
+          report_error($sformatf("probe %0d page %0d of the walk-cache levels took %0d sector reads, expected %0d", probe, i,
+                                 total_reads - reads_before, expected[i]));
+      end
+    end
+  endtask
+
+  // Four misses of fresh TDs hold their root reads together under IDs 0 to 3, and a fifth
+  // waits for a free walk.
+  task automatic four_walks();
+    int index [5];
+    sector_t root [5];
+    longint deadline;
+    bit all_held;
+    bit [3:0] ids;
+    for (int i = 0; i < 5; i++) begin
+      index[i] = add_page(fresh_td(), 1'b0, 1'b1, 1'b1);
+      root[i] = tables.path_entry(pages[index[i]].td, pages[index[i]].va, -1) >> 5;
+      hold_sectors[root[i]] = 1'b1;
+    end
+    for (int i = 0; i < 4; i++)
+      send_page(index[i], 0, 4'b0001);
+    deadline = cycle + 200;
+    all_held = 1'b0;
+    while (!all_held && cycle < deadline) begin
+      @(posedge clk);
+      all_held = 1'b1;
+      for (int i = 0; i < 4; i++)
+        if (held_count(root[i]) == 0)
+          all_held = 1'b0;
+    end
+    if (!all_held)
+      report_error("four page walks of different TDs never had their root reads out together");
+    ids = '0;
+    foreach (held_reads[i])
+      if (held_reads[i].id < 4)
+        ids[held_reads[i].id] = 1'b1;
+    if (all_held && ids != 4'hF)
+      report_error($sformatf("four page walks used read IDs %b", ids));
+    send_page(index[4], 0, 4'b0001);
+    wait_cycles(40);
+    if (all_held && count_reads(root[4]) != 0)
+      report_error("a fifth page walk started while four were running");
+    for (int i = 0; i < 5; i++)
+      hold_sectors.delete(root[i]);
+    for (int i = 0; i < 4; i++)
+      release_held(root[i], cycle + 2 + i);
+    wait_idle(5000, "four page walks");
+    if (count_reads(root[4]) != 1)
+      report_error($sformatf("the fifth page walk read its root entry %0d times", count_reads(root[4])));
+  endtask
+
   task automatic test_sharing();
     int on_time;
     bit [7:0] large_td;
@@ -2064,11 +2178,32 @@ module pastoral_otc_tb;
     if (total_reads != reads_before)
       report_error($sformatf("%0d sector reads while 24 large pages should all hit", total_reads - reads_before));
 
+    // Twenty-four more large pages into the full large-page TLB replace each old entry once, so
+    // all of the new ones then hit.
+    large_pages.delete();
+    while (large_pages.size() < 24)
+      large_pages.push_back(add_page(tds[large_pages.size() % tds.size()], 1'b1, 1'b1, 1'b1));
+    foreach (large_pages[i])
+      touch_alone(large_pages[i], "large pages into a full TLB");
+    reads_before = page_reads;
+    for (int round = 0; round < 2; round++)
+      foreach (large_pages[i])
+        send_page(large_pages[i], (i * 5 + 1) % 32, 4'b0001);
+    wait_idle(5000, "large pages after replacement");
+    if (page_reads != reads_before)
+      report_error($sformatf("%0d page-table reads for 24 large pages that replaced the 24 before them", page_reads - reads_before));
+
     // replacement in a full page-TLB set
     replacement_order();
 
     // depth of the page-walk cache
     walk_cache_depth();
+
+    // entries that differ in level alone
+    walk_cache_levels();
+
+    // four page walks at once
+    four_walks();
 
     // R5 and case 2: a burst to one read-only page of a fresh TD, reads and writes mixed
     begin
@@ -2158,6 +2293,34 @@ module pastoral_otc_tb;
     $display("%t %0d of 46 requests of the broadcast sweeps accepted in their planned cycle", $realtime, on_time);
     if (on_time < 40)
       report_error("the broadcast sweeps missed their planned cycles");
+
+    // an alias whose page walk ends around the ownership broadcast of its granule
+    for (int offset = -4; offset <= 16; offset++) begin
+      int index;
+      int alias_page;
+      sector_t owner;
+      sector_t alias_leaf;
+      longint release_edge;
+      index = fresh_leaf_page(tds[offset & 1], 1'b1, 1'b1);
+      alias_page = add_alias(tds[2 + (offset & 1)], index);
+      owner = model.owner_of(pages[index].pa[43:16]).sector;
+      alias_leaf = tables.path_entry(pages[alias_page].td, pages[alias_page].va, 3) >> 5;
+      hold_sectors[owner] = 1'b1;
+      hold_sectors[alias_leaf] = 1'b1;
+      send_page(index, 0, 4'b0001);
+      wait_held(owner, 1, 3000, "ownership walk of the first page");
+      send_page(alias_page, 0, 4'b0001);
+      wait_held(alias_leaf, 1, 3000, "leaf of the alias");
+      hold_sectors.delete(owner);
+      hold_sectors.delete(alias_leaf);
+      release_edge = cycle + 20;
+      release_held(alias_leaf, release_edge);
+      release_held(owner, release_edge + offset);
+      wait_idle(5000, "alias around the ownership broadcast");
+      if (count_reads(owner) != 1)
+        report_error($sformatf("offset %0d of the alias around the ownership broadcast: %0d ownership reads", offset,
+                               count_reads(owner)));
+    end
     final_checks();
   endtask
 
@@ -2414,6 +2577,31 @@ module pastoral_otc_tb;
     power_fall_max = 80;
     power_up(1'b0);
     warm_up(0, hot_last);
+
+    // test mode with CC on: a core reset leaves the power request as it was, and a core reset
+    // after test mode brings the block back to CC off
+    wait_idle(20000, "before test mode");
+    test_hold = 1'b1;
+    test_mode = 1'b1;
+    wait_cycles(50);
+    core_reset(CORE_RESET_MIN);
+    wait_cycles(300);
+    if (pwr_cc_req !== 1'b1)
+      report_error("pwr_cc_req fell at a core reset in test mode");
+    test_mode = 1'b0;
+    wait_cycles(20);
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        wait (core_reset_samples >= RESET_SETTLE);
+        test_hold = 1'b0;
+      end
+    join
+    reinit_after_core_reset(1'b1);
+    mode = MODE_UNCERTAIN;
+    apb_poll(REG_STATUS, 32'h3, 32'h1, POWER_QUIET_CYCLES + 6000, "power-up after test mode");
+    mode = MODE_ON;
+    warm_up(0, hot_last);
     if (power_handshakes < 5)
       report_error($sformatf("only %0d power handshakes", power_handshakes));
     if (power_withdrawn_answers < 1)
@@ -2440,7 +2628,7 @@ module pastoral_otc_tb;
           ctrl_value = 32'd0;
       end
     join
-    end_change();
+    end_change_live();
   endtask
 
   // RESETS ALONE IN MID-TRAFFIC, FIRST ACCESSES, RESPONSES ACROSS A CORE RESET
@@ -2740,6 +2928,27 @@ module pastoral_otc_tb;
     wait_idle(60000, "traffic around BIST with CC on");
     warm_up(0, hot_last);
 
+    // BIST written while an invalidation runs waits for its end
+    random_traffic(100, hot_last, cold_first, 0, 0);
+    widen_pending();
+    forget_cleared(1'b0);
+    rises = mbist_rises;
+    apb_write(REG_INVAL, {1'b1, 22'd0, 1'b0, td_a});
+    apb_write(REG_BIST_CTRL, 32'h1);
+    apb_expect(REG_STATUS, 32'hC, 32'hC, "STATUS with BIST written during an invalidation");
+    apb_poll(REG_INVAL, 32'h8000_0000, 32'h0, 40000, "invalidation with BIST waiting");
+    if (mbist_rises != rises)
+      report_error("BIST written during an invalidation ended before the invalidation");
+    mbist_done_seen = 1'b0;
+    mbist_fail_seen = 1'b0;
+    apb_poll(REG_BIST_CTRL, 32'h1, 32'h0, 60000, "BIST after the invalidation");
+    forget_cleared(1'b1);
+    check_bist_result(8'hFF, "BIST after an invalidation");
+    if (mbist_rises != rises + 1)
+      report_error("mbist_done did not rise once for the BIST after the invalidation");
+    wait_idle(60000, "traffic around BIST after an invalidation");
+    warm_up(0, hot_last);
+
     // power-down written during BIST waits for its end
     random_traffic(100, hot_last, cold_first, 0, 0);
     forget_cleared(1'b0);
@@ -2840,6 +3049,7 @@ module pastoral_otc_tb;
     last_out_stalled = 1'b0;
     head_valid = 1'b0;
     total_reads = 0;
+    page_reads = 0;
     latency_mode = 1;
     mem_ready_percent = 95;
     mem_ready_stall_left = 0;
@@ -2857,6 +3067,7 @@ module pastoral_otc_tb;
     power_withdrawn_answers = 0;
     in_monitor = 1'b0;
     ctrl_value = 0;
+    test_hold = 1'b0;
     ready_low_streak = 0;
     longest_ready_low = 0;
     first_accept_after_release = 0;
