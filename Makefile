@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = $(wildcard flow/floorplan.tcl flow/bumps.tcl flow/pdn.tcl flo
 PLACE_INPUTS = $(wildcard flow/post_global_place.tcl flow/cc_fence.tcl \
   flow/post_detail_place.tcl flow/scan/*)
 CTS_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_supply.tcl flow/pre_cts.tcl flow/post_cts.tcl)
-ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_supply.tcl)
+ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_supply.tcl flow/pre_global_route.tcl)
 FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl)
 
 KEY_synth := $(call digest,$(SYNTH_INPUTS)) $(MQ_DEPTH)

@@ -65,7 +65,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/region_hooks.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/region_hooks.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/region_hooks.tcl
 export POST_FILLCELL_TCL = $(FLOW_DIR)/cc_supply.tcl
