@@ -58,13 +58,14 @@ $(SIM_RTL)/bench.vvp: design.json $(RTL_FILES) $(SRAM_MODEL) $(SIM_BENCH) $(SIM_
 
 # RUNS
 # The figures that the bench checks come from the specification. A run passes only when its
-# log holds SIM PASS, so a crash, a time-out or a missing figure fails.
+# log holds SIM PASS and no ERROR line, which Icarus also prints for a failed RTL assertion, so
+# a crash, a time-out or a missing figure fails.
 define run_bench
 	set -o pipefail; figures=$$(python3 scripts/sim/spec_figures.py doc/specification.rst); \
 	  start=$$(date +%s); \
 	  timeout $(SIM_TIMEOUT) stdbuf -oL vvp -n $(1) +test=$(2) $(3) $$figures 2>&1 | tee $(4); \
 	  echo "$(2): $$(( $$(date +%s) - start )) s of simulation" | tee -a $(4)
-	grep -qx 'SIM PASS' $(4) && ! grep -q '^SIM FAIL' $(4)
+	grep -qx 'SIM PASS' $(4) && ! grep -q '^SIM FAIL\|^ERROR' $(4)
 endef
 
 scan-flush: $(SIM_NETLIST)/bench.vvp

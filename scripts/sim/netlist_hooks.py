@@ -302,6 +302,12 @@ def main():
     add("")
     for role, name in sequencer.items():
         add(f"wire sequencer_{role} = {reference(name)}.state;")
+    if "region_reset" in netlist.driver:
+        add("localparam bit REGION_RESET_NET = 1'b1;")
+        add("wire region_reset_net = dut.region_reset;")
+    else:
+        add("localparam bit REGION_RESET_NET = 1'b0;")
+        add("wire region_reset_net = 1'b0;")
     add("")
     add(f"localparam int AON_REGISTER_COUNT = {len(aon_flops)};")
     add(f"localparam int REGION_REGISTER_COUNT = {len(region_flops)};")

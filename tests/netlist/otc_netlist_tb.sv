@@ -11,7 +11,6 @@ module otc_netlist_tb;
   localparam bit [11:0] ID_ADDRESS = 12'h000;
   localparam bit [11:0] CTRL_ADDRESS = 12'h004;
   localparam bit [11:0] STATUS_ADDRESS = 12'h008;
-  localparam bit [11:0] PT_ROOT_BASE_ADDRESS = 12'h00C;
   localparam bit [11:0] OWN_BASE_ADDRESS = 12'h010;
   localparam bit [11:0] BIST_STATUS_ADDRESS = 12'h034;
   localparam bit [31:0] ID_VALUE = 32'h4F54_4301;
@@ -202,7 +201,6 @@ module otc_netlist_tb;
   bit core_outputs_armed;
   bit apb_outputs_armed;
   longint cycle;
-  longint pclk_cycle;
 
   task automatic report_error(string message);
     error_count++;
@@ -220,7 +218,6 @@ module otc_netlist_tb;
   endtask
 
   // CLOCKS
-
   initial begin
     clk = 1'b0;
     forever begin
@@ -253,10 +250,8 @@ module otc_netlist_tb;
     if (verbose && cycle % 100 == 0)
       $display("cycle %0d: pwr_cc_req %b ack %b in_ready %b", cycle, pwr_cc_req, pwr_cc_ack, in_ready);
 
-  always @(posedge pclk) begin
-    pclk_cycle = pclk_cycle + 1;
+  always @(posedge pclk)
     check_apb_outputs();
-  end
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -370,7 +365,6 @@ module otc_netlist_tb;
   // VDD_CC follows the request, and the acknowledge follows the supply.
   localparam int SUPPLY_CYCLES = 20;
   localparam int ACK_CYCLES = 10;
-  bit manage_region;
   int power_ups;
   int power_downs;
 
@@ -381,22 +375,20 @@ module otc_netlist_tb;
       wait (pwr_cc_req === 1'b1);
       wait_cycles(SUPPLY_CYCLES);
 `ifdef NETLIST_HOOKS
-      if (manage_region)
-        region_on();
+      region_on();
 `endif
       power_ups++;
       wait_cycles(ACK_CYCLES);
-      pwr_cc_ack = 1'b1;
+      pwr_cc_ack <= 1'b1;
 
       wait (pwr_cc_req === 1'b0);
       wait_cycles(SUPPLY_CYCLES);
 `ifdef NETLIST_HOOKS
-      if (manage_region)
-        region_off();
+      region_off();
 `endif
       power_downs++;
       wait_cycles(ACK_CYCLES);
-      pwr_cc_ack = 1'b0;
+      pwr_cc_ack <= 1'b0;
     end
   endtask
 
@@ -471,9 +463,12 @@ module otc_netlist_tb;
   endtask
 
   // CONTROL OUTPUTS
-  // Checked in every cycle once the reset of their clock has been released.
+  // Checked in every cycle from the time the core reset has acted, or the APB reset has been
+  // released. In the core reset no port may offer a transfer.
 
   task automatic check_core_outputs();
+    if (core_outputs_armed && rst_n === 1'b0 && (in_ready !== 1'b0 || out_valid !== 1'b0 || mem_req_valid !== 1'b0))
+      report_error($sformatf("in core reset: in_ready %b out_valid %b mem_req_valid %b", in_ready, out_valid, mem_req_valid));
     if (core_outputs_armed) begin
       if (`UNKNOWN({in_ready, out_valid, mem_req_valid, pwr_cc_req, mbist_done, mbist_fail}))
         report_error($sformatf("unknown control output: in_ready %b out_valid %b mem_req_valid %b pwr_cc_req %b mbist_done %b mbist_fail %b",
@@ -530,7 +525,6 @@ module otc_netlist_tb;
   int send_queue [$];
   int hit_count;
   int hits_expected;
-  int hit_latency_errors;
 
   task automatic queue_request(int page, bit hit);
     int tag;
@@ -589,7 +583,6 @@ module otc_netlist_tb;
         if (expect_hit[tag]) begin
           hit_count++;
           if (latency[tag] != hit_latency) begin
-            hit_latency_errors++;
             report_error($sformatf("tag %0d: hit latency %0d cycles, expected %0d", tag, latency[tag], hit_latency));
           end
         end
@@ -640,10 +633,11 @@ module otc_netlist_tb;
     presetn = 1'b0;
     fork
       begin
-        repeat (core_reset_cycles) @(posedge clk);
+        repeat (4) @(posedge clk);
+        core_outputs_armed = 1'b1;
+        repeat (core_reset_cycles - 4) @(posedge clk);
         #0.3 rst_n = 1'b1;
         core_release_cycle = cycle;
-        core_outputs_armed = 1'b1;
       end
       begin
         repeat (apb_reset_cycles) @(posedge pclk);
@@ -657,8 +651,7 @@ module otc_netlist_tb;
   task automatic region_off_after_reset();
     wait_cycles(6);
 `ifdef NETLIST_HOOKS
-    if (manage_region)
-      region_off();
+    region_off();
 `endif
     aon_check_armed = test_name == "power";
   endtask
@@ -740,7 +733,6 @@ module otc_netlist_tb;
   localparam int PATTERN_BITS = 32;
   localparam bit [PATTERN_BITS-1:0] PATTERN = 32'b0000_0000_0000_0001_0000_0000_1100_1100;
 
-  int chains_done;
 
   task automatic test_scan();
 `ifdef NETLIST_HOOKS
@@ -749,6 +741,8 @@ module otc_netlist_tb;
     bit region_reset;
     bit request_port;
     int changes;
+    int net_changes;
+    logic last_net;
 
     fork
       reset_both();
@@ -756,46 +750,60 @@ module otc_netlist_tb;
     join
     power_up();
 
-    test_mode <= 1'b1;
-    wait_cycles(4);
-    scan_en <= 1'b1;
-    core_outputs_armed = 1'b0;
+    // R10: the request, clamp-enable and region-reset registers hold while test_mode is high.
+    // The region's reset net also takes the core reset, whose synchronizer shifts, so its
+    // changes are counted and shown.
     wait_cycles(1);
     request = sequencer_request;
     clamp = sequencer_clamp;
     region_reset = sequencer_region_reset;
     request_port = pwr_cc_req;
     if (request_port !== 1'b1)
-      report_error("pwr_cc_req is not high when shifting starts");
-
+      report_error("pwr_cc_req is not high before test_mode rises");
+    test_mode <= 1'b1;
+    core_outputs_armed = 1'b0;
+    apb_outputs_armed = 1'b0;
     changes = 0;
+    net_changes = 0;
     fork
-      shift_chain(0);
-      shift_chain(1);
-      shift_chain(2);
-      shift_chain(3);
-      shift_chain(4);
-      shift_chain(5);
-      shift_chain(6);
-      shift_chain(7);
       begin
-        while (scan_en === 1'b1) begin
+        wait_cycles(4);
+        scan_en <= 1'b1;
+        wait_cycles(1);
+        fork
+          shift_chain(0);
+          shift_chain(1);
+          shift_chain(2);
+          shift_chain(3);
+          shift_chain(4);
+          shift_chain(5);
+          shift_chain(6);
+          shift_chain(7);
+        join
+        scan_en <= 1'b0;
+        wait_cycles(4);
+        test_mode <= 1'b0;
+        wait_cycles(1);
+      end
+      begin
+        wait (test_mode === 1'b1);
+        while (test_mode === 1'b1) begin
           @(posedge clk);
           if (sequencer_request !== request || sequencer_clamp !== clamp || sequencer_region_reset !== region_reset
               || pwr_cc_req !== request_port) begin
             changes++;
             if (changes == 1)
-              report_error($sformatf("sequencer register moved in shift: request %b clamp %b region reset %b pwr_cc_req %b",
+              report_error($sformatf("sequencer register moved in test mode: request %b clamp %b region reset %b pwr_cc_req %b",
                                      sequencer_request, sequencer_clamp, sequencer_region_reset, pwr_cc_req));
           end
+          net_changes += region_reset_net !== last_net;
+          last_net = region_reset_net;
         end
       end
-      begin
-        wait (chains_done == CHAIN_COUNT);
-        scan_en <= 1'b0;
-      end
     join
-    $display("scan: request, clamp and region-reset registers and pwr_cc_req held through the shift");
+    if (REGION_RESET_NET)
+      $display("scan: the region reset net changed %0d times in test mode", net_changes);
+    $display("scan: request, clamp-enable and region-reset registers and pwr_cc_req held in test mode");
 `else
     report_error("the scan test needs the netlist hooks");
 `endif
@@ -843,7 +851,7 @@ module otc_netlist_tb;
       report_error($sformatf("chain %0d: pattern seen after %0d edges, expected after %0d (the chain's length)", index, measured, length));
     else
       $display("scan: chain %0d shifted the pattern through %0d registers", index, measured);
-    chains_done++;
+
 `endif
   endtask
 
@@ -851,6 +859,7 @@ module otc_netlist_tb;
   task automatic test_bist();
     bit [31:0] status;
     longint start_cycle;
+    longint deadline;
 
     fork
       reset_both();
@@ -861,17 +870,16 @@ module otc_netlist_tb;
     cc_expected = 1'b1;
 
     start_cycle = cycle;
-    mbist_start = 1'b1;
+    mbist_start <= 1'b1;
     wait_cycles(10);
-    mbist_start = 1'b0;
-    fork
-      wait (mbist_done === 1'b1);
-      begin
-        wait_cycles(40000);
-        report_error("mbist_done never rose");
-      end
-    join_any
-    disable fork;
+    mbist_start <= 1'b0;
+    // Both pins are read at a clock edge, where they have settled.
+    deadline = cycle + 40000;
+    do
+      @(posedge clk);
+    while (mbist_done !== 1'b1 && cycle < deadline);
+    if (mbist_done !== 1'b1)
+      report_error("mbist_done never rose");
     $display("bist: done after %0d cycles, mbist_fail %b", cycle - start_cycle, mbist_fail);
     if (mbist_fail !== 1'b0)
       report_error($sformatf("mbist_fail is %b", mbist_fail));
@@ -889,7 +897,6 @@ module otc_netlist_tb;
   initial begin
     $timeformat(-9, 1, " ns", 0);
     cycle = 0;
-    pclk_cycle = 0;
     rst_n = 1'b0;
     presetn = 1'b0;
     in_valid = 1'b0;
@@ -925,7 +932,6 @@ module otc_netlist_tb;
     random_start = $test$plusargs("random_start");
     verbose = $test$plusargs("verbose");
 `ifdef NETLIST_HOOKS
-    manage_region = 1'b1;
     if (random_start)
       randomize_registers();
 `ifdef REFERENCE_DUT
