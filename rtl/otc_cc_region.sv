@@ -6,6 +6,7 @@ module otc_cc_region
   input  logic reset,                    // core reset or region reset
 
   // ALWAYS-ON SLOT REGISTERS
+  input  slot_t stage0,
   input  slot_t stage1,
   input  resolved_slot_t stage2,
   input  resolved_slot_t stage3,
@@ -53,42 +54,50 @@ module otc_cc_region
   logic [WAYS-1:0] scan_ways;
   logic touch_valid;
   logic [7:0] touch_set;
+  logic [15:0] touch_set_high;
+  logic [15:0] touch_set_low;
   logic [WAYS-1:0] touch_way;
   logic [WAYS-1:0] stage3_victim;
   logic [WAYS-1:0][63:0] read_data;
 
   otc_own_cache u_own_cache (
-    .clk           (clk),
-    .reset         (reset),
-    .stage1        (stage1),
-    .stage2        (stage2),
-    .scan_ways     (scan_ways),
-    .touch_valid   (touch_valid),
-    .touch_set     (touch_set),
-    .touch_way     (touch_way),
-    .stage3_victim (stage3_victim),
-    .read_data     (read_data),
-    .bist_active   (bist_active),
-    .bist_ce       (bist_ce),
-    .bist_we       (bist_we),
-    .bist_addr     (bist_addr),
-    .bist_wdata    (bist_wdata)
+    .clk            (clk),
+    .reset          (reset),
+    .stage0         (stage0),
+    .stage1         (stage1),
+    .stage2         (stage2),
+    .scan_ways      (scan_ways),
+    .touch_valid    (touch_valid),
+    .touch_set      (touch_set),
+    .touch_set_high (touch_set_high),
+    .touch_set_low  (touch_set_low),
+    .touch_way      (touch_way),
+    .stage3_victim  (stage3_victim),
+    .read_data      (read_data),
+    .bist_active    (bist_active),
+    .bist_ce        (bist_ce),
+    .bist_we        (bist_we),
+    .bist_addr      (bist_addr),
+    .bist_wdata     (bist_wdata)
   );
 
   // STAGE 4
   otc_own_resolve u_own_resolve (
-    .clk           (clk),
-    .reset         (reset),
-    .stage3        (stage3),
-    .stage3_victim (stage3_victim),
-    .read_data     (read_data),
-    .own_hit       (own_hit),
-    .own           (own),
-    .scan_ways     (scan_ways),
-    .touch_valid   (touch_valid),
-    .touch_set     (touch_set),
-    .touch_way     (touch_way),
-    .parity_errors (parity_errors)
+    .clk            (clk),
+    .reset          (reset),
+    .stage2         (stage2),
+    .stage3         (stage3),
+    .stage3_victim  (stage3_victim),
+    .read_data      (read_data),
+    .own_hit        (own_hit),
+    .own            (own),
+    .scan_ways      (scan_ways),
+    .touch_valid    (touch_valid),
+    .touch_set      (touch_set),
+    .touch_set_high (touch_set_high),
+    .touch_set_low  (touch_set_low),
+    .touch_way      (touch_way),
+    .parity_errors  (parity_errors)
   );
 
   // STAGE 5

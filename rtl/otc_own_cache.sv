@@ -6,6 +6,7 @@ module otc_own_cache
   input  logic reset,
 
   // verilator lint_off UNUSEDSIGNAL
+  input  slot_t stage0,
   input  slot_t stage1,
   input  resolved_slot_t stage2,
   // verilator lint_on UNUSEDSIGNAL
@@ -14,6 +15,8 @@ module otc_own_cache
   // REPLACEMENT UPDATE FROM STAGE 4
   input  logic touch_valid,
   input  logic [7:0] touch_set,
+  input  logic [15:0] touch_set_high,    // touch_set[7:4], one-hot
+  input  logic [15:0] touch_set_low,     // touch_set[3:0], one-hot
   input  logic [WAYS-1:0] touch_way,
 
   output logic [WAYS-1:0] stage3_victim, // way written by an ownership install
@@ -35,7 +38,12 @@ module otc_own_cache
   logic next_clear_all;
   logic next_scan_clear;
 
-  assign next_set = stage1.granule[23:16];
+  // The stage-1 set selects one of 256 replacement entries, so it has a copy of its own inside
+  // the region, next to that read, instead of arriving from the always-on stage-1 register.
+  always_ff @(posedge clk) begin
+    next_set <= stage0.granule[23:16];
+  end
+
   assign next_install = stage1.kind == SLOT_OWN_INSTALL && !stage1.own.bus_error;
   assign next_clear_all = stage1.kind == SLOT_OWN_CLEAR || (stage1.kind == SLOT_TLB_CLEAR && stage1.sweep_own);
   assign next_scan_clear = stage1.kind == SLOT_SCAN_WRITE && stage1.sweep_own;
@@ -49,10 +57,11 @@ module otc_own_cache
 
   assign set = stage2.granule[23:16];
 
-  // A permission fault leaves without an ownership check, so it reads nothing.
+  // A request that hits the TLB reads even when it has a permission fault. Stage 4 drops that
+  // read, and the enable then waits only for the hit, not for the merge and permission check.
   always_comb begin
     case (stage2.kind)
-      SLOT_REQUEST: read_all = stage2.tlb_hit && !stage2.perm_fault;
+      SLOT_REQUEST: read_all = stage2.tlb_hit;
       SLOT_OWN_LOOKUP: read_all = 1'b1;
       SLOT_SCAN_READ: read_all = stage2.sweep_own;
       default: read_all = 1'b0;
@@ -139,13 +148,26 @@ module otc_own_cache
     end
   end
 
+  // The 768 replacement bits take the reset one cycle late, from a flop of their own, so its
+  // fan-out starts at a register. The stage-4 touch is reset too, so none is lost in the cycle
+  // after the reset ends.
+  logic plru_reset_q;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    plru_reset_q <= reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (plru_reset_q) begin
       for (int index = 0; index < SETS; index++) begin
         plru_q[index] <= '0;
       end
-    end else if (touch_valid) begin
-      plru_q[touch_set] <= plru_touch(plru_q[touch_set], touch_way);
+    end else begin
+      for (int index = 0; index < SETS; index++) begin
+        if (touch_valid && touch_set_high[index / 16] && touch_set_low[index % 16]) begin
+          plru_q[index] <= plru_touch(plru_q[index], touch_way);
+        end
+      end
     end
   end
 
@@ -160,11 +182,18 @@ module otc_own_cache
   assign stage3_victim = stage3_victim_q;
 
   // INSTALL WORD
+  // The word and its parity are built from the stage-1 slot and registered, so the macro write
+  // data starts at a flop and skips the stage-2 merge and the 63-bit parity tree.
   own_word_t install_word;
   logic [62:0] install_fields;
+  logic [63:0] write_data_q;
 
-  assign install_fields = {24'd0, stage2.own.state, stage2.own.key, stage2.own.owner, stage2.granule[PA_BITS-1:24], 1'b1};
+  assign install_fields = {24'd0, stage1.own.state, stage1.own.key, stage1.own.owner, stage1.granule[PA_BITS-1:24], 1'b1};
   assign install_word = {^install_fields, install_fields};
+
+  always_ff @(posedge clk) begin
+    write_data_q <= next_install ? install_word : '0;
+  end
 
   // MACROS
   logic [WAYS-1:0] way_write;
@@ -183,7 +212,7 @@ module otc_own_cache
   end
 
   assign way_enable = way_write | {WAYS{read_all}};
-  assign write_data = install_q ? install_word : '0;
+  assign write_data = write_data_q;
 
   otc_sram_256x64 u_way0 (
     .clk         (clk),

@@ -6,6 +6,7 @@ module otc_own_resolve
   input  logic reset,
 
   // verilator lint_off UNUSEDSIGNAL
+  input  resolved_slot_t stage2,
   input  resolved_slot_t stage3,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [WAYS-1:0] stage3_victim,
@@ -19,10 +20,28 @@ module otc_own_resolve
   // REPLACEMENT UPDATE
   output logic touch_valid,
   output logic [7:0] touch_set,
+  output logic [15:0] touch_set_high,    // touch_set[7:4], one-hot
+  output logic [15:0] touch_set_low,     // touch_set[3:0], one-hot
   output logic [WAYS-1:0] touch_way,
 
   output logic [2:0] parity_errors       // words with bad parity read by a lookup at stage 4
 );
+
+  // LOCAL STAGE-3 COPY
+  // The tag and the slot decode that the compare and the result wait for are registered here
+  // from stage 2, so they start at flops inside the region instead of at the always-on stage-3
+  // register. The copy runs whenever the region clock runs, which the region reset covers.
+  logic [PA_BITS-1:24] tag_q;
+  logic looked_up_q;
+  logic release_q;
+  logic scan_read_q;
+
+  always_ff @(posedge clk) begin
+    tag_q <= stage2.granule[PA_BITS-1:24];
+    looked_up_q <= (stage2.kind == SLOT_REQUEST && stage2.tlb_hit && !stage2.perm_fault) || stage2.kind == SLOT_OWN_LOOKUP;
+    release_q <= stage2.kind == SLOT_RELEASE;
+    scan_read_q <= stage2.kind == SLOT_SCAN_READ && stage2.sweep_own;
+  end
 
   // WAY COMPARE
   own_word_t word [WAYS];
@@ -34,7 +53,7 @@ module otc_own_resolve
     for (int way = 0; way < WAYS; way++) begin
       word[way] = read_data[way];
       parity_bad[way] = ^read_data[way];
-      way_match[way] = word[way].valid && word[way].tag == stage3.granule[PA_BITS-1:24];
+      way_match[way] = word[way].valid && word[way].tag == tag_q;
       if (stage3.sweep_by_key) begin
         way_swept[way] = word[way].valid && word[way].key == stage3.sweep_id;
       end else begin
@@ -74,7 +93,7 @@ module otc_own_resolve
   own_result_t result;
   own_result_t denied;
 
-  assign looked_up = (stage3.kind == SLOT_REQUEST && stage3.tlb_hit && !stage3.perm_fault) || stage3.kind == SLOT_OWN_LOOKUP;
+  assign looked_up = looked_up_q;
   assign lookup_hit = looked_up && way_hit;
 
   always_comb begin
@@ -83,7 +102,7 @@ module otc_own_resolve
   end
 
   always_comb begin
-    if (stage3.kind == SLOT_RELEASE) begin
+    if (release_q) begin
       hit = stage3.own_valid;
       result = stage3.own_valid ? stage3.own : denied;
     end else begin
@@ -101,6 +120,8 @@ module otc_own_resolve
   logic [WAYS-1:0] scan_ways_q;
   logic touch_valid_q;
   logic [7:0] touch_set_q;
+  logic [15:0] touch_set_high_q;
+  logic [15:0] touch_set_low_q;
   logic [WAYS-1:0] touch_way_q;
   logic [2:0] parity_errors_q;
   logic [2:0] bad_words;
@@ -123,7 +144,7 @@ module otc_own_resolve
       own_hit_q <= hit;
       own_q <= result;
       // A word with bad parity is cleared too, since its owner and key cannot be trusted.
-      scan_ways_q <= (stage3.kind == SLOT_SCAN_READ && stage3.sweep_own) ? (way_swept | parity_bad) : '0;
+      scan_ways_q <= scan_read_q ? (way_swept | parity_bad) : '0;
       touch_valid_q <= lookup_hit || (|stage3_victim);
       parity_errors_q <= looked_up ? bad_words : '0;
     end
@@ -131,6 +152,10 @@ module otc_own_resolve
 
   always_ff @(posedge clk) begin
     touch_set_q <= stage3.granule[23:16];
+    for (int i = 0; i < 16; i++) begin
+      touch_set_high_q[i] <= stage3.granule[23:20] == 4'(i);
+      touch_set_low_q[i] <= stage3.granule[19:16] == 4'(i);
+    end
     touch_way_q <= lookup_hit ? way_match : stage3_victim;
   end
 
@@ -139,6 +164,8 @@ module otc_own_resolve
   assign scan_ways = scan_ways_q;
   assign touch_valid = touch_valid_q;
   assign touch_set = touch_set_q;
+  assign touch_set_high = touch_set_high_q;
+  assign touch_set_low = touch_set_low_q;
   assign touch_way = touch_way_q;
   assign parity_errors = parity_errors_q;
 

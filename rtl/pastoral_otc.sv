@@ -530,6 +530,7 @@ module pastoral_otc
   otc_cc_region u_cc (
     .clk               (cc_clk),
     .reset             (region_reset),
+    .stage0            (stage0),
     .stage1            (stage1),
     .stage2            (stage2),
     .stage3            (stage3),
