@@ -289,7 +289,9 @@ the egress ports. ``in_ready`` is registered. It is high in a cycle only if, at 
 the egress FIFO had room for every request and release slot in stages 0 to 5 plus one more, the
 miss queue had a free entry for every request slot in stages 0 to 5 plus one more, ingress was not
 stopped, no internal slot had been granted for that cycle, and the core was out of reset and its
-initialisation. A release slot is granted only under the same egress rule.
+initialisation. At the edge that loads it, a slot granted to ingress counts as a request slot
+even when ``in_valid`` was low, so ``in_valid`` reaches only the stage-0 registers. A release
+slot is granted only under the same egress rule.
 
 Internal slots
 ~~~~~~~~~~~~~~

@@ -58,8 +58,8 @@ module otc_ingress
   logic [PIPE_STAGES:0] stage_busy_q;
   logic [PIPE_STAGES:0] stage_sweep_q;
   logic [PIPE_STAGES-1:0] stage_request_q;
-  logic [3:0] egress_used_q;             // FIFO entries plus requests and releases in stages 0 to 5
-  logic [2:0] request_count_q;           // requests in stages 0 to 5
+  logic [3:0] egress_used_q;             // FIFO entries plus ingress grants and releases in stages 0 to 5
+  logic [2:0] request_count_q;           // ingress grants in stages 0 to 5
 
   slot_t stage0_q;
 
@@ -201,15 +201,14 @@ module otc_ingress
   end
 
   // OCCUPANCY
+  // An ingress slot is busy exactly when in_valid is high, so the port drives one select here.
   logic next_busy;
   logic next_sweep;
   logic next_request;
-  logic next_egress;
 
-  assign next_busy = next_slot.kind != SLOT_IDLE;
+  assign next_busy = in_ready_q ? in_valid : next_slot.kind != SLOT_IDLE;
   assign next_sweep = sweep_turn;
   assign next_request = request_load;
-  assign next_egress = request_load || (mq_slot_grant && release_offered);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -223,32 +222,55 @@ module otc_ingress
     end
   end
 
-  // CREDITS
+  // CREDIT SUMS
+  // A grant takes its credits at once, whether in_valid uses it or not, and an unused grant
+  // gives them back at the next edge from the registered stage-0 kind. in_valid therefore
+  // drives only flops, since its pin leaves little of the cycle. out_ready and a release grant
+  // still arrive late, from the east pin and the miss queue's offer, so every sum and compare
+  // is formed for each value of the two, which only pick among the results. A release grant
+  // and an ingress grant never meet, because the miss queue is granted only while ingress does
+  // not own the slot.
+  logic ingress_slot_q;                  // stage 0 holds a slot granted to ingress
+  logic refund;
+  logic release_grant;
+  logic [3:0] egress_base;               // after the skip and the refund, before anything else
+  logic [3:0] egress_less;
+  logic [3:0] egress_more;
+  logic [2:0] request_hold;
+  logic [2:0] request_up;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ingress_slot_q <= 1'b0;
+    end else begin
+      ingress_slot_q <= in_ready_q;
+    end
+  end
+
+  assign refund = ingress_slot_q && !stage_request_q[0];
+  assign release_grant = mq_slot_grant && release_offered;
+  assign egress_base = egress_used_q - 4'(egress_skip) - 4'(refund);
+  assign egress_less = egress_base - 4'd1;
+  assign egress_more = egress_base + 4'd1;
+  assign request_hold = request_count_q - 3'(stage_request_q[PIPE_STAGES-1]) - 3'(refund);
+  assign request_up = request_hold + 3'd1;
+
+  // One slot in and the head taken cancel each other.
+  logic slot_in;
   logic [3:0] egress_used_next;
   logic [2:0] request_count_next;
 
-  always_comb begin
-    egress_used_next = egress_used_q;
-    if (next_egress) begin
-      egress_used_next = egress_used_next + 4'd1;
-    end
-    if (egress_pop) begin
-      egress_used_next = egress_used_next - 4'd1;
-    end
-    if (egress_skip) begin
-      egress_used_next = egress_used_next - 4'd1;
-    end
-  end
+  assign slot_in = in_ready_q || release_grant;
 
   always_comb begin
-    request_count_next = request_count_q;
-    if (next_request) begin
-      request_count_next = request_count_next + 3'd1;
-    end
-    if (stage_request_q[PIPE_STAGES-1]) begin
-      request_count_next = request_count_next - 3'd1;
-    end
+    case ({slot_in, egress_pop})
+      2'b10: egress_used_next = egress_more;
+      2'b01: egress_used_next = egress_less;
+      default: egress_used_next = egress_base;
+    endcase
   end
+
+  assign request_count_next = in_ready_q ? request_up : request_hold;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -263,18 +285,35 @@ module otc_ingress
   // ARBITER
   // The slot after a miss-queue grant goes to ingress, so the miss queue gets every other slot
   // while it has work and ingress keeps one a cycle while it has none.
+  logic egress_ok_base;
+  logic egress_ok_less;
+  logic egress_ok_more;
+  logic mq_ok_hold;
+  logic mq_ok_up;
+  logic ingress_open;
   logic egress_ok_next;
   logic mq_ok_next;
-  logic ingress_turn_next;
-  logic ingress_allowed;
   logic in_ready_next;
   logic mq_turn_next;
 
-  assign egress_ok_next = egress_used_next < 4'(EGRESS_DEPTH);
-  assign mq_ok_next = {2'b00, request_count_next} < mq_free_count;
-  assign ingress_turn_next = !mq_slot_valid || mq_slot_grant;
-  assign ingress_allowed = !ingress_stop && !sweep_start && !sweep_active_q && !init_q && egress_ok_next && mq_ok_next;
-  assign in_ready_next = ingress_allowed && ingress_turn_next;
+  assign egress_ok_base = egress_base < 4'(EGRESS_DEPTH);
+  assign egress_ok_less = egress_less < 4'(EGRESS_DEPTH);
+  assign egress_ok_more = egress_more < 4'(EGRESS_DEPTH);
+  assign mq_ok_hold = {2'b00, request_hold} < mq_free_count;
+  assign mq_ok_up = {2'b00, request_up} < mq_free_count;
+  assign ingress_open = !ingress_stop && !sweep_start && !sweep_active_q && !init_q && (!mq_slot_valid || mq_slot_grant);
+
+  assign mq_ok_next = in_ready_q ? mq_ok_up : mq_ok_hold;
+
+  always_comb begin
+    case ({slot_in, egress_pop})
+      2'b10: egress_ok_next = egress_ok_more;
+      2'b01: egress_ok_next = egress_ok_less;
+      default: egress_ok_next = egress_ok_base;
+    endcase
+  end
+
+  assign in_ready_next = ingress_open && egress_ok_next && mq_ok_next;
   assign mq_turn_next = !sweep_start && !sweep_active_q && !in_ready_next;
 
   always_ff @(posedge clk) begin
