@@ -259,6 +259,17 @@ def main():
             fail(f"chain {index} mixes clocks {sorted(clocks)} or domains {sorted(domains)}")
         chains.append((index, order, inversions % 2, clocks.pop(), domains.pop()))
 
+    # CLOCKS
+    # Every register and macro must take its clock from a clock port, through buffers,
+    # inverters and clock gates.
+    for name in flops + macros:
+        cell, pins = netlist.instances[name]
+        clock_pin = "CLK" if "CLK" in pins or cell in netlist.flop_cells else "clk"
+        nets = pins.get(clock_pin, [])
+        source = ("unconnected", name) if len(nets) != 1 else trace_back(netlist, nets[0], clock=True)[0]
+        if source[0] != "port" or source[1] not in ("clk", "pclk"):
+            fail(f"the clock pin of {plain(name)} is driven from {source[0]} {plain(str(source[1]))}, not from a clock port")
+
     orphans = sorted(scan_flops - on_chain)
     if orphans:
         fail(f"{len(orphans)} scan registers are on no chain, first {plain(orphans[0])}")
