@@ -379,9 +379,10 @@ joins a write's walk can pass while the write faults. Every present leaf is inst
 request that started the walk is not permitted. Not-present leaves and bus errors are shared but
 never installed.
 
-An ownership lookup slot reads the cache for one granule. When it is granted, every entry in
-lookup with that granule marks itself as served by it. At stage 5 the result goes to every entry
-of that granule still in lookup. On a hit they are done. On a miss they settle by the allocation
+An ownership lookup slot reads the cache for one granule. In the cycle after its grant, every
+entry then in lookup with that granule marks itself as served by it, and no other lookup is
+offered in that cycle. At stage 5 the result goes to every entry of that granule still in
+lookup. On a hit they are done. On a miss they settle by the allocation
 rule: they copy the result from the ownership bus in that cycle or from a live entry of that
 granule that holds it, else they join a live walk of that granule, and only if neither exists
 does the slot's entry start a walk that the others join.

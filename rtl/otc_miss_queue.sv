@@ -215,7 +215,7 @@ module otc_miss_queue
   // the entry it copied from is still live and answers instead.
   logic [MQ_DEPTH-1:0] page_filling;
   logic [MQ_DEPTH-1:0] own_filling;
-  logic [INDEX_BITS-1:0] page_fill_source;
+  logic [MQ_DEPTH-1:0] page_fill_source;  // one-hot, so the select fans out lightly
   logic [INDEX_BITS-1:0] own_fill_source;
   logic [20:16] page_fill_va;
 
@@ -432,6 +432,7 @@ module otc_miss_queue
   logic [MQ_DEPTH-1:0] lookup_ready;
   logic [MQ_DEPTH-1:0] release_ready;
   logic [MQ_DEPTH-1:0] offer_block;        // granted or served in the last cycle
+  logic lookup_granted_q;                  // lookup slot granted in the last cycle
   logic [MQ_DEPTH-1:0] install_wanted;
   logic [MQ_DEPTH-1:0] lookup_wanted;
   logic [MQ_DEPTH-1:0] release_wanted;
@@ -458,7 +459,7 @@ module otc_miss_queue
   end
 
   assign install_wanted = install_ready & ~offer_mask & ~offer_block;
-  assign lookup_wanted = lookup_ready & ~offer_mask & ~offer_block;
+  assign lookup_wanted = lookup_granted_q ? '0 : lookup_ready & ~offer_mask & ~offer_block;
   assign release_wanted = release_ready & ~offer_mask & ~offer_block;
 
   // Installs first, then lookups, then releases. Releases are offered only while no install
@@ -517,18 +518,35 @@ module otc_miss_queue
   assign mq_slot.granule = page_result[offer_entry[INDEX_BITS-1:0]].ppn;
 
   // GRANT EFFECTS
+  // The entries that a lookup grant serves are found in the next cycle, against a registered
+  // copy of its granule, so the offer's wide read does not feed a compare in every entry. An
+  // entry that enters lookup at the grant edge is served too, since the slot's result reaches
+  // every entry of the granule still in lookup. No lookup is offered in that cycle, because
+  // the served entries are not marked yet.
   logic [MQ_DEPTH-1:0] granted;
   logic [MQ_DEPTH-1:0] lookup_served;
+  logic [PA_BITS-1:16] lookup_granule_q;
 
   assign granted = offer_grant ? offer_onehot : '0;
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_granted_q <= 1'b0;
+    end else begin
+      lookup_granted_q <= offer_grant && offer_kind == SLOT_OWN_LOOKUP;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_granule_q <= mq_slot.granule;
+  end
+
   always_comb begin
     for (int i = 0; i < MQ_DEPTH; i++) begin
-      lookup_served[i] = offer_grant
-                      && offer_kind == SLOT_OWN_LOOKUP
+      lookup_served[i] = lookup_granted_q
                       && own_state[i] == OWN_LOOKUP
                       && !page_filling[i]
-                      && page_result[i].ppn == mq_slot.granule;
+                      && page_result[i].ppn == lookup_granule_q;
     end
   end
 
@@ -651,8 +669,16 @@ module otc_miss_queue
   request_t request_next [MQ_DEPTH];
   page_result_t page_result_next [MQ_DEPTH];
   page_result_t page_fill;
+  page_result_t page_fill_read;
 
-  assign page_fill = with_granule(page_result[page_fill_source], page_fill_va);
+  always_comb begin
+    page_fill_read = '0;
+    for (int i = 0; i < MQ_DEPTH; i++) begin
+      page_fill_read = page_fill_read | ({$bits(page_result_t){page_fill_source[i]}} & page_result[i]);
+    end
+  end
+
+  assign page_fill = with_granule(page_fill_read, page_fill_va);
 
   always_comb begin
     for (int i = 0; i < MQ_DEPTH; i++) begin
@@ -709,7 +735,7 @@ module otc_miss_queue
   end
 
   always_ff @(posedge clk) begin
-    page_fill_source <= page_source.entry;
+    page_fill_source <= page_copy & ~(page_copy - 1'b1);
     page_fill_va <= alloc_q.request.va[20:16];
     own_fill_source <= alloc_valid_q && !alloc_q.tlb_hit ? page_source.entry : own_source;
   end
@@ -717,7 +743,9 @@ module otc_miss_queue
   // STAGE-5 COMPARES
   logic [PA_BITS-1:16] granule_key;
 
-  assign granule_key = lookup_valid ? lookup.granule : with_granule(alloc.page, alloc.request.va[20:16]).ppn;
+  // The pipe carries the slot's granule for every slot kind, and a request's granule is its page
+  // number with VA[20:16] for a 2 MB page, so the key is the stage-4 register without a select.
+  assign granule_key = lookup.granule;
 
   // Each source of the next PPN is compared on its own and the entry then picks a result bit,
   // so the fill select fans out to single bits and never reaches the wide compare.
@@ -735,7 +763,7 @@ module otc_miss_queue
     for (int i = 0; i < MQ_DEPTH; i++) begin
       result_equal_high[i] = page_result[i].ppn[PA_BITS-1:21] == granule_key[PA_BITS-1:21];
       result_equal_low[i] = page_result[i].ppn[20:16] == granule_key[20:16];
-      fill_hit[i] = page_fill_source == INDEX_BITS'(i)
+      fill_hit[i] = page_fill_source[i]
                  && result_equal_high[i]
                  && (page_result[i].large_page ? fill_va_equal : result_equal_low[i]);
     end
@@ -888,9 +916,43 @@ module otc_miss_queue
     end
   end
 
+  // The head entry is also kept one-hot in a register, so the granule for the walker is read
+  // without the queue read and a second binary select behind it. After a pop the head is the
+  // next queue entry, or the one pushed at that edge if the queue held only one.
+  logic [MQ_DEPTH-1:0] own_head_onehot;
+  logic [INDEX_BITS-1:0] own_start_second;
+  entry_index_t own_head_stay;
+  entry_index_t own_head_popped;
+  logic [MQ_DEPTH-1:0] own_head_stay_onehot;
+  logic [MQ_DEPTH-1:0] own_head_popped_onehot;
+
+  assign own_start_second = own_start_head == INDEX_BITS'(MQ_DEPTH - 1) ? '0 : own_start_head + 1'b1;
+  assign own_head_stay = own_start_count == 5'd0 ? own_push_entry : own_start_queue[own_start_head];
+  assign own_head_popped = own_start_count == 5'd1 ? own_push_entry : own_start_queue[own_start_second];
+
+  always_comb begin
+    for (int i = 0; i < MQ_DEPTH; i++) begin
+      own_head_stay_onehot[i] = own_head_stay == 5'(i);
+      own_head_popped_onehot[i] = own_head_popped == 5'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_head_onehot <= own_start_pop ? own_head_popped_onehot : own_head_stay_onehot;
+  end
+
+  logic [PA_BITS-1:16] own_head_granule;
+
+  always_comb begin
+    own_head_granule = '0;
+    for (int i = 0; i < MQ_DEPTH; i++) begin
+      own_head_granule = own_head_granule | ({(PA_BITS-16){own_head_onehot[i]}} & page_result[i].ppn);
+    end
+  end
+
   assign own_start_valid = own_start_count != 5'd0;
   assign own_start_entry = own_start_queue[own_start_head];
-  assign own_start_granule = page_result[own_start_entry[INDEX_BITS-1:0]].ppn;
+  assign own_start_granule = own_head_granule;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (reset)
