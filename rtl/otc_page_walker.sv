@@ -95,9 +95,12 @@ module otc_page_walker
   assign start = walk_start_valid && walk_start_ready;
 
   // CACHE LOOKUP
-  // The cache answers one cycle after the key, so a started walk passes two lookup cycles.
+  // The cache answers one cycle after the key, so a started walk passes two lookup cycles. The
+  // key is registered from the start itself, so the compare in every cache entry starts at a flop.
   logic lookup_key_valid;
   logic [1:0] lookup_key_slot;
+  logic [TD_BITS-1:0] lookup_key_td;
+  logic [VA_BITS-1:21] lookup_key_va;
   logic lookup_answer_valid;
   logic [1:0] lookup_answer_slot;
 
@@ -113,12 +116,14 @@ module otc_page_walker
 
   always_ff @(posedge clk) begin
     lookup_key_slot <= start_slot;
+    lookup_key_td <= walk_start_td;
+    lookup_key_va <= walk_start_vpn[VA_BITS-1:21];
     lookup_answer_slot <= lookup_key_slot;
   end
 
   assign walk_cache_lookup_valid = lookup_key_valid;
-  assign walk_cache_lookup_td = walk_td[lookup_key_slot];
-  assign walk_cache_lookup_va = walk_vpn[lookup_key_slot][VA_BITS-1:21];
+  assign walk_cache_lookup_td = lookup_key_td;
+  assign walk_cache_lookup_va = lookup_key_va;
 
   // REQUEST
   logic [WALKS-1:0] requesting;

@@ -50,75 +50,48 @@ module otc_walk_cache
   logic [VA_BITS-1:21] entry_prefix [ENTRIES];
   logic [PA_BITS-1:12] entry_table [ENTRIES];
 
-  // LOOKUP
-  // Each level holds at most one entry for a TD and VA, so the deepest level names one entry.
-  logic [ENTRIES-1:0] match;
-  logic [3:0] level_hit;
-  logic [1:0] deepest;
-  logic [PA_BITS-1:12] table_found;
-
-  always_comb begin
-    level_hit = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      match[i] = entry_valid[i]
-              && entry_td[i] == walk_cache_lookup_td
-              && entry_prefix[i] == level_prefix(entry_level[i], walk_cache_lookup_va);
-      level_hit[entry_level[i]] = level_hit[entry_level[i]] || match[i];
-    end
-  end
-
-  always_comb begin
-    if (level_hit[3]) begin
-      deepest = 2'd3;
-    end else if (level_hit[2]) begin
-      deepest = 2'd2;
-    end else if (level_hit[1]) begin
-      deepest = 2'd1;
-    end else begin
-      deepest = 2'd0;
-    end
-  end
-
-  always_comb begin
-    table_found = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (match[i] && entry_level[i] == deepest) begin
-        table_found = table_found | entry_table[i];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (walk_cache_lookup_valid) begin
-      walk_cache_hit <= |level_hit;
-      walk_cache_level <= deepest;
-      walk_cache_table <= table_found;
-    end
-  end
-
   // INSERT
+  // The entry is registered first, so the compare and the write run in the next cycle from
+  // flops. That walk reads its next level meanwhile and never looks the cache up again.
   // Concurrent walks of one TD read the same upper tables, so an entry already held is not
   // written again.
-  logic [VA_BITS-1:21] insert_prefix;
+  logic insert_valid_q;
+  logic [TD_BITS-1:0] insert_td_q;
+  logic [1:0] insert_level_q;
+  logic [VA_BITS-1:21] insert_prefix_q;
+  logic [PA_BITS-1:12] insert_table_q;
   logic insert_present;
   logic insert_write;
   logic [$clog2(ENTRIES)-1:0] replace_pointer;
 
-  assign insert_prefix = level_prefix(walk_cache_insert_level, walk_cache_insert_va);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      insert_valid_q <= 1'b0;
+    end else begin
+      insert_valid_q <= walk_cache_insert_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    insert_td_q <= walk_cache_insert_td;
+    insert_level_q <= walk_cache_insert_level;
+    insert_prefix_q <= level_prefix(walk_cache_insert_level, walk_cache_insert_va);
+    insert_table_q <= walk_cache_insert_table;
+  end
 
   always_comb begin
     insert_present = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (entry_valid[i]
-          && entry_td[i] == walk_cache_insert_td
-          && entry_level[i] == walk_cache_insert_level
-          && entry_prefix[i] == insert_prefix) begin
+          && entry_td[i] == insert_td_q
+          && entry_level[i] == insert_level_q
+          && entry_prefix[i] == insert_prefix_q) begin
         insert_present = 1'b1;
       end
     end
   end
 
-  assign insert_write = walk_cache_insert_valid && !insert_present;
+  assign insert_write = insert_valid_q && !insert_present;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -139,11 +112,70 @@ module otc_walk_cache
 
   always_ff @(posedge clk) begin
     if (insert_write) begin
-      entry_td[replace_pointer] <= walk_cache_insert_td;
-      entry_level[replace_pointer] <= walk_cache_insert_level;
-      entry_prefix[replace_pointer] <= insert_prefix;
-      entry_table[replace_pointer] <= walk_cache_insert_table;
+      entry_td[replace_pointer] <= insert_td_q;
+      entry_level[replace_pointer] <= insert_level_q;
+      entry_prefix[replace_pointer] <= insert_prefix_q;
+      entry_table[replace_pointer] <= insert_table_q;
     end
   end
+
+  // LOOKUP
+  // The compare runs in the key cycle and only the match vector is registered. The level and
+  // table select runs in the answer cycle. A match on an entry that the insert rewrote at that
+  // edge is dropped, and the walk then starts from a higher table or the root. Each level holds
+  // at most one entry for a TD and VA, so the deepest level names one entry.
+  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] written;
+  logic [ENTRIES-1:0] match_q;
+  logic [3:0] level_hit;
+  logic [1:0] deepest;
+  logic [PA_BITS-1:12] table_found;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      match[i] = entry_valid[i]
+              && entry_td[i] == walk_cache_lookup_td
+              && entry_prefix[i] == level_prefix(entry_level[i], walk_cache_lookup_va);
+      written[i] = insert_write && replace_pointer == $clog2(ENTRIES)'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_cache_lookup_valid) begin
+      match_q <= match & ~written;
+    end
+  end
+
+  always_comb begin
+    level_hit = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      level_hit[entry_level[i]] = level_hit[entry_level[i]] || (match_q[i] && entry_valid[i]);
+    end
+  end
+
+  always_comb begin
+    if (level_hit[3]) begin
+      deepest = 2'd3;
+    end else if (level_hit[2]) begin
+      deepest = 2'd2;
+    end else if (level_hit[1]) begin
+      deepest = 2'd1;
+    end else begin
+      deepest = 2'd0;
+    end
+  end
+
+  always_comb begin
+    table_found = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (match_q[i] && entry_valid[i] && entry_level[i] == deepest) begin
+        table_found = table_found | entry_table[i];
+      end
+    end
+  end
+
+  assign walk_cache_hit = |level_hit;
+  assign walk_cache_level = deepest;
+  assign walk_cache_table = table_found;
 
 endmodule
