@@ -305,7 +305,7 @@ lookups and releases.
 Miss queue and walkers
 ----------------------
 
-The miss queue has ``MQ_DEPTH`` entries (16, accepted range 12 to 20) in flip-flops, one
+The miss queue has ``MQ_DEPTH`` entries (12, accepted range 12 to 20) in flip-flops, one
 allocation port at stage 5. Each entry keeps the request (VA, tag, TD, access), a page part and,
 with CC on, an ownership part.
 

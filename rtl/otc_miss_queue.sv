@@ -2,7 +2,7 @@
 module otc_miss_queue
   import otc_pkg::*;
 #(
-  parameter int MQ_DEPTH = 16
+  parameter int MQ_DEPTH = 12
 ) (
   input  logic clk,
   input  logic reset,
