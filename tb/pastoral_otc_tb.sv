@@ -22,6 +22,7 @@ module pastoral_otc_tb;
   // TIMING RULES
   localparam int HIT_LATENCY = 6;
   localparam int INIT_CYCLES = 256;
+  localparam int INGRESS_OPEN_CYCLES = 260;
   localparam int QUIET_CYCLES = 256;
   localparam int POWER_QUIET_CYCLES = 2048;
   localparam int CORE_RESET_MIN = 8;
@@ -734,7 +735,7 @@ module pastoral_otc_tb;
         report_error("pwr_cc_req high during the core reset");
     end
     else if (core_reset_samples == 0 && core_release_cycle > 0) begin
-      if (since_release() <= INIT_CYCLES && in_ready !== 1'b0)
+      if (since_release() < INGRESS_OPEN_CYCLES && in_ready !== 1'b0)
         report_error($sformatf("in_ready high %0d cycles after the core reset", since_release()));
       if (since_release() < QUIET_CYCLES && mem_req_valid !== 1'b0)
         report_error($sformatf("sector read %0d cycles after the core reset, inside the quiet period", since_release()));
@@ -1591,6 +1592,17 @@ module pastoral_otc_tb;
   endtask
 
   // FAULT LOG
+  // The interrupt is a level, so it is watched over many APB cycles.
+  task automatic expect_irq(bit value, string what);
+    repeat (24) begin
+      @(posedge pclk);
+      if (apb_irq !== value) begin
+        report_error($sformatf("apb_irq %b with %s", apb_irq, what));
+        break;
+      end
+    end
+  endtask
+
   task automatic check_fault_log(string what);
     bit [31:0] status;
     int entries;
@@ -1783,15 +1795,15 @@ module pastoral_otc_tb;
     apb_expect(REG_ID, '1, ID_VALUE, "ID after a write");
     apb_expect(REG_FAULT_POP, '1, 32'd0, "read of FAULT_POP");
     write_ctrl(1'b1, 1'b1);
-    apb_expect(REG_CTRL, 32'h3, 32'h3, "CTRL readback");
+    repeat (3)
+      apb_expect(REG_CTRL, 32'h3, 32'h3, "CTRL readback");
     apb_expect(REG_STATUS, 32'h3F, 32'h1, "STATUS in CC on");
 
     phase = 1;
     warm_up(0, hot_last);
     check_fault_log("warm-up");
     wait_pclk(10);
-    if (apb_irq !== 1'b0)
-      report_error("apb_irq high with an empty fault log");
+    expect_irq(1'b0, "an empty fault log");
 
     // forty faults among hits
     phase = 2;
@@ -1838,18 +1850,16 @@ module pastoral_otc_tb;
 
     // fault log and interrupt
     wait_pclk(20);
-    if (apb_irq !== 1'b1)
-      report_error("apb_irq low with faults logged and the interrupt enabled");
+    expect_irq(1'b1, "faults logged and the interrupt enabled");
     check_fault_log("forty faults");
     wait_pclk(20);
-    if (apb_irq !== 1'b0)
-      report_error("apb_irq high after the fault log was emptied");
+    expect_irq(1'b0, "the fault log emptied");
     write_ctrl(1'b1, 1'b0);
     send(fault_pages[0] >= 0 ? pages[fault_pages[0]].td : 8'd0, pages[fault_pages[0]].va, 4'b0001);
     wait_idle(5000, "one fault");
     wait_pclk(20);
-    if (apb_irq !== 1'b0)
-      report_error("apb_irq high with the interrupt disabled");
+    expect_irq(1'b0, "a fault logged and the interrupt disabled");
+    apb_expect(REG_CTRL, 32'h3, 32'h1, "CTRL with the interrupt disabled");
     check_fault_log("one fault");
 
     // hits alone
@@ -1911,7 +1921,8 @@ module pastoral_otc_tb;
   endfunction
 
   // Parks COUNT requests on one held walk, so that the entries of the next requests move
-  // through the miss queue.
+  // through the miss queue. Callers park at most eight, so the smallest accepted queue of 12
+  // still has credit for the requests that follow.
   task automatic occupy_queue(int count, output sector_t leaf);
     int index;
     index = fresh_leaf_page(tds[count % tds.size()], 1'b1, 1'b1);
@@ -2114,6 +2125,42 @@ module pastoral_otc_tb;
       report_error($sformatf("the fifth page walk read its root entry %0d times", count_reads(root[4])));
   endtask
 
+  // With COUNT entries parked, a waiter on one walk sits in entry COUNT + 1 while a later request
+  // joins another walk, and it must still take the result of its own.
+  task automatic waiters_keep_walk();
+    for (int count = 0; count < 8; count++) begin
+      sector_t parked;
+      int first;
+      int second;
+      sector_t first_leaf;
+      sector_t second_leaf;
+      wait_idle(5000, "before the waiters");
+      occupy_queue(count, parked);
+      first = fresh_leaf_page(tds[(count + 1) % tds.size()], 1'b1, 1'b1);
+      second = fresh_leaf_page(tds[(count + 2) % tds.size()], 1'b1, 1'b1);
+      first_leaf = tables.path_entry(pages[first].td, pages[first].va, 3) >> 5;
+      second_leaf = tables.path_entry(pages[second].td, pages[second].va, 3) >> 5;
+      hold_sectors[first_leaf] = 1'b1;
+      hold_sectors[second_leaf] = 1'b1;
+      send_page(first, 0, 4'b0001);
+      wait_held(first_leaf, 1, 3000, "walk of the first waiter");
+      send_page(first, 0, 4'b0011);
+      send_page(second, 0, 4'b0001);
+      wait_held(second_leaf, 1, 3000, "walk of the second waiter");
+      send_page(second, 0, 4'b0011);
+      wait_cycles(12);
+      hold_sectors.delete(first_leaf);
+      hold_sectors.delete(second_leaf);
+      release_held(first_leaf, cycle + 2);
+      release_held(second_leaf, cycle + 30);
+      free_queue(parked, cycle + 40);
+      wait_idle(5000, "waiters on two walks");
+      if (count_reads(first_leaf) != 1 || count_reads(second_leaf) != 1)
+        report_error($sformatf("waiters behind %0d parked entries: leaves read %0d and %0d times", count,
+                               count_reads(first_leaf), count_reads(second_leaf)));
+    end
+  endtask
+
   task automatic test_sharing();
     int on_time;
     bit [7:0] large_td;
@@ -2242,7 +2289,7 @@ module pastoral_otc_tb;
       sector_t parked;
       longint release_edge;
       td = tds[(offset + 10) % tds.size()];
-      occupy_queue((offset + 10) % 11, parked);
+      occupy_queue((offset + 10) % 9, parked);
       index = fresh_leaf_page(td, 1'b1, 1'b1);
       leaf = tables.path_entry(td, pages[index].va, 3) >> 5;
       owner = model.owner_of(pages[index].pa[43:16]).sector;
@@ -2270,7 +2317,7 @@ module pastoral_otc_tb;
       sector_t parked;
       longint release_edge;
       td = tds[(offset + 10) % tds.size()];
-      occupy_queue((offset + 10) % 11, parked);
+      occupy_queue((offset + 10) % 9, parked);
       index = fresh_leaf_page(td, 1'b1, 1'b1);
       leaf = tables.path_entry(td, pages[index].va, 3) >> 5;
       owner = model.owner_of(pages[index].pa[43:16]).sector;
@@ -2293,6 +2340,9 @@ module pastoral_otc_tb;
     $display("%t %0d of 46 requests of the broadcast sweeps accepted in their planned cycle", $realtime, on_time);
     if (on_time < 40)
       report_error("the broadcast sweeps missed their planned cycles");
+
+    // waiters on two walks at every depth of the queue
+    waiters_keep_walk();
 
     // an alias whose page walk ends around the ownership broadcast of its granule
     for (int offset = -4; offset <= 16; offset++) begin
