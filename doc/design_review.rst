@@ -88,7 +88,8 @@ First review
        the region reset toggle during shift.
      - medium
      - Those three registers are left out of the chains and hold while ``test_mode`` is high.
-     - floorplan and scan check (sequencer registers out of every chain); scan flush simulation (not written yet)
+     - floorplan and scan check (sequencer registers out of every chain); bench ``test=power``
+       (the request holds through a core reset in test mode); scan flush simulation (not written yet)
    * - R11
      - Allocation at stage 4 followed the ownership compare, a clamp and a trip out of the
        fence in one cycle, about 925 ps against 915 ps.
