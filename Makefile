@@ -93,8 +93,17 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done $(call rerun_with
 	$(ORFS_CORNERS) do-gds
 	touch $@
 
+# SIGN-OFF
+# Sign-off and the project's own checks all run, and the target fails when any of them failed.
+# The sign-off report is in build/signoff/pastoral_otc.
+PROJECT_CHECKS = check-slvt check-utilization check-size scan-flush x-reset x-power bist-netlist \
+  handoff check-handoff
+
 signoff: final
-	signoff run signoff/pastoral_otc.toml
+	status=0; \
+	signoff run signoff/pastoral_otc.toml || status=1; \
+	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
+	exit $$status
 
 # FLOORPLAN CHECK
 # The flow's own settings are read back from ORFS, so the check sees what the flow used.
@@ -180,5 +189,6 @@ test:
 	signoff run signoff/pastoral_otc.toml --only lock,design,bench,mutants
 	$(MAKE) place check-floorplan check-floorplan-cases check-views-cases early
 
-# PROJECT CHECKS AND HAND-OFF VIEWS
+# PROJECT CHECKS, NETLIST SIMULATIONS AND HAND-OFF VIEWS
 include views.mk
+include sim.mk
