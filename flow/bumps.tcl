@@ -3,7 +3,7 @@
 # PD_CC and keeps five columns of whole pads on the die.
 set bump_pitch 48.0
 set bump_size 16.0
-set bump_origin {36.0 36.21}
+set bump_origin {29.0 36.21}
 
 # BUMP MAP
 # Rows from south to north, sites from west to east.

@@ -20,9 +20,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # OUTLINE
-# Core of 4300 sites by 430 rows, with a margin of 8 rows all round.
-export CORE_WIDTH = 232.2
-export CORE_HEIGHT = 116.1
+# Core of 4190 sites by 419 rows, with a margin of 8 rows all round. The scan netlist at 12
+# entries holds 13,579 um2 of cells and macros, which fill 53% of it.
+export CORE_WIDTH = 226.26
+export CORE_HEIGHT = 113.13
 export CORE_MARGIN = 2.16
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
@@ -42,6 +43,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cc_fence.tcl
+# At 12 entries legalization finds no site within the default 27 um for a few cells of PD_CC,
+# although the region holds its cells at under 40% of its free area. The search is widened.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 50}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export FLOW_SDC_FILES = $(SDC_FILE)
 

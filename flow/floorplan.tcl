@@ -29,7 +29,7 @@ set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 # PD_CC REGION
 # The region is centred on the VDD_CC bump sites. Across it stand the ownership macros in
 # one row: two facing pairs, each with a compare channel between its pins.
-set pin_channel 12.0
+set pin_channel 15.0
 set back_gap 2.0
 set region_edge 2.0
 set region_width [expr {4 * $macro_width + 2 * $pin_channel + $back_gap + 2 * $region_edge}]
