@@ -183,10 +183,18 @@ model:
 # SIGN-OFF
 .PHONY: early test
 early: place
-	signoff run signoff/pastoral_otc.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/pastoral_otc.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
+# CI
+# The function checks and the flow run side by side, each with its own sign-off folder.
+.PHONY: test test-function test-flow
 test:
-	signoff run signoff/pastoral_otc.toml --only lock,design,bench,mutants
+	$(MAKE) -j2 test-function test-flow
+
+test-function:
+	signoff run signoff/pastoral_otc.toml --only lock,design,bench,mutants --out build/signoff/function
+
+test-flow:
 	$(MAKE) place check-floorplan check-floorplan-cases check-views-cases early
 
 # PROJECT CHECKS, NETLIST SIMULATIONS AND HAND-OFF VIEWS
