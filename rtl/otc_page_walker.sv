@@ -196,8 +196,10 @@ module otc_page_walker
     end
   end
 
+  // Every response loads the result, and page_done_valid alone says that a walk ended, so the
+  // clock gate of these registers waits for no PTE bit.
   always_ff @(posedge clk) begin
-    if (response && walk_ends) begin
+    if (response) begin
       page_done_entry <= walk_entry[response_slot];
       page_done <= result;
     end
@@ -238,7 +240,9 @@ module otc_page_walker
         walk_level[w] <= walk_cache_hit ? {1'b0, walk_cache_level} + 3'd1 : 3'd0;
         walk_table[w] <= walk_cache_hit ? walk_cache_table : pt_root_base;
       end
-      if (response && response_slot == 2'(w) && !walk_ends) begin
+      // A walk that ends goes idle, and its level and table are loaded again before it next
+      // reads, so the write need not wait for the PTE.
+      if (response && response_slot == 2'(w)) begin
         walk_level[w] <= response_level + 3'd1;
         walk_table[w] <= pte[43:12];
       end

@@ -57,12 +57,14 @@ module otc_sector_port
   end
 
   // ARBITER
+  logic request_free;
   logic request_load;
   logic own_turn;
   logic own_chosen;
   logic last_own;                          // the last request issued was the ownership walker's
 
-  assign request_load = !quiet && (!mem_req_valid || mem_req_ready);
+  assign request_free = !mem_req_valid || mem_req_ready;
+  assign request_load = !quiet && request_free;
   assign own_turn = !page_req_valid || !last_own;
   assign own_chosen = own_req_valid && own_turn;
   assign page_req_ready = request_load && page_req_valid && !own_chosen;
@@ -80,8 +82,10 @@ module otc_sector_port
     end
   end
 
+  // The address may load during the quiet period, while mem_req_valid is low, so the clock gate
+  // sees mem_req_ready through a single gate.
   always_ff @(posedge clk) begin
-    if (request_load) begin
+    if (request_free) begin
       mem_req_addr <= own_chosen ? own_req_addr : page_req_addr;
       mem_req_id <= own_chosen ? {2'b10, own_req_id} : {2'b00, page_req_id};
     end
@@ -123,8 +127,10 @@ module otc_sector_port
     end
   end
 
+  // The capture follows mem_rsp_valid alone, so the clock gate of the 256 data flops sees the
+  // pin and not the ID compare. A dropped response is captured too, and rsp_valid stays low.
   always_ff @(posedge clk) begin
-    if (response_accept) begin
+    if (mem_rsp_valid) begin
       rsp_id <= mem_rsp_id;
       rsp_data <= mem_rsp_data;
       rsp_err <= mem_rsp_err;

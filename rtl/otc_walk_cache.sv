@@ -51,18 +51,21 @@ module otc_walk_cache
   logic [PA_BITS-1:12] entry_table [ENTRIES];
 
   // INSERT
-  // The entry is registered first, so the compare and the write run in the next cycle from
-  // flops. That walk reads its next level meanwhile and never looks the cache up again.
-  // Concurrent walks of one TD read the same upper tables, so an entry already held is not
-  // written again.
+  // The entry is registered first, so the compare runs in the next cycle from flops, and the
+  // write decision is registered again, so the enables of the entry registers come from flops.
+  // That walk reads its next level meanwhile and never looks the cache up again. Concurrent
+  // walks of one TD read the same upper tables, so an entry already held, or waiting to be
+  // written, is not written again.
   logic insert_valid_q;
   logic [TD_BITS-1:0] insert_td_q;
   logic [1:0] insert_level_q;
   logic [VA_BITS-1:21] insert_prefix_q;
   logic [PA_BITS-1:12] insert_table_q;
   logic insert_present;
+  logic insert_pending;
   logic insert_write;
   logic [$clog2(ENTRIES)-1:0] replace_pointer;
+  logic [ENTRIES-1:0] replace_onehot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -91,31 +94,74 @@ module otc_walk_cache
     end
   end
 
-  assign insert_write = insert_valid_q && !insert_present;
+  // WRITE
+  logic write_valid_q;
+  logic [ENTRIES-1:0] write_target_q;
+  logic [TD_BITS-1:0] write_td_q;
+  logic [1:0] write_level_q;
+  logic [VA_BITS-1:21] write_prefix_q;
+  logic [PA_BITS-1:12] write_table_q;
+
+  assign insert_pending = write_valid_q
+                       && write_td_q == insert_td_q
+                       && write_level_q == insert_level_q
+                       && write_prefix_q == insert_prefix_q;
+  assign insert_write = insert_valid_q && !insert_present && !insert_pending;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      replace_onehot[i] = replace_pointer == $clog2(ENTRIES)'(i);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= '0;
+      write_valid_q <= 1'b0;
       replace_pointer <= '0;
     end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (walk_cache_inval_valid && entry_td[i] == walk_cache_inval_td) begin
-          entry_valid[i] <= 1'b0;
-        end
-      end
+      write_valid_q <= insert_write;
       if (insert_write) begin
-        entry_valid[replace_pointer] <= 1'b1;
         replace_pointer <= replace_pointer + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (insert_write) begin
-      entry_td[replace_pointer] <= insert_td_q;
-      entry_level[replace_pointer] <= insert_level_q;
-      entry_prefix[replace_pointer] <= insert_prefix_q;
-      entry_table[replace_pointer] <= insert_table_q;
+    if (insert_valid_q) begin
+      write_target_q <= replace_onehot;
+      write_td_q <= insert_td_q;
+      write_level_q <= insert_level_q;
+      write_prefix_q <= insert_prefix_q;
+      write_table_q <= insert_table_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (walk_cache_inval_valid && entry_td[i] == walk_cache_inval_td) begin
+          entry_valid[i] <= 1'b0;
+        end
+        if (insert_write && replace_onehot[i]) begin
+          entry_valid[i] <= 1'b0;
+        end
+        if (write_valid_q && write_target_q[i]) begin
+          entry_valid[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (write_valid_q && write_target_q[i]) begin
+        entry_td[i] <= write_td_q;
+        entry_level[i] <= write_level_q;
+        entry_prefix[i] <= write_prefix_q;
+        entry_table[i] <= write_table_q;
+      end
     end
   end
 
@@ -136,12 +182,16 @@ module otc_walk_cache
       match[i] = entry_valid[i]
               && entry_td[i] == walk_cache_lookup_td
               && entry_prefix[i] == level_prefix(entry_level[i], walk_cache_lookup_va);
-      written[i] = insert_write && replace_pointer == $clog2(ENTRIES)'(i);
+      written[i] = write_valid_q && write_target_q[i];
     end
   end
 
+  // The match vector is reset, so that the entries' unknown fields after reset never reach the
+  // walker through the answer select.
   always_ff @(posedge clk) begin
-    if (walk_cache_lookup_valid) begin
+    if (reset) begin
+      match_q <= '0;
+    end else if (walk_cache_lookup_valid) begin
       match_q <= match & ~written;
     end
   end
