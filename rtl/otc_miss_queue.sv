@@ -8,6 +8,7 @@ module otc_miss_queue
   input  logic reset,
 
   // STAGE 5
+  input  logic alloc_request,              // stage-4 slot is a request
   input  logic alloc_valid,
   input  alloc_t alloc,
   input  logic lookup_valid,
@@ -146,8 +147,10 @@ module otc_miss_queue
     end
   end
 
+  // The allocation register loads on every request slot, so its clock gate does not wait for
+  // the clamped ownership hit that decides the allocation.
   always_ff @(posedge clk) begin
-    if (alloc_valid) begin
+    if (alloc_request) begin
       alloc_q <= alloc;
       alloc_q.page <= with_granule(alloc.page, alloc.request.va[20:16]);
     end
@@ -345,14 +348,13 @@ module otc_miss_queue
 
   // ALLOCATION OUTCOME
   logic [MQ_DEPTH-1:0] alloc_onehot;       // lowest free entry
+  logic [MQ_DEPTH-1:0] alloc_write;        // alloc_onehot of a valid allocation, registered
   entry_index_t alloc_entry;
-  logic [MQ_DEPTH-1:0] alloc_write;
   page_state_t alloc_page_state;
   own_state_t alloc_own_state;
   entry_index_t alloc_wait_index;
   logic alloc_walk_start;
 
-  assign alloc_write = alloc_valid_q ? alloc_onehot : '0;
   logic alloc_permitted;
 
   assign alloc_permitted = alloc_q.tlb_hit
@@ -701,19 +703,22 @@ module otc_miss_queue
       page_result[i] <= page_result_next[i];
       if (alloc_write[i]) begin
         wait_index[i] <= alloc_wait_index;
-      end else begin
-        if (own_taker[i]) begin
-          own_result[i] <= own_bus;
-        end
-        // Every entry in lookup is written, targets or not, because neither field counts
-        // before the ownership part leaves lookup. This keeps the granule compare out of the enable.
-        if (lookup_valid_q && own_state[i] == OWN_LOOKUP) begin
-          own_result[i] <= lookup_own_q;
-          wait_index[i] <= lookup_wait_index;
-        end
-        if (own_filling[i]) begin
-          own_result[i] <= own_result[own_fill_source];
-        end
+      end else if (lookup_valid_q && own_state[i] == OWN_LOOKUP) begin
+        wait_index[i] <= lookup_wait_index;
+      end
+
+      // An entry being allocated was free, so none of these holds for it, and the allocation
+      // stays out of the enable.
+      if (own_taker[i]) begin
+        own_result[i] <= own_bus;
+      end
+      // Every entry in lookup is written, targets or not, because neither field counts
+      // before the ownership part leaves lookup. This keeps the granule compare out of the enable.
+      if (lookup_valid_q && own_state[i] == OWN_LOOKUP) begin
+        own_result[i] <= lookup_own_q;
+      end
+      if (own_filling[i]) begin
+        own_result[i] <= own_result[own_fill_source];
       end
     end
   end
@@ -795,23 +800,39 @@ module otc_miss_queue
   logic [MQ_DEPTH-1:0] live_next;
   logic [MQ_DEPTH-1:0] free_next;
   logic [4:0] free_count;
-  logic [4:0] free_count_next;
+  logic [4:0] free_keep;
+  logic [4:0] free_take;
+  logic empty_keep;
+  logic empty_take;
 
   assign live_next = (live & ~retire) | alloc_write;
   assign free_next = ~live_next;
-  assign free_count_next = free_count - 5'(alloc_valid) + 5'(retire_valid_q);
+
+  // Both counts are formed from registers, and the late alloc_valid only selects.
+  assign free_keep = free_count + 5'(retire_valid_q);
+  assign free_take = free_keep - 5'd1;
+  assign empty_keep = free_keep == 5'(MQ_DEPTH);
+  assign empty_take = free_take == 5'(MQ_DEPTH);
+
+  // The write vector is registered with the allocation, so that the enables of the entry
+  // registers come from one flip-flop each.
+  logic [MQ_DEPTH-1:0] free_lowest;
+
+  assign free_lowest = free_next & ~(free_next - MQ_DEPTH'(1));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       alloc_onehot <= MQ_DEPTH'(1);
+      alloc_write <= '0;
       alloc_entry <= '0;
       free_count <= 5'(MQ_DEPTH);
       mq_empty <= 1'b1;
     end else begin
-      alloc_onehot <= free_next & ~(free_next - MQ_DEPTH'(1));
+      alloc_onehot <= free_lowest;
+      alloc_write <= alloc_valid ? free_lowest : '0;
       alloc_entry <= lowest_index(free_next);
-      free_count <= free_count_next;
-      mq_empty <= free_count_next == 5'(MQ_DEPTH);
+      free_count <= alloc_valid ? free_take : free_keep;
+      mq_empty <= alloc_valid ? empty_take : empty_keep;
     end
   end
 

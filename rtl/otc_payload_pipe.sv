@@ -19,6 +19,7 @@ module otc_payload_pipe
   output logic egress_skip,
 
   // MISS QUEUE
+  output logic alloc_request,
   output logic alloc_valid,
   output alloc_t alloc,
   output logic lookup_valid,
@@ -51,6 +52,7 @@ module otc_payload_pipe
 
   assign is_request = stage4_q.kind == SLOT_REQUEST;
   assign own_miss = cc_on && !own_hit;
+  assign alloc_request = is_request;
   assign alloc_valid = is_request && (!stage4_q.tlb_hit || (!stage4_q.perm_fault && own_miss));
 
   always_comb begin

@@ -466,6 +466,7 @@ module pastoral_otc
   resolved_slot_t stage4;
   resolved_slot_t stage5;
   logic stage5_to_egress;
+  logic alloc_request;
   logic alloc_valid;
   alloc_t alloc;
   logic lookup_valid;
@@ -485,6 +486,7 @@ module pastoral_otc
     .stage5               (stage5),
     .stage5_to_egress     (stage5_to_egress),
     .egress_skip          (egress_skip),
+    .alloc_request        (alloc_request),
     .alloc_valid          (alloc_valid),
     .alloc                (alloc),
     .lookup_valid         (lookup_valid),
@@ -694,6 +696,7 @@ module pastoral_otc
   otc_miss_queue u_miss_queue (
     .clk                  (clk),
     .reset                (reset),
+    .alloc_request        (alloc_request),
     .alloc_valid          (alloc_valid),
     .alloc                (alloc),
     .lookup_valid         (lookup_valid),
