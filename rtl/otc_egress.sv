@@ -129,8 +129,10 @@ module otc_egress
     end
   end
 
+  // A result that goes straight to the head is written into the store too, where it lands in a
+  // free entry and is never read. The store's clock gates then wait for no out_ready.
   always_ff @(posedge clk) begin
-    if (store_write) begin
+    if (stage5_to_egress) begin
       store_q[write_pointer_q] <= result;
     end
   end
