@@ -86,11 +86,18 @@ module otc_tlb_resolve
     end
   end
 
+  // The macros are read only for a request or a scan, and a word read without its enable is
+  // unknown, so the way result loads on a request alone and holds no unknown in between.
+  always_ff @(posedge clk) begin
+    if (stage1.kind == SLOT_REQUEST) begin
+      way_ppn_q <= way_ppn;
+      way_write_q <= way_write;
+      way_atomic_q <= way_atomic;
+    end
+  end
+
   always_ff @(posedge clk) begin
     slot_q <= stage1;
-    way_ppn_q <= way_ppn;
-    way_write_q <= way_write;
-    way_atomic_q <= way_atomic;
     large_base_q <= large_base;
     large_write_q <= large_write;
     large_atomic_q <= large_atomic;
