@@ -301,7 +301,9 @@ module otc_ingress
   assign egress_ok_more = egress_more < 4'(EGRESS_DEPTH);
   assign mq_ok_hold = {2'b00, request_hold} < mq_free_count;
   assign mq_ok_up = {2'b00, request_up} < mq_free_count;
-  assign ingress_open = !ingress_stop && !sweep_start && !sweep_active_q && !init_q && (!mq_slot_valid || mq_slot_grant);
+  // Ingress opens once the last sweep slot has passed stage 1, where a clear writes the macros,
+  // without waiting for it to leave the pipeline.
+  assign ingress_open = !ingress_stop && !sweep_start && !sweep_active_q && !stage_sweep_q[0] && (!mq_slot_valid || mq_slot_grant);
 
   assign mq_ok_next = in_ready_q ? mq_ok_up : mq_ok_hold;
 
