@@ -150,9 +150,11 @@ It leaves out the following.
 Results
 -------
 
-Figures are from the runs of ``make -C model/murphi`` on the files of the commit that added this
-document, with rumur 2025.02.02 and three threads, on a machine shared with other jobs. Run times
-varied by about 20% between runs, while the state counts do not change.
+Figures are from the runs of ``make -C model/murphi`` with rumur 2025.02.02 and three threads, on
+a machine shared with other jobs. ``otc_messages`` ran on the files of the commit that added this
+document, and ``otc_pipeline`` on those of the commit that moved its served marking to the end of
+the grant cycle. Run times varied by about 20% between runs, while the state counts do not
+change.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -168,13 +170,13 @@ varied by about 20% between runs, while the state counts do not change.
      - 135 s
      - no error, all scenarios reached
    * - ``otc_pipeline``
-     - 7,857,969
-     - 13,946,495
+     - 7,847,018
+     - 13,933,858
      - 126 s
      - no error, all scenarios reached
 
-``make -C model/murphi bad`` on the same commit gave the following. Each error was found in
-less than 20 s of checking.
+``make -C model/murphi bad`` on the later of the two commits gave the following. Each error was
+found in less than 20 s of checking.
 
 .. list-table:: Broken rules
    :header-rows: 1
@@ -337,8 +339,14 @@ should do the same or show that its choice is equivalent.
   cycle, against the queue as it was at the start of the cycle and the ownership bus of the
   cycle. Entries that settle in the same cycle do not see each other, so all of them ask for a
   lookup, which one lookup slot then serves.
-- A granted lookup slot marks as served the entries that were in lookup at the start of the
-  grant cycle. At stage 5 its result goes only to entries still in lookup.
+- A granted lookup slot marks as served the entries of its granule that are in lookup at the
+  end of the grant cycle, those that entered lookup in that cycle included. At stage 5 its
+  result goes only to entries still in lookup. The RTL marks them in the cycle after the grant,
+  against a registered copy of the granule, and offers no lookup in that cycle, which is what
+  the model's offer, chosen after the marking, gives. The RTL leaves out an entry whose page
+  was copied in the grant cycle, because its granule is written only at the next edge. That
+  entry asks for a lookup of its own, and serving fewer entries is safe, because the result at
+  stage 5 reaches every entry of the granule still in lookup.
 - The queue holds one offer until it is granted, with page installs first, then ownership
   installs, lookups and releases, and the lower entry first. A release offer that waits for the
   egress credit holds back the offers behind it.

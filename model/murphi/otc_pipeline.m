@@ -684,8 +684,9 @@ begin
     granule := entry_granule(e);
     slot.granule := granule;
     slot.own_hit := false;
+    -- every entry in lookup at the end of the grant cycle
     for f: Entry do
-      if before[f].live & before[f].own = OWN_LOOKUP & mq[f].own = OWN_LOOKUP then
+      if mq[f].live & mq[f].own = OWN_LOOKUP then
         if entry_granule(f) = granule then
           mq[f].own_served := true;
         endif;
