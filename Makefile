@@ -192,7 +192,7 @@ test:
 	$(MAKE) -j2 test-function test-flow
 
 test-function:
-	signoff run signoff/pastoral_otc.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/pastoral_otc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 test-flow:
 	$(MAKE) place check-floorplan check-floorplan-cases check-views-cases early

@@ -1,4 +1,4 @@
-include = "signoff/pastoral_otc.limits.toml"
+include = ["signoff/pastoral_otc.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 3
 
