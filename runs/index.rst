@@ -2,9 +2,9 @@ Runs
 ====
 
 Each run is named once here, and the documents refer to it by that name. Slack figures are at
-the slow corner (SS, 0.63 V, 100 C) with estimated parasitics and ideal clocks, since no run has
-reached the clock tree yet. SRAM timing rests on the macros' typical-only Liberty with the 10%
-derate and is an estimate.
+the slow corner (SS, 0.63 V, 100 C) with estimated parasitics, and with ideal clocks up to
+placement. SRAM timing rests on the macros' typical-only Liberty with the 10% derate and is an
+estimate.
 
 .. list-table:: Run table
    :header-rows: 1
@@ -100,10 +100,57 @@ derate and is an estimate.
      - not run
      - not run
      - 56.5%
+   * - S4
+     - ``4375024`` RTL
+     - synthesis, depth 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 51,474 cells
+   * - P5
+     - ``4375024`` RTL, outline of P4
+     - detailed placement, depth 12, legalization search 100 x 50 um
+     - -1.4
+     - -0.0014
+     - not repaired
+     - not run
+     - not run
+     - 50,245 cells, 8 macros, 50.4%
+   * - P6
+     - ``d395913``
+     - detailed placement, depth 12, outline for 53%
+     - -217.9
+     - -3.4
+     - not repaired
+     - not run
+     - not run
+     - 53.1%
+   * - CT1
+     - ``f1a1db5`` on the P4 database
+     - clock tree, before repair
+     - -347.9
+     - -133.3
+     - -177.0
+     - 
+     - 
+     - 61 delay buffers
+   * - R2
+     - ``b242577``, routing hook of ``45b17db``
+     - detailed routing, first pass
+     - -307.7 after the tree
+     - 
+     - +10.0 at FF after the tree
+     - 0 at global routing
+     - see the record
+     - 8,445 hold buffers
 
 P1, P2 and P4 are described in the placement record (First placements of the full netlist), D12 and D20
 in the depth record (Miss-queue depths), and the grid and bump choice in the power-grid record
-(Power grid and bumps). 
+(Power grid and bumps). P5 is the last placement of the first RTL timing round, and P6 the same
+RTL in the outline that 12 entries fill to 53%, both described below. CT1 and the settings tried
+after it, and R2, are in the clock-tree record (First clock trees).
 
 B1 is the top-level bench at ``5fbc65e`` (``signoff run --only lock,design,bench``): all ten
 runs pass, with 1000 hits per 1000 cycles and a hit latency of 6 cycles. M1 is ``make model``
@@ -144,3 +191,61 @@ enables, and the miss-queue granule compare). P3 shows the next ones::
 Global routing of P3 found no overflow, with M2 at 37% and M3 at 35% of their capacity.
 
 .. image:: placed_p3.png
+
+B3 is ``signoff run --only lock,design,bench`` at ``4a355bf``: ten of ten runs pass, with 1000
+hits per 1000 cycles and a hit latency of 6 cycles. C1 is ``--only coverage`` at the same commit:
+99.88% of lines and 99.86% of branches, with the exclusions of ``signoff/coverage.toml``. B4 is
+``--only mutants`` at ``2cc83dc``: 27 of 30 caught in the all-draw and 18 of 20 in control
+logic. M2 is ``make model`` at ``0b927f3``, after the pipeline model took the new served rule:
+7,847,018 states in 126 s and no error, and each of the six broken rules of
+``make -C model/murphi bad`` still fails.
+
+P5 and P6
+---------
+
+The first RTL timing round (``7e20269``, ``9889732``, ``3a1cb46``, ``5e0f7fd``) lets the west
+inputs drive only flip-flops, builds the ownership install word a stage early, restructures the
+miss queue's granule compare and served marking, and registers the page-walk cache's key.
+``4375024`` then sets the default depth to 12, whose placed count comes nearest 50,000 cells.
+P5 placed that RTL in the outline of P4, with the legalization search widened to 100 x 50 um::
+
+  u_miss_queue.mq_empty_reg/D            -1.36 (VIOLATED)
+  u_miss_queue.free_count[4]_reg/D       -0.05 (VIOLATED)
+  scan_out[6] (output)                   25.85 (MET)
+
+P6 is the same RTL in the outline that its scan netlist fills to 53% (226.26 x 113.13 um core),
+with the bump origin moved west and 15 um compare channels in PD_CC (``d395913``). Legalization
+again needed the wide search: the default 27 um stopped on one region cell (``DPL-0017``), though
+the region's cells take under 40% of its free area, and we did not find the cause. The worst
+path moved into the region's replacement update, where one register of the touched way feeds
+the 768 replacement bits through three buffers, with slews up to 398 ps::
+
+  u_cc.u_own_cache.plru_q[111][2]_reg/D  -217.88 (VIOLATED)
+  u_cc.u_own_cache.u_way0.u_ram/we_in    -87.25 (VIOLATED)
+
+The stage paths of the review's finding R11 on P6, from ``make report``:
+
+.. list-table:: Stage paths on P6
+   :header-rows: 1
+
+   * - path
+     - worst endpoint
+     - slack (ps)
+   * - stage 2 into the ownership macros
+     - ``u_cc.u_own_cache.u_way0.u_ram/we_in``
+     - -87.3
+   * - stage 4 into the way compare registers
+     - ``u_cc.u_own_resolve.own_q[0]_reg/D``
+     - -25.6
+   * - stage-4 results through the clamps into stage 5
+     - ``u_miss_queue.mq_empty_reg/D``
+     - +92.0
+
+Between the four placements of the timing round the worst endpoints moved by up to 100 ps with
+little RTL change, so P5's -1.4 ps and P6's -217.9 ps bound what placement alone gives. The
+global routing of P6's congestion report was stopped after 19 extra iterations against overflow,
+so P6 has no overflow figure.
+
+A query of P5 found 49 of the 157 inferred clock gates with under 250 ps of enable slack at
+placement, which the clock tree turns into misses (First clock trees). The second RTL round
+takes them on.

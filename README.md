@@ -5,56 +5,63 @@ MMU. Each translation from the L2 TLB stage is looked up in a four-way page TLB 
 `fakeram_256x64` macros) and a 24-entry large-page TLB. The owner of its 64 KB physical granule
 comes from a four-way ownership cache (four more macros), and the check stage compares owner
 and requester before the request leaves east with its physical address and encryption key ID,
-or with a fault. Misses wait in a 16-entry miss queue served by a page-table walker and an
+or with a fault. Misses wait in a 12-entry miss queue served by a page-table walker and an
 ownership walker over one 256-bit sector read port. The ownership side runs on the switched
 supply VDD_CC in its own fenced region. The block is one flat ASAP7 level at 1.06 GHz (SS).
 
 ![Placed layout](runs/placed_p3.png)
 
-The picture is the placed database of run P3 (the flow of `make test` at commit `5fbc65e`). The PD_CC region with the four ownership macros is east of centre, and the four
-page-TLB macros stand in two facing columns in the west half.
+The picture is the placed database of run P3 (commit `5fbc65e`, depth 16, the earlier outline).
+The PD_CC region with the four ownership macros is east of centre, and the four page-TLB macros
+stand in two facing columns in the west half.
 
 ## Status
 
-This is the trial netlist. The RTL, the testbench, the protocol models, the constraints and the
-flow through placement are in place. Routing, the full sign-off run and RTL freeze are not done,
-so the block is **not signed off**. The figures below come from commit `5fbc65e` unless a row
-says otherwise.
+The block is **not signed off**, and the RTL is **not frozen**. The flow now runs from RTL to
+GDS (`make final`), and its first full pass (R2) reached detailed routing. No whole sign-off run
+has been made yet. Each figure below names its run, and runs/index.rst gives each run's commit.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | B1 |
-| hit latency, west to east | at most 7 cycles | 6 in both modes | B1 |
-| bench runs | all pass | 10 of 10 | B1 |
-| protocol models | no error | 2 of 2, about 7.9 million states each | M1 |
-| cells at synthesis | about 50,000 placed | 58,180 at depth 16, 53,501 at depth 12, 65,025 at depth 20 | S1, S2, S3 |
-| placed cells | about 50,000 | 58,345 and 8 macros at depth 16 | P3 |
-| setup WNS at SS, placed, ideal clocks | about -47 ps or better at this stage | -185.4 ps (TNS -13.1 ns) with the kept grid, -140.5 ps (TNS -9.2 ns) with the first grid | P4, P3 |
-| global routing overflow | none | 0 | P3 |
-| utilization | 53% | 53.3% (54.2% with taps) | P3 |
-| SLVT share | at most 28% of cells | 7.8%, by a query, not yet by the project's script | P3 |
-| floorplan and scan check | every item | passed, and fails on its three spoiled cases | P3 |
-| early sign-off (sdc, constrained, exceptions, taps) | pass | pass | P3 |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | 25 of 30 (open, tb/pending), 16 of 20 | B2 |
-| static IR drop estimate at placement, 15% activity | 2.4% | VDD 2.0%, VDD_CC 0.74%, VSS 3.4% (open) | runs/power_grid_and_bumps.rst |
-| hold, DRC, LVS, equivalence, coverage | specification's limits | not run yet | |
+| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | B3 |
+| hit latency, west to east | at most 7 cycles | 6 in both modes | B3 |
+| bench runs | all pass | 10 of 10 | B3 |
+| coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | C1 |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | 27 of 30, 18 of 20 | B4 |
+| protocol models | no error | pipeline model 7,847,018 states (M2), message model as in M1 | M1, M2 |
+| cells at synthesis | about 50,000 placed | 51,474 at depth 12 | S4 |
+| placed cells | about 50,000 | 50,245 and 8 macros at depth 12 | P5 |
+| setup WNS at SS, placed, ideal clocks | about -47 ps or better | -1.4 ps in the earlier outline (P5), -217.9 ps in the outline for 53% (P6) | P5, P6 |
+| utilization | 53% | 53.1% (P6) | P6 |
+| SLVT share | at most 28% of cells | 7.8% (`make check-slvt`, depth 16) | P4 |
+| setup WNS at SS after the clock tree | 0 | -307.7 ps, depth 16 | R2 |
+| hold WNS at FF after the clock tree | 0 | +10.0 ps, with 8,445 hold buffers, depth 16 | R2 |
+| global routing overflow | none | 0, depth 16 | R2 |
+| static IR drop | 2.4% at the workload's power | estimate at 15% activity: VDD 2.0%, VDD_CC 0.74%, VSS 3.4% | runs/power_grid_and_bumps.rst |
+| WNS and hold in each mode at SS and FF, DRC, LVS, equivalence, IR by sign-off | the specification's | not run | |
 
-Runs are described in [runs/index.rst](runs/index.rst).
+B3 is `signoff run --only lock,design,bench` and C1 `--only coverage` at `4a355bf`, B4 is
+`--only mutants` at `2cc83dc`, and M2 is `make model` at `0b927f3`.
 
 What is open:
 
-- Placed slow-corner timing is 185 ps short (P4). The worst paths run from `in_valid` and
-  `out_ready` into the ingress credit logic, then the miss-queue granule compare and the
-  ownership macros' write data. Each needs an RTL change, which runs/index.rst describes.
-- The miss-queue depth is still the planned 16. Depth 12 comes nearest 50,000 cells at
-  synthesis (S2), but its placement legalized only with a wide search and lost timing (D12),
-  so the choice waits for that cause.
-- The static IR estimate puts VSS at 3.4%, over the 2.4% limit, at an assumed 15% activity
-  (runs/power_grid_and_bumps.rst). The bench's workload activity has not been used yet.
-- The mutants of the all-draw are caught 25 of 30 times, one short of the bar. The five
-  survivors stand in tb/pending and each still needs a better test.
-- Clock tree, routing, GDS, the whole sign-off run in all three modes, coverage, the scan flush simulation, the four-state simulation, and the project's SLVT and
-  utilization scripts are not done. The block is not signed off.
+- The clock tree leaves every inferred clock gate's clock pin 200 to 300 ps ahead of the
+  registers that launch its enable, and the enables of the miss-queue entries, the large-page
+  TLB, the page walker, the sector port and the page-walk cache are too late for that
+  (runs/clock_tree_first.rst). The second RTL timing round takes them on, with the region's
+  replacement update of P6 and the miss queue's empty flag.
+- P6, in the outline for 53%, is 218 ps short at placement, where P5 in the larger outline was
+  1.4 ps short. Both legalized only with a search of 100 x 50 um.
+- The first full pass (R2, depth 16) stopped in detailed routing for time, so hold and setup
+  after routing, DRC, LVS and the whole sign-off run in all three modes at SS and FF are still
+  to be made, and signoff/pending does not exist yet.
+- The VSS drop estimate is over its limit (runs/power_grid_and_bumps.rst). The sign-off's figure
+  at the workload's activity is still to come.
+- The four-state netlist simulations pass on the placed depth-16 netlist, but the reset run
+  fails on a placed netlist of the newer RTL, from walk-cache registers without reset.
+- Three mutants survive that no test of the ports can reach (the parity counter's high bits,
+  the verdict key's reset value and the region clock gate's test enable), and the control draw
+  leaves the power sequencer's UP_RESET decode and the replacement touch.
 
 ## Layout of the repository
 
@@ -64,11 +71,11 @@ What is open:
 | `tb/` | the self-checking top-level testbench and the project's macro model |
 | `model/` | the reference model used by the bench, and the Murphi protocol models |
 | `constraints/` | SDC for `func_cc_on`, `func_cc_off` and `scan_shift`, the flow SDC, and the UPF |
-| `flow/` | synthesis, scan, floorplan, power grid and placement scripts over ORFS |
-| `scripts/` | floorplan and scan check, IR estimate, layout picture, placement report |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree and routing scripts over ORFS |
+| `scripts/` | floorplan and scan check, layout checks, netlist simulations, hand-off views, IR estimate, reports |
+| `signoff/` | sign-off configuration, coverage exclusions and the specification's locked limits |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
-| `tests/` | unit benches and the spoiled cases of the floorplan check |
+| `tests/` | unit benches, the netlist bench, and the spoiled cases of the project's checks |
 | `runs/` | the run table and records |
 
 ## Tools
@@ -81,10 +88,13 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan check and its spoiled cases, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place` | flow stages, each rerun when the content of its inputs changes |
-| `make report`, `make ir`, `make image` | placed paths and congestion, static IR estimate, layout picture |
-| `make depths` | the floorplan at miss-queue depths 12 and 20 |
+| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, the floorplan check, the layout checks and their spoiled cases, and `signoff run --early` on the placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages to GDS, each rerun when the content of its inputs changes |
+| `make signoff` | the whole flow, the sign-off, and the project's own checks and hand-off views |
+| `make check-slvt`, `check-utilization`, `check-size` | SLVT share, utilization and outline, cell count of a database (`ODB=`) |
+| `make scan-flush`, `x-reset`, `x-power`, `bist-netlist` | Icarus runs of a netlist (`NETLIST=`): scan shift through all chains, reset from unknown, VDD_CC off, on and off, BIST on all eight macros |
+| `make handoff` | GDS, netlists, UPF, LEF, SPEF, Liberty at SS and FF, SDC by mode, drop maps of VDD and VDD_CC |
+| `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
 Build results go to `build/`.
