@@ -192,8 +192,8 @@ Global routing of P3 found no overflow, with M2 at 37% and M3 at 35% of their ca
 
 .. image:: placed_p3.png
 
-B3 is ``signoff run --only lock,design,bench`` at ``4a355bf``: ten of ten runs pass, with 1000
-hits per 1000 cycles and a hit latency of 6 cycles. C1 is ``--only coverage`` at the same commit:
+B3 is the bench of ``make test`` on a clean clone of ``0b927f3``: ten of ten runs pass, with 1000
+hits per 1000 cycles and a hit latency of 6 cycles. C1 is ``--only coverage`` at ``4a355bf``:
 99.88% of lines and 99.86% of branches, with the exclusions of ``signoff/coverage.toml``. B4 is
 ``--only mutants`` at ``2cc83dc``: 27 of 30 caught in the all-draw and 18 of 20 in control
 logic. M2 is ``make model`` at ``0b927f3``, after the pipeline model took the new served rule:

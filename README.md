@@ -40,8 +40,8 @@ has been made yet. Each figure below names its run, and runs/index.rst gives eac
 | static IR drop | 2.4% at the workload's power | estimate at 15% activity: VDD 2.0%, VDD_CC 0.74%, VSS 3.4% | runs/power_grid_and_bumps.rst |
 | WNS and hold in each mode at SS and FF, DRC, LVS, equivalence, IR by sign-off | the specification's | not run | |
 
-B3 is `signoff run --only lock,design,bench` and C1 `--only coverage` at `4a355bf`, B4 is
-`--only mutants` at `2cc83dc`, and M2 is `make model` at `0b927f3`.
+B3 is the bench of `make test` on a clean clone of `0b927f3`, C1 is `signoff run --only coverage`
+at `4a355bf`, B4 is `--only mutants` at `2cc83dc`, and M2 is `make model` at `0b927f3`.
 
 What is open:
 
