@@ -11,9 +11,9 @@ gds = "build/flow/results/asap7/pastoral_otc/base/6_final.gds"
 # Each bump feeds two M9 straps of its rail under its 16 um pad. The sites lie on the 48 um
 # array, and the VDD_CC sites stand only over the region.
 [power]
-sources.VDD = [["M9", 88.50, 36.21], ["M9", 82.50, 36.21], ["M9", 232.50, 36.21], ["M9", 226.50, 36.21], ["M9", 40.50, 84.21], ["M9", 34.50, 84.21]]
-sources.VDD_CC = [["M9", 136.50, 36.21], ["M9", 130.50, 36.21], ["M9", 184.50, 36.21], ["M9", 178.50, 36.21], ["M9", 136.50, 84.21], ["M9", 130.50, 84.21], ["M9", 184.50, 84.21], ["M9", 178.50, 84.21]]
-sources.VSS = [["M9", 37.50, 36.21], ["M9", 31.50, 36.21], ["M9", 85.50, 84.21], ["M9", 79.50, 84.21], ["M9", 229.50, 84.21], ["M9", 223.50, 84.21]]
+sources.VDD = [["M9", 81.50, 36.21], ["M9", 75.50, 36.21], ["M9", 225.50, 36.21], ["M9", 219.50, 36.21], ["M9", 33.50, 84.21], ["M9", 27.50, 84.21]]
+sources.VDD_CC = [["M9", 129.50, 36.21], ["M9", 123.50, 36.21], ["M9", 177.50, 36.21], ["M9", 171.50, 36.21], ["M9", 129.50, 84.21], ["M9", 123.50, 84.21], ["M9", 177.50, 84.21], ["M9", 171.50, 84.21]]
+sources.VSS = [["M9", 30.50, 36.21], ["M9", 24.50, 36.21], ["M9", 78.50, 84.21], ["M9", 72.50, 84.21], ["M9", 222.50, 84.21], ["M9", 216.50, 84.21]]
 
 [[macro]]
 name = "fakeram_256x64"
