@@ -183,14 +183,12 @@ module otc_regbank
   logic command_write_q;
   logic [11:2] command_address_q;
   logic [31:0] command_data_q;
-  logic command_fault_pop_q;             // write to FAULT_POP, decoded at capture
 
   always_ff @(posedge clk) begin
     if (capture) begin
       command_write_q <= reg_write;
       command_address_q <= reg_address;
       command_data_q <= reg_write_data;
-      command_fault_pop_q <= reg_write && reg_address == ADDRESS_FAULT_POP;
     end
   end
 
@@ -354,8 +352,19 @@ module otc_regbank
   end
 
   // FAULT LOG ACCESS
-  // The pop reaches the clock gates of the fault log, so its address is decoded at capture.
-  assign fault_pop = access && command_fault_pop_q;
+  // The pop reaches the clock gates of the fault log, so it is registered and acts one cycle
+  // after the access, long before the acknowledge can reach APB.
+  logic fault_pop_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fault_pop_q <= 1'b0;
+    end else begin
+      fault_pop_q <= write_strobe && command_address_q == ADDRESS_FAULT_POP;
+    end
+  end
+
+  assign fault_pop = fault_pop_q;
   assign fault_status_read = read_strobe && command_address_q == ADDRESS_FAULT_STATUS;
 
   // READ DATA
