@@ -99,3 +99,22 @@ repaired in a bounded way, so that the pass reaches routing:
 - the unbounded setup repair at global routing ran for 20 minutes at a flat -304 ps and was
   stopped. From ``45b17db`` it is bounded like the repair after the tree, and R2's routing stage
   ran again with that hook.
+
+Global routing found no overflow, with 608,983 um of wire on 69,520 nets::
+
+  M2              573554        233741           40.75%             0 /  0 /  0
+  M3              695117        294441           42.36%             0 /  0 /  0
+  M4              592749        163881           27.65%             0 /  0 /  0
+
+Detailed routing was the wall. Its first pass over the whole block took 78 minutes on eight
+threads while other runs shared the machine, and 40 minutes on twelve, and left 30,203
+violations (23,080 at its end, before the checker's count)::
+
+  [INFO DRT-0199]   Number of violations = 30203.
+
+The first run was stopped in its second pass to free memory (36 GB). The second was limited to
+``DETAILED_ROUTE_END_ITERATION = 1`` so as to stream a GDS early, but that count still runs the
+second pass, and the session ended before it did. R2 therefore gives no routed database, and no
+sign-off run has been made on it. Before the next pass we will take the routing settings of the
+closing notes for a flat block of this size (global-route layer adjustments that spread M2 and
+M3) and judge them at global routing.

@@ -33,6 +33,7 @@ module miss_tb;
   endtask
 
   // DESIGN UNDER TEST
+  logic alloc_request;
   logic alloc_valid;
   alloc_t alloc;
   logic lookup_valid;
@@ -292,6 +293,7 @@ module miss_tb;
   assign request_ready = !hold && pending.size() != 0 && in_flight + 1 <= int'(mq_free_count);
   assign mq_slot_grant = mq_slot_valid && (!request_ready || last_request || coin);
 
+  assign alloc_request = stage[5].kind == SLOT_REQUEST;
   assign alloc_valid = stage[5].kind == SLOT_REQUEST && stage[5].allocate;
   assign alloc = '{request: stage[5].request, tlb_hit: stage[5].tlb_hit, page: stage[5].page, own_needed: cc_on};
   assign lookup_valid = stage[5].kind == SLOT_OWN_LOOKUP;
