@@ -127,6 +127,15 @@ estimate.
      - not run
      - not run
      - 53.1%
+   * - P7
+     - ``c31f025``
+     - detailed placement, depth 12, outline for 53%, second RTL round
+     - -192.9
+     - -1.04
+     - not repaired
+     - not run
+     - not run
+     - 53%
    * - CT1
      - ``f1a1db5`` on the P4 database
      - clock tree, before repair
@@ -249,3 +258,22 @@ so P6 has no overflow figure.
 A query of P5 found 49 of the 157 inferred clock gates with under 250 ps of enable slack at
 placement, which the clock tree turns into misses (First clock trees). The second RTL round
 takes them on.
+
+P7
+--
+
+The second RTL round (``0583820`` to ``c31f025``) registers the write decisions of the
+large-page TLB, the walk path, the miss queue's allocation and the egress store, so that every
+inferred clock gate outside PD_CC has at least 300 ps of enable slack at placement with ideal
+clocks (the worst +295 and +316 ps are two gates of the ownership walker). It also loads the
+page TLB's way result only on request slots, and the ingress opens 260 cycles after ``rst_n``,
+as the specification derives. P7 placed it at ``c31f025`` in the outline of P6. Before
+legalization the worst slack was +20.5 ps with no negative endpoint. After it the worst was
+-192.9 ps (TNS -1.04 ns), on 15 endpoints, all inside PD_CC (the replacement bits' early copy,
+the touched way, the way compare and the ownership macros' enables).
+
+A comparison of P7's database before and after legalization found 3,045 cells moved more than
+20 um, up to 47 um, nearly all of PD_CC. Global placement had left them in the macros' 2 um
+halos and in the 2 um gap between the backs of the region's middle pair, where there are no
+rows, and in a few cases above the fence. P8 puts a placement blockage over each macro with its
+halo (``flow/floorplan.tcl``) and was started at the end of the session.

@@ -19,7 +19,8 @@ stand in two facing columns in the west half.
 
 The block is **not signed off**, and the RTL is **not frozen**. The flow now runs from RTL to
 GDS (`make final`), and its first full pass (R2) reached detailed routing. No whole sign-off run
-has been made yet. Each figure below names its run, and runs/index.rst gives each run's commit.
+has been made yet. Each figure below names its run, and the run table (Runs, in `runs/`) gives each run's commit.
+Every check that is not met stands in `signoff/pending` with its figure or reason.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -31,13 +32,13 @@ has been made yet. Each figure below names its run, and runs/index.rst gives eac
 | protocol models | no error | pipeline model 7,847,018 states (M2), message model as in M1 | M1, M2 |
 | cells at synthesis | about 50,000 placed | 51,474 at depth 12 | S4 |
 | placed cells | about 50,000 | 50,245 and 8 macros at depth 12 | P5 |
-| setup WNS at SS, placed, ideal clocks | about -47 ps or better | -1.4 ps in the earlier outline (P5), -217.9 ps in the outline for 53% (P6) | P5, P6 |
+| setup WNS at SS, placed, ideal clocks | about -47 ps or better | -192.9 ps after legalization, +20.5 ps before it (P7); -1.4 ps in the earlier outline (P5) | P7, P5 |
 | utilization | 53% | 53.1% (P6) | P6 |
 | SLVT share | at most 28% of cells | 7.8% (`make check-slvt`, depth 16) | P4 |
 | setup WNS at SS after the clock tree | 0 | -307.7 ps, depth 16 | R2 |
 | hold WNS at FF after the clock tree | 0 | +10.0 ps, with 8,445 hold buffers, depth 16 | R2 |
 | global routing overflow | none | 0, depth 16 | R2 |
-| static IR drop | 2.4% at the workload's power | estimate at 15% activity: VDD 2.0%, VDD_CC 0.74%, VSS 3.4% | runs/power_grid_and_bumps.rst |
+| static IR drop | 2.4% at the workload's power | estimate at 15% activity: VDD 2.0%, VDD_CC 0.74%, VSS 3.4% | Power grid and bumps |
 | WNS and hold in each mode at SS and FF, DRC, LVS, equivalence, IR by sign-off | the specification's | not run | |
 
 B3 is the bench of `make test` on a clean clone of `0b927f3`, C1 is `signoff run --only coverage`
@@ -46,19 +47,21 @@ at `4a355bf`, B4 is `--only mutants` at `2cc83dc`, and M2 is `make model` at `0b
 What is open:
 
 - The clock tree leaves every inferred clock gate's clock pin 200 to 300 ps ahead of the
-  registers that launch its enable, and the enables of the miss-queue entries, the large-page
-  TLB, the page walker, the sector port and the page-walk cache are too late for that
-  (runs/clock_tree_first.rst). The second RTL timing round takes them on, with the region's
-  replacement update of P6 and the miss queue's empty flag.
-- P6, in the outline for 53%, is 218 ps short at placement, where P5 in the larger outline was
-  1.4 ps short. Both legalized only with a search of 100 x 50 um.
+  registers that launch its enable (run record First clock trees). The second RTL round gave
+  every enable outside PD_CC at least 300 ps of slack at placement (P7). Two gates of the
+  ownership walker are left at +295 and +316 ps.
+- In the outline for 53% the second RTL round (P7, `c31f025`) meets timing before legalization
+  (+20.5 ps) and misses by 192.9 ps after it, all inside PD_CC. Global placement leaves about
+  3,000 region cells in the macros' halos and in the gap between the backs of the middle pair,
+  where there are no rows, and legalization moves them up to 100 um. A placement blockage over
+  each macro and its halo is the fix under trial (P8, not yet landed).
 - The first full pass (R2, depth 16) stopped in detailed routing for time, so hold and setup
   after routing, DRC, LVS and the whole sign-off run in all three modes at SS and FF are still
   to be made, and signoff/pending does not exist yet.
-- The VSS drop estimate is over its limit (runs/power_grid_and_bumps.rst). The sign-off's figure
+- The VSS drop estimate is over its limit (run record Power grid and bumps). The sign-off's figure
   at the workload's activity is still to come.
-- The four-state netlist simulations pass on the placed depth-16 netlist, but the reset run
-  fails on a placed netlist of the newer RTL, from walk-cache registers without reset.
+- The four-state netlist simulations pass on placed netlists (all four on depth 16; reset and
+  power on P7's netlist), not yet on a final netlist.
 - Three mutants survive that no test of the ports can reach (the parity counter's high bits,
   the verdict key's reset value and the region clock gate's test enable), and the control draw
   leaves the power sequencer's UP_RESET decode and the replacement touch.
