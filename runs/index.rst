@@ -275,5 +275,16 @@ the touched way, the way compare and the ownership macros' enables).
 A comparison of P7's database before and after legalization found 3,045 cells moved more than
 20 um, up to 47 um, nearly all of PD_CC. Global placement had left them in the macros' 2 um
 halos and in the 2 um gap between the backs of the region's middle pair, where there are no
-rows, and in a few cases above the fence. P8 puts a placement blockage over each macro with its
-halo (``flow/floorplan.tcl``) and was started at the end of the session.
+rows, and in a few cases above the fence. Many of the far moves start in the compare channels,
+which global placement fills beside the macro pins while the region as a whole holds its cells
+at under 30% of its free area.
+
+P8 put a placement blockage over each macro with its halo, on the RTL of ``c31f025``. Global
+placement then stopped at once::
+
+  [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an
+  invalid step length (Inf or NaN).
+
+The blockages overlap the macros, and those of the middle pair overlap each other across the
+2 um gap. The change was not kept. The next attempt keeps the blockages off the macros and off
+each other, and a lower density target inside the channels may be needed as well.

@@ -53,8 +53,9 @@ What is open:
 - In the outline for 53% the second RTL round (P7, `c31f025`) meets timing before legalization
   (+20.5 ps) and misses by 192.9 ps after it, all inside PD_CC. Global placement leaves about
   3,000 region cells in the macros' halos and in the gap between the backs of the middle pair,
-  where there are no rows, and legalization moves them up to 100 um. A placement blockage over
-  each macro and its halo is the fix under trial (P8, not yet landed).
+  where there are no rows, and crowds the compare channels, so legalization moves them up to
+  47 um. A blockage over each macro and its halo made global placement diverge (P8), and the
+  fix is still open.
 - The first full pass (R2, depth 16) stopped in detailed routing for time, so hold and setup
   after routing, DRC, LVS and the whole sign-off run in all three modes at SS and FF are still
   to be made, and signoff/pending does not exist yet.
