@@ -136,6 +136,15 @@ estimate.
      - not run
      - not run
      - 53%
+   * - P8
+     - ``c31f025`` with macro blockages
+     - global placement, stopped (GPL-0305)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - CT1
      - ``f1a1db5`` on the P4 database
      - clock tree, before repair
