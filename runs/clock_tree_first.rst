@@ -114,7 +114,7 @@ violations (23,080 at its end, before the checker's count)::
 
 The first run was stopped in its second pass to free memory (36 GB). The second was limited to
 ``DETAILED_ROUTE_END_ITERATION = 1`` so as to stream a GDS early, but that count still runs the
-second pass, and the session ended before it did. R2 therefore gives no routed database, and no
+second pass, which was stopped too, to leave the machine to the CI run before landing. R2 therefore gives no routed database, and no
 sign-off run has been made on it. Before the next pass we will take the routing settings of the
 closing notes for a flat block of this size (global-route layer adjustments that spread M2 and
 M3) and judge them at global routing.
