@@ -101,4 +101,4 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`.
+Build results go to `build/`. On a clean clone of `9bb0f3f`, `make test` (as CI runs it) passed in 19 minutes.
