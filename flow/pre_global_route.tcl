@@ -9,3 +9,14 @@ proc ::repair_timing_helper { args } {
   }
   ::otc_stock_repair_timing_helper {*}$args
 }
+
+# LAYER ADJUSTMENTS
+# The first full pass routed globally without overflow at the platform's flat 0.25, with M2
+# and M3 at 41 and 42%, but its first detailed-routing pass took 42 minutes and left 30,203
+# violations, most of them shorts on M2 and spacing on M4 (clock-tree record, R2). Lower
+# layers get less of their capacity, so that global routing moves wires upwards and leaves
+# the pin-access layers room. The placer never reads these: they are set only here.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.2
