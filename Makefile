@@ -32,10 +32,10 @@ SYNTH_INPUTS = $(wildcard design.json rtl/*.sv rtl/*.svh constraints/*.sdc flow/
   flow/synth/* flow/config.mk flow/mq_depth.sv) $(DESIGN_CONFIG)
 FLOORPLAN_INPUTS = $(wildcard flow/floorplan.tcl flow/bumps.tcl flow/pdn.tcl flow/post_pdn.tcl \
   flow/cc_supply.tcl flow/post_floorplan.tcl flow/scan/*)
-PLACE_INPUTS = $(wildcard flow/post_global_place.tcl flow/cc_fence.tcl \
+PLACE_INPUTS = $(wildcard flow/post_global_place.tcl flow/cc_fence.tcl flow/region_hooks.tcl flow/cc_legalize.tcl \
   flow/post_detail_place.tcl flow/scan/*)
-CTS_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_supply.tcl flow/pre_cts.tcl flow/post_cts.tcl)
-ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_supply.tcl flow/pre_global_route.tcl)
+CTS_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_supply.tcl flow/pre_cts.tcl flow/post_cts.tcl)
+ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_supply.tcl flow/pre_global_route.tcl)
 FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl)
 
 KEY_synth := $(call digest,$(SYNTH_INPUTS)) $(MQ_DEPTH)

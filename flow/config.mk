@@ -42,9 +42,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cc_fence.tcl
-# At 12 entries legalization finds no site within the default 27 um for a few cells of PD_CC,
-# although the region holds its cells at under 40% of its free area. The search is widened.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_hooks.tcl
+# Legalization runs in two steps, PD_CC's cells and then the others (cc_legalize.tcl). Cells
+# that global placement leaves between the backs of the middle ownership pair moved up to
+# 26 um to the nearest row (run D1), close to the default search of 27 um, so the search
+# stays wide.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 50}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export FLOW_SDC_FILES = $(SDC_FILE)

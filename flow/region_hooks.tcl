@@ -4,12 +4,13 @@
 # global connection the supply script gives the region's cells VDD_CC again, since the
 # connection rules go by name and would put joined buffers and fill back on VDD.
 set ::otc_flow_dir [file dirname [file normalize [info script]]]
+source [file join $::otc_flow_dir cc_legalize.tcl]
 
 if {[info commands ::otc_stock_detailed_placement] eq ""} {
   rename ::detailed_placement ::otc_stock_detailed_placement
   proc ::detailed_placement { args } {
     source [file join $::otc_flow_dir cc_fence.tcl]
-    ::otc_stock_detailed_placement {*}$args
+    otc_legalize {*}$args
   }
 
   rename ::global_connect ::otc_stock_global_connect
