@@ -73,5 +73,5 @@ proc otc_legalize { args } {
   if {$status} {
     error "Legalization outside PD_CC failed: $message"
   }
-  utl::info FLW 940 "Legalized [llength $members] cells of PD_CC and [llength $others] others in two steps."
+  utl::info FLW 970 "Legalized [llength $members] cells of PD_CC and [llength $others] others in two steps."
 }

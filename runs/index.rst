@@ -145,6 +145,15 @@ estimate.
      - 
      - 
      - 
+   * - D1
+     - ``b24debf`` legalization on P7's global placement
+     - detailed placement, depth 12, outline for 53%
+     - -19.2
+     - -0.038
+     - not repaired
+     - not run
+     - not run
+     - 53%
    * - CT1
      - ``f1a1db5`` on the P4 database
      - clock tree, before repair
@@ -297,3 +306,51 @@ placement then stopped at once::
 The blockages overlap the macros, and those of the middle pair overlap each other across the
 2 um gap. The change was not kept. The next attempt keeps the blockages off the macros and off
 each other, and a lower density target inside the channels may be needed as well.
+
+D1
+--
+
+D1 legalized P7's database again (``3_4_place_resized.odb`` of ``c31f025``, four threads) with
+the two-step legalization of ``b24debf`` (``flow/cc_legalize.tcl``). It found the cause of P6's
+and P7's losses in the stock legalizer: it places a fence's cells one by one near their global
+placement, but as soon as one of them finds no free site within its search window it throws
+all of them out and packs them again from the fence's corners ("brick" placement). After P7's
+legalization the compare channel between the west pair held 13% of its row area, against
+about half before it, and the fence's top and bottom strips were packed to 90 to 100%. In D1 the
+region's cells are legalized first, with the group parted from its fence for that step and the
+core outside the fence blocked, while every other cell stands fixed; then every other cell,
+with the region's cells fixed::
+
+  PD_CC step:   7,365 cells, average displacement 0.3 um, max 26.0 um, delta HPWL 3%
+  other step:  43,849 cells, average displacement 0.2 um, max  3.1 um, delta HPWL 3%
+  P7 (stock):  51,214 cells, total displacement 137,968 um, max 47.1 um, delta HPWL 34%
+
+``scripts/placement_report.tcl`` on D1's placed database (ideal clocks, SS)::
+
+  worst slack max -19.16
+  tns max -37.68
+  u_cc.u_own_cache.plru_early_q[1]_reg/D   -19.16 (VIOLATED)
+  u_cc.u_own_cache.plru_early_q[0]_reg/D   -18.52 (VIOLATED)
+
+Both misses are the read of the 256-set replacement state by ``next_set`` (a buffered fan-out
+of 26 and then an eight-level AND-OR tree). The stage paths of R11:
+
+.. list-table:: Stage paths on D1
+   :header-rows: 1
+
+   * - path
+     - worst endpoint
+     - slack (ps)
+   * - stage 2 into the ownership macros
+     - ``u_cc.u_own_cache.u_way3.u_ram/ce_in``
+     - +32.0
+   * - stage 4 into the way compare registers
+     - ``u_cc.u_own_resolve.own_hit_q_reg/D``
+     - +177.5
+   * - stage-4 results through the clamps into stage 5
+     - ``u_miss_queue.mq_empty_reg/D``
+     - +293.8
+
+The cells of the region that move furthest (26 um) are those that global placement leaves in
+the 2 um gap between the backs of the middle pair, where the nearest rows lie above and below
+the macros. The congestion section of the report was not run on D1.
