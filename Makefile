@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = $(wildcard flow/floorplan.tcl flow/bumps.tcl flow/pdn.tcl flo
   flow/cc_supply.tcl flow/post_floorplan.tcl flow/scan/*)
 PLACE_INPUTS = $(wildcard flow/post_global_place.tcl flow/cc_fence.tcl flow/region_hooks.tcl flow/cc_legalize.tcl \
   flow/post_detail_place.tcl flow/scan/*)
-CTS_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_supply.tcl flow/pre_cts.tcl flow/post_cts.tcl)
+CTS_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/clock_balance.tcl flow/cc_supply.tcl flow/pre_cts.tcl flow/post_cts.tcl)
 ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_supply.tcl flow/pre_global_route.tcl)
 FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl)
 

@@ -64,6 +64,10 @@ set ::env(CONSTRAINTS_DIR) $::env(OTC_CONSTRAINTS_DIR)
 source $::env(OTC_FLOW_SDC)
 estimate_parasitics -placement
 
+# CLOCK GATES
+source [file join [file dirname [info script]] clock_balance.tcl]
+otc_balance_gates clk
+
 # TIMING REPAIR
 # Setup repair stops after a fixed number of moves, since the tree's skew leaves more than it
 # can mend here. Hold is repaired in full.
