@@ -96,7 +96,8 @@ First review
      - high
      - Stage-4 results are registered inside the region and allocation moves to stage 5.
        Latency stays at 6 cycles.
-     - placed timing at SS (runs P1 and P2), with the stage-2 and stage-4 paths reported by name
+     - placed timing at SS (runs P1, P2, P6 and D1), with the stage-2 and stage-4 paths reported
+       by name; on D1 they have +32.0, +177.5 and +293.8 ps (through the clamps)
    * - R12
      - Four ownership macros at 3.5 mW and the region's logic on two VDD_CC bumps drop 2.3 to
        4.7%, against 2.4% at the workload's power.

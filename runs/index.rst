@@ -145,6 +145,15 @@ estimate.
      - 
      - 
      - 
+   * - F1
+     - ``9d71e87`` on P7's placed database
+     - global routing, stopped (overflow)
+     - -127.6 after the tree
+     - 
+     - +10.0 at FF after the tree
+     - not removed in 30 extra iterations
+     - not run
+     - 6,473 hold buffers
    * - D1
      - ``b24debf`` legalization on P7's global placement
      - detailed placement, depth 12, outline for 53%
@@ -354,3 +363,16 @@ of 26 and then an eight-level AND-OR tree). The stage paths of R11:
 The cells of the region that move furthest (26 um) are those that global placement leaves in
 the 2 um gap between the backs of the middle pair, where the nearest rows lie above and below
 the macros. The congestion section of the report was not run on D1.
+
+F1
+--
+
+F1 took P7's placed database (``c31f025`` RTL, the stock legalizer) through the clock tree and
+into global routing at ``9d71e87``, whose global routing gives M2 to M7 layer adjustments of
+0.5, 0.4, 0.3 and 0.2 in place of the platform's flat 0.25. After the tree and its repair the
+worst setup slack at SS was -127.6 ps, and hold at FF ended at +10.0 ps with 6,473 hold
+buffers. Global routing then found overflow and had not removed it after 30 extra iterations
+and part of a second round (about 60 minutes), with the non-default rules of the clock roots
+dropped to make room. The run was stopped there. F1's placement carries P7's packed fence
+edges (90 to 100% density); the same adjustments on D1's placement (F2) cleared their overflow
+in two extra iterations.

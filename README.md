@@ -9,11 +9,12 @@ or with a fault. Misses wait in a 12-entry miss queue served by a page-table wal
 ownership walker over one 256-bit sector read port. The ownership side runs on the switched
 supply VDD_CC in its own fenced region. The block is one flat ASAP7 level at 1.06 GHz (SS).
 
-![Placed layout](runs/placed_p3.png)
+![Placed layout](runs/placed_d1.png)
 
-The picture is the placed database of run P3 (commit `5fbc65e`, depth 16, the earlier outline).
-The PD_CC region with the four ownership macros is east of centre, and the four page-TLB macros
-stand in two facing columns in the west half.
+The picture is the placed database of run D1 (the two-step legalization of `b24debf` on the RTL
+of `c31f025`, depth 12, the outline for 53%). The PD_CC region (cells in cyan) with the four
+ownership macros in one row is east of centre, and the four page-TLB macros stand in two facing
+columns in the west half.
 
 ## Status
 
@@ -30,11 +31,12 @@ Every check that is not met stands in `signoff/pending` with its figure or reaso
 | coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | C1 |
 | mutants caught | 26 of 30 drawn, 14 of 20 in control | 27 of 30, 18 of 20 | B4 |
 | protocol models | no error | pipeline model 7,847,018 states (M2), message model as in M1 | M1, M2 |
-| cells at synthesis | about 50,000 placed | 51,474 at depth 12 | S4 |
-| placed cells | about 50,000 | 50,245 and 8 macros at depth 12 | P5 |
-| setup WNS at SS, placed, ideal clocks | about -47 ps or better | -192.9 ps after legalization, +20.5 ps before it (P7); -1.4 ps in the earlier outline (P5) | P7, P5 |
-| utilization | 53% | 53.1% (P6) | P6 |
-| SLVT share | at most 28% of cells | 7.8% (`make check-slvt`, depth 16) | P4 |
+| cells at synthesis | about 50,000 placed | 58,180 at the first synthesis (depth 16, S1); 51,474 at depth 12 | S1, S4 |
+| placed cells | about 50,000 | 51,214 and 8 macros at depth 12 (`make check-size`) | D1 |
+| setup WNS at SS, placed, ideal clocks | about -47 ps or better | -19.2 ps, TNS -0.038 ns | D1 |
+| stage paths of R11, placed | named | stage 2 into the ownership macros +32.0 ps, stage-4 way compare +177.5 ps, stage-4 results through the clamps +293.8 ps | D1 |
+| utilization | 53% | 53.30% (`make check-utilization`) | D1 |
+| SLVT share | at most 28% of cells | 7.9%, 4,066 of 51,214 (`make check-slvt`) | D1 |
 | setup WNS at SS after the clock tree | 0 | -307.7 ps, depth 16 | R2 |
 | hold WNS at FF after the clock tree | 0 | +10.0 ps, with 8,445 hold buffers, depth 16 | R2 |
 | global routing overflow | none | 0, depth 16 | R2 |
@@ -50,12 +52,11 @@ What is open:
   registers that launch its enable (run record First clock trees). The second RTL round gave
   every enable outside PD_CC at least 300 ps of slack at placement (P7). Two gates of the
   ownership walker are left at +295 and +316 ps.
-- In the outline for 53% the second RTL round (P7, `c31f025`) meets timing before legalization
-  (+20.5 ps) and misses by 192.9 ps after it, all inside PD_CC. Global placement leaves about
-  3,000 region cells in the macros' halos and in the gap between the backs of the middle pair,
-  where there are no rows, and crowds the compare channels, so legalization moves them up to
-  47 um. A blockage over each macro and its halo made global placement diverge (P8), and the
-  fix is still open.
+- Placed timing (issue 2) is met within the specification's 5%: P7 lost 213 ps in the stock
+  legalizer, which packs a fence's cells from its corners as soon as one of them finds no
+  site in its window. The two-step legalization (`flow/cc_legalize.tcl`, run D1) keeps every
+  cell near its global placement, and the same RTL places at -19.2 ps. The two worst paths
+  are the read of the 256-set replacement state in the ownership cache.
 - The first full pass (R2, depth 16) stopped in detailed routing for time, so hold and setup
   after routing, DRC, LVS and the whole sign-off run in all three modes at SS and FF are still
   to be made, and signoff/pending does not exist yet.
