@@ -154,6 +154,24 @@ estimate.
      - not removed in 30 extra iterations
      - not run
      - 6,473 hold buffers
+   * - F2
+     - ``b24debf`` on D1's placed database
+     - detailed routing, stopped in its second pass
+     - -52.5 at global routing
+     - 
+     - -38.5 at FF at global routing
+     - 0
+     - 23,097 router violations after the first pass
+     - 851 hold buffers
+   * - F3
+     - ``aa23930`` on D1's placed database
+     - global routing
+     - -5.9 at global routing
+     - 
+     - +0.7 at FF at global routing
+     - 0
+     - not run
+     - 1,000 hold buffers
    * - D1
      - ``b24debf`` legalization on P7's global placement
      - detailed placement, depth 12, outline for 53%
@@ -376,3 +394,67 @@ and part of a second round (about 60 minutes), with the non-default rules of the
 dropped to make room. The run was stopped there. F1's placement carries P7's packed fence
 edges (90 to 100% density); the same adjustments on D1's placement (F2) cleared their overflow
 in two extra iterations.
+
+F2
+--
+
+F2 is D1's placed database (RTL of ``c31f025``) through the clock tree, global routing and
+detailed routing at ``b24debf`` on eight threads. Global routing with the new layer
+adjustments removed its overflow in two extra iterations (M2 44.2%, M3 44.8%). The first
+detailed-routing pass took 69 minutes (peak 33.5 GB) and left 23,097 violations, against
+30,203 in R2::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    372      0    285      0     48      0     32      0
+  EOL                  0    793      0    264      0    194      0     11      0      1      0      3
+  Metal Spacing       54    432      0   3061      0    392      0    217      0     25      0     11
+  Recheck             16   3557      0   2516      0    917      0    159      0     14      0      2
+  Short                0   1359     49    676     55    338     43    246      3     90      4     12
+  eolKeepOut           0   5094      0    737      0    922      0     78      0     15      0      0
+
+The second pass reached 10% in 8.6 minutes, which puts the pass at about 85 minutes, and F2
+was stopped there so that F3, with the better clock tree, could take the machine. Most
+violations lie on M2 and M3. One cause still to be tested is the power grid: a via stack from
+the M2 rails up to the M5 straps stands every 0.54 um along each strap, with a strap every
+1.35 um, where the platform's stock grid has its M5 straps at twice that pitch. Neither that
+nor any other cause was tested in this session.
+
+F3
+--
+
+F3 is D1's placed database through the clock tree and global routing at ``aa23930``, which
+adds the clock-gate balance (``flow/clock_balance.tcl``) between the tree and its timing
+repair. On F2's tree, read at SS before repair, the ungated registers' median clock arrival
+was 653.8 ps (602 to 734 ps). The registers behind 41 of the inferred gates arrived 25 to
+95 ps before it, and the region's 975 registers, behind its own gate, 136 ps after it: that
+gate, an ICGx1 just south of the fence, drove its two subtree roots 56 and 89 um away. In F3
+the balance made the region's gate an ICGx3 (136 ps late to 18 ps late) and put 54 buffers
+ahead of 41 gates. Against F2, which differs only in that step:
+
+.. list-table:: F2 and F3 after the tree and after global routing
+   :header-rows: 1
+
+   * - 
+     - F2 (``b24debf``)
+     - F3 (``aa23930``)
+   * - after the tree and its repair: worst setup at SS / hold at FF
+     - 0.0 / -125.6 ps
+     - 0.0 / -50.2 ps
+   * - hold buffers after the tree
+     - 153
+     - 183
+   * - after global routing and its repair: worst setup / hold
+     - -52.5 / -38.5 ps
+     - -5.9 / +0.7 ps
+   * - hold buffers at global routing
+     - 698
+     - 817
+   * - global-routing overflow
+     - 0 (M2 44.2%, M3 44.8%)
+     - 0 (M2 44.2%, M3 44.5%)
+
+In both the worst setup endpoint after global routing is the region gate's test enable
+(``u_cc_clock_gate.u_icg/SE``). Hold repair after the tree stops in both with
+``RSZ-0064`` on scan-in pins (``u_cc.u_bist_cmp3.run_q_reg/SI``,
+``u_egress.head_q[84]_reg/SI``). F3 was not routed in detail in this session, since two
+detailed routers do not fit the machine's memory side by side; F2 was.

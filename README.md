@@ -18,10 +18,13 @@ columns in the west half.
 
 ## Status
 
-The block is **not signed off**, and the RTL is **not frozen**. The flow now runs from RTL to
-GDS (`make final`), and its first full pass (R2) reached detailed routing. No whole sign-off run
-has been made yet. Each figure below names its run, and the run table (Runs, in `runs/`) gives each run's commit.
-Every check that is not met stands in `signoff/pending` with its figure or reason.
+The block is **not signed off**. The RTL is **frozen at `c31f025`**, the RTL of every run from
+P7 on: a later RTL change needs a reason from a report, a review or a failing test. Placed
+timing at SS meets the specification's 5% (run D1). The flow runs from RTL to GDS
+(`make final`), but detailed routing has not yet converged on the full block (runs F2 and
+F3), so no whole sign-off run has been made. Each figure below names its run, and the run
+table (Runs, in `runs/`) gives each run's commit. Every check that is not met stands in
+`signoff/pending` with its figure or reason.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -37,9 +40,11 @@ Every check that is not met stands in `signoff/pending` with its figure or reaso
 | stage paths of R11, placed | named | stage 2 into the ownership macros +32.0 ps, stage-4 way compare +177.5 ps, stage-4 results through the clamps +293.8 ps | D1 |
 | utilization | 53% | 53.30% (`make check-utilization`) | D1 |
 | SLVT share | at most 28% of cells | 7.9%, 4,066 of 51,214 (`make check-slvt`) | D1 |
-| setup WNS at SS after the clock tree | 0 | -307.7 ps, depth 16 | R2 |
-| hold WNS at FF after the clock tree | 0 | +10.0 ps, with 8,445 hold buffers, depth 16 | R2 |
-| global routing overflow | none | 0, depth 16 | R2 |
+| setup WNS at SS after the clock tree and its repair | 0 | 0.0 ps | F3 |
+| hold WNS at FF after the clock tree and its repair | 0 | -50.2 ps, 183 hold buffers | F3 |
+| setup WNS at SS / hold WNS at FF after global routing and its repair | 0 | -5.9 ps / +0.7 ps, 817 more hold buffers | F3 |
+| global routing overflow | none | 0 (M2 44.2%, M3 44.5% of capacity) | F3 |
+| detailed routing | no violations | 23,097 router violations after the first pass (69 minutes); not converged | F2 |
 | static IR drop | 2.4% at the workload's power | estimate at 15% activity: VDD 2.0%, VDD_CC 0.74%, VSS 3.4% | Power grid and bumps |
 | WNS and hold in each mode at SS and FF, DRC, LVS, equivalence, IR by sign-off | the specification's | not run | |
 
@@ -48,22 +53,26 @@ at `4a355bf`, B4 is `--only mutants` at `2cc83dc`, and M2 is `make model` at `0b
 
 What is open:
 
-- The clock tree leaves every inferred clock gate's clock pin 200 to 300 ps ahead of the
-  registers that launch its enable (run record First clock trees). The second RTL round gave
-  every enable outside PD_CC at least 300 ps of slack at placement (P7). Two gates of the
-  ownership walker are left at +295 and +316 ps.
+- Detailed routing (issue 3). The first pass over the block takes about 70 minutes and leaves
+  about 23,000 violations, mostly on M2 and M3 (F2), and the second pass runs as long. F2 was
+  stopped in it, and no routed database has been made, so hold and setup after routing, DRC,
+  LVS, IR by sign-off and the whole sign-off run in all three modes at SS and FF are still to
+  be made. The power grid's dense via stacks from M2 to M5 are one cause still to be tested.
+- Clock tree. The tree builder clocked the region's 975 registers 136 ps after the ungated
+  ones (the region's gate, an ICGx1 outside the fence, drove 145 um of wire), and 41 gated
+  groups 25 to 95 ps before them. The clock-gate balance after the tree (`flow/clock_balance.tcl`,
+  F3) resizes the region's gate and delays the early gates; hold at FF after global routing
+  went from -38.5 to +0.7 ps and setup from -52.5 to -5.9 ps. Hold repair after the tree still
+  stops at -50.2 ps on scan-in pins (`RSZ-0064`).
 - Placed timing (issue 2) is met within the specification's 5%: P7 lost 213 ps in the stock
   legalizer, which packs a fence's cells from its corners as soon as one of them finds no
   site in its window. The two-step legalization (`flow/cc_legalize.tcl`, run D1) keeps every
   cell near its global placement, and the same RTL places at -19.2 ps. The two worst paths
   are the read of the 256-set replacement state in the ownership cache.
-- The first full pass (R2, depth 16) stopped in detailed routing for time, so hold and setup
-  after routing, DRC, LVS and the whole sign-off run in all three modes at SS and FF are still
-  to be made, and signoff/pending does not exist yet.
 - The VSS drop estimate is over its limit (run record Power grid and bumps). The sign-off's figure
   at the workload's activity is still to come.
 - The four-state netlist simulations pass on placed netlists (all four on depth 16; reset and
-  power on P7's netlist), not yet on a final netlist.
+  power on P7's netlist), not yet on a final netlist. The final netlist waits for routing.
 - Three mutants survive that no test of the ports can reach (the parity counter's high bits,
   the verdict key's reset value and the region clock gate's test enable), and the control draw
   leaves the power sequencer's UP_RESET decode and the replacement touch.
