@@ -45,7 +45,8 @@ First review
        simulation and stale entries in silicon after a core reset alone.
      - high
      - 256 clear slots write every TLB way invalid after ``rst_n`` with ``in_ready`` low.
-     - bench ``test=resets`` and ``test=reset_sweep``; four-state simulation (not written yet)
+     - bench ``test=resets`` and ``test=reset_sweep``; four-state reset simulation ``make x-reset``, passed on P7's placed
+       netlist and on F3R's final netlist
    * - R5
      - Ten misses to a new page share one page walk, and then each starts its own ownership
        walk. Ten reads and ten installs of one granule fill the set with copies.
@@ -82,14 +83,16 @@ First review
      - high
      - The project's own macro model has a plain write and an X read while disabled, and is
        named as the macro's model in every simulation.
-     - bench ``test=bist``; BIST on the final netlist (not run yet)
+     - bench ``test=bist``; BIST netlist simulation ``make bist-netlist``, passed on
+       a placed netlist and on F3R's final netlist
    * - R10
      - The sequencer's registers sit on a scan chain, so ``pwr_cc_req``, the clamp enable and
        the region reset toggle during shift.
      - medium
      - Those three registers are left out of the chains and hold while ``test_mode`` is high.
      - floorplan and scan check (sequencer registers out of every chain); bench ``test=power``
-       (the request holds through a core reset in test mode); scan flush simulation (not written yet)
+       (the request holds through a core reset in test mode); scan flush simulation ``make scan-flush``,
+       passed on a placed netlist and on F3R's final netlist
    * - R11
      - Allocation at stage 4 followed the ownership compare, a clamp and a trip out of the
        fence in one cycle, about 925 ps against 915 ps.
@@ -104,7 +107,7 @@ First review
      - high
      - The region covers a 2 x 2 block of bump sites, all VDD_CC. VDD and VSS sites follow the
        first IR estimate.
-     - IR estimate at placement; signoff ``ir``
+     - IR estimate at placement; signoff ``ir`` (SO1: VDD 1.18%, VDD_CC 0.52%, VSS 2.34%)
    * - R13
      - Two stacked ownership macros (84 um) do not fit an 85 um region with its channels.
      - high

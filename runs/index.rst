@@ -172,6 +172,15 @@ estimate.
      - 0
      - not run
      - 1,000 hold buffers
+   * - F3R
+     - ``aa23930`` from F3's global routing
+     - GDS after one detailed-routing pass (10 threads)
+     - -59.9 at SS by sign-off
+     - -0.160
+     - -11.6 at FF by sign-off
+     - 0
+     - 23,161 router violations; see SO1
+     - 61,417 cells, 57.18%
    * - D1
      - ``b24debf`` legalization on P7's global placement
      - detailed placement, depth 12, outline for 53%
@@ -458,3 +467,81 @@ In both the worst setup endpoint after global routing is the region gate's test 
 ``RSZ-0064`` on scan-in pins (``u_cc.u_bist_cmp3.run_q_reg/SI``,
 ``u_egress.head_q[84]_reg/SI``). F3 was not routed in detail in this session, since two
 detailed routers do not fit the machine's memory side by side; F2 was.
+
+F3R and SO1
+-----------
+
+F3R took F3 on from its global routing with ``DETAILED_ROUTE_END_ITERATION=0`` on ten threads,
+so that detailed routing stops after its first pass, and then through fill, the final report
+and the GDS (``6_final.gds``). The pass took 49 minutes and left 23,161 violations; the
+antenna check found none. The picture shows them as white crosses, spread over the always-on
+logic and thin inside PD_CC:
+
+.. image:: routed_f3.png
+
+SO1 is ``signoff run signoff/pastoral_otc.toml --record`` at ``6f6e676`` on F3R's final
+database and GDS, with ``-j 10``. Worst slack by mode and corner (ns), from each
+``timing/MODE/CORNER/sta.tsv``:
+
+.. list-table:: SO1 slack
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func_cc_on
+     - -0.0599
+     - +0.1597
+     - +0.2397
+     - -0.0023
+     - +0.0016
+     - -0.0116
+   * - func_cc_off
+     - -0.0599
+     - +0.1579
+     - +0.2404
+     - -0.0014
+     - +0.0016
+     - -0.0116
+   * - scan_shift
+     - +0.2123
+     - +0.4354
+     - +0.5591
+     - -0.0023
+     - +0.0016
+     - -0.0116
+
+Setup misses on 17 of 22,730 endpoints (TNS -0.160 ns), into ingress stage 0; hold misses on
+one input at SS (``in_va[40]``) and on four scan-in pins at FF. The items that passed: lock,
+placement, design, size, equivalence (compared with ``scan_en`` low), parasitics, corners,
+grid, macros, sdc, constrained, exceptions, power, bench, coverage and IR. IR by sign-off at
+the workload's activity, with the bump sites of ``[power]``: VDD 1.18%, VDD_CC 0.52% and VSS
+2.34% against 2.4%, with 41.0 mW on VDD and 26.9 mW on VDD_CC. The items that did not pass,
+each in ``signoff/pending``:
+
+- slack, as above; electrical: 59 pins over the 0.32 ns slew limit at SS, worst 0.356 ns;
+- clocks: port registers' clock arrivals up to 68 ps from their mean at SS (limit 47 ps, 21 of
+  487), and 47 clock pins at 80.7 ps of slew at TT (limit 60);
+- structure: ``mem_req_id[2]`` is a constant output and 82 inputs are unread, with no
+  ``[[allow]]`` entries yet;
+- lvs: 1,034 shorts, among them VDD to VDD_CC to VSS; drc: 15 rules broken in the 58 of 288
+  windows that the deck ran on; both follow from the router's open violations;
+- gatesim: every bench run on the synthesized and on the final netlist reports, at time 722,
+  one output with status 6 and an unknown tag, and passes otherwise;
+- crossings: the reset inputs matched no entry, because the entry for ``scan_shift`` could
+  match nothing (that mode is not searched). With that entry removed, ``--only crossings``
+  passed every item (C2, below), and the pending row went.
+
+The antenna, equivalence, parasitics, corners, grid, macros, power and IR items failed only
+because ``signoff/pending`` still held rows for them, under which nothing failed; those rows
+were removed. C2 is ``signoff run --only crossings`` on the same database after that change.
+
+The project's own checks on F3R's final database and netlist: ``make scan-flush``,
+``x-reset``, ``x-power`` and ``bist-netlist`` pass, after ``scripts/sim/region_cells.tcl``
+learned to leave out cells with no signal pin (fill, taps), which stand in no netlist. ``make
+check-slvt`` passes with 4,344 SLVT cells of 61,417 (7.1%); ``make check-utilization`` fails at
+57.18% against 53 +- 2% (53.30% at placement).

@@ -87,12 +87,6 @@ modes = ["func_cc_on", "func_cc_off"]
 reason = "outside reset pins, each into its own two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["scan_shift"]
-reason = "in shift the reset synchronizers are chain registers whose data pin scan_en deselects"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["pwr_cc_ack", "mbist_start"]
 reason = "outside pins: the power manager's acknowledge and the tester's BIST start"

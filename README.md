@@ -21,10 +21,12 @@ columns in the west half.
 The block is **not signed off**. The RTL is **frozen at `c31f025`**, the RTL of every run from
 P7 on: a later RTL change needs a reason from a report, a review or a failing test. Placed
 timing at SS meets the specification's 5% (run D1). The flow runs from RTL to GDS
-(`make final`), but detailed routing has not yet converged on the full block (runs F2 and
-F3), so no whole sign-off run has been made. Each figure below names its run, and the run
-table (Runs, in `runs/`) gives each run's commit. Every check that is not met stands in
-`signoff/pending` with its figure or reason.
+(`make final`), but detailed routing has not yet converged on the full block: each pass takes
+50 to 85 minutes (F2, F3R). The first whole sign-off run (SO1) was made on a layout whose
+detailed routing stopped after one pass (F3R), so its DRC and LVS figures are those of an
+unfinished routing. Each figure below names its run, and the run table (Runs, in `runs/`)
+gives each run's commit. Every check that is not met stands in `signoff/pending` with its
+figure or reason.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -44,20 +46,33 @@ table (Runs, in `runs/`) gives each run's commit. Every check that is not met st
 | hold WNS at FF after the clock tree and its repair | 0 | -50.2 ps, 183 hold buffers | F3 |
 | setup WNS at SS / hold WNS at FF after global routing and its repair | 0 | -5.9 ps / +0.7 ps, 817 more hold buffers | F3 |
 | global routing overflow | none | 0 (M2 44.2%, M3 44.5% of capacity) | F3 |
-| detailed routing | no violations | 23,097 router violations after the first pass (69 minutes); not converged | F2 |
-| static IR drop | 2.4% at the workload's power | estimate at 15% activity: VDD 2.0%, VDD_CC 0.74%, VSS 3.4% | Power grid and bumps |
-| WNS and hold in each mode at SS and FF, DRC, LVS, equivalence, IR by sign-off | the specification's | not run | |
+| detailed routing | no violations | 23,161 router violations after the first pass (49 minutes on 10 threads); not converged | F3R |
+| setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -59.9 / -59.9 / +212.3 ps; FF: +239.7 / +240.4 / +559.1 ps | SO1 |
+| hold WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -2.3 / -1.4 / -2.3 ps; FF: -11.6 ps in each | SO1 |
+| static IR drop by sign-off | 2.4% at the workload's power | VDD 1.18%, VDD_CC 0.52%, VSS 2.34% | SO1 |
+| equivalence, RTL to final netlist | equal | passed (with `scan_en` low) | SO1 |
+| DRC | clean | 15 rules broken in the 58 of 288 windows run, from unfinished routing | SO1 |
+| LVS | clean | 1,034 shorts, from unfinished routing | SO1 |
+| bench on the synthesized and final netlists | all pass | each run reports one bad output at time 722 and passes otherwise | SO1 |
+| cells, final | about 50,000 | 61,417 and 8 macros | F3R |
+| utilization, final | 53% | 57.18% (`make check-utilization` fails) | F3R |
+| SLVT share, final | at most 28% of cells | 7.1% (`make check-slvt`) | F3R |
+| netlist simulations on the final netlist | pass | scan flush, four-state reset, VDD_CC off/on/off and BIST pass | F3R |
 
 B3 is the bench of `make test` on a clean clone of `0b927f3`, C1 is `signoff run --only coverage`
 at `4a355bf`, B4 is `--only mutants` at `2cc83dc`, and M2 is `make model` at `0b927f3`.
 
 What is open:
 
-- Detailed routing (issue 3). The first pass over the block takes about 70 minutes and leaves
-  about 23,000 violations, mostly on M2 and M3 (F2), and the second pass runs as long. F2 was
-  stopped in it, and no routed database has been made, so hold and setup after routing, DRC,
-  LVS, IR by sign-off and the whole sign-off run in all three modes at SS and FF are still to
-  be made. The power grid's dense via stacks from M2 to M5 are one cause still to be tested.
+- Detailed routing (issue 3). The first pass over the block takes 50 to 70 minutes and leaves
+  about 23,000 violations, mostly on M2 and M3 (F2, F3R), and the second pass runs as long, so
+  the router has not converged in any run. SO1's DRC and LVS misses come from those open
+  violations. The power grid's dense via stacks from M2 to M5 are one cause still to be tested.
+- Sign-off SO1 on that layout: setup misses by 59.9 ps at SS on 17 endpoints of ingress stage 0,
+  hold by up to 11.6 ps at FF on scan-in pins, 59 pins over the slew limit, the clock's port
+  skew (68 ps against 47) and clock slew at TT (80.7 ps against 60), 82 unread inputs and one
+  constant output without `[[allow]]` entries, the gate-level bench's bad output at time 722,
+  and utilization at 57.18% after the tree and repair. Every item stands in `signoff/pending`.
 - Clock tree. The tree builder clocked the region's 975 registers 136 ps after the ungated
   ones (the region's gate, an ICGx1 outside the fence, drove 145 um of wire), and 41 gated
   groups 25 to 95 ps before them. The clock-gate balance after the tree (`flow/clock_balance.tcl`,
@@ -69,10 +84,6 @@ What is open:
   site in its window. The two-step legalization (`flow/cc_legalize.tcl`, run D1) keeps every
   cell near its global placement, and the same RTL places at -19.2 ps. The two worst paths
   are the read of the 256-set replacement state in the ownership cache.
-- The VSS drop estimate is over its limit (run record Power grid and bumps). The sign-off's figure
-  at the workload's activity is still to come.
-- The four-state netlist simulations pass on placed netlists (all four on depth 16; reset and
-  power on P7's netlist), not yet on a final netlist. The final netlist waits for routing.
 - Three mutants survive that no test of the ports can reach (the parity counter's high bits,
   the verdict key's reset value and the region clock gate's test enable), and the control draw
   leaves the power sequencer's UP_RESET decode and the replacement touch.
