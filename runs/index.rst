@@ -532,6 +532,12 @@ each in ``signoff/pending``:
   windows that the deck ran on; both follow from the router's open violations;
 - gatesim: every bench run on the synthesized and on the final netlist reports, at time 722,
   one output with status 6 and an unknown tag, and passes otherwise;
+- rtl: matching the RTL's registers to the final netlist's left 541 RTL registers and 448
+  netlist registers (names such as ``_83594_``) without a partner, and with them free 4,131 of
+  10,606 registers' next states, 128 macro inputs and three bits of ``mem_req_id`` were not
+  proved equal. The final netlist is proved equal to the synthesized one (equiv);
+- mutants passed: the survivors are the three of the all-draw and two of the control draw
+  that the README lists;
 - crossings: the reset inputs matched no entry, because the entry for ``scan_shift`` could
   match nothing (that mode is not searched). With that entry removed, ``--only crossings``
   passed every item (C2, below), and the pending row went.

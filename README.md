@@ -50,7 +50,8 @@ figure or reason.
 | setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -59.9 / -59.9 / +212.3 ps; FF: +239.7 / +240.4 / +559.1 ps | SO1 |
 | hold WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -2.3 / -1.4 / -2.3 ps; FF: -11.6 ps in each | SO1 |
 | static IR drop by sign-off | 2.4% at the workload's power | VDD 1.18%, VDD_CC 0.52%, VSS 2.34% | SO1 |
-| equivalence, RTL to final netlist | equal | passed (with `scan_en` low) | SO1 |
+| equivalence, synthesized to final netlist | equal | passed (with `scan_en` low) | SO1 |
+| RTL to final netlist | matched | 541 RTL registers without a partner; 4,131 next states not proved | SO1 |
 | DRC | clean | 15 rules broken in the 58 of 288 windows run, from unfinished routing | SO1 |
 | LVS | clean | 1,034 shorts, from unfinished routing | SO1 |
 | bench on the synthesized and final netlists | all pass | each run reports one bad output at time 722 and passes otherwise | SO1 |
@@ -72,7 +73,9 @@ What is open:
   hold by up to 11.6 ps at FF on scan-in pins, 59 pins over the slew limit, the clock's port
   skew (68 ps against 47) and clock slew at TT (80.7 ps against 60), 82 unread inputs and one
   constant output without `[[allow]]` entries, the gate-level bench's bad output at time 722,
-  and utilization at 57.18% after the tree and repair. Every item stands in `signoff/pending`.
+  the match of the RTL to the final netlist (541 RTL registers without a partner, so 4,131
+  next states are not proved; the final netlist is proved equal to the synthesized one), and
+  utilization at 57.18% after the tree and repair. Every item stands in `signoff/pending`.
 - Clock tree. The tree builder clocked the region's 975 registers 136 ps after the ungated
   ones (the region's gate, an ICGx1 outside the fence, drove 145 um of wire), and 41 gated
   groups 25 to 95 ps before them. The clock-gate balance after the tree (`flow/clock_balance.tcl`,
