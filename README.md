@@ -125,4 +125,4 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `9bb0f3f`, `make test` (as CI runs it) passed in 19 minutes.
+Build results go to `build/`. On a clean clone of `b239e2c`, `make test` (as CI runs it) passed in 26 minutes.
