@@ -18,9 +18,10 @@ columns in the west half.
 
 ## Status
 
-The block is **not signed off**. The RTL is **frozen at `c31f025`**, the RTL of every run from
-P7 on: a later RTL change needs a reason from a report, a review or a failing test. Placed
-timing at SS meets the specification's 5% (run D1). The flow runs from RTL to GDS
+The block is **not signed off**. Closed: the trial netlist and its placement (issue 2), with
+placed timing at SS within the specification's 5% (D1). Open: the first full pass and sign-off
+(issue 3), whose misses are listed below. The RTL is **frozen at `c31f025`**, the RTL of every run from
+P7 on: a later RTL change needs a reason from a report, a review or a failing test. The flow runs from RTL to GDS
 (`make final`), but detailed routing has not yet converged on the full block: each pass takes
 50 to 85 minutes (F2, F3R). The first whole sign-off run (SO1) was made on a layout whose
 detailed routing stopped after one pass (F3R), so its DRC and LVS figures are those of an
