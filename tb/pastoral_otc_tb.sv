@@ -783,8 +783,10 @@ module pastoral_otc_tb;
     end
   endfunction
 
+  // Before the first core reset has acted, the outputs hold whatever the registers started with:
+  // the specification's reset takes effect two or three edges after the pin falls.
   function automatic void monitor_egress();
-    if (in_core_reset() || out_valid !== 1'b1) begin
+    if (!reset_acted || in_core_reset() || out_valid !== 1'b1) begin
       if (last_out_stalled && !in_core_reset() && core_reset_samples == 0)
         report_error("out_valid fell before out_ready took the result");
       last_out_stalled = 1'b0;
