@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFI
   $(if $(MQ_DEPTH),MQ_DEPTH=$(MQ_DEPTH))
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final signoff
+.PHONY: all synth floorplan place cts route eco final signoff
 all: place
 
 # STAGE KEYS
@@ -36,6 +36,7 @@ PLACE_INPUTS = $(wildcard flow/post_global_place.tcl flow/cc_fence.tcl flow/regi
   flow/post_detail_place.tcl flow/scan/*)
 CTS_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/clock_balance.tcl flow/cc_supply.tcl flow/pre_cts.tcl flow/post_cts.tcl)
 ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_supply.tcl flow/pre_global_route.tcl)
+ECO_INPUTS = $(wildcard flow/eco.tcl flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_fence.tcl flow/cc_supply.tcl)
 FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl)
 
 KEY_synth := $(call digest,$(SYNTH_INPUTS)) $(MQ_DEPTH)
@@ -43,7 +44,8 @@ KEY_floorplan := $(KEY_synth) $(call digest,$(FLOORPLAN_INPUTS))
 KEY_place := $(KEY_floorplan) $(call digest,$(PLACE_INPUTS)) $(DETAIL_PLACEMENT_ARGS)
 KEY_cts := $(KEY_place) $(call digest,$(CTS_INPUTS))
 KEY_route := $(KEY_cts) $(call digest,$(ROUTE_INPUTS))
-KEY_final := $(KEY_route) $(call digest,$(FINAL_INPUTS))
+KEY_eco := $(KEY_route) $(call digest,$(ECO_INPUTS))
+KEY_final := $(KEY_eco) $(call digest,$(FINAL_INPUTS))
 
 $(STAMPS)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -75,6 +77,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done $(call rerun_
 
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 # The stages after placement repair setup at the slow corner and hold at the fast one.
@@ -84,11 +87,18 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done $(call rerun_without,
 	$(ORFS_CORNERS) do-cts
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done $(call rerun_without,5_route.odb)
-	$(ORFS_CORNERS) do-route
+# The routed database is kept as the ECO's start, so that the ECO can run again alone.
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done $(call rerun_without,5_2_route_drt.odb)
+	$(ORFS_CORNERS) do-5_1_grt do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done $(call rerun_without,6_final.gds)
+$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done $(call rerun_without,5_route.odb)
+	$(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_CORNERS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done $(call rerun_without,6_final.gds)
 	$(ORFS_CORNERS) do-finish
 	$(ORFS_CORNERS) do-gds
 	touch $@

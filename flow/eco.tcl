@@ -1,0 +1,105 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] region_hooks.tcl]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Each corner reads the extracted file, since one read_spef serves only the first corner.
+proc otc_extract { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc otc_report { stage } {
+  puts "ECO $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+otc_extract 5_2_eco_before
+otc_report "before"
+
+# NET SIGNATURES
+# A net is routed again when any of its pins is new, gone or moved.
+proc otc_net_signatures { block } {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/$x/$y"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set before [otc_net_signatures $block]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# REPAIR
+# Hold is repaired at both corners with a small margin only, since every added buffer must be
+# routed here.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(OTC_CTS_SETUP_MOVES)
+repair_timing -hold -hold_margin $::env(OTC_ECO_HOLD_MARGIN)
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set locked {}
+dict for {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING OF CHANGED NETS
+set after [otc_net_signatures $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::info FLW 980 "$rerouted nets lose their wires and are routed again."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+global_connect
+
+otc_extract 5_2_eco_after
+otc_report "after"
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
