@@ -153,7 +153,7 @@ estimate.
      - +10.0 at FF after the tree
      - not removed in 30 extra iterations
      - not run
-     - 6,473 hold buffers
+     - 7,747 hold buffers
    * - F2
      - ``b24debf`` on D1's placed database
      - detailed routing, stopped in its second pass
@@ -162,7 +162,7 @@ estimate.
      - -38.5 at FF at global routing
      - 0
      - 23,097 router violations after the first pass
-     - 851 hold buffers
+     - 8,492 hold buffers
    * - F3
      - ``aa23930`` on D1's placed database
      - global routing
@@ -171,7 +171,7 @@ estimate.
      - +0.7 at FF at global routing
      - 0
      - not run
-     - 1,000 hold buffers
+     - 7,339 hold buffers
    * - F3R
      - ``aa23930`` from F3's global routing
      - GDS after one detailed-routing pass (10 threads)
@@ -450,19 +450,22 @@ ahead of 41 gates. Against F2, which differs only in that step:
      - 0.0 / -125.6 ps
      - 0.0 / -50.2 ps
    * - hold buffers after the tree
-     - 153
-     - 183
+     - 7,106
+     - 6,522
    * - after global routing and its repair: worst setup / hold
      - -52.5 / -38.5 ps
      - -5.9 / +0.7 ps
-   * - hold buffers at global routing
-     - 698
-     - 817
+   * - hold buffers after global routing
+     - 8,492
+     - 7,339
    * - global-routing overflow
      - 0 (M2 44.2%, M3 44.8%)
      - 0 (M2 44.2%, M3 44.5%)
 
-In both the worst setup endpoint after global routing is the region gate's test enable
+The hold buffers of F1, F2 and F3 are counted in each database by name (``hold*``). The
+repair's own message (``RSZ-0032``) gave 153 and 183 after the tree and 698 and 817 at global
+routing, and 6,473 for F1, which earlier versions of these tables took over. R2's figure is
+still that message's. In both the worst setup endpoint after global routing is the region gate's test enable
 (``u_cc_clock_gate.u_icg/SE``). Hold repair after the tree stops in both with
 ``RSZ-0064`` on scan-in pins (``u_cc.u_bist_cmp3.run_q_reg/SI``,
 ``u_egress.head_q[84]_reg/SI``). F3 was not routed in detail in this session, since two

@@ -44,8 +44,8 @@ figure or reason.
 | utilization | 53% | 53.30% (`make check-utilization`) | D1 |
 | SLVT share | at most 28% of cells | 7.9%, 4,066 of 51,214 (`make check-slvt`) | D1 |
 | setup WNS at SS after the clock tree and its repair | 0 | 0.0 ps | F3 |
-| hold WNS at FF after the clock tree and its repair | 0 | -50.2 ps, 183 hold buffers | F3 |
-| setup WNS at SS / hold WNS at FF after global routing and its repair | 0 | -5.9 ps / +0.7 ps, 817 more hold buffers | F3 |
+| hold WNS at FF after the clock tree and its repair | 0 | -50.2 ps, 6,522 hold buffers | F3 |
+| setup WNS at SS / hold WNS at FF after global routing and its repair | 0 | -5.9 ps / +0.7 ps, 7,339 hold buffers in all | F3 |
 | global routing overflow | none | 0 (M2 44.2%, M3 44.5% of capacity) | F3 |
 | detailed routing | no violations | 23,161 router violations after the first pass (49 minutes on 10 threads); not converged | F3R |
 | setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -59.9 / -59.9 / +212.3 ps; FF: +239.7 / +240.4 / +559.1 ps | SO1 |
