@@ -57,7 +57,8 @@ export FLOW_SDC_FILES = $(SDC_FILE)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Hold keeps a small margin only, since the ECO after routing mends what routing takes.
+export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 10
 
 # CLOCK TREE

@@ -119,8 +119,33 @@ foreach inst [$block getInsts] {
   dict lappend members $domain [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
 }
 
+# Registers behind one clock gate shift into each other, since the gates are scattered and the
+# tree skews their groups apart. In plain location order, half of F3's shifts changed group and
+# 3,147 scan inputs took hold buffers at FF. Grouping costs about 5% more wire in all.
+proc ::scan_group_order {order} {
+  set groups [dict create]
+  set sums [dict create]
+  set position 0
+  foreach inst $order {
+    set clock_net [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $clock_net $inst
+    dict incr sums $clock_net $position
+    incr position
+  }
+  set keys {}
+  dict for {clock_net insts} $groups {
+    lappend keys [list [expr {double([dict get $sums $clock_net]) / [llength $insts]}] $clock_net]
+  }
+  set grouped {}
+  foreach key [lsort -real -index 0 $keys] {
+    lappend grouped {*}[dict get $groups [lindex $key 1]]
+  }
+  return $grouped
+}
+
 # ORDER
-# Each domain is cut by x into chains of equal length, each of which is ordered by location.
+# Each domain is cut by x into chains of equal length, each of which is ordered by clock group
+# and location.
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set chain_members {}
 dict for {domain indices} $chains_of {
@@ -133,7 +158,7 @@ dict for {domain indices} $chains_of {
   set first 0
   foreach index $indices {
     set last [expr {($total * ([lsearch $indices $index] + 1)) / $count - 1}]
-    dict set chain_members $index [::scan_order [lrange $sorted $first $last] $band]
+    dict set chain_members $index [::scan_group_order [::scan_order [lrange $sorted $first $last] $band]]
     set first [expr {$last + 1}]
   }
 }

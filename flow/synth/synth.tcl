@@ -4,12 +4,14 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # LIBRARY ARGUMENTS
 # DFFHQx4 has no scan twin, so every register is mapped to DFFHQN, which scan insertion swaps for SDFH.
+# AO221, OA33, OA222 and AO32 drew 0.8 to 2.4 of the router's first-pass violations a cell on F3R,
+# against 0.3 on the average cell, so synthesis leaves them out.
 set liberty_args {}
 foreach lib $::env(LIB_FILES) {
   lappend liberty_args -liberty $lib
 }
 set dont_use_args {}
-foreach cell [concat $::env(DONT_USE_CELLS) DFFHQx4_ASAP7_75t_*] {
+foreach cell [concat $::env(DONT_USE_CELLS) DFFHQx4_ASAP7_75t_* AO221x*_ASAP7_75t_* OA33x*_ASAP7_75t_* OA222x*_ASAP7_75t_* AO32x*_ASAP7_75t_*] {
   lappend dont_use_args -dont_use $cell
 }
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
