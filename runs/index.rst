@@ -208,6 +208,15 @@ estimate.
      - 0 at global routing
      - see the record
      - 8,445 hold buffers
+   * - F4
+     - ``1f293ac`` (branch ``f4``), RTL of ``c31f025``
+     - global routing
+     - -21.9 at global routing
+     - 
+     - +5.1 at FF at global routing
+     - 0
+     - not run
+     - 56,756 instances, 2,369 hold buffers
 
 P1, P2 and P4 are described in the placement record (First placements of the full netlist), D12 and D20
 in the depth record (Miss-queue depths), and the grid and bump choice in the power-grid record
@@ -558,3 +567,115 @@ The project's own checks on F3R's final database and netlist: ``make scan-flush`
 learned to leave out cells with no signal pin (fill, taps), which stand in no netlist. ``make
 check-slvt`` passes with 4,344 SLVT cells of 61,417 (7.1%); ``make check-utilization`` fails at
 57.18% against 53 +- 2% (53.30% at placement).
+
+Sign-off items mended on F3R
+----------------------------
+
+Three items of SO1 were mended without a new layout, each judged by ``signoff run --only`` on
+F3R's database:
+
+- structure (S5, ``b187e63``): ``[[allow]]`` entries name the 82 input bits that the
+  specification ignores (``apb_paddr[1:0]`` and bits 63:44 of each 64-bit word of a sector)
+  and ``mem_req_id[2]``, which is 0 for every read ID. The item passes.
+- gatesim (G2, ``eb089ba``): the bench's egress monitor judged ``out_valid`` from the first
+  edge, while the registers still held their random start values; the specification's reset
+  acts two or three edges after the pin falls. The monitor now waits for the first reset to
+  act, and all 21 items pass on the synthesized and the final netlist. The RTL benches still
+  pass with the change (B5: ``--only bench,coverage,mutants`` at ``2af00a5``, bench 14 of 14,
+  coverage 10 of 10, mutants as before).
+- rtl (N1, ``053347f``): 35 flip-flops of the synthesized netlist had no RTL name. Memory
+  sharing packs several words of an array into one wider row, and ``memory_map`` named each
+  bit after the row, so bit 27 of ``number_q`` row 0 was called ``number_q[0][27]`` while it
+  holds ``number_q[1][0]``; and read-port address registers that ``memory_map`` builds again
+  got generic names. Synthesis now names both after their RTL registers, after ABC, so the
+  netlist is unchanged but for instance names (52,396 cells, 12,760.5 um2 in both). On a fresh
+  synthesis and its floorplan database, ``--only rtl`` went from 543 RTL and 453 netlist
+  registers without a partner to none, and passes; 42 registers and 4 macro inputs rest on
+  the random runs. F3R's netlist predates the change, so the item stays open on it.
+
+Causes of the slow detailed routing
+-----------------------------------
+
+F3R's 18,702 first-pass violations on M1 to M3 were matched to the cell under each marker.
+Scan flip-flops carry 31% of them (0.53 a cell). Four multi-input cells draw far more than
+their share, against about 0.3 a cell on average:
+
+.. list-table:: Router violations a cell on F3R, M1 to M3
+   :header-rows: 1
+
+   * - cell
+     - cells
+     - violations
+     - a cell
+   * - AO221x1
+     - 191
+     - 459
+     - 2.40
+   * - OA33x2
+     - 42
+     - 66
+     - 1.57
+   * - OA222x2
+     - 182
+     - 160
+     - 0.88
+   * - AO32x1
+     - 490
+     - 391
+     - 0.80
+   * - OA211x2
+     - 3,787
+     - 2,364
+     - 0.62
+   * - SDFHx1
+     - 10,984
+     - 5,807
+     - 0.53
+
+The second cause is the number of cells. F3's 7,339 hold buffers (535 um2, 2.1% of the core)
+sit almost all on scan paths: 3,147 scan inputs and 3,037 links between buffers. On F3's
+global routing at FF the ungated registers' clock arrives between 337 and 398 ps (10th to
+90th percentile), and the groups behind the 170 clock gates spread over the same range,
+because the gates' registers are scattered over the core (one gated leaf net reaches 107 um
+from its buffer). Ordered as the stitch script ordered them, on F3's final placement, the
+always-on chains change clock group at 5,208 of 9,636 shifts, and 1,034 shifts have their
+capture clock more than 8 ps after their launch.
+
+F4
+--
+
+F4 is the flow of ``f4`` (merged as ``1f293ac``) from synthesis to global routing on three
+threads, with RTL of ``c31f025``: chains ordered by clock gate within each chain's slice (285
+changes of group in place of 5,208, by the same count on F3's placement), a hold margin of
+5 ps in place of 10, and AO221, OA33, OA222 and AO32 left out of synthesis. It predates the
+register names of N1. Detailed routing was not started, since a second router does not fit
+the machine's memory beside F3D's.
+
+.. list-table:: F3 and F4 after the tree and after global routing
+   :header-rows: 1
+
+   * - 
+     - F3 (``aa23930``)
+     - F4 (``1f293ac``)
+   * - after the tree and its repair: worst setup at SS / hold at FF
+     - 0.0 / -50.2 ps
+     - -22.3 / +5.0 ps
+   * - hold buffers after the tree
+     - 6,522
+     - 2,242
+   * - after global routing and its repair: worst setup / hold
+     - -5.9 / +0.7 ps
+     - -21.9 / +5.1 ps
+   * - hold buffers after global routing
+     - 7,339
+     - 2,369
+   * - instances after global routing
+     - 61,412
+     - 56,756
+   * - global-routing wire, overflow
+     - 542 mm, 0 (M2 44.2%, M3 44.5%)
+     - 575 mm, 0 (M2 46.0%, M3 47.4%)
+
+Hold repair after the tree ends met in F4, where in F3 it stopped with ``RSZ-0064``. Grouped
+chains cost 6% more wire. F4's worst setup endpoint is the region gate's test enable
+(``u_cc_clock_gate.u_icg/SE``), as in F3.
