@@ -208,6 +208,15 @@ estimate.
      - 0 at global routing
      - see the record
      - 8,445 hold buffers
+   * - F3D
+     - ``aa23930`` from F3's global routing
+     - detailed routing, stopped in its third pass (11 threads)
+     - 
+     - 
+     - 
+     - 0
+     - 23,161 after the first pass, 3,831 after the second
+     - 
    * - F4
      - ``1f293ac`` (branch ``f4``), RTL of ``c31f025``
      - global routing
@@ -679,3 +688,25 @@ the machine's memory beside F3D's.
 Hold repair after the tree ends met in F4, where in F3 it stopped with ``RSZ-0064``. Grouped
 chains cost 6% more wire. F4's worst setup endpoint is the region gate's test enable
 (``u_cc_clock_gate.u_icg/SE``), as in F3.
+
+F3D
+---
+
+F3D took F3's global routing (flow of ``aa23930``, unchanged for this stage up to ``aab9e5f``)
+into detailed routing with the default limit of 64 passes, on eleven threads. The first pass
+gave exactly F3R's 23,161 violations in 49 minutes; the second took 62 minutes (peak 37.8 GB)
+and left 3,831::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+  CutSpcTbl            0      0      0      0     95      0     57      0     28      0      6
+  EOL                  0    152      0     51      0     53      0      6      0      0      0
+  Metal Spacing       47     59      0   1281      0     58      0     16      0      1      0
+  Recheck              8    250      0    194      0     25      0      1      0      0      0
+  Short                0     99      2    177      0     22      0      2      0      0      0
+  eolKeepOut           0    750      0    142      0    228      0     21      0      0      0
+
+The third pass stood at 3,466 after half of it (22 minutes). At that pace the router would not
+have finished in time for the ECO and a sign-off run in this session, and the stock flow writes
+no database before it finishes, so F3D was stopped there and the machine given to F5R. Spacing
+on M3 (1,281) is now the largest group; most of it lies against the power grid's via stacks,
+as in the first pass.
