@@ -708,5 +708,6 @@ and left 3,831::
 The third pass stood at 3,466 after half of it (22 minutes). At that pace the router would not
 have finished in time for the ECO and a sign-off run in this session, and the stock flow writes
 no database before it finishes, so F3D was stopped there and the machine given to F5R. Spacing
-on M3 (1,281) is now the largest group; most of it lies against the power grid's via stacks,
-as in the first pass.
+on M3 (1,281) is now the largest group. In the first pass 46% of the M3 violations had a supply
+net as one side, at the grid's via stacks. The router writes its markers only at its end, so
+those of the second pass were not read.
