@@ -20,14 +20,20 @@ columns in the west half.
 
 The block is **not signed off**. Closed: the trial netlist and its placement (issue 2), with
 placed timing at SS within the specification's 5% (D1). Open: the first full pass and sign-off
-(issue 3), whose misses are listed below. The RTL is **frozen at `c31f025`**, the RTL of every run from
-P7 on: a later RTL change needs a reason from a report, a review or a failing test. The flow runs from RTL to GDS
-(`make final`), but detailed routing has not yet converged on the full block: each pass takes
-50 to 85 minutes (F2, F3R). The first whole sign-off run (SO1) was made on a layout whose
-detailed routing stopped after one pass (F3R), so its DRC and LVS figures are those of an
-unfinished routing. Each figure below names its run, and the run table (Runs, in `runs/`)
-gives each run's commit. Every check that is not met stands in `signoff/pending` with its
-figure or reason.
+(issue 3), whose misses are listed below. The RTL is **frozen at `c31f025`**, the RTL of every
+run from P7 on: a later RTL change needs a reason from a report, a review or a failing test.
+The flow runs from RTL to GDS (`make final`, with an ECO stage after detailed routing), but
+detailed routing has not yet converged on the full block in the time of a session. F3D, run
+with the default pass limit, left 23,161 violations after its first pass and 3,831 after its
+second (111 minutes on eleven threads) and was stopped in its third. The only whole sign-off
+run (SO1) was made on a layout whose routing stopped after one pass (F3R), so its DRC and LVS
+figures are those of an unfinished routing. Since SO1, the structure and gate-level items pass
+on that layout, and the RTL-to-netlist match passes on a fresh synthesis (N1), by runs of
+single checks. The flow has since changed (F4, merged as `1f293ac`): scan chains grouped by
+clock gate, a smaller hold margin and four pin-dense cells left out, which cut the hold
+buffers at global routing from 7,339 to 2,369. Each figure below names its run, and the run
+table (Runs, in `runs/`) gives each run's commit. Every check that is not met stands in
+`signoff/pending` with its figure or reason.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -46,23 +52,31 @@ figure or reason.
 | setup WNS at SS after the clock tree and its repair | 0 | 0.0 ps | F3 |
 | hold WNS at FF after the clock tree and its repair | 0 | -50.2 ps, 6,522 hold buffers | F3 |
 | setup WNS at SS / hold WNS at FF after global routing and its repair | 0 | -5.9 ps / +0.7 ps, 7,339 hold buffers in all | F3 |
+| the same, with the flow of `1f293ac` | 0 | -21.9 ps (the region gate's test enable) / +5.1 ps, 2,369 hold buffers, 56,756 instances | F4 |
 | global routing overflow | none | 0 (M2 44.2%, M3 44.5% of capacity) | F3 |
-| detailed routing | no violations | 23,161 router violations after the first pass (49 minutes on 10 threads); not converged | F3R |
+| detailed routing | no violations | 23,161 router violations after the first pass (49 minutes on 10 threads) | F3R |
+| detailed routing, default pass limit | no violations | 23,161 after the first pass, 3,831 after the second (62 minutes on 11 threads); stopped in the third | F3D |
 | setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -59.9 / -59.9 / +212.3 ps; FF: +239.7 / +240.4 / +559.1 ps | SO1 |
 | hold WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -2.3 / -1.4 / -2.3 ps; FF: -11.6 ps in each | SO1 |
 | static IR drop by sign-off | 2.4% at the workload's power | VDD 1.18%, VDD_CC 0.52%, VSS 2.34% | SO1 |
 | equivalence, synthesized to final netlist | equal | passed (with `scan_en` low) | SO1 |
 | RTL to final netlist | matched | 541 RTL registers without a partner; 4,131 next states not proved | SO1 |
+| RTL to a fresh synthesis with register names | matched | passes: no register without a partner, 42 registers on random runs | N1 |
 | DRC | clean | 15 rules broken in the 58 of 288 windows run, from unfinished routing | SO1 |
 | LVS | clean | 1,034 shorts, from unfinished routing | SO1 |
-| bench on the synthesized and final netlists | all pass | each run reports one bad output at time 722 and passes otherwise | SO1 |
+| bench on the synthesized and final netlists | all pass | passes, 21 of 21 items, once the bench waits for the first reset to act (the bad output at time 722 in SO1) | G2 |
+| unread inputs and constant outputs | each listed with its reason | 82 ignored input bits and `mem_req_id[2]` listed; passes | S5 |
 | cells, final | about 50,000 | 61,417 and 8 macros | F3R |
 | utilization, final | 53% | 57.18% (`make check-utilization` fails) | F3R |
 | SLVT share, final | at most 28% of cells | 7.1% (`make check-slvt`) | F3R |
 | netlist simulations on the final netlist | pass | scan flush, four-state reset, VDD_CC off/on/off and BIST pass | F3R |
 
 B3 is the bench of `make test` on a clean clone of `0b927f3`, C1 is `signoff run --only coverage`
-at `4a355bf`, B4 is `--only mutants` at `2cc83dc`, and M2 is `make model` at `0b927f3`.
+at `4a355bf`, B4 is `--only mutants` at `2cc83dc`, and M2 is `make model` at `0b927f3`. S5
+(`--only structure`, `b187e63`) and G2 (`--only gatesim`, `eb089ba`) ran on F3R's layout; N1
+(`--only rtl`, `053347f`) on a fresh synthesis and its floorplan database. B5 (`--only
+bench,coverage,mutants` at `2af00a5`) repeats B3, C1 and B4 after the bench change: 1000 hits
+per 1000 cycles, latency 6, 99.88% of lines, 99.86% of branches, 27 of 30 and 18 of 20 mutants.
 
 What is open:
 
