@@ -132,7 +132,7 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, the floorplan check, the layout checks and their spoiled cases, and `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages to GDS, each rerun when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages to GDS, each rerun when the content of its inputs changes; `eco` repairs slew, setup and hold on the extracted routed database and routes the changed nets again (`flow/eco.tcl`) |
 | `make signoff` | the whole flow, the sign-off, and the project's own checks and hand-off views |
 | `make check-slvt`, `check-utilization`, `check-size` | SLVT share, utilization and outline, cell count of a database (`ODB=`) |
 | `make scan-flush`, `x-reset`, `x-power`, `bist-netlist` | Icarus runs of a netlist (`NETLIST=`): scan shift through all chains, reset from unknown, VDD_CC off, on and off, BIST on all eight macros |
