@@ -80,23 +80,28 @@ per 1000 cycles, latency 6, 99.88% of lines, 99.86% of branches, 27 of 30 and 18
 
 What is open:
 
-- Detailed routing (issue 3). The first pass over the block takes 50 to 70 minutes and leaves
-  about 23,000 violations, mostly on M2 and M3 (F2, F3R), and the second pass runs as long, so
-  the router has not converged in any run. SO1's DRC and LVS misses come from those open
-  violations. The power grid's dense via stacks from M2 to M5 are one cause still to be tested.
-- Sign-off SO1 on that layout: setup misses by 59.9 ps at SS on 17 endpoints of ingress stage 0,
+- Detailed routing (issue 3). The router has not finished on the full block in any run. On F3's
+  global routing it left 23,161 violations after one pass (49 minutes) and 3,831 after two
+  (111 minutes), mostly spacing on M3 and end-of-line rules on M2 (F3D). In the first pass 46%
+  of the M3 markers had a supply net on one side, at the power grid's via stacks. The first pass's markers fall most on four multi-input cells (AO221,
+  OA33, OA222, AO32), which the flow now leaves out, and on the scan flip-flops. F5R tries one
+  site of padding each side of every cell (branch `f5`, not merged).
+- Sign-off SO1 on F3R's layout: setup misses by 59.9 ps at SS on 17 endpoints of ingress stage 0,
   hold by up to 11.6 ps at FF on scan-in pins, 59 pins over the slew limit, the clock's port
-  skew (68 ps against 47) and clock slew at TT (80.7 ps against 60), 82 unread inputs and one
-  constant output without `[[allow]]` entries, the gate-level bench's bad output at time 722,
-  the match of the RTL to the final netlist (541 RTL registers without a partner, so 4,131
-  next states are not proved; the final netlist is proved equal to the synthesized one), and
-  utilization at 57.18% after the tree and repair. Every item stands in `signoff/pending`.
-- Clock tree. The tree builder clocked the region's 975 registers 136 ps after the ungated
-  ones (the region's gate, an ICGx1 outside the fence, drove 145 um of wire), and 41 gated
-  groups 25 to 95 ps before them. The clock-gate balance after the tree (`flow/clock_balance.tcl`,
-  F3) resizes the region's gate and delays the early gates; hold at FF after global routing
-  went from -38.5 to +0.7 ps and setup from -52.5 to -5.9 ps. Hold repair after the tree still
-  stops at -50.2 ps on scan-in pins (`RSZ-0064`).
+  skew (68 ps against 47) and clock slew at TT (80.7 ps against 60), DRC and LVS from the
+  unfinished routing, the match of the RTL to F3R's netlist, and utilization at 57.18%. Every
+  item stands in `signoff/pending`. The ECO stage (`make eco`) was tried on F3R's extracted database with its
+  routing step skipped: its repair ended at +3.5 ps of hold by its own estimate, and the
+  re-extraction read setup at +2.4 ps and hold at -7.7 ps with the 70 changed nets unrouted.
+  It has not yet run with routing on a finished layout.
+- Clock tree. The registers behind each of the 170 clock gates are scattered over the core, so
+  gated leaf nets reach up to 107 um from their buffer (the clock slew miss) and the groups'
+  arrivals spread over about 60 ps at FF, which drives the port skew miss and, with chains in
+  location order, most hold buffers. The clock-gate balance (`flow/clock_balance.tcl`, F3)
+  moves each group's mean to the ungated median, and grouped chains (F4) avoid most
+  crossings between groups; the spread inside the tree is still open.
+- Utilization after routing, 57.18% on F3R against 53 +- 2%. F4's flow has 4,656 fewer
+  instances at global routing, mostly hold buffers, but no F4 layout has been finished.
 - Placed timing (issue 2) is met within the specification's 5%: P7 lost 213 ps in the stock
   legalizer, which packs a fence's cells from its corners as soon as one of them finds no
   site in its window. The two-step legalization (`flow/cc_legalize.tcl`, run D1) keeps every
