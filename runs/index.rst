@@ -711,3 +711,15 @@ no database before it finishes, so F3D was stopped there and the machine given t
 on M3 (1,281) is now the largest group. In the first pass 46% of the M3 violations had a supply
 net as one side, at the grid's via stacks. The router writes its markers only at its end, so
 those of the second pass were not read.
+
+E0, a trial of the ECO stage
+----------------------------
+
+E0 ran ``flow/eco.tcl`` of ``2af00a5`` on F3R's routed database (``5_2_route.odb``) on three
+threads, with ``detailed_route`` replaced by a stub, so that every step but the routing of the
+changed nets ran. On the extracted parasitics it read setup at SS -59.9 ps (TNS -0.161 ns) and
+hold at FF -11.6 ps, as SO1 did. ``repair_design`` put 8 buffers on the 5 nets over the slew
+limit; setup repair resized 13 cells; hold repair added 11 buffers and ended at +3.5 ps by its
+own estimate. The legalization moved 29 new and resized cells by up to 6.1 um with every other
+cell locked, and 70 nets lost their wires. Extracted again, with those 70 nets unrouted,
+setup read +2.4 ps and hold -7.7 ps. The stage has not yet run with its routing step.
