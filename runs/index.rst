@@ -723,3 +723,46 @@ limit; setup repair resized 13 cells; hold repair added 11 buffers and ended at 
 own estimate. The legalization moved 29 new and resized cells by up to 6.1 um with every other
 cell locked, and 70 nets lost their wires. Extracted again, with those 70 nets unrouted,
 setup read +2.4 ps and hold -7.7 ps. The stage has not yet run with its routing step.
+
+F5 and F5R
+----------
+
+F5 is F4's flow with the register names of N1 and one site of padding each side of every cell
+in global and detailed placement (branch ``f5``, ``9b9e428``), from synthesis to global routing
+on four threads. F5R took it on with ``DETAILED_ROUTE_END_ITERATION=1`` on fourteen threads, so
+that detailed routing stops after its second pass.
+
+.. list-table:: F3, F4 and F5 at global routing, and the first detailed-routing pass
+   :header-rows: 1
+
+   * - 
+     - F3
+     - F4
+     - F5
+   * - hold buffers after global routing
+     - 7,339
+     - 2,369
+     - 1,320
+   * - instances after global routing
+     - 61,412
+     - 56,756
+     - 55,939
+   * - worst setup at SS / hold at FF after global routing
+     - -5.9 / +0.7 ps
+     - -21.9 / +5.1 ps
+     - -87.7 / +5.0 ps
+   * - global-routing wire; M2 and M3 usage
+     - 542 mm; 44.2%, 44.5%
+     - 575 mm; 46.0%, 47.4%
+     - 597 mm; 49.6%, 51.4%
+   * - violations after the first pass; its CPU time
+     - 23,161; 7 h 55 min (F3D)
+     - not run
+     - 20,819; 6 h 34 min (F5R)
+
+The padding took the first pass's end-of-line keep-out markers on M2 from 5,118 to 3,948 and
+its end-of-line markers on M2 from 801 to 597; shorts stayed at about 1,350. In all three the
+worst setup endpoint after global routing is the region gate's test enable
+(``u_cc_clock_gate.u_icg/SE``), which ``scan_en`` and ``test_mode`` drive and which the modes
+hold by case analysis; only the flow's SDC times it. ``make scan-flush`` passes on F4's netlist
+after global routing (SF4), so the chains grouped by clock gate shift.
