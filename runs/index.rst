@@ -763,6 +763,6 @@ that detailed routing stops after its second pass.
 The padding took the first pass's end-of-line keep-out markers on M2 from 5,118 to 3,948 and
 its end-of-line markers on M2 from 801 to 597; shorts stayed at about 1,350. In all three the
 worst setup endpoint after global routing is the region gate's test enable
-(``u_cc_clock_gate.u_icg/SE``), which ``scan_en`` and ``test_mode`` drive and which the modes
-hold by case analysis; only the flow's SDC times it. ``make scan-flush`` passes on F4's netlist
+(``u_cc_clock_gate.u_icg/SE``), which ``test_mode`` drives and every mode holds by case
+analysis; only the flow's SDC times it. ``make scan-flush`` passes on F4's netlist
 after global routing (SF4), so the chains grouped by clock gate shift.
