@@ -41,6 +41,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
+# One free site each side of every cell leaves room on M1 and M2 for pin access, where F3R's
+# first routing pass left most of its violations (eolKeepOut 5,118 and shorts 1,368 on M2).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_hooks.tcl
 # Legalization runs in two steps, PD_CC's cells and then the others (cc_legalize.tcl). Cells
