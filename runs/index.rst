@@ -217,6 +217,15 @@ estimate.
      - 0
      - 23,161 after the first pass, 3,831 after the second
      - 
+   * - F5R
+     - ``9b9e428`` (branch ``f5``, merged as ``bf6a3c2``), RTL of ``c31f025``
+     - GDS after two detailed-routing passes (14 threads)
+     - -19.9 at SS by sign-off
+     - -0.034
+     - -38.2 at SS, -18.2 at FF by sign-off
+     - 0
+     - 3,010 router violations; see SO2
+     - 55,944 cells, 55.71%
    * - F4
      - ``1f293ac`` (branch ``f4``), RTL of ``c31f025``
      - global routing
@@ -766,3 +775,71 @@ worst setup endpoint after global routing is the region gate's test enable
 (``u_cc_clock_gate.u_icg/SE``), which ``test_mode`` drives and every mode holds by case
 analysis; only the flow's SDC times it. ``make scan-flush`` passes on F4's netlist
 after global routing (SF4), so the chains grouped by clock gate shift.
+
+SO2
+---
+
+SO2 is ``signoff run signoff/pastoral_otc.toml --record`` at ``bf6a3c2`` on F5R's final
+database, GDS and synthesized netlist, with ``-j 14``. It took 2,419 s and ended in SIGNOFF
+FAIL, with 21 checks passed, rtl failed only because its pending row still stood, and slack,
+clocks, electrical, routing, drc and lvs open. ``runs/signoff.csv`` is as ``--record`` wrote it.
+The routing picture of F5R's final report shows the router's open violations as white crosses,
+thin inside PD_CC and densest along the north and south edges and in the east:
+
+.. image:: routed_f5r.png
+
+.. list-table:: SO2 slack (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func_cc_on
+     - -0.0199
+     - +0.1650
+     - +0.2346
+     - -0.0382
+     - -0.0254
+     - -0.0182
+   * - func_cc_off
+     - -0.0199
+     - +0.1650
+     - +0.2345
+     - -0.0382
+     - -0.0254
+     - -0.0183
+   * - scan_shift
+     - +0.2444
+     - +0.4537
+     - +0.5707
+     - -0.0382
+     - -0.0254
+     - -0.0182
+
+Against SO1 on F3R:
+
+- Passed now: rtl (no register without a partner; 46 of 34,038 compare points rest on random
+  cycles), gatesim, structure and crossings (10 of 10, with the chains grouped by clock gate),
+  as well as everything that passed in SO1. IR at the workload's activity: VSS 2.34% (16.4 mV at
+  the second ownership macro), VDD 1.16%, VDD_CC 0.51%, against 2.4%; power 67.8 mW.
+- Setup: 6 endpoints miss by up to 19.9 ps at SS, all the ownership cache's replacement read
+  (``next_set`` to ``plru_early_q``), the path that D1 already named.
+- Hold: 84 to 152 endpoints miss in each mode, worst from ``scan_in[4]`` straight into a scan
+  input (-38.2 ps at SS). With a 5 ps margin in the flow, routing took more than the margin on
+  these, and the ECO stage was not run.
+- Electrical: 13 pins over the slew limit, worst on clock-gate enables (0.350 ns), and three
+  scan inputs (``scan_in[4]`` to ``[6]``) reach their first flip-flop with no buffer. The chain
+  stitch joins a port with no input buffer directly, and F3's hold buffers had hidden that.
+- Clocks: port skew 85.8 ps at SS (34 of 488 over 47 ps) and clock slew 88.2 ps at TT (51 pins),
+  both worse than SO1's 68 ps and 80.7 ps.
+- Routing, DRC and LVS follow from the 3,010 open router violations: 22 of 26 rule items, 50
+  DRC violations of 7 rules in the deck's windows, and 61 shorts in LVS (1,034 in SO1).
+
+The project's own checks on F5R's final database and netlist: ``make scan-flush``, ``x-reset``,
+``x-power`` and ``bist-netlist`` pass; ``make check-slvt`` passes with 5,330 SLVT cells of
+55,944 (9.5%); ``make check-size`` counts 55,944 cells and 8 macros; ``make check-utilization``
+fails at 55.71% against 53 +- 2%.
