@@ -22,18 +22,18 @@ The block is **not signed off**. Closed: the trial netlist and its placement (is
 placed timing at SS within the specification's 5% (D1). Open: the first full pass and sign-off
 (issue 3), whose misses are listed below. The RTL is **frozen at `c31f025`**, the RTL of every
 run from P7 on: a later RTL change needs a reason from a report, a review or a failing test.
+
 The flow runs from RTL to GDS (`make final`, with an ECO stage after detailed routing), but
-detailed routing has not yet converged on the full block in the time of a session. F3D, run
-with the default pass limit, left 23,161 violations after its first pass and 3,831 after its
-second (111 minutes on eleven threads) and was stopped in its third. The only whole sign-off
-run (SO1) was made on a layout whose routing stopped after one pass (F3R), so its DRC and LVS
-figures are those of an unfinished routing. Since SO1, the structure and gate-level items pass
-on that layout, and the RTL-to-netlist match passes on a fresh synthesis (N1), by runs of
-single checks. The flow has since changed (F4, merged as `1f293ac`): scan chains grouped by
-clock gate, a smaller hold margin and four pin-dense cells left out, which cut the hold
-buffers at global routing from 7,339 to 2,369. Each figure below names its run, and the run
-table (Runs, in `runs/`) gives each run's commit. Every check that is not met stands in
-`signoff/pending` with its figure or reason.
+detailed routing has not yet finished on the full block in the time of a session. With the
+flow of `bf6a3c2` (F5R) it left 20,819 violations after its first pass and 3,010 after its
+second, against 23,161 and 3,831 with the flow of the first full pass (F3D), and F5R was
+stopped there to leave time for sign-off. The latest whole sign-off run, SO2 on F5R's layout,
+passes 21 checks, among them the RTL-to-netlist match, the gate-level bench, equivalence,
+crossings and IR. Setup misses by 19.9 ps at SS on six endpoints and hold by up to 38.2 ps,
+since the ECO stage has not yet run on a finished layout; the clock's port skew and slew, three
+unbuffered scan inputs, and DRC, routing and LVS from the unfinished routing stay open. Each
+figure below names its run, and the run table (Runs, in `runs/`) gives each run's commit.
+Every check that is not met stands in `signoff/pending` with its figure or reason.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -53,23 +53,24 @@ table (Runs, in `runs/`) gives each run's commit. Every check that is not met st
 | hold WNS at FF after the clock tree and its repair | 0 | -50.2 ps, 6,522 hold buffers | F3 |
 | setup WNS at SS / hold WNS at FF after global routing and its repair | 0 | -5.9 ps / +0.7 ps, 7,339 hold buffers in all | F3 |
 | the same, with the flow of `1f293ac` | 0 | -21.9 ps (the region gate's test enable) / +5.1 ps, 2,369 hold buffers, 56,756 instances | F4 |
+| the same, with the flow of `bf6a3c2` | 0 | -87.7 ps (the region gate's test enable) / +5.0 ps, 1,320 hold buffers, 55,939 instances | F5 |
 | global routing overflow | none | 0 (M2 44.2%, M3 44.5% of capacity) | F3 |
-| detailed routing | no violations | 23,161 router violations after the first pass (49 minutes on 10 threads) | F3R |
-| detailed routing, default pass limit | no violations | 23,161 after the first pass, 3,831 after the second (62 minutes on 11 threads); stopped in the third | F3D |
-| setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -59.9 / -59.9 / +212.3 ps; FF: +239.7 / +240.4 / +559.1 ps | SO1 |
-| hold WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -2.3 / -1.4 / -2.3 ps; FF: -11.6 ps in each | SO1 |
-| static IR drop by sign-off | 2.4% at the workload's power | VDD 1.18%, VDD_CC 0.52%, VSS 2.34% | SO1 |
-| equivalence, synthesized to final netlist | equal | passed (with `scan_en` low) | SO1 |
-| RTL to final netlist | matched | 541 RTL registers without a partner; 4,131 next states not proved | SO1 |
-| RTL to a fresh synthesis with register names | matched | passes: no register without a partner, 42 registers on random runs | N1 |
-| DRC | clean | 15 rules broken in the 58 of 288 windows run, from unfinished routing | SO1 |
-| LVS | clean | 1,034 shorts, from unfinished routing | SO1 |
-| bench on the synthesized and final netlists | all pass | passes, 21 of 21 items, once the bench waits for the first reset to act (the bad output at time 722 in SO1) | G2 |
-| unread inputs and constant outputs | each listed with its reason | 82 ignored input bits and `mem_req_id[2]` listed; passes | S5 |
-| cells, final | about 50,000 | 61,417 and 8 macros | F3R |
-| utilization, final | 53% | 57.18% (`make check-utilization` fails) | F3R |
-| SLVT share, final | at most 28% of cells | 7.1% (`make check-slvt`) | F3R |
-| netlist simulations on the final netlist | pass | scan flush, four-state reset, VDD_CC off/on/off and BIST pass | F3R |
+| detailed routing | no violations | 23,161 after the first pass, 3,831 after the second (62 minutes on 11 threads); stopped in the third | F3D |
+| detailed routing, flow of `bf6a3c2` | no violations | 20,819 after the first pass, 3,010 after the second (75 minutes on 14 threads); stopped there | F5R |
+| setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -19.9 / -19.9 / +244.4 ps; FF: +234.6 / +234.5 / +570.7 ps | SO2 |
+| hold WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -38.2 ps in each; FF: -18.2 / -18.3 / -18.2 ps (no ECO) | SO2 |
+| static IR drop by sign-off | 2.4% at the workload's power | VDD 1.16%, VDD_CC 0.51%, VSS 2.34% (67.8 mW) | SO2 |
+| clock port skew at SS / clock slew at TT | 47 ps / 60 ps | 85.8 ps / 88.2 ps | SO2 |
+| equivalence, synthesized to final netlist | equal | passes (with `scan_en` low) | SO2 |
+| RTL to final netlist | matched | passes; 46 of 34,038 points rest on random cycles | SO2 |
+| DRC | clean | 50 violations of 7 rules in the deck's windows, from unfinished routing | SO2 |
+| LVS | clean | 61 shorts, from unfinished routing | SO2 |
+| bench on the synthesized and final netlists | all pass | passes | SO2 |
+| unread inputs and constant outputs | each listed with its reason | 82 ignored input bits and `mem_req_id[2]` listed; passes | SO2 |
+| cells, final | about 50,000 | 55,944 and 8 macros (`make check-size`) | F5R |
+| utilization, final | 53% | 55.71% (`make check-utilization` fails) | F5R |
+| SLVT share, final | at most 28% of cells | 9.5%, 5,330 of 55,944 (`make check-slvt`) | F5R |
+| netlist simulations on the final netlist | pass | scan flush, four-state reset, VDD_CC off/on/off and BIST pass | F5R |
 
 B3 is the bench of `make test` on a clean clone of `0b927f3`, C1 is `signoff run --only coverage`
 at `4a355bf`, B4 is `--only mutants` at `2cc83dc`, and M2 is `make model` at `0b927f3`. S5
@@ -80,28 +81,30 @@ per 1000 cycles, latency 6, 99.88% of lines, 99.86% of branches, 27 of 30 and 18
 
 What is open:
 
-- Detailed routing (issue 3). The router has not finished on the full block in any run. On F3's
-  global routing it left 23,161 violations after one pass (49 minutes) and 3,831 after two
-  (111 minutes), mostly spacing on M3 and end-of-line rules on M2 (F3D). In the first pass 46%
-  of the M3 markers had a supply net on one side, at the power grid's via stacks. The first pass's markers fall most on four multi-input cells (AO221,
-  OA33, OA222, AO32), which the flow now leaves out, and on the scan flip-flops. F5R tries one
-  site of padding each side of every cell (branch `f5`, not merged).
-- Sign-off SO1 on F3R's layout: setup misses by 59.9 ps at SS on 17 endpoints of ingress stage 0,
-  hold by up to 11.6 ps at FF on scan-in pins, 59 pins over the slew limit, the clock's port
-  skew (68 ps against 47) and clock slew at TT (80.7 ps against 60), DRC and LVS from the
-  unfinished routing, the match of the RTL to F3R's netlist, and utilization at 57.18%. Every
-  item stands in `signoff/pending`. The ECO stage (`make eco`) was tried on F3R's extracted database with its
-  routing step skipped: its repair ended at +3.5 ps of hold by its own estimate, and the
-  re-extraction read setup at +2.4 ps and hold at -7.7 ps with the 70 changed nets unrouted.
-  It has not yet run with routing on a finished layout.
+- Detailed routing (issue 3). The router has not finished on the full block in any run. After
+  two passes F5R left 3,010 violations: 1,155 on M3 against a supply net, and about 1,000 on M2
+  between signal wires, half of them end-of-line keep-out. The M5 straps stood off the M3 track
+  grid, so the M3 pad of each via stack left 15 nm (VDD) or 3 nm (VSS) to a wire on the next
+  track, where 18 nm is needed. F6 (branch `f6`, not merged) puts the straps on that grid; its
+  first routing pass is the next measurement. With the four pin-dense cells (AO221, OA33,
+  OA222, AO32) left out of synthesis, the chains grouped and the padding of F5, the first pass
+  left 10% fewer violations than F3D's.
+- Sign-off SO2 on F5R's layout: setup misses by 19.9 ps at SS on 6 endpoints (the ownership
+  cache's replacement read), hold by up to 38.2 ps at SS and 18.2 ps at FF on 84 to 152
+  endpoints, 13 pins over the slew limit, three scan inputs without an input buffer, the
+  clock's port skew (85.8 ps against 47) and clock slew at TT (88.2 ps against 60), and DRC,
+  routing and LVS from the unfinished routing. Every item stands in `signoff/pending`. The ECO
+  stage (`make eco`) repairs slew, setup and hold after routing; it was tried on F3R's database
+  with its routing step skipped (E0) and has not yet run on a finished layout.
 - Clock tree. The registers behind each of the 170 clock gates are scattered over the core, so
   gated leaf nets reach up to 107 um from their buffer (the clock slew miss) and the groups'
   arrivals spread over about 60 ps at FF, which drives the port skew miss and, with chains in
   location order, most hold buffers. The clock-gate balance (`flow/clock_balance.tcl`, F3)
   moves each group's mean to the ungated median, and grouped chains (F4) avoid most
   crossings between groups; the spread inside the tree is still open.
-- Utilization after routing, 57.18% on F3R against 53 +- 2%. F4's flow has 4,656 fewer
-  instances at global routing, mostly hold buffers, but no F4 layout has been finished.
+- Utilization after routing, 55.71% on F5R against 53 +- 2% (57.18% on F3R). The hold buffers
+  fell from 7,339 (F3) to 1,320 (F5) with the chains grouped by clock gate and the smaller
+  hold margin.
 - Placed timing (issue 2) is met within the specification's 5%: P7 lost 213 ps in the stock
   legalizer, which packs a fence's cells from its corners as soon as one of them finds no
   site in its window. The two-step legalization (`flow/cc_legalize.tcl`, run D1) keeps every
