@@ -52,11 +52,28 @@ proc top_offset { site area_start pitch } {
 
 # Both grids are alike from the M1 rails to M9. Only the domain and the area that the
 # offsets count from differ.
+# M5 ON THE M3 TRACKS
+# Each M5 strap stands on a via stack down to the M2 rails every 0.54 um, whose M3 pad is 0.198 um
+# wide. Off the track grid, the pad left a wire on the next M3 track 15 or 3 nm from it, against
+# 18, and F5R's second routing pass left 1,155 such violations. A pad whose left edge lies three
+# quarters of a pitch past a track keeps 18 nm to both neighbours, so each strap's centre is moved
+# to 27 nm past a multiple of the 36 nm pitch, and the pair's straps stand 38 pitches apart.
+set m3_pitch_nm 36
+set m5_pair_distance 1.368
+proc m5_offset { left offset } {
+  set centre [expr {round(($left + $offset) * 1000)}]
+  set shift [expr {(27 - $centre) % $::m3_pitch_nm}]
+  return [expr {$offset + $shift / 1000.0}]
+}
+
 proc add_grid { name domain straps left bottom bump_origin extension } {
   define_pdn_grid -name $name -voltage_domains $domain -pins {M9}
   add_pdn_stripe -grid $name -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $name -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  foreach layer {M5 M6 M7} offset {0.3 0.513 1.0} {
+  lassign [dict get $straps M5] width pitch
+  add_pdn_stripe -grid $name -layer M5 -width $width -spacing [expr {$::m5_pair_distance - $width}] \
+    -pitch $pitch -offset [m5_offset $left 0.3] {*}$extension
+  foreach layer {M6 M7} offset {0.513 1.0} {
     lassign [dict get $straps $layer] width pitch
     add_pdn_stripe -grid $name -layer $layer -width $width -spacing [expr {$pitch / 2.0 - $width}] \
       -pitch $pitch -offset $offset {*}$extension
