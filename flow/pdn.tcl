@@ -58,8 +58,8 @@ proc top_offset { site area_start pitch } {
 # 18, and F5R's second routing pass left 1,155 such violations. A pad whose left edge lies three
 # quarters of a pitch past a track keeps 18 nm to both neighbours, so each strap's centre is moved
 # to 27 nm past a multiple of the 36 nm pitch, and the pair's straps stand 38 pitches apart.
-set m3_pitch_nm 36
-set m5_pair_distance 1.368
+set ::m3_pitch_nm 36
+set ::m5_pair_distance 1.368
 proc m5_offset { left offset } {
   set centre [expr {round(($left + $offset) * 1000)}]
   set shift [expr {(27 - $centre) % $::m3_pitch_nm}]
