@@ -32,13 +32,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name CC -region PD_CC -power VDD_CC -ground VSS
 
 # STRAPS
-# Width and pitch of each rail pair, in um. Below M8 the pairs are spread evenly at 2.7 um,
+# Width and pitch of each rail pair, in um. Below M8 the pairs are spread evenly at about 2.7 um,
 # which keeps the M1 rails between two via stacks short, and M7 stays within the widths
 # that its table allows. M8 and M9 lie on a 6 um pitch, which divides the 48 um bump pitch,
 # aligned to the bump sites, so that every 16 um pad covers two or three straps of each
 # rail of its pair. M8 is at most 2 um wide.
 set straps [dict create \
-  M5 {0.216 2.7} \
+  M5 {0.216 2.736} \
   M6 {0.288 2.7} \
   M7 {0.544 2.7} \
   M8 {2.0 6.0} \
@@ -56,13 +56,12 @@ proc top_offset { site area_start pitch } {
 # Each M5 strap stands on a via stack down to the M2 rails every 0.54 um, whose M3 pad is 0.198 um
 # wide. Off the track grid, the pad left a wire on the next M3 track 15 or 3 nm from it, against
 # 18, and F5R's second routing pass left 1,155 such violations. A pad whose left edge lies three
-# quarters of a pitch past a track keeps 18 nm to both neighbours, so each strap's centre is moved
-# to 27 nm past a multiple of the 36 nm pitch, and the pair's straps stand 38 pitches apart.
-set ::m3_pitch_nm 36
-set ::m5_pair_distance 1.368
+# quarters of a pitch past a track keeps 18 nm to both neighbours. So each strap's centre is moved
+# to 27 nm past a multiple of the 36 nm pitch, and the pair pitch is 76 tracks (2.736 um) so that
+# both straps of a pair keep that place.
 proc m5_offset { left offset } {
   set centre [expr {round(($left + $offset) * 1000)}]
-  set shift [expr {(27 - $centre) % $::m3_pitch_nm}]
+  set shift [expr {(27 - $centre) % 36}]
   return [expr {$offset + $shift / 1000.0}]
 }
 
@@ -71,7 +70,7 @@ proc add_grid { name domain straps left bottom bump_origin extension } {
   add_pdn_stripe -grid $name -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $name -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   lassign [dict get $straps M5] width pitch
-  add_pdn_stripe -grid $name -layer M5 -width $width -spacing [expr {$::m5_pair_distance - $width}] \
+  add_pdn_stripe -grid $name -layer M5 -width $width -spacing [expr {$pitch / 2.0 - $width}] \
     -pitch $pitch -offset [m5_offset $left 0.3] {*}$extension
   foreach layer {M6 M7} offset {0.513 1.0} {
     lassign [dict get $straps $layer] width pitch
