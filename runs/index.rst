@@ -226,6 +226,15 @@ estimate.
      - 0
      - 3,010 router violations; see SO2
      - 55,944 cells, 55.71%
+   * - F6R
+     - ``6c4d9cb`` (branch ``f6``), RTL of ``c31f025``
+     - detailed routing, first pass (14 threads)
+     - 
+     - 
+     - 
+     - 0
+     - 17,640 router violations after the first pass
+     - 
    * - F4
      - ``1f293ac`` (branch ``f4``), RTL of ``c31f025``
      - global routing
@@ -843,3 +852,47 @@ The project's own checks on F5R's final database and netlist: ``make scan-flush`
 ``x-power`` and ``bist-netlist`` pass; ``make check-slvt`` passes with 5,330 SLVT cells of
 55,944 (9.5%); ``make check-size`` counts 55,944 cells and 8 macros; ``make check-utilization``
 fails at 55.71% against 53 +- 2%.
+
+F6 and F6R
+----------
+
+After F5R's second pass, 1,155 of its 3,010 violations were M3 wires against a supply net. Each
+M5 strap stands on a via stack down to the M2 rails every 0.54 um, with an M3 pad 0.198 um wide.
+The VDD straps' pads ended 15 nm from a wire on the next M3 track, and the VSS straps' pads 3 nm,
+against the 18 nm that M3 needs, because the straps stood off the 36 nm track grid (the
+markers' widths on M3: 578 of 15 nm, 301 of 3 nm). F6 (branch ``f6``, merged as ``6c4d9cb``)
+moves every M5 strap so that its pad's edges keep 18 nm to both neighbouring tracks, and sets the
+pair pitch to 76 tracks (2.736 um in place of 2.7, which the grid generator needs for two equal
+halves). Global routing then found 2.5% more M3 capacity. F6R took F6's global routing through
+one pass on fourteen threads:
+
+.. list-table:: First detailed-routing pass
+   :header-rows: 1
+
+   * - 
+     - F3D
+     - F5R
+     - F6R
+   * - violations
+     - 23,161
+     - 20,819
+     - 17,640
+   * - M3 spacing
+     - 2,926
+     - 2,684
+     - 729
+   * - M3 shorts
+     - 658
+     - 595
+     - 290
+   * - M2 end-of-line keep-out
+     - 5,118
+     - 3,948
+     - 4,050
+   * - CPU time
+     - 7 h 55 min
+     - 6 h 34 min
+     - 7 h 45 min
+
+The second pass was not run, and IR was not measured on the moved straps (SO2 read VSS at 2.34%
+on F5R's grid, whose M5 straps are 1.3% denser).
