@@ -27,7 +27,8 @@ The flow runs from RTL to GDS (`make final`, with an ECO stage after detailed ro
 detailed routing has not yet finished on the full block in the time of a session. With the
 flow of `bf6a3c2` (F5R) it left 20,819 violations after its first pass and 3,010 after its
 second, against 23,161 and 3,831 with the flow of the first full pass (F3D), and F5R was
-stopped there to leave time for sign-off. The latest whole sign-off run, SO2 on F5R's layout,
+stopped there to leave time for sign-off. With the M5 straps moved onto the M3 track grid
+(`6c4d9cb`, F6R) the first pass left 17,640. The latest whole sign-off run, SO2 on F5R's layout,
 passes 21 checks, among them the RTL-to-netlist match, the gate-level bench, equivalence,
 crossings and IR. Setup misses by 19.9 ps at SS on six endpoints and hold by up to 38.2 ps,
 since the ECO stage has not yet run on a finished layout; the clock's port skew and slew, three
@@ -57,6 +58,7 @@ Every check that is not met stands in `signoff/pending` with its figure or reaso
 | global routing overflow | none | 0 (M2 44.2%, M3 44.5% of capacity) | F3 |
 | detailed routing | no violations | 23,161 after the first pass, 3,831 after the second (62 minutes on 11 threads); stopped in the third | F3D |
 | detailed routing, flow of `bf6a3c2` | no violations | 20,819 after the first pass, 3,010 after the second (75 minutes on 14 threads); stopped there | F5R |
+| detailed routing, flow of `6c4d9cb` | no violations | 17,640 after the first pass; stopped there | F6R |
 | setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -19.9 / -19.9 / +244.4 ps; FF: +234.6 / +234.5 / +570.7 ps | SO2 |
 | hold WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -38.2 ps in each; FF: -18.2 / -18.3 / -18.2 ps (no ECO) | SO2 |
 | static IR drop by sign-off | 2.4% at the workload's power | VDD 1.16%, VDD_CC 0.51%, VSS 2.34% (67.8 mW) | SO2 |
@@ -85,8 +87,10 @@ What is open:
   two passes F5R left 3,010 violations: 1,155 on M3 against a supply net, and about 1,000 on M2
   between signal wires, half of them end-of-line keep-out. The M5 straps stood off the M3 track
   grid, so the M3 pad of each via stack left 15 nm (VDD) or 3 nm (VSS) to a wire on the next
-  track, where 18 nm is needed. F6 (branch `f6`, not merged) puts the straps on that grid; its
-  first routing pass is the next measurement. With the four pin-dense cells (AO221, OA33,
+  track, where 18 nm is needed. F6 (merged as `6c4d9cb`) puts the straps on that grid: its
+  first routing pass left 17,640 violations against F5R's 20,819, with M3 spacing down from
+  2,684 to 729 (F6R). Its second pass, the router's end and IR on the moved straps are not yet
+  measured. With the four pin-dense cells (AO221, OA33,
   OA222, AO32) left out of synthesis, the chains grouped and the padding of F5, the first pass
   left 10% fewer violations than F3D's.
 - Sign-off SO2 on F5R's layout: setup misses by 19.9 ps at SS on 6 endpoints (the ownership
