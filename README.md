@@ -152,4 +152,4 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `bf6a3c2`, `make test` (as CI runs it) passed in 25 minutes, at low priority beside a sign-off run.
+Build results go to `build/`. On a clean clone of `6c4d9cb`, `make test` (as CI runs it) passed in 18 minutes.
