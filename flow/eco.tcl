@@ -97,7 +97,51 @@ dict for {name pins} $after {
 }
 utl::info FLW 980 "$rerouted nets lose their wires and are routed again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+
+# DETAILED ROUTING
+# The router can stop on a pin of an untouched net that has lost its last access point beside
+# a new or resized cell (DRT-1231). Every net of that pin's instance then loses its wires too, and
+# the router runs again, at most three times.
+set log_file $::env(LOG_DIR)/5_2_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    error "ECO routing failed in attempt $attempt: $message"
+  }
+  set stream [open $log_file]
+  set pins {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
+    lappend pins $pin
+  }
+  close $stream
+  set cleared 0
+  foreach pin [lsort -unique $pins] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO routing: no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  if {$cleared == 0} {
+    error "ECO routing stopped on pins without access points, and no wire was left to clear: $pins"
+  }
+  utl::warn FLW 981 "Attempt $attempt stopped at pins without access points. $cleared nets of their instances lose their wires."
+}
 global_connect
 
 otc_extract 5_2_eco_after
