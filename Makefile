@@ -35,7 +35,8 @@ FLOORPLAN_INPUTS = $(wildcard flow/floorplan.tcl flow/bumps.tcl flow/pdn.tcl flo
 PLACE_INPUTS = $(wildcard flow/post_global_place.tcl flow/cc_fence.tcl flow/region_hooks.tcl flow/cc_legalize.tcl \
   flow/post_detail_place.tcl flow/scan/*)
 CTS_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/clock_balance.tcl flow/cc_supply.tcl flow/pre_cts.tcl flow/post_cts.tcl)
-ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_supply.tcl flow/pre_global_route.tcl)
+ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_supply.tcl flow/pre_global_route.tcl \
+  flow/pre_detail_route.tcl)
 ECO_INPUTS = $(wildcard flow/eco.tcl flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_fence.tcl flow/cc_supply.tcl)
 FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl)
 
@@ -43,7 +44,7 @@ KEY_synth := $(call digest,$(SYNTH_INPUTS)) $(MQ_DEPTH)
 KEY_floorplan := $(KEY_synth) $(call digest,$(FLOORPLAN_INPUTS))
 KEY_place := $(KEY_floorplan) $(call digest,$(PLACE_INPUTS)) $(DETAIL_PLACEMENT_ARGS)
 KEY_cts := $(KEY_place) $(call digest,$(CTS_INPUTS))
-KEY_route := $(KEY_cts) $(call digest,$(ROUTE_INPUTS))
+KEY_route := $(KEY_cts) $(call digest,$(ROUTE_INPUTS)) $(ROUTE_END_ITERATION)
 KEY_eco := $(KEY_route) $(call digest,$(ECO_INPUTS))
 KEY_final := $(KEY_eco) $(call digest,$(FINAL_INPUTS))
 
@@ -87,9 +88,13 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done $(call rerun_without,
 	$(ORFS_CORNERS) do-cts
 	touch $@
 
-# The routed database is kept as the ECO's start, so that the ECO can run again alone.
+# The routed database is kept as the ECO's start, so that the ECO can run again alone. The
+# router stops after pass ROUTE_END_ITERATION when it is given (counted from 0).
+ROUTE_END_ITERATION ?=
+
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done $(call rerun_without,5_2_route_drt.odb)
-	$(ORFS_CORNERS) do-5_1_grt do-5_2_route
+	$(ORFS_CORNERS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_detail_route.tcl \
+	  $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) do-5_1_grt do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	touch $@
 
