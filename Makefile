@@ -45,7 +45,7 @@ KEY_floorplan := $(KEY_synth) $(call digest,$(FLOORPLAN_INPUTS))
 KEY_place := $(KEY_floorplan) $(call digest,$(PLACE_INPUTS)) $(DETAIL_PLACEMENT_ARGS)
 KEY_cts := $(KEY_place) $(call digest,$(CTS_INPUTS))
 KEY_route := $(KEY_cts) $(call digest,$(ROUTE_INPUTS)) $(ROUTE_END_ITERATION)
-KEY_eco := $(KEY_route) $(call digest,$(ECO_INPUTS))
+KEY_eco := $(KEY_route) $(call digest,$(ECO_INPUTS)) $(ECO_ROUTE_END_ITERATION)
 KEY_final := $(KEY_eco) $(call digest,$(FINAL_INPUTS))
 
 $(STAMPS)/%.key: FORCE
@@ -98,8 +98,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done $(call rerun_withou
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	touch $@
 
+ECO_ROUTE_END_ITERATION ?=
+
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done $(call rerun_without,5_route.odb)
-	$(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	OTC_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	  $(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS_CORNERS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

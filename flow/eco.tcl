@@ -99,12 +99,18 @@ utl::info FLW 980 "$rerouted nets lose their wires and are routed again."
 global_route -end_incremental
 
 # DETAILED ROUTING
-# The router can stop on a pin of an untouched net that has lost its last access point beside
-# a new or resized cell (DRT-1231). Every net of that pin's instance then loses its wires too, and
-# the router runs again, at most three times.
+# On a layout that the route stage left with violations, the router goes on repairing them here,
+# so OTC_ECO_ROUTE_END_ITERATION can bound its passes. The router can stop on a pin of an
+# untouched net that has lost its last access point beside a new or resized cell (DRT-1231).
+# Every net of that pin's instance then loses its wires too, and the router runs again, at most
+# three times.
 set log_file $::env(LOG_DIR)/5_2_eco.log
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OTC_ECO_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(OTC_ECO_ROUTE_END_ITERATION)
+}
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1} message]} {
+  if {![catch {detailed_route {*}$route_args} message]} {
     break
   }
   if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
