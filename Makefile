@@ -45,7 +45,7 @@ KEY_floorplan := $(KEY_synth) $(call digest,$(FLOORPLAN_INPUTS))
 KEY_place := $(KEY_floorplan) $(call digest,$(PLACE_INPUTS)) $(DETAIL_PLACEMENT_ARGS)
 KEY_cts := $(KEY_place) $(call digest,$(CTS_INPUTS))
 KEY_route := $(KEY_cts) $(call digest,$(ROUTE_INPUTS)) $(ROUTE_END_ITERATION)
-KEY_eco := $(KEY_route) $(call digest,$(ECO_INPUTS)) $(ECO_ROUTE_END_ITERATION)
+KEY_eco := $(KEY_route) $(call digest,$(ECO_INPUTS)) $(ECO) $(ECO_ROUTE_END_ITERATION)
 KEY_final := $(KEY_eco) $(call digest,$(FINAL_INPUTS))
 
 $(STAMPS)/%.key: FORCE
@@ -98,11 +98,19 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done $(call rerun_withou
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	touch $@
 
+# With ECO=0 the routed database goes on to fill unchanged. F8's ECO router found 827,942
+# violations a third into its first pass on a layout that the route stage had left clean, so
+# the stage is off until that is understood.
+ECO ?= 0
 ECO_ROUTE_END_ITERATION ?=
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done $(call rerun_without,5_route.odb)
+ifeq ($(ECO),1)
 	OTC_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 	  $(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+else
+	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
+endif
 	$(ORFS_CORNERS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
