@@ -107,7 +107,7 @@ First review
      - high
      - The region covers a 2 x 2 block of bump sites, all VDD_CC. VDD and VSS sites follow the
        first IR estimate.
-     - IR estimate at placement; signoff ``ir`` (SO1: VDD 1.18%, VDD_CC 0.52%, VSS 2.34%)
+     - IR estimate at placement; signoff ``ir`` (SO3: VDD 1.13%, VDD_CC 0.50%, VSS 2.32%)
    * - R13
      - Two stacked ownership macros (84 um) do not fit an 85 um region with its channels.
      - high

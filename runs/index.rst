@@ -235,6 +235,33 @@ estimate.
      - 0
      - 17,640 router violations after the first pass
      - 
+   * - F7
+     - ``20bb03a`` (branch ``f7``), RTL of ``c31f025``
+     - global routing, core 230.85 x 115.56 um (2 threads)
+     - -64.2 at global routing
+     - 
+     - not recorded
+     - 0
+     - not run
+     - 56,611 cells, 53.68%
+   * - F8
+     - ``9bb95cc``, RTL of ``c31f025``
+     - GDS, detailed routing finished, ECO off (14 threads)
+     - -10.3 at SS by sign-off
+     - -0.047
+     - -6.5 at SS, -8.9 at FF by sign-off
+     - 0
+     - 0 router violations; see SO3
+     - 56,472 cells, 55.88%
+   * - C1
+     - ``0e657e7`` (branch ``clk``) on F8's placement
+     - clock tree and its repair (2 threads)
+     - +1.7 after the tree
+     - 
+     - +5.0 after the tree
+     - 
+     - 
+     - 56,486 cells
    * - F4
      - ``1f293ac`` (branch ``f4``), RTL of ``c31f025``
      - global routing
@@ -896,3 +923,215 @@ one pass on fourteen threads:
 
 The second pass was not run, and IR was not measured on the moved straps (SO2 read VSS at 2.34%
 on F5R's grid, whose M5 straps are 1.3% denser).
+
+F7, a larger outline
+--------------------
+
+F5R's final database holds 14,261 um2 of cells and macros, 55.71% of the core, because the
+flow adds hold and port buffers after the scan netlist has been measured. F7 (branch ``f7``,
+``3ceafdd`` and ``20bb03a`` on the flow of ``6c4d9cb``) sizes the core from that routed area
+instead: 4,275 sites by 428 rows (230.85 x 115.56 um, die 235.17 x 119.88 um with the same
+2.16 um margin and bump origin). The scan stitch in F7 also gives every scan input without a
+load its own BUFx2 at the port, since port buffering runs before the stitch and skips such
+ports (all eight ``scan_in`` ports, and the three of SO2's electrical miss). F7 ran from
+synthesis to global routing on two threads, and the floorplan check passed.
+
+.. list-table:: F6 and F7 at global routing
+   :header-rows: 1
+
+   * - 
+     - F6
+     - F7
+   * - utilization after global routing
+     - 55.88%
+     - 53.68%
+   * - cells; cell area
+     - 56,467; 8,685 um2
+     - 56,611; 8,703 um2
+   * - hold buffers after the tree; after global routing
+     - 690; 64
+     - 1,397; 240
+   * - detailed-placement HPWL; global-routing wire
+     - 361 mm; 598 mm
+     - 411 mm; 664 mm
+   * - M2 and M4 usage
+     - 50.2%, 38.9%
+     - 55.4%, 46.3%
+   * - worst setup at SS after global routing and its repair
+     - +0.1 ps
+     - -64.2 ps on 218 endpoints (the miss queue's ``wait_index``)
+
+The larger core cost 11% more wire and more routing usage, not less, and twice the hold
+buffers. We did not find the cause in the time of the session, so F7 was not merged and the
+final runs keep F6's outline. The scan-input buffer was not merged either, because it changes
+the stitch under a routing run that had already started. Both stay open.
+
+F8, the first finished layout
+-----------------------------
+
+F8 is ``make final`` at ``9bb95cc`` on fourteen threads, from synthesis on. Its flow up to
+global routing is F6's, and global routing gave exactly F6's 598,451 um of wire. The route stage
+now writes the router's database after every pass (``flow/pre_detail_route.tcl``), so that a
+stopped run would still leave a layout. It was not needed. The router ended with no violations
+after seven passes, in 71 minutes (12 h 16 min of CPU, peak 38.8 GB)::
+
+  [INFO DRT-0199]   Number of violations = 17640.
+  [INFO DRT-0199]   Number of violations = 1875.
+  [INFO DRT-0199]   Number of violations = 1053.
+  [INFO DRT-0199]   Number of violations = 28.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table:: Detailed routing after two passes, and at its end
+   :header-rows: 1
+
+   * - 
+     - F3D
+     - F5R
+     - F8
+   * - violations after the second pass
+     - 3,831
+     - 3,010
+     - 1,875
+   * - passes to no violation
+     - not reached
+     - not reached
+     - 7
+   * - wire; vias
+     - 
+     - 
+     - 484 mm; 645,407
+
+F6R's first pass had already shown the gain of the straps on the M3 track grid (17,640 against
+20,819). No earlier run went past its second pass. This machine also ran the same first pass
+in half the CPU time (3 h 44 min against F6R's 7 h 45 min, 23 minutes on fourteen threads).
+
+The ECO stage then started on the routed database. Its extraction read setup at SS -19.3 ps
+and hold at FF -8.9 ps with 10 slew violations. The repair added 17 buffers for slew and 37 for
+hold, resized 9 cells, and left 133 nets to route again. The router's first pass then stood at
+0 violations after a fifth of the die and at 827,942 after the next batch of workers, with
+38.9 GB in use, so the run was stopped. Its track assignment took every net of the die, as the
+route stage's did, and on the platform's small example the same steps (incremental global
+routing, hold buffers, detailed routing) ended clean in four passes. We have not found the
+cause. The ECO stage is off by default from ``9bb95cc`` (``ECO=0``), and the routed database
+goes to fill unchanged. A bare supply pin on every new or resized cell is one difference from
+the route stage, which the stage now joins before routing. That change has not yet been run
+with the router.
+
+The project's checks on F8's final database and netlist: ``make scan-flush`` shifts through
+all eight chains, ``x-reset``, ``x-power`` and ``bist-netlist`` pass, ``make check-slvt`` counts
+5,067 SLVT cells of 56,472 (9.0%), ``make check-size`` counts 56,472 cells and 8 macros, and
+``make check-handoff`` passes on the 13 views. ``make check-utilization`` fails at 55.88%
+(14,302.8 um2 of cells and macros in 25,596.8 um2).
+
+.. image:: routed_f8.png
+
+The picture is the routing view of F8's final report.
+
+C1, leaf nets split and port registers trimmed
+----------------------------------------------
+
+SO2 missed the clock's port skew (85.8 ps against 47) and its slew at TT (88.2 ps against 60).
+The registers behind one clock gate are scattered, and the tree builder leaves a leaf buffer at
+its branch point, up to 109 um (half perimeter) from its registers on F8's tree. C1 (branch
+``clk``, ``0e657e7``) adds two steps to ``flow/clock_balance.tcl`` after the clock-gate balance.
+Each leaf net with a register clock pin over 50 ps at SS is split by position into groups of at
+most 20 um, each with its own buffer at its centre. Each group of port registers that arrives
+late is then fed from higher up the tree, and one that arrives early gets delay buffers. C1 ran
+only the tree stage, on two threads, on a copy of F8's placement. The figures come from a
+script of the run with placement parasitics, not from sign-off:
+
+.. list-table:: F8 and C1 after the clock tree and its repair
+   :header-rows: 1
+
+   * - 
+     - F8
+     - C1
+   * - port registers over 47 ps from their mean at SS / TT / FF (of 488)
+     - 28 / 28 / 11
+     - 0 / 0 / 0
+   * - port registers' spread from their mean at SS
+     - -24.8 to +57.4 ps
+     - -19.1 to +27.1 ps
+   * - register clock pins over 60 ps at TT (of 10,995); worst
+     - 20; 67.1 ps
+     - 0; 51.6 ps
+   * - clock-buffer input pins over 60 ps at TT; worst
+     - 23; 93.0 ps
+     - 69; 105.0 ps
+   * - longest register leaf net
+     - 108.9 um
+     - 67.3 um
+   * - setup / hold after repair (the stage's log)
+     - +0.5 / +5.0 ps
+     - +1.7 / +5.0 ps
+   * - clock-tree buffers; cells
+     - 1,848; 56,332
+     - 1,970; 56,486
+   * - time of the tree stage
+     - 3.7 minutes
+     - 16.7 minutes
+
+C1 clears both misses in the estimate but moves the slew up a level, onto the inputs of the
+buffers that drive the split leaves, whose nets are mostly wire. Which pins sign-off's slew
+item reads has not been confirmed. The worst port register stays 27 ps off its mean, and
+routing moved port registers by up to 22 ps on F5R, so the margin is small. C1 was not routed
+and is not merged, because F8 was already routed with the tree of ``9bb95cc``.
+
+SO3
+---
+
+SO3 is ``signoff run signoff/pastoral_otc.toml --record`` with ``-j 11`` on F8's final database,
+GDS and synthesized netlist (``9bb95cc``). It took 1,230 s and ended in SIGNOFF FAIL with 22
+checks passed. Routing, drc and lvs failed only because their pending rows still stood: the
+router's layout keeps every rule item, the deck finds nothing in its 58 of 288 windows beyond
+the 15 rules that stock blocks break too, and LVS, which traces the GDS's metal and vias to the
+cells' pins since the kit has no LVS deck, finds no short and none of 56,416 nets open. Slack, clocks and electrical stay
+open. ``runs/signoff.csv`` is as ``--record`` wrote it.
+
+.. list-table:: SO3 slack (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func_cc_on
+     - -0.0103
+     - +0.1540
+     - +0.2406
+     - -0.0065
+     - -0.0070
+     - -0.0089
+   * - func_cc_off
+     - -0.0103
+     - +0.1831
+     - +0.2557
+     - -0.0029
+     - -0.0046
+     - -0.0038
+   * - scan_shift
+     - +0.2289
+     - +0.4462
+     - +0.5688
+     - -0.0065
+     - -0.0070
+     - -0.0089
+
+Against SO2 on F5R:
+
+- Passed now: routing, drc and lvs (SO2: 3,010 router violations, 50 DRC violations, 61
+  shorts), and the port buffers, since every scan input now drives a buffer that hold repair
+  put there. IR at the workload's activity: VSS 2.32% (16.3 mV at the second ownership
+  macro), VDD 1.13%, VDD_CC 0.50%, against 2.4%; power 67.9 mW.
+- Setup: 9 endpoints miss by up to 10.3 ps at SS, from the walk cache's match register into
+  the page walker's table. Hold: 3 to 24 endpoints miss in each mode, by up to 8.9 ps at FF.
+  The ECO stage would repair both, but it did not run (F8).
+- Electrical: 45 pins over the slew limit at SS, worst 0.397 ns at a scan input of the walk
+  cache. TT and FF have none.
+- Clocks: port skew 62.4 ps at SS (31 of 488 over 47 ps) and clock slew 66.8 ps at TT (57 of
+  10,987 pins), against SO2's 85.8 ps and 88.2 ps.
