@@ -81,6 +81,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# SUPPLIES OF NEW AND RESIZED CELLS
+# A new or resized cell has no supply net until it is joined, and the router takes a bare
+# supply pin under the rails for a short.
+global_connect
+
 # ROUTING OF CHANGED NETS
 set after [otc_net_signatures $block]
 set rerouted 0
@@ -148,7 +153,6 @@ for {set attempt 1} {1} {incr attempt} {
   }
   utl::warn FLW 981 "Attempt $attempt stopped at pins without access points. $cleared nets of their instances lose their wires."
 }
-global_connect
 
 otc_extract 5_2_eco_after
 otc_report "after"
