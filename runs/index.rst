@@ -253,6 +253,15 @@ estimate.
      - 0
      - 0 router violations; see SO3
      - 56,472 cells, 55.88%
+   * - E1
+     - ``785ea46`` ECO steps on F8's routed database
+     - ECO routing, first pass (12 threads), stopped by the router
+     - 
+     - 
+     - 
+     - 
+     - 2,086,268 router violations after the first pass
+     - 54 buffers added, 9 cells resized
    * - C1
      - ``0e657e7`` (branch ``clk``) on F8's placement
      - clock tree and its repair (2 threads)
@@ -1015,9 +1024,20 @@ hold, resized 9 cells, and left 133 nets to route again. The router's first pass
 route stage's did, and on the platform's small example the same steps (incremental global
 routing, hold buffers, detailed routing) ended clean in four passes. We have not found the
 cause. The ECO stage is off by default from ``9bb95cc`` (``ECO=0``), and the routed database
-goes to fill unchanged. A bare supply pin on every new or resized cell is one difference from
-the route stage, which the stage now joins before routing. That change has not yet been run
-with the router.
+goes to fill unchanged.
+
+E1 took the same repaired database, joined the supplies of the new and resized cells (which
+the repair leaves bare, as ``785ea46`` now does in the stage), and ran the router for one pass
+on twelve threads. The count rose in steps of about 490,000 at a few batches of workers and
+ended the pass at 2,086,268. The router then reported zero-length wire segments by the
+thousand and stopped on a broken net::
+
+  Error2: bp.y() >= ep.y()( 163593 20025 ) ( 163593 20025 )
+  Error: checkConnectivity break, net mem_rsp_data[106]
+
+So the supplies were not the cause. Whether the route stage's database, written with a
+snapshot after every pass, is what the router cannot read back has not been tested: that needs
+a route-stage run without snapshots and the ECO after it.
 
 The project's checks on F8's final database and netlist: ``make scan-flush`` shifts through
 all eight chains, ``x-reset``, ``x-power`` and ``bist-netlist`` pass, ``make check-slvt`` counts

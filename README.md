@@ -76,8 +76,9 @@ What is open:
 - Setup, hold and slew after routing (SO3). The ECO stage (`make eco ECO=1`) repairs them on the
   extracted routed database: on F8 its repair added 54 buffers and resized 9 cells, but the
   router then counted 827,942 violations a third into its first pass on a layout that the
-  route stage had left clean, and the run was stopped. The cause is not yet known. The stage
-  now joins the supplies of new and resized cells before routing, which has not yet run.
+  route stage had left clean, and the run was stopped. With the supplies of the new cells
+  joined (E1) the pass ended at 2,086,268 and the router stopped on a broken net. The cause is
+  not yet known.
 - Clock tree (SO3). The registers behind each of the 170 clock gates are scattered over the
   core, and leaf nets reach up to 109 um from their buffer, which gives the clock slew at TT
   (66.8 ps against 60) and most of the port skew (62.4 ps against 47). C1 (branch `clk`) splits
