@@ -10,6 +10,14 @@ proc ::repair_timing_helper { args } {
   ::otc_stock_repair_timing_helper {*}$args
 }
 
+# REPAIR MARGINS
+# Routing moved F8's slack by up to 10 ps for setup and 14 ps for hold against global routing's
+# estimate, and 45 pins went over the slew limit, while the ECO stage that should take these
+# up cannot yet run. Global routing's repair keeps these margins instead.
+set ::env(SETUP_SLACK_MARGIN) 12
+set ::env(HOLD_SLACK_MARGIN) 12
+set ::env(SLEW_MARGIN) 20
+
 # LAYER ADJUSTMENTS
 # The first full pass routed globally without overflow at the platform's flat 0.25, with M2
 # and M3 at 41 and 42%, but its first detailed-routing pass took 42 minutes and left 30,203
