@@ -12,11 +12,11 @@ proc ::repair_timing_helper { args } {
 
 # REPAIR MARGINS
 # Routing moved F8's slack by up to 10 ps for setup and 14 ps for hold against global routing's
-# estimate, and 45 pins went over the slew limit, while the ECO stage that should take these
-# up cannot yet run. Global routing's repair keeps these margins instead.
+# estimate, while the ECO stage that should take these up cannot yet run. Global routing's
+# repair keeps these margins instead. A slew margin of 20% cost 73 ps of setup before the
+# timing repair (F11), so slew keeps none.
 set ::env(SETUP_SLACK_MARGIN) 12
 set ::env(HOLD_SLACK_MARGIN) 12
-set ::env(SLEW_MARGIN) 20
 
 # LAYER ADJUSTMENTS
 # The first full pass routed globally without overflow at the platform's flat 0.25, with M2
