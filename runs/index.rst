@@ -271,6 +271,24 @@ estimate.
      - 
      - 
      - 56,486 cells
+   * - F10
+     - ``3ff8650`` (branch ``clk``), C1's tree, margins 12 ps and 20% slew
+     - global routing (14 threads), stopped
+     - -54.7 against 12 ps margin at global routing
+     - 
+     - 983 hold buffers at global routing
+     - 0
+     - not run
+     - 
+   * - F11
+     - ``c6d259d``, margins 12 ps and 20% slew
+     - global routing (14 threads), stopped
+     - -63.7 against 12 ps margin at global routing
+     - 
+     - 740 hold buffers at global routing
+     - 0
+     - not run
+     - 
    * - F4
      - ``1f293ac`` (branch ``f4``), RTL of ``c31f025``
      - global routing
@@ -1155,3 +1173,42 @@ Against SO2 on F5R:
   cache. TT and FF have none.
 - Clocks: port skew 62.4 ps at SS (31 of 488 over 47 ps) and clock slew 66.8 ps at TT (57 of
   10,987 pins), against SO2's 85.8 ps and 88.2 ps.
+
+F10, F11 and F12, repair margins at global routing
+--------------------------------------------------
+
+SO3's remaining timing misses are small (setup -10.3 ps, hold -8.9 ps, 45 slew pins), and the
+ECO stage cannot yet run. Routing moved F8's slack by up to 10 ps for setup and 14 ps for hold
+against global routing's estimate, so these runs had global routing's repair keep margins
+(``flow/pre_global_route.tcl``), each from F8's placement on fourteen threads. F10 (branch
+``clk``, ``3ff8650``) took C1's tree with 12 ps of setup and hold margin and 20% of slew
+margin, F11 (``c6d259d``) the same margins on F8's tree, and F12 (``4f0aca5``) F8's tree with
+the setup and hold margins alone. F10 and F11 were stopped at the start of detailed routing:
+
+.. list-table:: Global routing's repair
+   :header-rows: 1
+
+   * - 
+     - F8
+     - F10
+     - F11
+   * - slew buffers
+     - 45
+     - 163
+     - 159
+   * - worst setup before the timing repair, against the margin
+     - -6.3 ps
+     - -64.0 ps
+     - -91.6 ps
+   * - worst setup after it, against the margin
+     - +0.1 ps
+     - -54.7 ps, 317 endpoints
+     - -63.7 ps, 267 endpoints
+   * - hold buffers added
+     - 64
+     - 983
+     - 740
+
+The slew margin's extra buffers cost some 73 ps of setup before the timing repair could start
+(F11 against F8), and the repair did not win it back, so F12 keeps no slew margin. With the
+same margins C1's tree started 28 ps better than F8's (F10 against F11).
