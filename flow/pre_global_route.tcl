@@ -13,8 +13,8 @@ proc ::repair_timing_helper { args } {
 # REPAIR MARGINS
 # Routing moved F8's slack by up to 10 ps for setup and 14 ps for hold against global routing's
 # estimate, while the ECO stage that should take these up cannot yet run. Global routing's
-# repair keeps these margins instead. A slew margin of 20% cost 73 ps of setup before the
-# timing repair (F11), so slew keeps none.
+# repair keeps these margins instead. With a slew margin of 20% as well, the repair left the
+# SRAM address inputs 63.7 ps short of the setup margin (F11), so slew keeps none.
 set ::env(SETUP_SLACK_MARGIN) 12
 set ::env(HOLD_SLACK_MARGIN) 12
 

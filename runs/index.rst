@@ -1192,23 +1192,29 @@ the setup and hold margins alone. F10 and F11 were stopped at the start of detai
      - F8
      - F10
      - F11
+     - F12
    * - slew buffers
      - 45
      - 163
      - 159
-   * - worst setup before the timing repair, against the margin
+     - 45
+   * - worst setup at the repair's first step
      - -6.3 ps
      - -64.0 ps
      - -91.6 ps
-   * - worst setup after it, against the margin
+     - -91.5 ps
+   * - worst setup at its end
      - +0.1 ps
      - -54.7 ps, 317 endpoints
      - -63.7 ps, 267 endpoints
-   * - hold buffers added
-     - 64
-     - 983
-     - 740
+     - +5.9 ps, 1 endpoint
+   * - hold buffers added; worst hold at the end
+     - 64; +5.0 ps
+     - 983; -12.1 ps
+     - 740; -1.2 ps
+     - 274; +12.0 ps
 
-The slew margin's extra buffers cost some 73 ps of setup before the timing repair could start
-(F11 against F8), and the repair did not win it back, so F12 keeps no slew margin. With the
-same margins C1's tree started 28 ps better than F8's (F10 against F11).
+F8's repair ran with no setup margin and 5 ps of hold margin. With the slew margin (F10, F11) the repair ended far short at the SRAM
+address inputs, and without it (F12) only the region gate's test enable, which every mode holds
+by case analysis, stayed within the margin. F12 therefore keeps no slew margin. With the same
+margins C1's tree started 28 ps better than F8's (F10 against F11).
