@@ -18,8 +18,8 @@ macros in two facing columns in the west half.
 ## Status
 
 The block is **not signed off**. Closed: the trial netlist and its placement (issue 2), with
-placed timing at SS within the specification's 5% (D1). Open: the first full pass and sign-off
-(issue 3), whose misses are listed below. The RTL is **frozen at `c31f025`**, the RTL of every
+placed timing at SS within the specification's 5% (D1), and the first full pass to GDS with a
+whole sign-off run in every mode (issue 3). Open: the sign-off misses listed below. The RTL is **frozen at `c31f025`**, the RTL of every
 run from P7 on: a later RTL change needs a reason from a report, a review or a failing test.
 
 The flow runs from RTL to GDS (`make final`), and detailed routing now finishes on the full
@@ -87,10 +87,11 @@ What is open:
   (68.9 ps against 60) and most of the port skew (63.9 ps against 47). C1 (branch `clk`) splits
   long leaf nets and trims the port registers' arrivals, and cleared both in the tree stage's
   estimate, with more slew one level up. It has not been routed.
-- Utilization after routing, 55.97% on F12 (55.88% on F8) against 53 +- 2%. The outline was sized from the
-  scan netlist, and the flow then adds about 600 um2 of hold, port and tree buffers. F7 tried
-  the outline sized from the routed area (53.68% at global routing) but took 11% more wire and
-  -64.2 ps of setup at global routing, for a cause not yet found, so F8 kept the smaller one.
+- Utilization after routing, 55.97% on F12 (55.88% on F8) against 53 +- 2%. The outline was
+  sized from the scan netlist, and the flow then adds about 600 um2 of hold, port and tree
+  buffers. F7 tried the outline sized from the routed area (53.68% at global routing) but took
+  11% more wire and -64.2 ps of setup at global routing, for a cause not yet found, so F8 and
+  F12 kept the smaller one. A core of 232.2 x 116.1 um would give 53.1% of F8's area.
 - Three mutants survive that no test of the ports can reach (the parity counter's high bits,
   the verdict key's reset value and the region clock gate's test enable), and the control draw
   leaves the power sequencer's UP_RESET decode and the replacement touch.
