@@ -130,4 +130,4 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `d7251c7`, `make test` (as CI runs it) passed in 34 minutes beside a routing run of fourteen threads (18 minutes alone on `6c4d9cb`).
+Build results go to `build/`. On a clean clone of `95fa854`, `make test` (as CI runs it) passed in 13 minutes.
