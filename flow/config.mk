@@ -20,10 +20,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # OUTLINE
-# Core of 4190 sites by 419 rows, with a margin of 8 rows all round. The scan netlist at 12
-# entries holds 13,579 um2 of cells and macros, which fill 53% of it.
-export CORE_WIDTH = 226.26
-export CORE_HEIGHT = 113.13
+# The outline was fixed at RTL freeze from F8's routed area of cells and macros (14,302.8 um2),
+# which fills 53% of a core of 4300 sites by 430 rows. The margin is 8 rows all round, and the
+# core's vertical centre (60.21 um) is the centre of the VDD_CC bump block.
+export CORE_WIDTH = 232.20
+export CORE_HEIGHT = 116.10
 export CORE_MARGIN = 2.16
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)

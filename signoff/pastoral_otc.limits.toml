@@ -70,3 +70,11 @@ min = 1000
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 7
+
+# OUTLINE
+# Fixed at RTL freeze: 53% of the routed cell and macro area (14,302.8 um2) gives a core of
+# 232.20 x 116.10 um (2:1, long axis west to east), and a die of 236.52 x 120.42 um.
+[[goal]]
+figure = "die_area_um2"
+min = 28300
+max = 28700
