@@ -22,6 +22,9 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 .PHONY: all synth floorplan place cts route eco final signoff
 all: place
 
+# The stages after placement repair setup at the slow corner and hold at every corner.
+FLOW_CORNERS = slow typical fast
+
 # STAGE KEYS
 # A stage runs again when the content of its inputs changes, whatever the files' dates. Each
 # key holds a digest of the inputs and the key of the stage before, and its file is written
@@ -43,9 +46,9 @@ FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl)
 KEY_synth := $(call digest,$(SYNTH_INPUTS)) $(MQ_DEPTH)
 KEY_floorplan := $(KEY_synth) $(call digest,$(FLOORPLAN_INPUTS))
 KEY_place := $(KEY_floorplan) $(call digest,$(PLACE_INPUTS)) $(DETAIL_PLACEMENT_ARGS)
-KEY_cts := $(KEY_place) $(call digest,$(CTS_INPUTS))
-KEY_route := $(KEY_cts) $(call digest,$(ROUTE_INPUTS)) $(ROUTE_END_ITERATION)
-KEY_eco := $(KEY_route) $(call digest,$(ECO_INPUTS)) $(ECO) $(ECO_ROUTE_END_ITERATION)
+KEY_cts := $(KEY_place) $(call digest,$(CTS_INPUTS)) $(FLOW_CORNERS)
+KEY_route := $(KEY_cts) $(call digest,$(ROUTE_INPUTS) $(ECO_INPUTS)) $(ROUTE_END_ITERATION) $(ECO) $(ECO_ROUTE_END_ITERATION)
+KEY_eco := $(KEY_route)
 KEY_final := $(KEY_eco) $(call digest,$(FINAL_INPUTS))
 
 $(STAMPS)/%.key: FORCE
@@ -81,36 +84,30 @@ route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
-# The stages after placement repair setup at the slow corner and hold at the fast one.
-ORFS_CORNERS = $(ORFS) CORNERS="slow fast"
+ORFS_CORNERS = $(ORFS) CORNERS="$(FLOW_CORNERS)"
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done $(call rerun_without,4_cts.odb)
 	$(ORFS_CORNERS) do-cts
 	touch $@
 
-# The routed database is kept as the ECO's start, so that the ECO can run again alone. The
-# router stops after pass ROUTE_END_ITERATION when it is given (counted from 0).
+# The router stops after pass ROUTE_END_ITERATION when it is given (counted from 0). The ECO
+# (flow/eco.tcl) runs at the end of the route stage's session, and the database before it is
+# kept as 5_2_route_drt.odb. ECO=0 leaves it out.
 ROUTE_END_ITERATION ?=
-
-$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done $(call rerun_without,5_2_route_drt.odb)
-	$(ORFS_CORNERS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_detail_route.tcl \
-	  $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) do-5_1_grt do-5_2_route
-	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
-	touch $@
-
-# With ECO=0 the routed database goes on to fill unchanged. F8's ECO router found 827,942
-# violations a third into its first pass on a layout that the route stage had left clean, so
-# the stage is off until that is understood.
-ECO ?= 0
+ECO ?= 1
 ECO_ROUTE_END_ITERATION ?=
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done $(call rerun_without,5_route.odb)
-ifeq ($(ECO),1)
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done $(call rerun_without,5_2_route.odb)
 	OTC_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
-	  $(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-else
-	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
+	  $(ORFS_CORNERS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_detail_route.tcl \
+	  $(if $(filter 1,$(ECO)),POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/eco.tcl) \
+	  $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) do-5_1_grt do-5_2_route
+ifneq ($(ECO),1)
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 endif
+	touch $@
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done $(call rerun_without,5_route.odb)
 	$(ORFS_CORNERS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

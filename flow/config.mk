@@ -44,8 +44,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 # One free site each side of every cell leaves room on M1 and M2 for pin access, where F3R's
 # first routing pass left most of its violations (eolKeepOut 5,118 and shorts 1,368 on M2).
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export OTC_CELL_PAD = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = $(OTC_CELL_PAD)
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = $(OTC_CELL_PAD)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_hooks.tcl
 # Legalization runs in two steps, PD_CC's cells and then the others (cc_legalize.tcl). Cells
@@ -57,9 +58,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export FLOW_SDC_FILES = $(SDC_FILE)
 
 # CORNERS AFTER PLACEMENT
-# The clock tree and routing stages repair setup at SS and hold at FF. The SRAMs have one
-# typical view, which serves both corners under the SDC's derate.
+# The clock tree and routing stages repair setup at SS and hold at all three corners. Hold at
+# TT can be the worst, because the clock tree's spread shrinks less from TT to FF than the data
+# paths do: F12's worst input hold miss was -5.1 ps at TT and -3.5 ps at FF (SO4). The SRAMs
+# have one typical view, which serves every corner under the SDC's derate.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
 # Hold keeps a small margin only, since the ECO after routing mends what routing takes.
@@ -83,8 +87,10 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/region_hooks.tcl
 export POST_FILLCELL_TCL = $(FLOW_DIR)/cc_supply.tcl
 
 # ECO AFTER DETAILED ROUTING
-# Repair on extracted parasitics, then the changed nets are routed again (eco.tcl).
-export OTC_ECO_HOLD_MARGIN = 3
+# Repair on extracted parasitics, then the changed nets are routed again (eco.tcl). The
+# margin covers the difference between the flow's extraction and sign-off's, which was under
+# 1 ps of setup and hold on F8.
+export OTC_ECO_MARGIN = 3
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

@@ -1,13 +1,14 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
-source [file join [file dirname [info script]] region_hooks.tcl]
-set_propagated_clock [all_clocks]
+# The ECO runs in the route stage's own session, right after the router's last pass. Only
+# there does the router take up just the nets that changed. A new session's router takes
+# every net of the block again, even on an unchanged clean layout (E2: 432 violations a third
+# into its first pass on F12's layout, with the memory of a full route).
 set block [ord::get_db_block]
+write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
 # EXTRACTED PARASITICS
 # Each corner reads the extracted file, since one read_spef serves only the first corner.
+define_process_corner -ext_model_index 0 X
 proc otc_extract { name } {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
@@ -58,12 +59,26 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Hold is repaired at both corners with a small margin only, since every added buffer must be
-# routed here.
+# A layout with no miss beyond the margins is left as the router made it. Otherwise hold is
+# repaired at every corner with a small margin only, since every added buffer must be routed
+# here.
+set margin $::env(OTC_ECO_MARGIN)
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup_slack >= $margin && $hold_slack >= $margin && $electrical == 0} {
+  utl::info FLW 982 "ECO: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps and no slew or capacitance miss, so nothing is repaired."
+  return
+}
+
+# The route stage reads neither the cells barred from repair nor the placement padding, and
+# the flow drops the padding's own variable in this stage.
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(OTC_CELL_PAD) -right $::env(OTC_CELL_PAD)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(OTC_CTS_SETUP_MOVES)
-repair_timing -hold -hold_margin $::env(OTC_ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $margin -repair_tns 100 -max_iterations $::env(OTC_CTS_SETUP_MOVES)
+repair_timing -hold -hold_margin $margin
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.
@@ -109,7 +124,7 @@ global_route -end_incremental
 # untouched net that has lost its last access point beside a new or resized cell (DRT-1231).
 # Every net of that pin's instance then loses its wires too, and the router runs again, at most
 # three times.
-set log_file $::env(LOG_DIR)/5_2_eco.log
+set log_file [lindex [glob -nocomplain $::env(LOG_DIR)/5_2_route.tmp.log $::env(LOG_DIR)/5_2_route.log] 0]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OTC_ECO_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(OTC_ECO_ROUTE_END_ITERATION)
@@ -156,4 +171,3 @@ for {set attempt 1} {1} {incr attempt} {
 
 otc_extract 5_2_eco_after
 otc_report "after"
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
