@@ -46,12 +46,14 @@ HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_WORK ?= $(CURDIR)/build/views
 HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_MODES = func_cc_on func_cc_off scan_shift
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_NETS = VDD VDD_CC VSS
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 corner_libs = $$($(ORFS) print-$(1)_NLDM_LIB_FILES print-ADDITIONAL_LIBS 2>/dev/null \
   | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,pastoral_otc.gds pastoral_otc.upf pastoral_otc.v pastoral_otc_pg.v \
-  pastoral_otc.lef pastoral_otc.spef pastoral_otc_ss.lib pastoral_otc_ff.lib \
-  $(HANDOFF_MODES:%=sdc/pastoral_otc_%.sdc) ir/VDD.png ir/VDD_CC.png)
+  pastoral_otc.lef $(HANDOFF_CORNERS:%=pastoral_otc_%.spef) pastoral_otc_ss.lib pastoral_otc_ff.lib \
+  $(HANDOFF_MODES:%=sdc/pastoral_otc_%.sdc) $(HANDOFF_NETS:%=ir/%.png) ir/drop.txt)
 
 HANDOFF_CHECK = ODB=$(ODB) HANDOFF=$(HANDOFF) GDS=$(HANDOFF_GDS) UPF=constraints/pastoral_otc.upf \
   $(OPENROAD) scripts/checks/handoff.tcl
@@ -72,57 +74,76 @@ $(HANDOFF)/pastoral_otc.upf: constraints/pastoral_otc.upf
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/pastoral_otc.v $(HANDOFF)/pastoral_otc_pg.v $(HANDOFF)/pastoral_otc.lef $(HANDOFF)/pastoral_otc.spef &: \
-    $(ODB) scripts/handoff/views.tcl scripts/handoff/routed.tcl
+$(HANDOFF)/pastoral_otc.v $(HANDOFF)/pastoral_otc_pg.v $(HANDOFF)/pastoral_otc.lef &: $(ODB) scripts/handoff/views.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
-	set -o pipefail; ODB=$(ODB) HANDOFF=$(HANDOFF) LIB_FILES="$(call corner_libs,WC)" \
-	  RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules PLATFORM_DIR=$(ASAP7_DIR) \
+	set -o pipefail; ODB=$(ODB) HANDOFF=$(HANDOFF) LIB_FILES="$(call corner_libs,WC)" PLATFORM_DIR=$(ASAP7_DIR) \
 	  $(OPENROAD) scripts/handoff/views.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/views.log \
-	  || { rm -f $(HANDOFF)/pastoral_otc.v $(HANDOFF)/pastoral_otc_pg.v $(HANDOFF)/pastoral_otc.lef \
-	    $(HANDOFF)/pastoral_otc.spef; exit 1; }
+	  || { rm -f $(HANDOFF)/pastoral_otc.v $(HANDOFF)/pastoral_otc_pg.v $(HANDOFF)/pastoral_otc.lef; exit 1; }
+
+LIB_CORNER_ss = WC
+LIB_CORNER_tt = TC
+LIB_CORNER_ff = BC
+
+# PARASITICS
+# Each corner's SPEF is extracted in a session of its own.
+$(HANDOFF)/pastoral_otc_%.spef: $(ODB) scripts/handoff/parasitics.tcl scripts/handoff/routed.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	set -o pipefail; ODB=$(ODB) SPEF=$@ CORNER=$* LIB_FILES="$(call corner_libs,$(LIB_CORNER_$*))" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(OPENROAD) scripts/handoff/parasitics.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/spef_$*.log || { rm -f $@; exit 1; }
 
 # TIMING VIEWS
 # One corner a session, since a second corner's clock-to-output leaks into the first's view.
 # The views are written without the input driver, which the timer would otherwise count into
 # every arc from a port.
-LIB_CORNER_ss = WC
-LIB_CORNER_ff = BC
 
 $(HANDOFF_WORK)/undriven/pastoral_otc_func_cc_on.sdc: $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
 	for file in $^; do sed '/^set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-$(HANDOFF)/pastoral_otc_%.lib: $(HANDOFF)/pastoral_otc.spef $(HANDOFF_WORK)/undriven/pastoral_otc_func_cc_on.sdc \
+$(HANDOFF)/pastoral_otc_%.lib: $(HANDOFF)/pastoral_otc_%.spef $(HANDOFF_WORK)/undriven/pastoral_otc_func_cc_on.sdc \
     scripts/handoff/timing.tcl
 	mkdir -p $(HANDOFF_WORK)/logs
-	set -o pipefail; ODB=$(ODB) SPEF=$(HANDOFF)/pastoral_otc.spef LIB_FILES="$(call corner_libs,$(LIB_CORNER_$*))" \
+	set -o pipefail; ODB=$(ODB) SPEF=$< LIB_FILES="$(call corner_libs,$(LIB_CORNER_$*))" \
 	  SDC=$(HANDOFF_WORK)/undriven/pastoral_otc_func_cc_on.sdc PLATFORM_DIR=$(ASAP7_DIR) TIMING_MODEL=$@ \
 	  $(OPENROAD) scripts/handoff/timing.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/model_$*.log || { rm -f $@; exit 1; }
 
-# Each mode's SDC is written out by the timer on this layout, so that the port budgets stand
-# against a fixed register pin and need no script. The committed files come beside them.
-$(HANDOFF)/sdc/pastoral_otc_%.sdc: $(HANDOFF)/pastoral_otc.spef constraints/pastoral_otc_%.sdc scripts/handoff/timing.tcl
+# Each mode's SDC is written out by the timer on this layout at SS, so that the port budgets
+# stand against a fixed register pin and need no script. The committed files come beside them.
+$(HANDOFF)/sdc/pastoral_otc_%.sdc: $(HANDOFF)/pastoral_otc_ss.spef constraints/pastoral_otc_%.sdc scripts/handoff/timing.tcl
 	mkdir -p $(@D)/source $(HANDOFF_WORK)/logs
 	cp constraints/pastoral_otc_$*.sdc constraints/pastoral_otc_clocks.sdc constraints/pastoral_otc_ports.sdc $(@D)/source
-	set -o pipefail; ODB=$(ODB) SPEF=$(HANDOFF)/pastoral_otc.spef LIB_FILES="$(call corner_libs,WC)" \
+	set -o pipefail; ODB=$(ODB) SPEF=$(HANDOFF)/pastoral_otc_ss.spef LIB_FILES="$(call corner_libs,WC)" \
 	  SDC=constraints/pastoral_otc_$*.sdc PLATFORM_DIR=$(ASAP7_DIR) RESOLVED_SDC=$@ \
 	  $(OPENROAD) scripts/handoff/timing.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/sdc_$*.log || { rm -f $@; exit 1; }
 
 # IR MAPS
-# The drop estimate of the placement runs again on this database, at the typical corner and the
-# activity IR_ACTIVITY, and each rail's drop is drawn on M1. The GUI exits with 0 whatever
-# happened, so the maps are judged by their files.
-$(HANDOFF)/ir/VDD.png $(HANDOFF)/ir/VDD_CC.png &: $(ODB) scripts/handoff/ir_maps.tcl scripts/ir_estimate.tcl flow/bumps.tcl
-	mkdir -p $(HANDOFF)/ir $(HANDOFF_WORK)/ir $(HANDOFF_WORK)/logs
-	rm -f $(HANDOFF)/ir/VDD.png $(HANDOFF)/ir/VDD_CC.png $(HANDOFF_WORK)/ir/drop.txt
-	QT_QPA_PLATFORM=offscreen PLACED_ODB=$(ODB) SDC=constraints/pastoral_otc_func_cc_on.sdc \
-	  LIB_FILES="$(call corner_libs,TC)" PLATFORM_DIR=$(ASAP7_DIR) ACTIVITY=$(IR_ACTIVITY) SUPPLY_VOLTS=0.7 \
-	  IR_REPORT=$(HANDOFF_WORK)/ir/drop.txt IR_MAPS=$(HANDOFF)/ir MAP_NETS="VDD VDD_CC" IMAGE_RESOLUTION=0.2 \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -gui scripts/handoff/ir_maps.tcl 2>&1 \
-	  | tee $(HANDOFF_WORK)/logs/ir_maps.log
-	test -s $(HANDOFF)/ir/VDD.png -a -s $(HANDOFF)/ir/VDD_CC.png -a -s $(HANDOFF_WORK)/ir/drop.txt \
-	  || { rm -f $(HANDOFF)/ir/VDD.png $(HANDOFF)/ir/VDD_CC.png; echo "no drop maps"; exit 1; }
-	cp $(HANDOFF_WORK)/ir/drop.txt $(HANDOFF)/ir/drop.txt
+# The maps are drawn from the pin voltages of sign-off's ir check when its run has them for
+# every rail, at the workload's power. Otherwise the drop estimate of the placement runs again
+# on this database, at the typical corner and the activity IR_ACTIVITY.
+IR_RESULTS ?= $(CURDIR)/build/signoff/pastoral_otc/ir
+IR_SUPPLY_VOLTS = 0.7
+ifeq ($(words $(wildcard $(HANDOFF_NETS:%=$(IR_RESULTS)/%.voltage.csv))),$(words $(HANDOFF_NETS)))
+IR_VOLTAGES = $(IR_RESULTS)
+IR_SOURCE = sign-off ir check, $(IR_RESULTS)
+else
+IR_VOLTAGES = $(HANDOFF_WORK)/ir
+IR_SOURCE = estimate at activity $(IR_ACTIVITY) (scripts/ir_estimate.tcl)
+endif
+
+$(HANDOFF_NETS:%=$(HANDOFF_WORK)/ir/%.voltage.csv) &: $(ODB) scripts/ir_estimate.tcl flow/bumps.tcl
+	mkdir -p $(HANDOFF_WORK)/ir $(HANDOFF_WORK)/logs
+	set -o pipefail; PLACED_ODB=$(ODB) SDC=constraints/pastoral_otc_func_cc_on.sdc \
+	  LIB_FILES="$(call corner_libs,TC)" PLATFORM_DIR=$(ASAP7_DIR) ACTIVITY=$(IR_ACTIVITY) \
+	  SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) IR_REPORT=$(HANDOFF_WORK)/ir/drop.txt \
+	  $(OPENROAD) scripts/ir_estimate.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/ir_estimate.log
+
+$(HANDOFF_NETS:%=$(HANDOFF)/ir/%.png) $(HANDOFF)/ir/drop.txt &: $(HANDOFF_NETS:%=$(IR_VOLTAGES)/%.voltage.csv) \
+    $(HANDOFF)/pastoral_otc.lef scripts/handoff/ir_maps.py
+	mkdir -p $(HANDOFF)/ir
+	rm -f $(HANDOFF_NETS:%=$(HANDOFF)/ir/%.png) $(HANDOFF)/ir/drop.txt
+	python3 scripts/handoff/ir_maps.py --voltages $(IR_VOLTAGES) --lef $(HANDOFF)/pastoral_otc.lef \
+	  --supply $(IR_SUPPLY_VOLTS) --source "$(IR_SOURCE)" --maps $(HANDOFF)/ir $(HANDOFF_NETS) \
+	  || { rm -f $(HANDOFF_NETS:%=$(HANDOFF)/ir/%.png) $(HANDOFF)/ir/drop.txt; exit 1; }
 
 # The case spoils a copy of the hand-off, which must be built first.
 HANDOFF_CASES = $(wildcard tests/cases/views_handoff_*.tcl)

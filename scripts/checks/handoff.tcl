@@ -34,12 +34,14 @@ proc read_text { path } {
 }
 
 # FILES
-set views {
-  pastoral_otc.gds pastoral_otc.v pastoral_otc_pg.v pastoral_otc.lef pastoral_otc.spef
-  pastoral_otc_ss.lib pastoral_otc_ff.lib pastoral_otc.upf
-  sdc/pastoral_otc_func_cc_on.sdc sdc/pastoral_otc_func_cc_off.sdc sdc/pastoral_otc_scan_shift.sdc
-  ir/VDD.png ir/VDD_CC.png
-}
+set corners {ss tt ff}
+set modes {func_cc_on func_cc_off scan_shift}
+set rails {VDD VDD_CC VSS}
+set views [concat {pastoral_otc.gds pastoral_otc.v pastoral_otc_pg.v pastoral_otc.lef} \
+  [lmap corner $corners {format pastoral_otc_%s.spef $corner}] \
+  {pastoral_otc_ss.lib pastoral_otc_ff.lib pastoral_otc.upf} \
+  [lmap mode $modes {format sdc/pastoral_otc_%s.sdc $mode}] \
+  [lmap rail $rails {format ir/%s.png $rail}] ir/drop.txt]
 set present {}
 foreach view $views {
   if {![file exists $handoff/$view] || [file size $handoff/$view] == 0} {
@@ -106,8 +108,8 @@ if {"pastoral_otc.lef" in $present} {
 
 # LIBERTY
 # Each view holds the block's signal ports and was written at its own corner.
-set corners {ss {0.63 100} ff {0.77 0}}
-dict for {corner conditions} $corners {
+set library_corners {ss {0.63 100} ff {0.77 0}}
+dict for {corner conditions} $library_corners {
   set view pastoral_otc_$corner.lib
   if {$view ni $present} {
     continue
@@ -142,7 +144,15 @@ dict for {corner conditions} $corners {
 }
 
 # NETLISTS
-# Each module header names every port, and the power-aware one the supplies too.
+# Each module header names every port, and the power-aware one the supplies too. The logic
+# netlist leaves out taps, fill, decap and end caps, and the power-aware one keeps them.
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type ni {CORE_WELLTAP CORE_SPACER} && ![string match ENDCAP* $type]} {
+    incr logic_cells
+  }
+}
 foreach {view wanted} [list pastoral_otc.v $signal_ports pastoral_otc_pg.v $ports] {
   if {$view ni $present} {
     continue
@@ -161,59 +171,121 @@ foreach {view wanted} [list pastoral_otc.v $signal_ports pastoral_otc_pg.v $port
     dict set buses [regsub {\[[0-9]+\]$} $name {}] port
   }
   set missing [lindex [compare $buses $declared] 0]
+  set count [regexp -all -line {^\s*[A-Za-z][A-Za-z0-9_]*\s+\S+\s*\(\.} $text]
+  set wanted_count [expr {$view eq "pastoral_otc.v" ? $logic_cells : [llength [$block getInsts]]}]
   if {[llength $missing]} {
     fail netlist "$view lacks ports {[lrange $missing 0 9]}"
+  } elseif {$count != $wanted_count} {
+    fail netlist "$view holds $count cells, not the database's $wanted_count"
   } else {
-    pass netlist "$view declares [dict size $buses] ports"
+    pass netlist "$view declares [dict size $buses] ports and holds $count cells"
+  }
+}
+if {"pastoral_otc_pg.v" in $present} {
+  set text [read_text $handoff/pastoral_otc_pg.v]
+  set supplied [regexp -all {\.VSS\(VSS\)} $text]
+  if {$supplied != [llength [$block getInsts]]} {
+    fail netlist "pastoral_otc_pg.v joins $supplied cells to VSS, of [llength [$block getInsts]]"
+  } else {
+    pass netlist "pastoral_otc_pg.v joins every cell to VSS"
   }
 }
 
 # PARASITICS
-if {"pastoral_otc.spef" in $present} {
-  set text [read_text $handoff/pastoral_otc.spef]
-  set loaded 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr loaded
-    }
+# Each corner's SPEF covers every net with a load.
+set loaded 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr loaded
   }
+}
+foreach corner $corners {
+  set view pastoral_otc_$corner.spef
+  if {$view ni $present} {
+    continue
+  }
+  set text [read_text $handoff/$view]
   set annotated [regexp -all -line {^\*D_NET } $text]
   if {![regexp {\*DESIGN "pastoral_otc"} $text]} {
-    fail spef "the SPEF is not of pastoral_otc"
+    fail spef "$view is not of pastoral_otc"
   } elseif {$annotated < $loaded} {
-    fail spef "$annotated nets have parasitics, of $loaded nets with a load"
+    fail spef "$view has parasitics on $annotated nets, of $loaded nets with a load"
   } else {
-    pass spef "$annotated nets have parasitics, of $loaded nets with a load"
+    pass spef "$view has parasitics on $annotated nets, of $loaded nets with a load"
   }
+  unset text
 }
 
 # CONSTRAINTS
-foreach mode {func_cc_on func_cc_off scan_shift} {
+# Each mode's clock periods (ps) and the case that selects it.
+set mode_clocks {func_cc_on {943 10000} func_cc_off {943 10000} scan_shift {10000 10000}}
+set mode_cases {
+  func_cc_on {{set_case_analysis 0 \[get_ports \{test_mode\}\]}}
+  func_cc_off {{set_case_analysis 0 \[get_ports \{test_mode\}\]} {set_case_analysis 1 \[get_pins \{u_clamp_}}
+  scan_shift {{set_case_analysis 1 \[get_ports \{test_mode\}\]} {set_case_analysis 1 \[get_ports \{scan_en\}\]}}
+}
+foreach mode $modes {
   set view sdc/pastoral_otc_$mode.sdc
   if {$view ni $present} {
     continue
   }
   set text [read_text $handoff/$view]
-  if {![regexp {create_clock -name clk } $text] || ![regexp {create_clock -name pclk } $text]} {
-    fail sdc "$view does not create clk and pclk"
+  lassign [dict get $mode_clocks $mode] core_period apb_period
+  set lacking {}
+  foreach {clock period} [list clk $core_period pclk $apb_period] {
+    if {![regexp "create_clock -name $clock -period (\[0-9.\]+) " $text -> found] || $found != $period} {
+      lappend lacking "$clock at $period ps"
+    }
+  }
+  foreach pattern [dict get $mode_cases $mode] {
+    if {![regexp $pattern $text]} {
+      lappend lacking "the case [regsub -all {\\} $pattern {}]"
+    }
+  }
+  if {$mode eq "func_cc_on" && [regexp {set_case_analysis 1 \[get_pins \{u_clamp_} $text]} {
+    lappend lacking "open clamps"
+  }
+  if {[llength $lacking]} {
+    fail sdc "$view lacks [join $lacking {, }]"
   } else {
-    pass sdc "$view creates clk and pclk"
+    pass sdc "$view creates clk at $core_period ps and pclk at $apb_period ps, with the mode's cases"
   }
 }
 
 # MAPS
-foreach net {VDD VDD_CC} {
+# Each rail's map is a PNG, and the figures name every rail with its worst drop.
+foreach net $rails {
   set view ir/$net.png
   if {$view ni $present} {
     continue
   }
   set channel [open $handoff/$view rb]
-  set signature [read $channel 8]
+  set header [read $channel 24]
   close $channel
-  if {$signature ne "\x89PNG\r\n\x1a\n"} {
+  if {[string range $header 0 7] ne "\x89PNG\r\n\x1a\n" || [string range $header 12 15] ne "IHDR"} {
     fail maps "$view is not a PNG image"
+    continue
+  }
+  binary scan [string range $header 16 23] II width height
+  if {$width < 100 || $height < 50} {
+    fail maps "$view is only $width x $height pixels"
   } else {
-    pass maps "$view"
+    pass maps "$view, $width x $height pixels"
+  }
+}
+if {"ir/drop.txt" in $present} {
+  set text [read_text $handoff/ir/drop.txt]
+  if {![regexp -line {^source (.+)$} $text -> source]} {
+    fail maps "ir/drop.txt names no source"
+  }
+  foreach net $rails {
+    if {![regexp -line "^$net\\s+(\\d+)\\s+(\[0-9.\]+)\\s+(\[0-9.\]+)\\s" $text -> pins worst_mv worst_pct]} {
+      fail maps "ir/drop.txt gives no worst drop of $net"
+    } elseif {$pins == 0 || $worst_mv <= 0} {
+      fail maps "ir/drop.txt gives $net a drop of $worst_mv mV on $pins pins"
+    } else {
+      pass maps "$net worst drop $worst_mv mV ($worst_pct%) over $pins pins, from the [lindex [split $source ,] 0]"
+    }
   }
 }
 
