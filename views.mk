@@ -165,3 +165,34 @@ check-handoff-cases:
 	  echo "$$name: check-handoff failed as expected"; \
 	done
 	test -n "$(HANDOFF_CASES)"
+
+# UPF CHECK
+# The UPF is read against the power-aware netlist of the hand-off and the database that wrote it.
+UPF_CHECK = ODB=$(ODB) RTL_FILES="$(wildcard rtl/*.sv)" $(OPENROAD) scripts/checks/upf.tcl
+
+.PHONY: check-upf check-upf-cases
+check-upf: $(HANDOFF)/pastoral_otc_pg.v
+	mkdir -p $(VIEWS_LOGS)
+	set -o pipefail; UPF=constraints/pastoral_otc.upf NETLIST=$< $(UPF_CHECK) 2>&1 | tee $(VIEWS_LOGS)/check_upf.log
+
+# Each case spoils a copy of the UPF or of the netlist, and the check must fail on it with the
+# message of its first line.
+UPF_CASES = $(wildcard tests/cases/upf_*.tcl)
+
+check-upf-cases: $(HANDOFF)/pastoral_otc_pg.v
+	mkdir -p $(VIEWS_LOGS)/cases
+	set -e; for case in $(UPF_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	  spoiled=$(VIEWS_LOGS)/cases/$$name; \
+	  rm -rf $$spoiled; mkdir -p $$spoiled; \
+	  cp constraints/pastoral_otc.upf $< $$spoiled/; \
+	  SPOILED=$$spoiled tclsh $$case > $$spoiled.spoil.log 2>&1; \
+	  if UPF=$$spoiled/pastoral_otc.upf NETLIST=$$spoiled/$$(basename $<) $(UPF_CHECK) > $$spoiled.log 2>&1; then \
+	    echo "$$name: check-upf passed a spoiled input"; exit 1; \
+	  fi; \
+	  grep -q -- "$$expected" $$spoiled.log || { echo "$$name: no '$$expected'"; exit 1; }; \
+	  rm -rf $$spoiled; \
+	  echo "$$name: check-upf failed as expected"; \
+	done
+	test -n "$(UPF_CASES)"
