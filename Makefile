@@ -120,7 +120,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done $(call rerun_withou
 # Sign-off and the project's own checks all run, and the target fails when any of them failed.
 # The sign-off report is in build/signoff/pastoral_otc.
 PROJECT_CHECKS = check-slvt check-utilization check-size scan-flush x-reset x-power bist-netlist \
-  handoff check-handoff
+  handoff check-handoff check-handoff-cases check-upf check-upf-cases
 
 signoff: final
 	status=0; \
