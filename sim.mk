@@ -76,12 +76,16 @@ x-reset: $(SIM_RTL)/bench.vvp $(SIM_NETLIST)/bench.vvp
 	$(call run_bench,$(SIM_NETLIST)/bench.vvp,reset,,$(SIM_NETLIST)/reset.log)
 
 # Registers start from random values, as on silicon, so that an unknown in the always-on
-# registers can only have come from the region.
+# registers can only have come from the region. The phase table is written beside the log.
 x-power: $(SIM_NETLIST)/bench_reference.vvp
-	$(call run_bench,$<,power,+random_start,$(SIM_NETLIST)/power.log)
+	rm -f $(SIM_NETLIST)/power_phases.txt
+	$(call run_bench,$<,power,+random_start +figure_file=$(SIM_NETLIST)/power_phases.txt,$(SIM_NETLIST)/power.log)
+	test -s $(SIM_NETLIST)/power_phases.txt
 
 bist-netlist: $(SIM_NETLIST)/bench.vvp
-	$(call run_bench,$<,bist,,$(SIM_NETLIST)/bist.log)
+	rm -f $(SIM_NETLIST)/bist_macros.txt
+	$(call run_bench,$<,bist,+figure_file=$(SIM_NETLIST)/bist_macros.txt,$(SIM_NETLIST)/bist.log)
+	test -s $(SIM_NETLIST)/bist_macros.txt
 
 sim-all: scan-flush x-reset x-power bist-netlist
 

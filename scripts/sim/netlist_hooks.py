@@ -289,6 +289,20 @@ def main():
             for position, name in enumerate(order):
                 report.write(f"{index}\t{position}\t{clock}\t{domain}\t{plain(name)}\n")
 
+    # MACROS IN BIST ORDER
+    # BIST_STATUS bits 3:0 are the page-TLB ways and bits 7:4 the ownership ways.
+    bist_order = {}
+    for name in macros:
+        match = re.search(r"(u_page_tlb|u_own_cache)\.u_way(\d)\.u_ram$", plain(name))
+        if match is None:
+            fail(f"macro {plain(name)} is neither a page-TLB nor an ownership way")
+        bit = int(match.group(2)) + (4 if match.group(1) == "u_own_cache" else 0)
+        if bit in bist_order or bit > 7:
+            fail(f"macro {plain(name)} takes BIST bit {bit} a second time")
+        bist_order[bit] = name
+    if sorted(bist_order) != list(range(8)):
+        fail(f"expected eight macros, one for each BIST bit, found bits {sorted(bist_order)}")
+
     # HOOKS
     aon_flops = [name for name in flops if name not in region]
     region_flops = [name for name in flops if name in region]
@@ -310,6 +324,7 @@ def main():
     add("bit chain_inverts [CHAIN_COUNT] = '{" + ", ".join(str(inverts) for _, _, inverts, _, _ in chains) + "};")
     add("bit chain_on_pclk [CHAIN_COUNT] = '{" + ", ".join("1" if clock == "pclk" else "0" for _, _, _, clock, _ in chains) + "};")
     add("bit chain_in_region [CHAIN_COUNT] = '{" + ", ".join("1" if domain == "PD_CC" else "0" for _, _, _, _, domain in chains) + "};")
+    add("string chain_last [CHAIN_COUNT] = '{" + ", ".join(f'"{plain(order[-1])}"' for _, order, _, _, _ in chains) + "};")
     add("")
     for role, name in sequencer.items():
         add(f"wire sequencer_{role} = {reference(name)}.state;")
@@ -381,11 +396,28 @@ def main():
     add("  return count;")
     add("endfunction")
     add("")
+    add(f"localparam int MACRO_COUNT = {len(bist_order)};")
+    add("string macro_name [MACRO_COUNT] = '{" + ", ".join(f'"{plain(bist_order[bit])}"' for bit in range(8)) + "};")
+    add("bit macro_in_region [MACRO_COUNT] = '{" + ", ".join("1" if bist_order[bit] in region else "0" for bit in range(8)) + "};")
+    add("// Enable, write enable and address at the macro's own pins.")
+    add("function automatic logic [9:0] macro_access(int index);")
+    add("  case (index)")
+    for bit in range(8):
+        name = reference(bist_order[bit])
+        add(f"    {bit}: return {{{name}.ce_in, {name}.we_in, {name}.addr_in}};")
+    add("    default: return 'x;")
+    add("  endcase")
+    add("endfunction")
+    add("")
+    add("// Every output of the region is held unknown, and its registers and words are lost.")
     add("task automatic region_off();")
     for net in region_outputs:
         add(f"  force {reference(net)} = 1'bx;")
     for name in region_macros:
         add(f"  force {reference(name)}.rd_out = 'x;")
+        add(f"  for (int word = 0; word < 256; word++) {reference(name)}.mem[word] = 'x;")
+    for name in region_flops:
+        add(f"  {reference(name)}.state = 1'bx;")
     add("endtask")
     add("")
     add("// Power comes back with every register and word of the region unknown.")

@@ -11,7 +11,11 @@ FIGURES = {
     "apb_reset_cycles": r"\* - ``presetn``\s*\n\s*- (\d+) ``pclk`` cycles",
     "ingress_open_cycles": r"ingress opens (\d+) cycles after release",
     "region_reset_cycles": r"\* - region reset\s*\n\s*- (\d+) ``clk`` cycles",
+    "hits_per_kcycle": r"so hits run (one) a cycle",
 }
+
+# The throughput is stated in words, as hits a cycle.
+HITS_A_CYCLE = {"one": 1000}
 
 text = open(sys.argv[1]).read()
 plusargs = []
@@ -19,5 +23,6 @@ for name, pattern in FIGURES.items():
     found = re.findall(pattern, text)
     if len(found) != 1:
         sys.exit(f"spec_figures: {name} found {len(found)} times in {sys.argv[1]}")
-    plusargs.append(f"+{name}={found[0]}")
+    value = HITS_A_CYCLE.get(found[0], found[0]) if name == "hits_per_kcycle" else found[0]
+    plusargs.append(f"+{name}={value}")
 print(" ".join(plusargs))

@@ -192,7 +192,10 @@ module otc_netlist_tb;
   int core_reset_cycles;
   int apb_reset_cycles;
   int ingress_open_cycles;
+  int region_reset_cycles;
+  int hits_per_kcycle;
   string test_name;
+  string figure_file;
   bit random_start;
   bit verbose;
 
@@ -238,8 +241,10 @@ module otc_netlist_tb;
   always @(posedge clk) begin
     cycle = cycle + 1;
     check_core_outputs();
+    check_ports();
 `ifdef NETLIST_HOOKS
     check_aon_registers();
+    sample_macros();
 `endif
     respond_sectors();
     drive_ingress();
@@ -250,8 +255,10 @@ module otc_netlist_tb;
     if (verbose && cycle % 100 == 0)
       $display("cycle %0d: pwr_cc_req %b ack %b in_ready %b", cycle, pwr_cc_req, pwr_cc_ack, in_ready);
 
-  always @(posedge pclk)
+  always @(posedge pclk) begin
     check_apb_outputs();
+    check_apb_ports();
+  end
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -483,13 +490,94 @@ module otc_netlist_tb;
       report_error($sformatf("unknown APB output: pready %b pslverr %b irq %b", apb_pready, apb_pslverr, apb_irq));
   endtask
 
+  // POWER PHASES
+  // The phase follows the supply, the handshake and the sequencer's own registers, so every
+  // cycle of the power sequence, the tag clear and the clamp release among them, is counted in
+  // exactly one phase.
+  localparam int PHASE_COUNT = 8;
+  localparam int PHASE_OFF = 0;
+  localparam int PHASE_REQUEST = 1;
+  localparam int PHASE_REGION_RESET = 2;
+  localparam int PHASE_TAG_CLEAR = 3;
+  localparam int PHASE_CLAMP_RELEASE = 4;
+  localparam int PHASE_ON = 5;
+  localparam int PHASE_POWER_DOWN = 6;
+  localparam int PHASE_OFF_AGAIN = 7;
+  localparam int CLAMP_RELEASE_CYCLES = 16;  // twice the pipeline depth
+  string phase_name [PHASE_COUNT] = '{"off", "power request", "region reset", "tag clear",
+                                      "clamp release", "on", "power-down", "off again"};
+  string phase_region [PHASE_COUNT] = '{"off", "off", "on, in reset", "on, clamped",
+                                        "on", "on", "clamped, then off", "off"};
+  int phase = -1;
+  longint phase_start [PHASE_COUNT];
+  int phase_cycles [PHASE_COUNT];
+  int phase_register_unknowns [PHASE_COUNT];
+  int phase_shared_unknowns [PHASE_COUNT];
+  int phase_port_unknowns [PHASE_COUNT];
+  int phase_hits [PHASE_COUNT];
+  int phase_latency_min [PHASE_COUNT];
+  int phase_latency_max [PHASE_COUNT];
+  int phase_throughput [PHASE_COUNT];
+  bit power_down_started;
+
+  always @(posedge clk)
+    if (phase >= 0)
+      phase_cycles[phase]++;
+
+  task automatic enter_phase(int next);
+    phase = next;
+    phase_start[next] = cycle;
+  endtask
+
+  // PORTS
+  // In the power run every output is checked in every cycle, data included.
+  bit port_check_armed;
+  int port_unknown_cycles;
+
+  task automatic port_unknown(string message);
+    if (phase >= 0)
+      phase_port_unknowns[phase]++;
+    if (port_unknown_cycles++ < 3)
+      report_error(message);
+  endtask
+
+  task automatic check_ports();
+    string names;
+    if (!port_check_armed)
+      return;
+    if (!`UNKNOWN({in_ready, out_valid, out_pa, out_tag, out_key, out_status, mem_req_valid, mem_req_addr,
+                   mem_req_id, pwr_cc_req, scan_out, mbist_done, mbist_fail}))
+      return;
+    names = "";
+    if (`UNKNOWN({in_ready, out_valid, mem_req_valid, pwr_cc_req, mbist_done, mbist_fail}))
+      names = {names, $sformatf(" in_ready %b out_valid %b mem_req_valid %b pwr_cc_req %b mbist_done %b mbist_fail %b",
+                                in_ready, out_valid, mem_req_valid, pwr_cc_req, mbist_done, mbist_fail)};
+    if (`UNKNOWN({out_pa, out_tag, out_key, out_status}))
+      names = {names, $sformatf(" out_pa %h out_tag %h out_key %h out_status %b", out_pa, out_tag, out_key, out_status)};
+    if (`UNKNOWN({mem_req_addr, mem_req_id}))
+      names = {names, $sformatf(" mem_req_addr %h mem_req_id %h", mem_req_addr, mem_req_id)};
+`ifdef NETLIST_HOOKS
+    for (int index = 0; index < CHAIN_COUNT; index++)
+      if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1)
+        names = {names, $sformatf(" scan_out[%0d] (chain %0d ends in %s)", index, index, chain_last[index])};
+`endif
+    port_unknown({"unknown at a port:", names});
+  endtask
+
+  task automatic check_apb_ports();
+    if (port_check_armed && `UNKNOWN({apb_prdata, apb_pready, apb_pslverr, apb_irq}))
+      port_unknown($sformatf("unknown at an APB port: prdata %h pready %b pslverr %b irq %b",
+                             apb_prdata, apb_pready, apb_pslverr, apb_irq));
+  endtask
+
   // ALWAYS-ON STATE
   bit aon_check_armed;
   int aon_unknown_cycles;
 
 `ifdef NETLIST_HOOKS
   // Registers that are also unknown in the reference took the unknown from elsewhere (the
-  // macro model reads X while its enable is low), not from the region.
+  // macro model reads X while its enable is low), not from the region. The power run fails on
+  // those too, and counts them apart.
   task automatic check_aon_registers();
     int count;
     if (!aon_check_armed || !aon_registers_unknown())
@@ -505,13 +593,17 @@ module otc_netlist_tb;
       if (aon_unknown_cycles < 3)
         report_error($sformatf("%0d always-on registers unknown", count));
       aon_unknown_cycles++;
+      if (phase >= 0)
+        phase_register_unknowns[phase]++;
+    end else if (phase >= 0) begin
+      phase_shared_unknowns[phase]++;
     end
   endtask
 `endif
 
   // REQUESTS
   // A request's tag is its index in these tables.
-  localparam int TAG_SLOTS = 256;
+  localparam int TAG_SLOTS = 4096;
   bit [43:0] expect_pa [TAG_SLOTS];
   bit [2:0] expect_status [TAG_SLOTS];
   bit [7:0] expect_key [TAG_SLOTS];
@@ -519,6 +611,8 @@ module otc_netlist_tb;
   bit answered [TAG_SLOTS];
   bit accepted [TAG_SLOTS];
   longint accept_cycle [TAG_SLOTS];
+  longint result_cycle [TAG_SLOTS];
+  int accept_phase [TAG_SLOTS];
   int latency [TAG_SLOTS];
   int tag_count;
   bit cc_expected;
@@ -528,6 +622,10 @@ module otc_netlist_tb;
 
   task automatic queue_request(int page, bit hit);
     int tag;
+    if (tag_count == TAG_SLOTS) begin
+      report_error("more requests than the bench has tags");
+      return;
+    end
     tag = tag_count++;
     expect_pa[tag] = {page_ppn[page], page_va[page][15:0]};
     expect_status[tag] = cc_expected ? STATUS_PASS : STATUS_BYPASS;
@@ -549,6 +647,7 @@ module otc_netlist_tb;
   task automatic drive_ingress();
     if (in_valid === 1'b1 && in_ready === 1'b1) begin
       accept_cycle[in_tag] = cycle;
+      accept_phase[in_tag] = phase;
       accepted[in_tag] = 1'b1;
       void'(send_queue.pop_front());
     end
@@ -576,12 +675,22 @@ module otc_netlist_tb;
         report_error($sformatf("result for tag %0d that is not pending", tag));
       end else begin
         answered[tag] = 1'b1;
+        result_cycle[tag] = cycle;
         latency[tag] = cycle - 1 - accept_cycle[tag];
         if (out_pa !== (expect_pa[tag] | 44'(tag)) || out_status !== expect_status[tag] || out_key !== expect_key[tag])
           report_error($sformatf("tag %0d: pa %h status %0d key %h, expected pa %h status %0d key %h", tag,
                                  out_pa, out_status, out_key, expect_pa[tag] | 44'(tag), expect_status[tag], expect_key[tag]));
         if (expect_hit[tag]) begin
           hit_count++;
+          if (accept_phase[tag] >= 0) begin
+            int hit_phase;
+            hit_phase = accept_phase[tag];
+            if (phase_hits[hit_phase] == 0 || latency[tag] < phase_latency_min[hit_phase])
+              phase_latency_min[hit_phase] = latency[tag];
+            if (phase_hits[hit_phase] == 0 || latency[tag] > phase_latency_max[hit_phase])
+              phase_latency_max[hit_phase] = latency[tag];
+            phase_hits[hit_phase]++;
+          end
           if (latency[tag] != hit_latency) begin
             report_error($sformatf("tag %0d: hit latency %0d cycles, expected %0d", tag, latency[tag], hit_latency));
           end
@@ -623,6 +732,32 @@ module otc_netlist_tb;
     $display("%s: %0d requests answered, hit latency %0d cycles", what, tag_count, latency_seen);
   endtask
 
+  // SUSTAINED HITS
+  // Back-to-back hits over the mapped pages. The figure is the number of results taken in a
+  // window of 1000 cycles that opens after the first 100 results.
+  localparam int STREAM_HITS = 1200;
+  localparam int WINDOW_SKIP = 100;
+  localparam int WINDOW_CYCLES = 1000;
+
+  task automatic sustained_hits(string what, int figure_phase);
+    int first_tag;
+    longint window_start;
+    int per_kcycle;
+    first_tag = tag_count;
+    for (int index = 0; index < STREAM_HITS; index++)
+      queue_request(index % PAGE_COUNT, 1'b1);
+    wait_answers(STREAM_HITS + 1000, what);
+    per_kcycle = 0;
+    window_start = result_cycle[first_tag + WINDOW_SKIP];
+    for (int tag = first_tag; tag < tag_count; tag++)
+      if (answered[tag] && result_cycle[tag] >= window_start && result_cycle[tag] < window_start + WINDOW_CYCLES)
+        per_kcycle++;
+    phase_throughput[figure_phase] = per_kcycle;
+    $display("%s: %0d hits sent back to back, %0d results in %0d cycles", what, STREAM_HITS, per_kcycle, WINDOW_CYCLES);
+    if (per_kcycle != hits_per_kcycle)
+      report_error($sformatf("%s: %0d hits per %0d cycles, the specification gives %0d", what, per_kcycle, WINDOW_CYCLES, hits_per_kcycle));
+  endtask
+
   // RESETS
   longint core_release_cycle;
 
@@ -647,9 +782,41 @@ module otc_netlist_tb;
     join
   endtask
 
+  // SEQUENCER POLARITY
+  // Synthesis may keep a register inverted behind its QN output, so the clamp-enable and
+  // region-reset registers are read against the values that the core reset gives them.
+  bit clamp_inverted;
+  bit region_reset_inverted;
+
+  task automatic learn_sequencer_polarity();
+`ifdef NETLIST_HOOKS
+    if (`UNKNOWN({sequencer_clamp, sequencer_region_reset}))
+      report_error("the clamp-enable or region-reset register is unknown in the core reset");
+    clamp_inverted = sequencer_clamp === 1'b0;
+    region_reset_inverted = sequencer_region_reset === 1'b0;
+`endif
+  endtask
+
+  function automatic bit clamps_closed();
+`ifdef NETLIST_HOOKS
+    return (sequencer_clamp ^ clamp_inverted) === 1'b1;
+`else
+    return 1'b1;
+`endif
+  endfunction
+
+  function automatic bit region_held_in_reset();
+`ifdef NETLIST_HOOKS
+    return (sequencer_region_reset ^ region_reset_inverted) === 1'b1;
+`else
+    return 1'b1;
+`endif
+  endfunction
+
   // The core reset has acted once the synchronizer and one more edge have passed.
   task automatic region_off_after_reset();
     wait_cycles(6);
+    learn_sequencer_polarity();
 `ifdef NETLIST_HOOKS
     region_off();
 `endif
@@ -696,31 +863,141 @@ module otc_netlist_tb;
   endtask
 
   // power: VDD_CC off, on, off, with the region unknown while off.
+  // While the supply is off, the hooks force every output net of the region's cells and every
+  // macro read port to X, and set its registers and words to X. At power-up the forces are
+  // released with registers and words still X, so the region starts unknown and only its own
+  // reset and the tag clear can make it known again. The reference netlist runs beside it on
+  // the same inputs with its region never switched off.
+  localparam int BURST_HITS = 16;
+
+  task automatic track_phases();
+`ifdef NETLIST_HOOKS
+    enter_phase(PHASE_OFF);
+    wait (pwr_cc_req === 1'b1);
+    enter_phase(PHASE_REQUEST);
+    wait (power_ups == 1);
+    enter_phase(PHASE_REGION_RESET);
+    while (region_held_in_reset())
+      @(posedge clk);
+    enter_phase(PHASE_TAG_CLEAR);
+    while (clamps_closed())
+      @(posedge clk);
+    enter_phase(PHASE_CLAMP_RELEASE);
+    wait_cycles(CLAMP_RELEASE_CYCLES);
+    enter_phase(PHASE_ON);
+    wait (power_down_started);
+    enter_phase(PHASE_POWER_DOWN);
+    wait (power_downs == 1 && pwr_cc_ack === 1'b0);
+    enter_phase(PHASE_OFF_AGAIN);
+`endif
+  endtask
+
+  task automatic power_phase_table();
+    int file;
+    string line;
+    string latency_text;
+    string throughput_text;
+    if (figure_file == "") begin
+      report_error("no +figure_file for the phase table");
+      return;
+    end
+    file = $fopen(figure_file, "w");
+    if (file == 0) begin
+      report_error($sformatf("cannot write %s", figure_file));
+      return;
+    end
+    line = $sformatf("%-14s %-18s %7s %6s %12s %20s %18s %14s", "phase", "region", "cycles", "hits",
+                     "hit latency", "hits per 1000 cycles", "unknown registers", "unknown ports");
+    $display("power: %s", line);
+    $fdisplay(file, "%s", line);
+    for (int index = 0; index < PHASE_COUNT; index++) begin
+      if (phase_hits[index] == 0)
+        latency_text = "-";
+      else if (phase_latency_min[index] == phase_latency_max[index])
+        latency_text = $sformatf("%0d", phase_latency_min[index]);
+      else
+        latency_text = $sformatf("%0d to %0d", phase_latency_min[index], phase_latency_max[index]);
+      if (phase_throughput[index] < 0)
+        throughput_text = "-";
+      else
+        throughput_text = $sformatf("%0d", phase_throughput[index]);
+      line = $sformatf("%-14s %-18s %7d %6d %12s %20s %18d %14d", phase_name[index], phase_region[index],
+                       phase_cycles[index], phase_hits[index], latency_text, throughput_text,
+                       phase_register_unknowns[index], phase_port_unknowns[index]);
+      $display("power: %s", line);
+      $fdisplay(file, "%s", line);
+    end
+    $fclose(file);
+  endtask
+
   task automatic test_power();
 `ifdef NETLIST_HOOKS
+    for (int index = 0; index < PHASE_COUNT; index++)
+      phase_throughput[index] = -1;
     fork
       reset_both();
       region_off_after_reset();
     join
+    port_check_armed = 1'b1;
+    fork
+      track_phases();
+    join_none
 
     traffic("off", 1'b1);
+    sustained_hits("off", PHASE_OFF);
     apb_write(OWN_BASE_ADDRESS, 32'(OWN_TABLE_BASE >> 12));
-    power_up();
+
+    // Bypass hits go on while the region comes up unknown behind its clamps.
+    fork
+      power_up();
+      begin
+        wait (power_ups == 1);
+        for (int index = 0; index < BURST_HITS; index++)
+          queue_request(index % PAGE_COUNT, 1'b1);
+      end
+    join
+    wait_answers(200, "region reset");
+    for (int tag = 0; tag < tag_count; tag++)
+      if (accept_phase[tag] == PHASE_TAG_CLEAR || accept_phase[tag] == PHASE_CLAMP_RELEASE)
+        report_error($sformatf("tag %0d was taken in phase %s, while ingress must be stopped", tag, phase_name[accept_phase[tag]]));
+    if (phase_hits[PHASE_REGION_RESET] != BURST_HITS)
+      report_error($sformatf("%0d of the %0d hits sent during the region reset were taken in it",
+                             phase_hits[PHASE_REGION_RESET], BURST_HITS));
     cc_expected = 1'b1;
     $display("on: CC on at cycle %0d", cycle);
     traffic("on", 1'b1);
+    sustained_hits("on", PHASE_ON);
+
+    power_down_started = 1'b1;
     power_down();
     cc_expected = 1'b0;
     wait (power_downs == 1 && pwr_cc_ack === 1'b0);
     $display("off: region off again at cycle %0d", cycle);
     traffic("off again", 1'b0);
+    sustained_hits("off again", PHASE_OFF_AGAIN);
 
     if (power_ups != 1 || power_downs != 1)
       report_error($sformatf("%0d power-ups and %0d power-downs, expected one each", power_ups, power_downs));
     if (aon_macro_unknown_words() != 0)
       report_error($sformatf("%0d unknown words in the always-on macros", aon_macro_unknown_words()));
-    $display("power: %0d region outputs forced unknown while off, %0d cycles with an unknown from the region in the %0d always-on registers",
-             REGION_OUTPUT_COUNT, aon_unknown_cycles, AON_REGISTER_COUNT);
+    if (phase != PHASE_OFF_AGAIN)
+      report_error($sformatf("the power sequence ended in phase %0d, not in off again", phase));
+    for (int index = 0; index < PHASE_COUNT; index++) begin
+      if (phase_cycles[index] == 0)
+        report_error($sformatf("phase %s never ran", phase_name[index]));
+      if (phase_shared_unknowns[index] != 0)
+        report_error($sformatf("phase %s had %0d cycles with an always-on register unknown in both netlists",
+                               phase_name[index], phase_shared_unknowns[index]));
+    end
+    if (phase_cycles[PHASE_REGION_RESET] < region_reset_cycles)
+      report_error($sformatf("the region reset phase lasted %0d cycles, less than the specification's %0d",
+                             phase_cycles[PHASE_REGION_RESET], region_reset_cycles));
+    for (int index = 0; index < PHASE_COUNT; index++)
+      if ((index == PHASE_OFF || index == PHASE_ON || index == PHASE_OFF_AGAIN) && phase_throughput[index] != hits_per_kcycle)
+        report_error($sformatf("phase %s: no throughput figure equal to the specification's", phase_name[index]));
+    $display("power: %0d region outputs forced unknown while off, %0d cycles with an unknown from the region in the %0d always-on registers, %0d cycles with an unknown port",
+             REGION_OUTPUT_COUNT, aon_unknown_cycles, AON_REGISTER_COUNT, port_unknown_cycles);
+    power_phase_table();
 `ifdef REFERENCE_DUT
     report_reference_unknown(20);
 `endif
@@ -856,6 +1133,86 @@ module otc_netlist_tb;
   endtask
 
   // bist: March C- on all eight macros with CC on, then a request through the cleared caches.
+  // Every access at each macro's own pins is counted while BIST runs, which shows that the
+  // test reached all eight through their BIST multiplexers.
+  localparam int MARCH_READS = 10;                // March C- on both backgrounds
+  localparam int MARCH_WRITES = 10;
+  bit macro_sampling;
+  int macro_reads [8][256];
+  int macro_writes [8][256];
+  int macro_unknown_access [8];
+
+  task automatic sample_macros();
+`ifdef NETLIST_HOOKS
+    logic [9:0] access;
+    if (!macro_sampling)
+      return;
+    for (int index = 0; index < MACRO_COUNT; index++) begin
+      access = macro_access(index);
+      if (access[9] === 1'b1 && !`UNKNOWN(access[8:0])) begin
+        if (access[8])
+          macro_writes[index][access[7:0]]++;
+        else
+          macro_reads[index][access[7:0]]++;
+      end else if (access[9] !== 1'b0) begin
+        macro_unknown_access[index]++;
+      end
+    end
+`endif
+  endtask
+
+  task automatic bist_macro_table(bit [31:0] status);
+`ifdef NETLIST_HOOKS
+    int file;
+    string line;
+    int fewest_reads;
+    int fewest_writes;
+    bit macro_failed;
+    if (figure_file == "") begin
+      report_error("no +figure_file for the macro table");
+      return;
+    end
+    file = $fopen(figure_file, "w");
+    if (file == 0) begin
+      report_error($sformatf("cannot write %s", figure_file));
+      return;
+    end
+    line = $sformatf("%-4s %-32s %-6s %11s %12s %4s %7s %7s", "bit", "macro", "domain", "reads/word", "writes/word", "run", "failed", "result");
+    $display("bist: %s", line);
+    $fdisplay(file, "%s", line);
+    for (int index = 0; index < MACRO_COUNT; index++) begin
+      fewest_reads = macro_reads[index][0];
+      fewest_writes = macro_writes[index][0];
+      for (int word = 1; word < 256; word++) begin
+        if (macro_reads[index][word] < fewest_reads)
+          fewest_reads = macro_reads[index][word];
+        if (macro_writes[index][word] < fewest_writes)
+          fewest_writes = macro_writes[index][word];
+      end
+      macro_failed = status[index] !== 1'b0 || status[8 + index] !== 1'b1 || fewest_reads < MARCH_READS
+                     || fewest_writes < MARCH_WRITES || macro_unknown_access[index] != 0;
+      line = $sformatf("%-4d %-32s %-6s %11d %12d %4b %7b %7s", index, macro_name[index],
+                       macro_in_region[index] ? "PD_CC" : "AON", fewest_reads, fewest_writes,
+                       status[8 + index], status[index], macro_failed ? "FAIL" : "pass");
+      $display("bist: %s", line);
+      $fdisplay(file, "%s", line);
+      if (status[index] !== 1'b0)
+        report_error($sformatf("BIST failed on %s", macro_name[index]));
+      if (status[8 + index] !== 1'b1)
+        report_error($sformatf("BIST did not run on %s", macro_name[index]));
+      if (fewest_reads < MARCH_READS || fewest_writes < MARCH_WRITES)
+        report_error($sformatf("%s: a word was read %0d and written %0d times by BIST, March C- needs %0d and %0d",
+                               macro_name[index], fewest_reads, fewest_writes, MARCH_READS, MARCH_WRITES));
+      if (macro_unknown_access[index] != 0)
+        report_error($sformatf("%s: %0d cycles with an unknown enable, write enable or address during BIST",
+                               macro_name[index], macro_unknown_access[index]));
+    end
+    $fclose(file);
+`else
+    report_error("the BIST test needs the netlist hooks");
+`endif
+  endtask
+
   task automatic test_bist();
     bit [31:0] status;
     longint start_cycle;
@@ -870,6 +1227,7 @@ module otc_netlist_tb;
     cc_expected = 1'b1;
 
     start_cycle = cycle;
+    macro_sampling = 1'b1;
     mbist_start <= 1'b1;
     wait_cycles(10);
     mbist_start <= 1'b0;
@@ -878,6 +1236,7 @@ module otc_netlist_tb;
     do
       @(posedge clk);
     while (mbist_done !== 1'b1 && cycle < deadline);
+    macro_sampling = 1'b0;
     if (mbist_done !== 1'b1)
       report_error("mbist_done never rose");
     $display("bist: done after %0d cycles, mbist_fail %b", cycle - start_cycle, mbist_fail);
@@ -888,6 +1247,7 @@ module otc_netlist_tb;
     $display("bist: BIST_STATUS %h (failed %b, run %b, done %b)", status, status[7:0], status[15:8], status[16]);
     if (status[7:0] !== 8'h00 || status[15:8] !== 8'hFF || status[16] !== 1'b1)
       report_error($sformatf("BIST_STATUS reads %h, expected failed 00, run FF, done 1", status));
+    bist_macro_table(status);
 
     apb_poll(STATUS_ADDRESS, 32'h18, 32'h0, 3000, "BIST and clear");
     traffic("after BIST", 1'b1);
@@ -925,10 +1285,14 @@ module otc_netlist_tb;
         || !$value$plusargs("hit_latency=%d", hit_latency)
         || !$value$plusargs("core_reset_cycles=%d", core_reset_cycles)
         || !$value$plusargs("apb_reset_cycles=%d", apb_reset_cycles)
-        || !$value$plusargs("ingress_open_cycles=%d", ingress_open_cycles)) begin
+        || !$value$plusargs("ingress_open_cycles=%d", ingress_open_cycles)
+        || !$value$plusargs("region_reset_cycles=%d", region_reset_cycles)
+        || !$value$plusargs("hits_per_kcycle=%d", hits_per_kcycle)) begin
       $display("SIM FAIL: +test and the specification's figures are needed");
       $finish;
     end
+    if (!$value$plusargs("figure_file=%s", figure_file))
+      figure_file = "";
     random_start = $test$plusargs("random_start");
     verbose = $test$plusargs("verbose");
 `ifdef NETLIST_HOOKS
