@@ -1,21 +1,286 @@
 Pastoral-OTC integration notes
 ==============================
 
-These notes list what the GPC around Pastoral-OTC must provide, and what it can rely on. The
-ports and registers are in the interface document, the behaviour in the specification.
+Pastoral-OTC is a flat hard block, and the GPU places eight copies of it, one per GPC. Every
+copy is the same layout with the same views, so these notes hold for each of them. Ports and
+registers are given in the interface document (Pastoral-OTC interface) and the behaviour in
+the specification (Pastoral-OTC specification). The block is not signed off yet, and the open
+items that touch integration are listed at the end.
+
+Outline
+-------
+
+The outline is fixed. All coordinates below are die coordinates in um, with the origin at the
+south-west corner of the die.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 236.52 x 120.42 um (28,482 um2)
+   * - core
+     - 232.20 x 116.10 um, from (2.16, 2.16) to (234.36, 118.26)
+   * - margin
+     - 2.16 um on every side, holding no cells
+   * - signal routing
+     - M1 to M7
+   * - supply straps
+     - M8 and M9 over the whole die
+
+The LEF abstract is as large as the die and blocks every layer that the block uses, M1 to M9,
+over the whole area, so no chip wire may cross a copy. Signal pins sit on the die edge, on M4
+on the west and east edges and on M5 on the north and south edges.
+
+The bump sites lie at fixed die coordinates (see Bumps). A copy must be placed so that they fall
+on the chip's 48 um array. A copy mirrored about its vertical axis has its sites at x' = 236.52 -
+x, and one mirrored about its horizontal axis at y' = 120.42 - y, so the chip's array must be
+offset to match.
+
+Pins
+----
+
+Each interface keeps its bus order along its edge, low bit first. West and east pins run from
+south to north, north and south pins from west to east. Each group is placed as one block at
+the minimum pin pitch inside the range that the floorplan allows it. The positions below are
+those of the floorplan script on the fixed outline at ``b00337e``. The LEF of the hand-off is
+the reference for the final positions.
+
+.. list-table:: Pin order by edge
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - order
+     - allowed range
+     - placed at
+   * - west
+     - M4
+     - ``in_valid``, ``in_ready``, ``in_va``, ``in_tag``, ``in_td``, ``in_access``
+     - y 17.16 to 103.26
+     - y 55.50 to 64.81
+   * - east
+     - M4
+     - ``out_valid``, ``out_ready``, ``out_pa``, ``out_tag``, ``out_key``, ``out_status``
+     - y 17.16 to 103.26
+     - y 64.52 to 73.36
+   * - north
+     - M5
+     - ``mem_req_valid``, ``mem_req_ready``, ``mem_req_addr``, ``mem_req_id``, ``mem_rsp_valid``, ``mem_rsp_id``, ``mem_rsp_err``, ``mem_rsp_data``
+     - x 48.87 to 200.45
+     - x 109.93 to 139.31
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``, ``pwr_cc_req``, ``pwr_cc_ack``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - x 48.87 to 200.45
+     - x 106.48 to 116.84
+
+Every input is timed with ``BUFx4_ASAP7_75t_R`` as its driver and every output with a 10 fF load,
+so the chip must drive and load each pin no worse than that.
+
+Bumps
+-----
+
+The block is fed from ten sites of a 48 um bump array, each with a 16 um pad. The south-west site
+is centred at (29.0, 36.21). The M9 straps of each rail, on a 6 um pitch, are the block's supply
+pins in the abstract, and each pad must land on the straps of its rail under it.
+
+.. list-table:: Bump map (site centres)
+   :header-rows: 1
+
+   * - row
+     - x = 29.0
+     - x = 77.0
+     - x = 125.0
+     - x = 173.0
+     - x = 221.0
+   * - north, y = 84.21
+     - VDD
+     - VSS
+     - VDD_CC
+     - VDD_CC
+     - VSS
+   * - south, y = 36.21
+     - VSS
+     - VDD
+     - VDD_CC
+     - VDD_CC
+     - VDD
+
+The four VDD_CC sites stand over the PD_CC region and nowhere else. On F12's workload (sign-off
+run SO4, ``4f0aca5``) one copy draws the currents below at the typical corner (0.70 V).
+
+.. list-table:: Supply current of one copy (SO4)
+   :header-rows: 1
+
+   * - rail
+     - sites
+     - power
+     - current
+     - worst static drop in the block
+   * - VDD
+     - 3
+     - 41.1 mW
+     - 58.7 mA
+     - 7.93 mV (1.13%)
+   * - VDD_CC
+     - 4
+     - 26.9 mW
+     - 38.4 mA
+     - 3.50 mV (0.50%)
+   * - VSS
+     - 3
+     - 68.0 mW returned
+     - 97.1 mA
+     - 16.3 mV (2.33%)
+
+The drop figures are measured from ideal bump supplies. The specification allows 3% of each rail
+at 1.25 times the workload's power for block and chip together, and the block signs off at 2.4%
+at the workload's own power, so the package, the bumps and the chip's own grid must keep the rest
+of the budget at each site.
+
+Power domains
+-------------
+
+VDD is always on. VDD_CC feeds the region PD_CC, which holds the ownership cache and its four
+macros, the ownership walker, the check stage and the ownership BIST comparators. The package
+regulator switches VDD_CC. The block holds no power switch and needs no level shifter, since
+both rails run at the same voltage. VSS is shared.
+
+The UPF of the hand-off declares PD_AON (the top scope, on VDD and VSS) and PD_CC (``u_cc``, on
+VDD_CC and VSS), the power states CC_ON and CC_OFF, and the isolation clamps. The clamps are the
+``otc_iso_clamp`` instances in PD_AON, which already stand in the netlist, and their enable is
+the sequencer register ``u_power_seq/clamp_q``, high while the region is off. The region is
+fenced at (97.58, 25.25) to (200.45, 95.72), and its grid is its own from the M1 rails to M9.
+
+Power manager
+~~~~~~~~~~~~~
+
+Each copy has its own request and acknowledge.
+
+- ``pwr_cc_req`` high asks for VDD_CC. The power manager raises ``pwr_cc_ack`` once VDD_CC is
+  up and stable, and drops it after ``pwr_cc_req`` falls and VDD_CC is off.
+- The power manager must answer every change of ``pwr_cc_req`` within 2048 ``clk`` cycles
+  (about 1.9 us at 1.06 GHz), and complete every handshake that it has begun, even one whose
+  request was withdrawn early by a core reset.
+- After a core reset the block holds ``pwr_cc_req`` low for those 2048 cycles and then until it
+  sees ``pwr_cc_ack`` low, so a late acknowledge of a request withdrawn by the reset is never
+  taken for the answer to the next one.
+- ``pwr_cc_req`` and ``pwr_cc_ack`` are asynchronous to every clock. ``pwr_cc_req`` comes
+  straight from a flip-flop, and ``pwr_cc_ack`` enters a two-flop synchronizer.
+- The block powers its region up only after it has seen the acknowledge low, and it keeps
+  translating in bypass while it waits for the acknowledge to fall. Where copies share one
+  switched rail, the power manager may therefore drop a copy's acknowledge once that copy's
+  request has fallen even while the rail stays on, because the region is then clamped and held
+  in reset. Otherwise that copy cannot be powered up again until the rail goes off.
+
+Software turns the region on and off through ``CTRL.cc_enable``. Power-up takes the acknowledge
+time, 16 cycles of region reset and 256 ownership clear slots, with ingress stopped from the end
+of the region reset until the mode is CC on.
 
 Clocks and resets
 -----------------
 
-- ``clk`` runs at up to 1.06 GHz (943 ps) and ``pclk`` at up to 100 MHz. The two are
-  asynchronous. In scan shift both run at 100 MHz.
-- ``rst_n`` and ``presetn`` may be asserted and released asynchronously. Each is synchronized
-  inside the block.
-- ``rst_n`` must be held low for at least 8 ``clk`` cycles, and ``presetn`` for at least 4
-  ``pclk`` cycles. After ``rst_n`` rises the block clears its TLBs and waits out the sector
-  quiet period. ``in_ready`` stays low for about 260 cycles.
-- Either reset may be asserted alone. A core reset loses the requests in flight, so the L2 TLB
-  stage must replay them or report them lost. A core reset also turns CC mode off.
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - functional modes
+     - scan shift
+     - notes
+   * - ``clk``
+     - 943 ps (1.06 GHz at SS)
+     - 10 ns
+     - core, region and BIST
+   * - ``pclk``
+     - 10 ns, at most 40 ns
+     - 10 ns
+     - APB front end, asynchronous to ``clk``
+
+The 40 ns bound holds because the register bank refuses transfers for 128 ``clk`` cycles after
+``rst_n`` rises, which must cover any APB transfer that overlaps a core reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+     - after release
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - ``in_ready`` stays low for about 260 cycles while both TLBs are cleared and the sector quiet period runs
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - APB accepts the next transfer
+
+Both resets may be asserted and released asynchronously. Each is synchronized inside the block,
+and either may be asserted alone. A core reset loses the requests in flight, so the L2 TLB stage
+must replay them or report them lost. A core reset also turns CC mode off.
+
+Timing budgets
+--------------
+
+Port delays count from the block's registers' mean clock arrival, and they are the share of the
+period that the chip may use outside the block. The budgets are the same in every mode. Minimum
+delays are 0.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``in_valid``, ``in_va``, ``in_tag``, ``in_td``, ``in_access``; ``in_ready``
+     - ``clk``
+     - 380 ps
+     - 470 ps
+   * - ``out_valid``, ``out_pa``, ``out_tag``, ``out_key``, ``out_status``; ``out_ready``
+     - ``clk``
+     - 380 ps
+     - 470 ps
+   * - ``mem_*``
+     - ``clk``
+     - 420 ps
+     - 420 ps
+   * - ``apb_*``
+     - ``pclk``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_in``, ``scan_out`` (chain 7 on ``pclk``, the others on ``clk``)
+     - chain's clock
+     - 380 ps
+     - 470 ps
+   * - ``test_mode``, ``scan_en``; ``mbist_done``, ``mbist_fail``
+     - ``clk``
+     - 380 ps
+     - 470 ps
+   * - ``rst_n``, ``presetn``, ``pwr_cc_ack``, ``mbist_start``; ``pwr_cc_req``
+     - none
+     - 943 ps to the first synchronizer stage
+     - 943 ps from its register
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - settings
+   * - ``func_cc_on``
+     - 943 ps
+     - ``test_mode`` and ``scan_en`` 0
+   * - ``func_cc_off``
+     - 943 ps
+     - ``test_mode`` and ``scan_en`` 0, clamp enable held at 1, so no path leaves PD_CC
+   * - ``scan_shift``
+     - 10 ns
+     - ``test_mode`` and ``scan_en`` 1
+
+The hand-off has one SDC for each mode, written by the timer on the final layout, so that each
+budget stands against the measured clock arrival. On F12 (SO4) that arrival at the ``clk`` port
+registers is 586 ps at SS, 410 ps at TT and 309 ps at FF, and 161 ps for ``pclk`` at SS. The
+Liberty views at SS and FF are written on the propagated clock tree of the same layout.
 
 Sector read port
 ----------------
@@ -29,33 +294,115 @@ Sector read port
 - At most eight reads are outstanding, IDs 0 to 3 for the page-table walker and 8 to 11 for the
   ownership walker.
 
-Power manager
--------------
-
-- ``pwr_cc_req`` high asks for VDD_CC. The power manager raises ``pwr_cc_ack`` once VDD_CC is
-  up and stable, and drops it after ``pwr_cc_req`` falls and VDD_CC is off.
-- The power manager must answer every change of ``pwr_cc_req`` within 2048 ``clk`` cycles
-  (about 1.9 us at 1.06 GHz), and complete every handshake that it has begun, even one whose
-  request was withdrawn early by a core reset.
-- After a core reset the block holds ``pwr_cc_req`` low for those 2048 cycles and then until it
-  sees ``pwr_cc_ack`` low, so a late acknowledge of a request withdrawn by the reset is never
-  taken for the answer to the next one.
-- ``pwr_cc_req`` and ``pwr_cc_ack`` are asynchronous to every clock. ``pwr_cc_req`` comes
-  straight from a flip-flop.
-
-Power domains
--------------
-
-The UPF declares PD_AON on VDD, PD_CC on VDD_CC and the shared VSS. The isolation cells are the
-``otc_iso_clamp`` instances in PD_AON, which already stand in the netlist. No level shifter is
-needed. VDD_CC bumps stand only over the PD_CC region.
-
 Test
 ----
 
+The block has eight scan chains, each within one domain and one clock. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and inverts at every register. Lengths are those of F12.
+
+.. list-table:: Scan chains (F12)
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - clock
+     - registers
+   * - 0 to 4
+     - AON
+     - ``clk``
+     - 1927 each, 1928 in chain 4
+   * - 5 and 6
+     - PD_CC
+     - ``clk`` through the region clock gate
+     - 629 and 630
+   * - 7
+     - AON
+     - ``pclk``
+     - 89
+
+- Scan shift runs both clocks at 10 ns with ``test_mode`` and ``scan_en`` high, both static.
+  ``test_mode`` opens the region clock gate and ``scan_en`` the gates that synthesis inferred.
 - PD_CC must be powered up through APB (``CTRL.cc_enable``) before ``test_mode`` rises, because
-  its two scan chains leave through the clamps, which are open only then.
+  chains 5 and 6 leave through clamps, which are open only then. With VDD_CC off their
+  ``scan_out`` reads 0.
 - While ``test_mode`` is high the registers behind ``pwr_cc_req``, the clamp enable and the
-  region reset hold their value and are not on any chain.
-- ``mbist_start`` is synchronized, and its rising edge starts BIST. ``mbist_done`` rises when
-  BIST ends and ``mbist_fail`` then tells whether any macro that was run failed.
+  region reset hold their value and are on no chain, so shifting never toggles the request.
+
+Memory BIST runs March C- on all eight macros at once. It starts on a rising edge of the
+synchronized ``mbist_start`` or from ``BIST_CTRL``. ``mbist_done`` rises when BIST ends and stays
+high until the next start, and ``mbist_fail`` then tells whether any macro that was run failed.
+``BIST_STATUS`` gives the result per macro. With PD_CC off the four ownership macros are reported
+as not run. A rising edge of ``mbist_start`` within three cycles after the core reset ends is
+ignored.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database and its GDS, and ``make check-handoff``
+checks each of them against that database.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - view
+     - file
+     - check
+   * - layout
+     - ``pastoral_otc.gds``
+     - equals the flow's GDS
+   * - netlist
+     - ``pastoral_otc.v``, without taps, fill, decap and end caps
+     - every port, and the database's cell count less those cells
+   * - power-aware netlist
+     - ``pastoral_otc_pg.v``, every cell with its supply pins
+     - every port and supply, every cell, each on VSS
+   * - power intent
+     - ``pastoral_otc.upf``
+     - equals the project's UPF, and ``make check-upf`` reads it against the power-aware netlist and the database
+   * - abstract
+     - ``pastoral_otc.lef``
+     - the database's pins with their directions, and the die's size
+   * - timing models
+     - ``pastoral_otc_ss.lib`` (0.63 V, 100 C), ``pastoral_otc_ff.lib`` (0.77 V, 0 C)
+     - the corner's conditions, and every signal port with its direction
+   * - parasitics
+     - ``pastoral_otc_ss.spef``, ``pastoral_otc_tt.spef``, ``pastoral_otc_ff.spef``
+     - every net with a load is covered
+   * - constraints
+     - ``sdc/pastoral_otc_func_cc_on.sdc``, ``_func_cc_off.sdc``, ``_scan_shift.sdc``, with the source files beside them
+     - each mode's clock periods and case settings
+   * - drop maps
+     - ``ir/VDD.png``, ``ir/VDD_CC.png``, ``ir/VSS.png`` and ``ir/drop.txt``
+     - each rail's picture, and its worst drop in the figures
+
+Each SPEF is extracted in a session of its own. The kit's extraction rules hold one RC corner, so
+the three files carry the same parasitics and differ only in their date. The drop maps are drawn
+from the pin voltages of sign-off's ir check where its run holds them, and otherwise from the
+placement estimate, and ``drop.txt`` names which.
+
+We last built and checked the views on F12's layout (``4f0aca5``, SO4), which still has the
+earlier outline (core 226.26 x 113.13 um). Every view and every figure of the drop maps passed
+there, and the drop figures equal those of SO4.
+
+Estimates
+---------
+
+The macro Liberty is typical-only. The following figures rest on it, with a 10% derate on the
+macro's delays, and are estimates:
+
+- every setup and hold figure of a path that starts or ends at a macro pin (the TLB read and
+  resolve, stages 1 and 2, the ownership read and resolve, stages 3 and 4, and BIST);
+- the macros' share of the block's power, 50.2 mW of 68.0 mW in SO4, which includes the 3.5 mW
+  that each macro is given for IR;
+- the static drop of every rail, which follows from that power.
+
+Open items
+----------
+
+- The block is not signed off. In SO4 setup misses by 19.6 ps at SS on 16 internal endpoints,
+  and hold by up to 5.1 ps at TT on the ``in_tag`` inputs with a minimum input delay of 0. Until
+  this is closed, the L2 TLB stage's hold time to the block must cover it.
+- In SO4 the ``clk`` port registers' skew is 63.9 ps at SS against 47 ps, so the arrival that the
+  port budgets count from spreads more than the specification allows.
+- The UPF does not yet name the two clamps that the scan stitch adds on the region's chains
+  (``scan_out_clamp_5`` and ``scan_out_clamp_6``), and ``make check-upf`` fails on them.
