@@ -538,3 +538,247 @@ stops ingress and waits until the pipeline, the miss queue and the walkers' read
 Invalidation and power commands written during BIST wait until it ends. After BIST every page-TLB
 set is cleared, and with CC on every ownership set, before ingress opens. With PD_CC off the
 ownership macros are reported as not run.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze from the routed area of run F8 (``9bb95cc``), whose cells
+and macros cover 14,302.8 um2. At 53% utilization that needs a core of 26,986 um2, which as a
+2:1 rectangle is 232.3 x 116.2 um. We round it to whole sites (0.054 um) and rows (0.27 um).
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - core width
+     - 232.20 um
+     - 4300 sites
+   * - core height
+     - 116.10 um
+     - 430 rows
+   * - utilization of F8's area
+     - 53.06%
+     - 14,302.8 / (232.20 x 116.10)
+   * - margin
+     - 2.16 um
+     - 8 rows, one step of the macro grid
+   * - die
+     - 236.52 x 120.42 um
+     - core plus twice the margin
+
+The macro grid of 2.16 um is where rows (0.27 um) and M4 tracks (0.048 um) meet, so every macro
+pin lies on a track. With that margin the core's vertical centre lies at y = 60.21 um, the
+centre of the VDD_CC bump block, and the region can be centred on its bumps in both directions.
+Each ``fakeram_256x64`` is 16.72 x 42.00 um (702.2 um2).
+
+Macro rows
+~~~~~~~~~~
+
+The page TLB stands in the west half in two columns of two. A 10 um ingress strip lies between
+the west edge and the first column, and a 20 um channel between the columns holds the tag
+compare and way select. The west column is mirrored, so that both columns turn their pins to
+the channel. The two rows are 4.32 um apart, about the core's middle on the macro grid.
+
+The ownership cache stands in one row across PD_CC as two facing pairs (mirrored, plain,
+mirrored, plain). Each pair keeps a 15 um channel between its pins for its compare logic, and the
+two pairs stand 2 um apart, back to back. The ownership walker sits north of the row and the
+check stage south of it.
+
+.. list-table:: Macro placement (lower-left corners, floorplan at ``b00337e``)
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x (um)
+     - y (um)
+   * - ``u_page_tlb.u_way0.u_ram``
+     - MY
+     - 12.15
+     - 15.12
+   * - ``u_page_tlb.u_way1.u_ram``
+     - MY
+     - 12.15
+     - 61.44
+   * - ``u_page_tlb.u_way2.u_ram``
+     - R0
+     - 48.87
+     - 15.12
+   * - ``u_page_tlb.u_way3.u_ram``
+     - R0
+     - 48.87
+     - 61.44
+   * - ``u_cc.u_own_cache.u_way0.u_ram``
+     - MY
+     - 99.58
+     - 38.88
+   * - ``u_cc.u_own_cache.u_way1.u_ram``
+     - R0
+     - 131.27
+     - 38.88
+   * - ``u_cc.u_own_cache.u_way2.u_ram``
+     - MY
+     - 150.01
+     - 38.88
+   * - ``u_cc.u_own_cache.u_way3.u_ram``
+     - R0
+     - 181.76
+     - 38.88
+
+Region and channels
+~~~~~~~~~~~~~~~~~~~
+
+The width of PD_CC follows from its macro row: four macros, two pin channels of 15 um, the 2 um
+gap between the backs and 2 um inside each edge, so 102.88 um, or 102.87 um on the site grid.
+Its height is 70 um, with the lower and upper edges moved to VSS rails, every second row line,
+since only VSS is common to both domains. The fence reaches half a row past those rails, so that
+they belong to the region's grid alone.
+
+.. list-table:: PD_CC and the AON space around it (floorplan at ``b00337e``)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - fence
+     - (97.58, 25.25) to (200.45, 95.72), 102.87 x 70.47 um
+   * - centre
+     - (149.01, 60.48), on the VDD_CC bump block at (149.0, 60.21)
+   * - AON channel south
+     - 23.1 um (at least 15 um, else the floorplan stops)
+   * - AON channel north
+     - 22.5 um
+   * - centre, between the page TLB and the fence
+     - 32.0 um, for the miss queue, page walker, sector port, sequencer, APB and BIST
+   * - east strip
+     - 33.9 um, for the clamps, bypass select and egress
+
+The plan's estimate was about 95 x 70 um. The region came out wider because each macro is
+16.72 um wide and the pin channels need their 15 um. The channels above and below keep the VDD
+grid and the AON routing joined round the region. Cells under ``u_cc``, and the buffers, taps and
+fill that the flow places inside the fence, take VDD_CC.
+
+Pins
+~~~~
+
+Pins follow the data flow: ingress on the west edge next to the ingress registers, egress on the
+east edge beside the clamps and the egress FIFO, the sector read port on the north edge above the
+walkers, and APB, the power handshake, test, clocks and resets on the south edge above the
+control logic. West and east pins stay 15 um clear of the core's corners. North and south pins
+are kept between the east page-TLB column (x = 48.87 um) and the east edge of the fence, over the
+logic that they serve. Each interface is one group in bus order, on M4 for the west and east
+edges and on M5 for the north and south edges. The order along each edge and the positions are
+given in the integration notes (Pastoral-OTC integration notes, Pins).
+
+Grid
+~~~~
+
+Both domains have a grid of their own from the M1 rails to M9, built alike. The straps of PD_CC
+run to its fence, VSS runs on across the boundary, and the VDD straps stop at the fence and join
+round it through the channels. The macros' M4 rails meet the M5 straps above them.
+
+.. list-table:: Rail pairs (width / pitch of a pair, um)
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - note
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - on the cell rails
+   * - M5
+     - 0.216
+     - 2.736
+     - on the M3 track grid, so that each via stack's M3 pad keeps its spacing
+   * - M6
+     - 0.288
+     - 2.7
+     -
+   * - M7
+     - 0.544
+     - 2.7
+     - the widest that its width table allows
+   * - M8, M9
+     - 2.0
+     - 6.0
+     - the first power strap a quarter pitch before a bump site
+
+The 6 um pitch of M8 and M9 divides the 48 um bump pitch, so every pad covers two or three straps
+of each rail of its pair. The choice of widths and pitches came from the drop estimates at
+placement (Runs, Power grid and bumps).
+
+Bumps
+~~~~~
+
+On the 48 um array the die holds two rows of five whole 16 um pads. The south-west site stands at
+(29.0, 36.21) um, so the columns lie at x = 29, 77, 125, 173 and 221 um and the rows at y = 36.21
+and 84.21 um. The rows are centred on the core's middle, and the third and fourth columns centre
+on x = 149 um, east of the core's centre (118.26 um), which places PD_CC east of centre with the
+east strip beside it. Those four sites are VDD_CC and stand over the region. The other six are
+shared between VDD and VSS as three each, placed so that both rails have a site in the west, the
+centre and the east (map B of the estimate, Runs, Power grid and bumps). The map with each site's
+rail is given in the integration notes (Pastoral-OTC integration notes, Bumps).
+
+Clocking
+--------
+
+The block has two clocks, ``clk`` for the core, the region and BIST, and ``pclk`` for the APB
+front end. Both enter on the south edge. Each drives a tree of its own, built of ``BUFx8`` and
+``BUFx12`` buffers, and the two never meet, since every crossing between them goes through the
+four-phase handshake and its synchronizers. F12 (``4f0aca5``) has 10,987 registers, of which
+89 are on ``pclk`` and 1,259 in PD_CC.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is the kit's ``ICGx1``, either in an ``otc_clock_gate`` wrapper or inferred by
+synthesis, and the balance step below may size it up. Synthesis gates every group of at least four registers that share an enable,
+which gave 170 gates in F12, nine of them in PD_CC. ``scan_en`` opens these gates in scan shift.
+The tree builder balances a gate's registers only coarsely against the ungated ones, so after the
+tree is built a gate whose registers arrive more than 25 ps after the ungated registers' median,
+and whose own stage takes more than 60 ps, is made stronger one size at a time while that helps.
+A gate whose registers arrive more than 25 ps early gets buffers in front of its clock pin.
+
+Region gate
+~~~~~~~~~~~
+
+PD_CC takes its clock through its own gate, ``u_cc_clock_gate``, which stands in AON outside the
+fence. Its enable is the sequencer's region clock enable and its test enable is ``test_mode``.
+The sequencer opens it when the acknowledge arrives, so that the region reset acts on a running
+clock, and closes it at power-down after the reset has acted. The region's whole subtree is
+therefore stopped while VDD_CC is off, and ``test_mode`` opens it for the region's two chains. The gate drives about 145 um of wire to the roots of the region's subtree,
+so the balance step sizes it up (an ``ICGx2`` in F12).
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The eight macro clock pins are taken off the clock net before the tree is built, so that the
+builder does not balance them as registers. Once the tree stands, each macro's ``clk`` is joined
+to the register leaf net, behind buffers only, whose driver stands nearest its clock pin. Each
+macro is then clocked with the registers around it that launch its address and capture its
+output. The page-TLB macros hang on the ``clk`` tree and the ownership macros on the region's
+subtree.
+
+.. list-table:: Clock figures of F12 (SO4)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - port register skew of ``clk`` at SS
+     - 47 ps
+     - 63.9 ps
+   * - clock slew at TT
+     - 60 ps
+     - 68.9 ps
+   * - mean ``clk`` arrival at the port registers, SS / TT / FF
+     -
+     - 586 / 410 / 309 ps
+
+The skew and slew misses come from leaf nets that run up to 109 um from their buffer to the
+registers behind scattered clock gates.
