@@ -2163,6 +2163,135 @@ module pastoral_otc_tb;
     end
   endtask
 
+  // REPLACEMENT IN EVERY SET OF BOTH CACHES
+  // Each page here has the same index in the page TLB and in the ownership cache, so one order
+  // of installs and hits runs through both sets at once.
+  int every_set_pages [256][5];
+
+  function automatic int add_page_both_sets(bit [7:0] td, bit [7:0] set, int round);
+    page_t page;
+    bit [27:0] granule;
+    page.td = td;
+    page.large_page = 1'b0;
+    page.write = 1'b1;
+    page.atomic = 1'b1;
+    page.va = '0;
+    page.va[47:39] = {td[3:0], 5'd1};
+    page.va[38:30] = 9'd7;
+    page.va[29:24] = 6'(round + 1);
+    page.va[23:16] = set;
+    page.va[15:0] = {set, 8'(round * 40 + 8)};
+    granule[7:0] = set;
+    do
+      granule[27:8] = 20'($urandom);
+    while (granule[27:8] == 0 || granule_used.exists(granule));
+    granule_used[granule] = 1'b1;
+    page.pa = {granule, 16'd0};
+    if (!tables.can_map(td, page.va, 1'b0) || !tables.map_page(td, page.va, page.pa, 1'b0, 1'b1, 1'b1))
+      report_error($sformatf("bench could not map round %0d of set %0d", round, set));
+    tlb_set_use[int'(set)]++;
+    owner_set_use[int'(set)]++;
+    write_owner(granule, td, 8'($urandom), STATE_PRIVATE);
+    pages.push_back(page);
+    return pages.size() - 1;
+  endfunction
+
+  // Sends one read of the given round of every set, in set order.
+  function automatic void send_round(int round);
+    for (int set = 0; set < 256; set++)
+      send(pages[every_set_pages[set][round]].td, pages[every_set_pages[set][round]].va, 4'b0001);
+  endfunction
+
+  // Counts the sets whose page of the given round did not take the hit latency.
+  function automatic int missed_sets(int round, output bit [7:0] first_set);
+    int count;
+    count = 0;
+    for (int set = 255; set >= 0; set--) begin
+      bit [55:0] key;
+      key = {pages[every_set_pages[set][round]].td, pages[every_set_pages[set][round]].va};
+      if (!latency_of.exists(key) || latency_of[key] != HIT_LATENCY) begin
+        count++;
+        first_set = 8'(set);
+      end
+    end
+    return count;
+  endfunction
+
+  // Four installs into a cleared set fill its four ways whatever the pseudo-LRU bits held, and
+  // after hits in install order the fifth install replaces the first page. Every set of both
+  // caches goes through this at once, one page of every set a round, so an access to one set
+  // that moved the replacement bits of another shows as a lost hit.
+  task automatic replacement_every_set();
+    int saved_gap;
+    int saved_ready;
+    int saved_latency;
+    int misses;
+    bit [7:0] td;
+    bit [7:0] first_set;
+    wait_idle(20000, "before the replacement of every set");
+    saved_gap = ingress_gap_percent;
+    saved_ready = out_ready_percent;
+    saved_latency = latency_mode;
+    ingress_gap_percent = 0;
+    out_ready_percent = 100;
+    latency_mode = 3;
+
+    // empty caches: the core reset clears the page TLB, the power-up after it the ownership cache
+    core_reset(CORE_RESET_MIN);
+    reinit_after_core_reset(1'b1);
+    mode = MODE_UNCERTAIN;
+    apb_poll(REG_STATUS, 32'h3, 32'h1, POWER_QUIET_CYCLES + 3000, "power-up before the replacement of every set");
+    mode = MODE_ON;
+    tracker.clear_owner();
+    presence_epoch = cycle;
+
+    td = fresh_td();
+    for (int round = 0; round < 5; round++)
+      for (int set = 0; set < 256; set++)
+        every_set_pages[set][round] = add_page_both_sets(td, 8'(set), round);
+
+    // four installs a set, no other access to the set between them
+    for (int round = 0; round < 4; round++) begin
+      send_round(round);
+      wait_idle(40000, $sformatf("install round %0d of every set", round));
+    end
+
+    latency_of.delete();
+    for (int round = 0; round < 4; round++)
+      send_round(round);
+    wait_idle(20000, "four pages of every set");
+    for (int round = 0; round < 4; round++) begin
+      misses = missed_sets(round, first_set);
+      if (misses > 0)
+        report_error($sformatf("page %0d of four missed in %0d sets after four installs, first set %0d", round, misses, first_set));
+    end
+
+    // the fifth page of every set, then the four pages that should remain
+    send_round(4);
+    wait_idle(40000, "fifth page of every set");
+    latency_of.delete();
+    for (int round = 1; round < 5; round++)
+      send_round(round);
+    wait_idle(20000, "pages after the fifth install");
+    for (int round = 1; round < 5; round++) begin
+      misses = missed_sets(round, first_set);
+      if (misses > 0)
+        report_error($sformatf("page %0d missed in %0d sets after the fifth install, first set %0d", round, misses, first_set));
+    end
+
+    latency_of.delete();
+    send_round(0);
+    wait_idle(40000, "first page of every set");
+    misses = missed_sets(0, first_set);
+    if (misses != 256)
+      report_error($sformatf("the first page of a set stayed cached in %0d sets after the fifth install replaced it",
+                             256 - misses));
+
+    ingress_gap_percent = saved_gap;
+    out_ready_percent = saved_ready;
+    latency_mode = saved_latency;
+  endtask
+
   task automatic test_sharing();
     int on_time;
     bit [7:0] large_td;
@@ -2373,6 +2502,9 @@ module pastoral_otc_tb;
         report_error($sformatf("offset %0d of the alias around the ownership broadcast: %0d ownership reads", offset,
                                count_reads(owner)));
     end
+
+    // replacement in every set of both caches, last because it fills them
+    replacement_every_set();
     final_checks();
   endtask
 
