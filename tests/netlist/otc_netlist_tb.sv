@@ -923,7 +923,7 @@ module otc_netlist_tb;
         throughput_text = $sformatf("%0d", phase_throughput[index]);
       line = $sformatf("%-14s %-18s %7d %6d %12s %20s %18d %14d", phase_name[index], phase_region[index],
                        phase_cycles[index], phase_hits[index], latency_text, throughput_text,
-                       phase_register_unknowns[index], phase_port_unknowns[index]);
+                       phase_register_unknowns[index] + phase_shared_unknowns[index], phase_port_unknowns[index]);
       $display("power: %s", line);
       $fdisplay(file, "%s", line);
     end
