@@ -123,8 +123,33 @@ foreach inst [$block getInsts] {
 }
 
 # CELLS OUTSIDE PD_CC
-# Global placement spreads the other cells over the fence too. Each one that stands inside
-# it moves just past its nearest edge, from where legalization takes it.
+# Global placement spreads the other cells over the fence too, and the tree builder drops
+# always-on clock buffers inside it at branch points. Each such cell moves just past the edge
+# where its nets' other pins are nearest, from where legalization takes it. The nearest edge
+# alone took F13's clock buffers to the east edge, up to 150 um from registers in the north
+# channel.
+proc pin_distance { inst x y } {
+  set distance 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [[$other getInst] getLocation] other_x other_y
+      incr distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    }
+    foreach bterm [$net getBTerms] {
+      set pin [$bterm getBBox]
+      incr distance [expr {abs([$pin xMin] - $x) + abs([$pin yMin] - $y)}]
+    }
+  }
+  return $distance
+}
+
 set evicted 0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} {
@@ -137,13 +162,18 @@ foreach inst [$block getInsts] {
   }
   set width [expr {[$box xMax] - [$box xMin]}]
   set height [expr {[$box yMax] - [$box yMin]}]
-  set moves [list \
-    [list [expr {[$box xMax] - [$fence xMin]}] [expr {[$fence xMin] - $width}] [$box yMin]] \
-    [list [expr {[$fence xMax] - [$box xMin]}] [$fence xMax] [$box yMin]] \
-    [list [expr {[$box yMax] - [$fence yMin]}] [$box xMin] [expr {[$fence yMin] - $height}]] \
-    [list [expr {[$fence yMax] - [$box yMin]}] [$box xMin] [$fence yMax]]]
-  lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-  $inst setLocation $x $y
+  set best ""
+  foreach exit [list \
+      [list [expr {[$fence xMin] - $width}] [$box yMin]] \
+      [list [$fence xMax] [$box yMin]] \
+      [list [$box xMin] [expr {[$fence yMin] - $height}]] \
+      [list [$box xMin] [$fence yMax]]] {
+    set cost [pin_distance $inst {*}$exit]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost {*}$exit]
+    }
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
   incr evicted
 }
 utl::info FLW 930 "$joined new buffer and tie cells joined PD_CC, $lifted cells left macros, $evicted other cells left the fence."
