@@ -105,7 +105,7 @@ def write_png(path, image):
         handle.write(chunk(b"IEND", b""))
 
 
-def draw(points, width_um, height_um, net, least, worst, supply):
+def draw(points, width_um, height_um, net, least, worst, worst_at, supply):
     columns = int(width_um / PIXEL_UM) + 1
     rows = int(height_um / PIXEL_UM) + 1
     grid = [[None] * columns for _ in range(rows)]
@@ -130,6 +130,17 @@ def draw(points, width_um, height_um, net, least, worst, supply):
                 filled[row][column] = max(near)
 
     image = [[EMPTY if value is None else colour((value - least) / (worst - least)) for value in row] for row in filled]
+
+    # The worst pin is marked with a cross, since a macro shows only as one pin.
+    x, y = worst_at
+    centre_column = min(max(int(x / PIXEL_UM), 0), columns - 1)
+    centre_row = min(max(rows - 1 - int(y / PIXEL_UM), 0), rows - 1)
+    for offset in range(-8, 9):
+        if abs(offset) > 2:
+            if 0 <= centre_column + offset < columns:
+                image[centre_row][centre_column + offset] = FRAME
+            if 0 <= centre_row + offset < rows:
+                image[centre_row + offset][centre_column] = FRAME
     for column in range(columns):
         image[0][column] = FRAME
         image[rows - 1][column] = FRAME
@@ -173,7 +184,7 @@ def main():
         if worst <= least:
             sys.exit(f"{net}: no drop in {arguments.voltages}")
         average = sum(point[2] for point in points) / len(points)
-        write_png(f"{arguments.maps}/{net}.png", draw(points, width_um, height_um, net, 1000.0 * least, 1000.0 * worst,
+        write_png(f"{arguments.maps}/{net}.png", draw(points, width_um, height_um, net, 1000.0 * least, 1000.0 * worst, (x, y),
                                                       1000.0 * arguments.supply))
         lines.append(f"{net:<7} {len(points):>7} {1000.0 * worst:>9.2f} {100.0 * worst / arguments.supply:>9.3f} "
                      f"{1000.0 * average:>10.2f} {instance} ({x:.2f}, {y:.2f})")
