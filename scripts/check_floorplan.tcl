@@ -37,7 +37,44 @@ set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
 
 # UTILIZATION
-# The outline is sized from the area of cells and macros after scan replacement.
+# The outline was fixed at RTL freeze from the routed area of cells and macros, so the target
+# is met on the routed database (check-utilization), after the tree, repair and hold buffers
+# have been added. Those only add area, so a placed design already over the band can never
+# meet it. Taps, fill and decap are left out, as on the routed database.
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {$type in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]} {
+    continue
+  }
+  set placed_area [expr {$placed_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core_area [expr {[ord::dbu_to_microns $core_width] * [ord::dbu_to_microns $core_height]}]
+set utilization [expr {100.0 * $placed_area / $core_area}]
+set target $::env(TARGET_UTILIZATION)
+set tolerance $::env(UTILIZATION_TOLERANCE)
+set summary "[format %.1f $utilization]% of [format %.0f $core_area] um2 from [format %.0f $placed_area] um2 of placed cells and macros, target $target +- $tolerance after routing"
+if {$utilization > $target + $tolerance} {
+  fail utilization $summary
+} else {
+  pass utilization $summary
+}
+
+# The die must be the outline of the specification's limits.
+set die_area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
+set limits_file [file join [file dirname [info script]] .. signoff pastoral_otc.limits.toml]
+set stream [open $limits_file]
+set limits [read $stream]
+close $stream
+if {![regexp {figure = "die_area_um2"\s*\nmin = ([0-9.]+)\s*\nmax = ([0-9.]+)} $limits -> die_min die_max]} {
+  fail outline "no die_area_um2 goal in $limits_file"
+} elseif {$die_area < $die_min || $die_area > $die_max} {
+  fail outline "die of [format %.1f $die_area] um2 outside the fixed outline's $die_min to $die_max um2"
+} else {
+  pass outline "die of [format %.1f $die_area] um2 within the fixed outline's $die_min to $die_max um2"
+}
+
 set measured [dict create]
 set report [open $::env(FLOORPLAN_AREA)]
 foreach line [split [read $report] "\n"] {
@@ -46,30 +83,12 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
-set core_area [expr {[ord::dbu_to_microns $core_width] * [ord::dbu_to_microns $core_height]}]
 if {![dict exists $measured cell_area_um2] || ![dict exists $measured macro_area_um2]} {
-  fail utilization "no measured area in $::env(FLOORPLAN_AREA)"
+  fail utilization "no measured area of the scan netlist in $::env(FLOORPLAN_AREA)"
 } else {
-  set measured_area [expr {[dict get $measured cell_area_um2] + [dict get $measured macro_area_um2]}]
-  set utilization [expr {100.0 * $measured_area / $core_area}]
-  set target $::env(TARGET_UTILIZATION)
-  set tolerance $::env(UTILIZATION_TOLERANCE)
-  set summary "[format %.1f $utilization]% of [format %.0f $core_area] um2 from [format %.0f $measured_area] um2 of cells and macros, target $target +- $tolerance"
-  if {abs($utilization - $target) > $tolerance} {
-    fail utilization $summary
-  } else {
-    pass utilization $summary
-  }
+  set scan_area [expr {[dict get $measured cell_area_um2] + [dict get $measured macro_area_um2]}]
+  puts "INFO utilization: [format %.1f [expr {100.0 * $scan_area / $core_area}]]% from the scan netlist's cells and macros"
 }
-
-set placed_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE_SPACER"} {
-    set placed_area [expr {$placed_area + [$master getWidth] * double([$master getHeight])}]
-  }
-}
-puts "INFO utilization: [format %.1f [expr {100.0 * $placed_area / ($core_width * double($core_height))}]]% placed, taps and macros included"
 
 set aspect [expr {double($core_width) / $core_height}]
 if {abs($aspect - 2.0) > 0.05} {
