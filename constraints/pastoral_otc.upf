@@ -66,6 +66,17 @@ set_isolation iso_cc_blocked -domain PD_CC -elements {u_cc/own[0] u_cc/own[1]} \
     {u_clamp_lookup u_cc/own[1]}
   }
 
+# The scan stitch ends each of the region's two chains in an AND cell of its own in the
+# always-on logic, enabled like the RTL's clamps, so that scan_out stays 0 while VDD_CC is off.
+set_isolation iso_cc_scan -domain PD_CC -applies_to outputs \
+  -clamp_value 0 -location parent \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -isolation_signal u_power_seq/clamp_q -isolation_sense high \
+  -instance {
+    {scan_out_clamp_5 scan_out[5]}
+    {scan_out_clamp_6 scan_out[6]}
+  }
+
 # LEVEL SHIFTERS
 # Both supplies run at the same voltage.
 set_level_shifter no_shift -domain PD_CC -applies_to both -no_shift

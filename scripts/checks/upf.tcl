@@ -399,16 +399,21 @@ foreach name $rtl_clamps {
     lappend missing $name
   }
 }
+# The scan stitch adds one clamp of its own on each chain of the switched domain, after
+# synthesis, and the UPF names those too.
 set extra {}
+set stitch_clamps {}
 foreach name $upf_clamps {
-  if {$name ni $rtl_clamps} {
+  if {[regexp {^scan_out_clamp_[0-9]+$} $name]} {
+    lappend stitch_clamps $name
+  } elseif {$name ni $rtl_clamps} {
     lappend extra $name
   }
 }
 if {[llength $missing] || [llength $extra]} {
   fail isolation "clamps of the RTL not in the UPF {$missing}, in the UPF not in the RTL {$extra}"
 } else {
-  pass isolation "the UPF names the RTL's [llength $rtl_clamps] clamps {$rtl_clamps}"
+  pass isolation "the UPF names the RTL's [llength $rtl_clamps] clamps {$rtl_clamps} and the scan stitch's {$stitch_clamps}"
 }
 
 # The isolation signal is a register of the power sequencer, and its flip-flop keeps the
@@ -444,7 +449,7 @@ set gates 0
 foreach clamp $upf_clamps {
   set cells {}
   foreach inst [$block getInsts] {
-    if {[string first $clamp. [$inst getName]] == 0} {
+    if {[string first $clamp. [$inst getName]] == 0 || [$inst getName] eq $clamp} {
       lappend cells $inst
     }
   }
