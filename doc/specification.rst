@@ -782,3 +782,143 @@ subtree.
 
 The skew and slew misses come from leaf nets that run up to 109 um from their buffer to the
 registers behind scattered clock gates.
+
+Verification
+------------
+
+We verify the block with a self-checking top-level testbench, written from this specification
+and the interface document rather than from the RTL. It drives every port and keeps the page
+tables and the ownership table in a memory image, from which a reference model predicts each
+request's status, physical address and key at acceptance. The testbench checks every result
+against that prediction, the latency and order of every request that must hit, every sector read
+against the walks that may make it, the APB registers, the power handshake and the resets. Every
+run ends by checking that every request was answered, that no read is still held and that the
+parity count reads zero.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``workload``
+     - CC on, sustained hits with misses under them, which give the throughput and latency figures and the activity for power
+   * - ``bypass``
+     - CC off, page-walker faults at every level, sustained hits, the register map
+   * - ``faults``
+     - faulting requests among hits, the fault log and its interrupt, a full miss queue
+   * - ``sharing``
+     - shared page and ownership walks, large pages, the page-walk cache, replacement in both caches
+   * - ``inval``
+     - invalidation by TD and by key ID during traffic, with CC on and off
+   * - ``power``
+     - CC off, on and off under traffic with one hit latency, resets around the handshake, test mode
+   * - ``resets``
+     - each reset alone in mid-traffic, the first access after it, reads outstanding across a core reset
+   * - ``reset_sweep``
+     - each reset at its minimum length in each cycle of an APB transfer
+   * - ``bist``
+     - BIST from ``BIST_CTRL`` and from ``mbist_start`` with CC off and on, and the commands that wait for it
+   * - ``backpressure``
+     - ``out_ready`` back-pressure and sector-port stalls
+
+Replacement
+~~~~~~~~~~~
+
+The replacement rule of the Memories section is checked in every set of both caches at once, at
+the end of the ``sharing`` run. A core reset and a power-up first leave both caches empty. Five
+pages are then mapped for every set, each with the same index in the page TLB (VA[23:16]) and in
+the ownership cache (PA[23:16]), and they are sent one round at a time, one page of every set a
+round:
+
+- four rounds of misses, so every set takes four installs with no other access to it between them;
+- the same four pages again, which must all hit both caches in 6 cycles, because four installs
+  into an empty set fill its four ways whatever its pseudo-LRU bits held;
+- the fifth page, then pages two to five, which must all hit;
+- the first page, which must miss, because after hits in install order the pseudo-LRU bits name
+  the way of the first page.
+
+An access to one set that moves the replacement bits of another set shows as a lost hit.
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. SO4 (``4f0aca5``) left
+the five below. The replacement test catches mutant 106. With it, ``signoff run --only
+lock,design,bench,coverage,mutants`` at ``a86338a`` catches 27 of 30 in the all-modules draw and
+19 of 20 in the control draw (18 in SO4), with all 14 bench items, 99.88% of lines and 99.86% of
+branches. The ``sharing`` run now takes 34 us of simulated time (22 us before) and 0.2 s. For
+the other four we found no input sequence, test mode included, in which an output or a readable
+register differs, and the reasons follow the table.
+
+.. list-table:: Survivors of SO4
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - now
+   * - 0
+     - ``u_regbank.parity_count_q[20]`` inverted in the increment of the parity count's upper bits
+     - survives
+   * - 16
+     - bit 3 of the reset value of ``u_cc.u_check.verdict_key`` inverted
+     - survives
+   * - 25
+     - ``test_mode`` inverted at the test enable of the region clock gate
+     - survives
+   * - 99
+     - the ``UP_RESET`` decode of the sequencer's next region reset stuck at 1
+     - survives
+   * - 106
+     - the touch condition of the ownership cache's pseudo-LRU entry of set 45 stuck at 1
+     - caught by ``sharing``
+
+**Parity count (0).** ``PARITY_COUNT`` grows only on a macro word with bad parity, and bits
+above bit 3 change only after 16 of them. No port can make such a word. Installs carry their
+parity, clears write zero words, and the BIST backgrounds are all zeros or all ones, which have
+even parity over 64 bits. Every page-TLB word is cleared before ingress opens, and the only
+reads of ownership words that the power-up clear has not yet written are those of slots that
+pass stage 3 just after the region reset ends, whose counts are clamped to zero. With a correct
+macro model the count stays zero in every simulation. The counter serves its function in
+silicon, where it counts real macro faults. A test needs a macro model that can corrupt a stored
+bit on command from the testbench, which would also check the rule that a matching way with bad
+parity turns the whole lookup into a miss.
+
+**Verdict key reset (16).** The egress takes the key only with the status pass, and pass needs
+``verdict_pass``, which resets to 0 at the same edge. The key register loads on every edge after
+the reset, so its reset value lasts one cycle, in which the status cannot be pass. This holds in
+test mode too, where a core reset leaves the clamps open. The reset also does no work: during
+any reset of two cycles or more the register loads zero anyway, because the stage-4 ownership
+hit is itself reset and holds pass low. It is a reset that serves nothing.
+
+**Region clock gate test enable (25).** ``test_mode`` reaches only the sequencer's held
+registers and this pin. With ``test_mode`` low the mutant keeps the region clock running, but
+the region reset is asserted whenever the sequencer's clock enable is low (it rises before the
+enable falls at power-down, falls only after the enable rises at power-up, and a core reset sets
+both at once), so the extra edges act on registers already in reset, and on macro contents that
+the power-up clear then overwrites. With ``test_mode`` high the mutant lets the clock follow the
+enable, which is high while PD_CC is on, as the Test section requires before ``test_mode``
+rises. The one exception is a core reset in test mode: it clears the enable while the held
+registers keep the region out of reset and unclamped. The block is then in CC off. There the
+verdict is ignored, no ownership walk is issued and BIST leaves the ownership macros out, and
+only the parity count takes a lookup result, which stays zero because no word has bad parity. CC
+comes on again only through a core reset after ``test_mode`` falls and a power-up that resets
+the region. The pin serves its function in scan shift, where the clock-enable register is itself
+in an AON chain and shifts, and the test enable keeps the region clock running for chains 5 and
+6. Only the netlist has those chains, so only the netlist scan shift simulation can show this
+mutant, and it has not been run with it.
+
+**Power-up region reset (99).** The mutant releases the region reset whenever the sequencer's
+counter reads 15 outside ``DOWN_RESET``: 15 cycles into the quiet period after a core reset and
+at the end of the power-down, so the power-up no longer resets the region. In the RTL the region
+keeps its registers while VDD_CC is off, and every power-up finds them as the last region reset
+left them, since the power-down holds that reset for 15 cycles with the clock running and a core
+reset with CC on acts on a running clock. Before the first power-up they hold their initial
+values, which the testbench cannot choose. After a core reset in test mode the region runs out
+of reset in CC off, but only its pseudo-LRU bits then outlive the drain and the 256 clear slots
+of the next power-up. Those cannot be seen: from any value of the bits, four installs into an
+empty set take four different ways, and once two installs have touched the set every bit has
+been written, so the old bits choose only which of two equal ways an install takes. The region
+reset at power-up serves its function in silicon, where the region's registers are unknown when
+VDD_CC comes up. The four-state netlist simulation of VDD_CC off, on and off sets every region
+register to X while the supply is off and is the test that can show this mutant; it has not been
+run with it.
