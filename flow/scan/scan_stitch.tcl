@@ -77,25 +77,181 @@ proc ::scan_is_first_stage {inst clock ports} {
   return 0
 }
 
-# Registers in bands of ten rows, up the left half and down the right, so that a chain starts
-# and ends near the south edge where the scan ports are.
-proc ::scan_order {members band} {
-  set sorted [lsort -integer -index 0 $members]
-  set middle [expr {[llength $sorted] / 2}]
-  set halves [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
-  set order {}
-  foreach half $halves direction {increasing decreasing} {
-    set bands {}
-    foreach member $half {
-      dict lappend bands [expr {[lindex $member 1] / $band}] $member
-    }
-    set count 0
-    foreach key [lsort -integer -$direction [dict keys $bands]] {
-      set way [expr {$count % 2 ? "decreasing" : "increasing"}]
-      foreach member [lsort -integer -$way -index 0 [dict get $bands $key]] {
-        lappend order [lindex $member 2]
+proc ::scan_point {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc ::scan_distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# An open path over a clock group's registers: nearest neighbour from the start point, then
+# 2-opt. The end point, when given, stays last, so that the path can be redone between its
+# neighbours in the chain.
+proc ::scan_path {members start {end {}}} {
+  set left $members
+  lassign $start x y
+  set path {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach member $left {
+      set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
       }
-      incr count
+      incr index
+    }
+    set member [lindex $left $best]
+    lappend path $member
+    set left [lreplace $left $best $best]
+    lassign $member x y
+  }
+
+  set nodes [concat [list $start] $path]
+  if {$end ne ""} {
+    lappend nodes $end
+  }
+  set xs [lmap node $nodes {lindex $node 0}]
+  set ys [lmap node $nodes {lindex $node 1}]
+  set last [expr {[llength $nodes] - ($end eq "" ? 1 : 2)}]
+  set open [expr {$end eq ""}]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $last} {incr i} {
+      set ax [lindex $xs $i-1]
+      set ay [lindex $ys $i-1]
+      set bx [lindex $xs $i]
+      set by [lindex $ys $i]
+      set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+      for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+        set cx [lindex $xs $j]
+        set cy [lindex $ys $j]
+        if {$open && $j == $last} {
+          set gain [expr {$ab - abs($ax - $cx) - abs($ay - $cy)}]
+        } else {
+          set dx [lindex $xs $j+1]
+          set dy [lindex $ys $j+1]
+          set gain [expr {$ab + abs($cx - $dx) + abs($cy - $dy) - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy)}]
+        }
+        if {$gain > 0} {
+          set nodes [lreplace $nodes $i $j {*}[lreverse [lrange $nodes $i $j]]]
+          set xs [lreplace $xs $i $j {*}[lreverse [lrange $xs $i $j]]]
+          set ys [lreplace $ys $i $j {*}[lreverse [lrange $ys $i $j]]]
+          set bx $cx
+          set by $cy
+          set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return [lrange $nodes 1 $last]
+}
+
+# Registers behind one clock gate shift into each other, since the gates are scattered and the
+# tree skews their groups apart. In plain location order, half of F3's shifts changed group and
+# 3,147 scan inputs took hold buffers at FF. Each group is one short path, the groups follow
+# each other from nearest end to nearest end, and the chain starts and ends at its ports.
+proc ::scan_chain_order {members start end} {
+  set groups [dict create]
+  foreach member $members {
+    dict lappend groups [[[[lindex $member 2] findITerm CLK] getNet] getName] $member
+  }
+
+  # Greedy start: the group of the nearest register comes next.
+  set paths {}
+  set point $start
+  while {[dict size $groups]} {
+    set best ""
+    set best_distance -1
+    dict for {clock_net group} $groups {
+      foreach member $group {
+        set distance [::scan_distance $point $member]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $clock_net
+          set best_distance $distance
+          set best_member $member
+        }
+      }
+    }
+    set path [::scan_path [dict get $groups $best] $best_member]
+    lappend paths $path
+    dict unset groups $best
+    set point [lindex $path end]
+  }
+
+  # Group order: reversed runs of groups (2-opt) and single groups moved elsewhere (or-opt),
+  # both judged by the hops at the group ends only.
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set improved 0
+    set count [llength $paths]
+    for {set i 0} {$i < $count} {incr i} {
+      set before [expr {$i == 0 ? $start : [lindex $paths $i-1 end]}]
+      for {set j $i} {$j < $count} {incr j} {
+        set after [expr {$j == $count - 1 ? $end : [lindex $paths $j+1 0]}]
+        set first [lindex $paths $i 0]
+        set final [lindex $paths $j end]
+        set gain [expr {[::scan_distance $before $first] + [::scan_distance $final $after]
+          - [::scan_distance $before $final] - [::scan_distance $first $after]}]
+        if {$gain > 0} {
+          set run [lmap path [lreverse [lrange $paths $i $j]] {lreverse $path}]
+          set paths [lreplace $paths $i $j {*}$run]
+          set improved 1
+        }
+      }
+    }
+    for {set i 0} {$i < [llength $paths]} {incr i} {
+      set count [llength $paths]
+      set path [lindex $paths $i]
+      set before [expr {$i == 0 ? $start : [lindex $paths $i-1 end]}]
+      set after [expr {$i == $count - 1 ? $end : [lindex $paths $i+1 0]}]
+      set saved [expr {[::scan_distance $before [lindex $path 0]] + [::scan_distance [lindex $path end] $after]
+        - [::scan_distance $before $after]}]
+      set rest [lreplace $paths $i $i]
+      set best_cost $saved
+      set best_place -1
+      for {set k 0} {$k <= [llength $rest]} {incr k} {
+        set left [expr {$k == 0 ? $start : [lindex $rest $k-1 end]}]
+        set right [expr {$k == [llength $rest] ? $end : [lindex $rest $k 0]}]
+        foreach candidate [list $path [lreverse $path]] {
+          set cost [expr {[::scan_distance $left [lindex $candidate 0]] + [::scan_distance [lindex $candidate end] $right]
+            - [::scan_distance $left $right]}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best_place $k
+            set best_path $candidate
+          }
+        }
+      }
+      if {$best_place >= 0} {
+        set paths [linsert $rest $best_place $best_path]
+        set improved 1
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+
+  # Each group's path again, now between the ends of its neighbours.
+  set count [llength $paths]
+  for {set i 0} {$i < $count} {incr i} {
+    set before [expr {$i == 0 ? $start : [lindex $paths $i-1 end]}]
+    set after [expr {$i == $count - 1 ? $end : [lindex $paths $i+1 0]}]
+    lset paths $i [::scan_path [lindex $paths $i] $before $after]
+  }
+
+  set order {}
+  foreach path $paths {
+    foreach member $path {
+      lappend order [lindex $member 2]
     }
   }
   return $order
@@ -115,38 +271,17 @@ foreach inst [$block getInsts] {
   } else {
     set domain core
   }
-  set box [$inst getBBox]
-  dict lappend members $domain [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
-}
-
-# Registers behind one clock gate shift into each other, since the gates are scattered and the
-# tree skews their groups apart. In plain location order, half of F3's shifts changed group and
-# 3,147 scan inputs took hold buffers at FF. Grouping costs about 5% more wire in all.
-proc ::scan_group_order {order} {
-  set groups [dict create]
-  set sums [dict create]
-  set position 0
-  foreach inst $order {
-    set clock_net [[[$inst findITerm CLK] getNet] getName]
-    dict lappend groups $clock_net $inst
-    dict incr sums $clock_net $position
-    incr position
-  }
-  set keys {}
-  dict for {clock_net insts} $groups {
-    lappend keys [list [expr {double([dict get $sums $clock_net]) / [llength $insts]}] $clock_net]
-  }
-  set grouped {}
-  foreach key [lsort -real -index 0 $keys] {
-    lappend grouped {*}[dict get $groups [lindex $key 1]]
-  }
-  return $grouped
+  dict lappend members $domain [list {*}[::scan_point $inst] $inst]
 }
 
 # ORDER
-# Each domain is cut by x into chains of equal length, each of which is ordered by clock group
-# and location.
-set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+# Each domain is cut by x into chains of equal length, and each chain runs from its scan_in
+# port through its clock groups to its scan_out port.
+proc ::scan_port_point {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 set chain_members {}
 dict for {domain indices} $chains_of {
   set sorted [lsort -integer -index 0 [dict get $members $domain]]
@@ -158,7 +293,9 @@ dict for {domain indices} $chains_of {
   set first 0
   foreach index $indices {
     set last [expr {($total * ([lsearch $indices $index] + 1)) / $count - 1}]
-    dict set chain_members $index [::scan_group_order [::scan_order [lrange $sorted $first $last] $band]]
+    set start [::scan_port_point $block "scan_in\[$index\]"]
+    set end [::scan_port_point $block "scan_out\[$index\]"]
+    dict set chain_members $index [::scan_chain_order [lrange $sorted $first $last] $start $end]
     set first [expr {$last + 1}]
   }
 }
@@ -197,6 +334,26 @@ foreach inst [$block getInsts] {
 if {$clamp_enable eq ""} {
   error "scan_stitch: no inverted clamp enable found in the clamps"
 }
+
+# LONG HOPS
+# A register's QN drives each hop longer than 20 um through a buffer beside it, which keeps
+# the hop's wire off the functional net. Repair stops at the slew limit on estimated wire, and
+# in F12 eight unbuffered hops of 62 to 103 um from SDFHx1 were 12 to 33% slower once routed
+# and extracted, up to 0.390 ns at SS. Hops from scan_in start at the port's own buffer.
+set long_hop_um 20
+set long_hop [expr {$long_hop_um * [$block getDbUnitsPerMicron]}]
+set hop_buffers 0
+
+proc ::scan_hop_buffer {block net point name} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_hop_buffer_$name"]
+  set hop_net [odb::dbNet_create $block "scan_hop_$name"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $hop_net
+  $buffer setLocation [lindex $point 0] [lindex $point 1]
+  $buffer setPlacementStatus PLACED
+  return $hop_net
+}
+
 dict for {index order} $chain_members {
   set input_net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set loads [$input_net getITerms]
@@ -207,11 +364,24 @@ dict for {index order} $chain_members {
     }
   }
   set previous $input_net
+  set previous_point {}
+  set position 0
   foreach inst $order {
     set shift_in [$inst findITerm SI]
     $shift_in disconnect
+    set point [::scan_point $inst]
+    if {$previous_point ne "" && [::scan_distance $previous_point $point] > $long_hop} {
+      set previous [::scan_hop_buffer $block $previous $previous_point "${index}_$position"]
+      incr hop_buffers
+    }
     $shift_in connect $previous
     set previous [[$inst findITerm QN] getNet]
+    set previous_point $point
+    incr position
+  }
+  if {[::scan_distance $previous_point [::scan_port_point $block "scan_out\[$index\]"]] > $long_hop} {
+    set previous [::scan_hop_buffer $block $previous $previous_point "${index}_$position"]
+    incr hop_buffers
   }
 
   # The RTL ties scan_out low. The tie cell goes, and a buffer drives the port from the last register.
@@ -265,11 +435,19 @@ dict for {domain indices} $chains_of {
   foreach index $indices {
     set clock [expr {$domain eq "apb" ? "pclk" : "clk"}]
     set position 0
+    set hops 0
+    set previous_point [::scan_port_point $block "scan_in\[$index\]"]
     foreach inst [dict get $chain_members $index] {
       puts $report "$index\t$domain\t$clock\t$position\t[string map {\\ {}} [$inst getName]]"
+      set point [::scan_point $inst]
+      incr hops [::scan_distance $previous_point $point]
+      set previous_point $point
       incr position
     }
-    puts "scan_stitch: chain $index ($domain, $clock) holds [llength [dict get $chain_members $index]] registers"
+    incr hops [::scan_distance $previous_point [::scan_port_point $block "scan_out\[$index\]"]]
+    set length [format %.0f [expr {double($hops) / [$block getDbUnitsPerMicron]}]]
+    puts "scan_stitch: chain $index ($domain, $clock) holds [llength [dict get $chain_members $index]] registers over $length um"
   }
 }
 close $report
+puts "scan_stitch: $hop_buffers hops over $long_hop_um um buffered"
