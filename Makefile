@@ -120,11 +120,12 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done $(call rerun_withou
 # Sign-off and the project's own checks all run, and the target fails when any of them failed.
 # The sign-off report is in build/signoff/pastoral_otc.
 PROJECT_CHECKS = check-slvt check-utilization check-size scan-flush x-reset x-power bist-netlist \
-  handoff check-handoff check-handoff-cases check-upf check-upf-cases
+  sim-cases handoff check-handoff check-handoff-cases check-upf check-upf-cases
+SIGNOFF_OUT = build/signoff/pastoral_otc$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 
 signoff: final
 	status=0; \
-	signoff run signoff/pastoral_otc.toml || status=1; \
+	signoff run signoff/pastoral_otc.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 

@@ -120,7 +120,7 @@ $(HANDOFF)/sdc/pastoral_otc_%.sdc: $(HANDOFF)/pastoral_otc_ss.spef constraints/p
 # The maps are drawn from the pin voltages of sign-off's ir check when its run has them for
 # every rail, at the workload's power. Otherwise the drop estimate of the placement runs again
 # on this database, at the typical corner and the activity IR_ACTIVITY.
-IR_RESULTS ?= $(CURDIR)/build/signoff/pastoral_otc/ir
+IR_RESULTS ?= $(CURDIR)/$(SIGNOFF_OUT)/ir
 IR_SUPPLY_VOLTS = 0.7
 ifeq ($(words $(wildcard $(HANDOFF_NETS:%=$(IR_RESULTS)/%.voltage.csv))),$(words $(HANDOFF_NETS)))
 IR_VOLTAGES = $(IR_RESULTS)

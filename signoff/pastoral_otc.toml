@@ -2,10 +2,14 @@ include = ["signoff/pastoral_otc.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 3
 
+# The flow variant whose layout is signed off (make signoff FLOW_VARIANT=...).
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/pastoral_otc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pastoral_otc/base/6_final.odb"
-gds = "build/flow/results/asap7/pastoral_otc/base/6_final.gds"
+synth = "build/flow/results/asap7/pastoral_otc/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/pastoral_otc/$variant/6_final.odb"
+gds = "build/flow/results/asap7/pastoral_otc/$variant/6_final.gds"
 
 # POWER
 # Each bump feeds two M9 straps of its rail under its 16 um pad. The sites lie on the 48 um
