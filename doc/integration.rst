@@ -327,6 +327,8 @@ The block has eight scan chains, each within one domain and one clock. Chain i r
   ``scan_out`` reads 0.
 - While ``test_mode`` is high the registers behind ``pwr_cc_req``, the clamp enable and the
   region reset hold their value and are on no chain, so shifting never toggles the request.
+- A core reset in test mode must be followed by another core reset after ``test_mode`` falls.
+  Without it ``pwr_cc_req`` stays high and the sequencer waits for an acknowledge that never falls.
 
 Memory BIST runs March C- on all eight macros at once. It starts on a rising edge of the
 synchronized ``mbist_start`` or from ``BIST_CTRL``. ``mbist_done`` rises when BIST ends and stays

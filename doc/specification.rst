@@ -526,6 +526,8 @@ stitched by location after global placement.
   because the kit's scan flip-flop has only an inverted output.
 - The sequencer's request, clamp-enable and region-reset registers are left out and hold their
   value while ``test_mode`` is high. PD_CC is powered up before ``test_mode`` rises.
+- A core reset in test mode must be followed by another core reset after ``test_mode`` falls.
+  Without it ``pwr_cc_req`` stays high and the sequencer waits for an acknowledge that never falls.
 - Chains 5 and 6 leave through a clamp, so their ``scan_out`` reads 0 while VDD_CC is off.
 - ``scan_en`` opens the clock gates that synthesis infers, and ``test_mode`` opens the region
   clock gate. Both are static, 0 in the functional modes and 1 in scan shift.
