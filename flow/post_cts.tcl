@@ -1,8 +1,11 @@
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # SRAM CLOCK PINS
-# Each SRAM takes the leaf net of its own clock, behind buffers only, whose driver stands
-# nearest its clock pin, so that it is clocked with the registers that it talks to.
+# Each SRAM gets a buffer of its own beside the leaf buffer whose driver stands nearest its clock
+# pin, fed from that leaf's input net, so that it is clocked with the registers that it talks
+# to. On the leaf itself its pin and wire took the leaf to 35 fF and 78 ps (F12 at SS), and
+# those registers launched late.
 proc register_leaves { root } {
   set leaves {}
   set nets [list $root]
@@ -31,6 +34,7 @@ proc register_leaves { root } {
   return $leaves
 }
 
+set sram_index 0
 foreach entry $::otc_sram_clocks {
   lassign $entry name root_name
   set inst [$block findInst $name]
@@ -50,12 +54,25 @@ foreach entry $::otc_sram_clocks {
   if {$best eq ""} {
     utl::error FLW 941 "No register leaf of $root_name for $name."
   }
-  set barred [$inst isDoNotTouch]
-  $inst setDoNotTouch false
-  $pin connect $best
-  $inst setDoNotTouch $barred
-  utl::info FLW 942 "$name takes [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver."
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  otc_add_buffer [[$leaf_buffer getMaster] getName] clkbuf_sram_$sram_index \
+    [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] $feed [list $pin]
+  incr sram_index
+  utl::info FLW 942 "$name takes a buffer beside [$leaf_buffer getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its clock pin."
 }
+
+# CLOCK SLEW, GATES AND PORT REGISTERS
+# The placement constraints time the clocks as ideal, so the clocks are propagated here for
+# the balance, before the flow's constraints are read on the finished tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+otc_buffer_clock_ports {clk pclk}
+otc_repair_clock_slew {clk pclk}
+otc_delay_ungated clk
+otc_balance_gates clk
+otc_trim_port_registers
+otc_repair_clock_slew {clk pclk}
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays count from the registers' mean clock arrival, which exists only now.
@@ -63,10 +80,6 @@ set ::clock_tree_built 1
 set ::env(CONSTRAINTS_DIR) $::env(OTC_CONSTRAINTS_DIR)
 source $::env(OTC_FLOW_SDC)
 estimate_parasitics -placement
-
-# CLOCK GATES
-source [file join [file dirname [info script]] clock_balance.tcl]
-otc_balance_gates clk
 
 # TIMING REPAIR
 # Setup repair stops after a fixed number of moves, since the tree's skew leaves more than it
