@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=bist",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=parity +fakeram_flip=8000:40:0:15:u_ram"
     ]
   },
   "spec": "doc/specification.rst",

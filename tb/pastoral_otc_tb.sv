@@ -298,6 +298,9 @@ module pastoral_otc_tb;
   // CONTROL REGISTER SHADOW
   bit [31:0] ctrl_value;
 
+  // Words with bad parity that lookups have read, planted by the macro model.
+  bit [31:0] expected_parity_count;
+
   // The power request holds through a core reset in test mode.
   bit test_hold;
 
@@ -1552,7 +1555,7 @@ module pastoral_otc_tb;
 
   task automatic check_parity_count();
     repeat (4)
-      apb_expect(REG_PARITY_COUNT, '1, 32'd0, "parity count");
+      apb_expect(REG_PARITY_COUNT, '1, expected_parity_count, "parity count");
   endtask
 
   task automatic final_checks();
@@ -2169,6 +2172,11 @@ module pastoral_otc_tb;
   int every_set_pages [256][5];
 
   function automatic int add_page_both_sets(bit [7:0] td, bit [7:0] set, int round);
+    return add_page_in_sets(td, set, set, round);
+  endfunction
+
+  // The same with TLB set TLB_SET and ownership set OWNER_SET.
+  function automatic int add_page_in_sets(bit [7:0] td, bit [7:0] tlb_set, bit [7:0] owner_set, int round);
     page_t page;
     bit [27:0] granule;
     page.td = td;
@@ -2179,18 +2187,18 @@ module pastoral_otc_tb;
     page.va[47:39] = {td[3:0], 5'd1};
     page.va[38:30] = 9'd7;
     page.va[29:24] = 6'(round + 1);
-    page.va[23:16] = set;
-    page.va[15:0] = {set, 8'(round * 40 + 8)};
-    granule[7:0] = set;
+    page.va[23:16] = tlb_set;
+    page.va[15:0] = {tlb_set, 8'(round * 40 + 8)};
+    granule[7:0] = owner_set;
     do
       granule[27:8] = 20'($urandom);
     while (granule[27:8] == 0 || granule_used.exists(granule));
     granule_used[granule] = 1'b1;
     page.pa = {granule, 16'd0};
     if (!tables.can_map(td, page.va, 1'b0) || !tables.map_page(td, page.va, page.pa, 1'b0, 1'b1, 1'b1))
-      report_error($sformatf("bench could not map round %0d of set %0d", round, set));
-    tlb_set_use[int'(set)]++;
-    owner_set_use[int'(set)]++;
+      report_error($sformatf("bench could not map round %0d of TLB set %0d", round, tlb_set));
+    tlb_set_use[int'(tlb_set)]++;
+    owner_set_use[int'(owner_set)]++;
     write_owner(granule, td, 8'($urandom), STATE_PRIVATE);
     pages.push_back(page);
     return pages.size() - 1;
@@ -3198,6 +3206,131 @@ module pastoral_otc_tb;
     final_checks();
   endtask
 
+  // PARITY FAULTS IN BOTH CACHES
+  // The macro model flips one bit of chosen words of every macro at a time given by
+  // +fakeram_flip, which this run reads too, so that it plants nothing before the sets are full
+  // and idle. Pages of the first group have their TLB words in the faulty sets and their
+  // ownership words in good ones, and pages of the second group the reverse.
+  int parity_pages [2][256][4];
+
+  function automatic int parity_hit_misses(int set_count, output int first_miss);
+    int count;
+    count = 0;
+    first_miss = -1;
+    for (int group = 0; group < 2; group++)
+      for (int round = 0; round < 4; round++)
+        for (int set = 0; set < set_count; set++)
+          if (latency_of_page(parity_pages[group][set][round]) != HIT_LATENCY) begin
+            count++;
+            if (first_miss < 0)
+              first_miss = set;
+          end
+    return count;
+  endfunction
+
+  task automatic send_parity_round(int group, int round, int set_count);
+    for (int set = 0; set < set_count; set++)
+      send_page(parity_pages[group][set][round], 0, 4'b0001);
+  endtask
+
+  task automatic test_parity();
+    string flip_text;
+    string flip_path;
+    int flip_ns;
+    int flip_position;
+    int first_set;
+    int last_set;
+    int set_count;
+    int misses;
+    int first_miss;
+    int words_per_request;
+    bit [7:0] td;
+
+    // fault plan
+    if (!$value$plusargs("fakeram_flip=%s", flip_text)
+        || $sscanf(flip_text, "%d:%d:%d:%d:%s", flip_ns, flip_position, first_set, last_set, flip_path) != 5) begin
+      report_error("the parity run needs +fakeram_flip=TIME_NS:BIT:FIRST:LAST:PATH");
+      return;
+    end
+    // Bits 33 to 62 lie outside valid, tag and TD in both formats, so a flipped word still matches.
+    set_count = last_set - first_set + 1;
+    if (flip_path != "u_ram" || !(flip_position inside {[33:62]}) || first_set < 0 || set_count < 4
+        || last_set + set_count > 255) begin
+      report_error($sformatf("the parity run plants faults in four or more sets of every macro above bit 32, not %s", flip_text));
+      return;
+    end
+
+    start_bench(1'b1);
+    ingress_gap_percent = 0;
+    out_ready_percent = 100;
+    latency_mode = 3;
+    td = fresh_td();
+    for (int round = 0; round < 4; round++)
+      for (int set = 0; set < set_count; set++) begin
+        parity_pages[0][set][round] = add_page_in_sets(td, 8'(first_set + set), 8'(last_set + 1 + set), round);
+        parity_pages[1][set][round] = add_page_in_sets(td, 8'(last_set + 1 + set), 8'(first_set + set), round);
+      end
+
+    // four installs fill every set of both caches that the pages use
+    for (int round = 0; round < 4; round++) begin
+      send_parity_round(0, round, set_count);
+      send_parity_round(1, round, set_count);
+      wait_idle(40000, $sformatf("install round %0d of the parity sets", round));
+    end
+    latency_of.delete();
+    for (int round = 0; round < 4; round++) begin
+      send_parity_round(0, round, set_count);
+      send_parity_round(1, round, set_count);
+    end
+    wait_idle(20000, "hits before the faults");
+    misses = parity_hit_misses(set_count, first_miss);
+    if (misses > 0)
+      report_error($sformatf("%0d pages of the full parity sets missed before the faults, first in set %0d", misses, first_miss));
+    apb_expect(REG_PARITY_COUNT, '1, 32'd0, "parity count before the faults");
+
+    // A lookup that used a faulty word would then pass where the walk fails, and a failed walk
+    // installs nothing: the first group's leaves are not present, and the second group's
+    // ownership entries answer with a bus error.
+    for (int round = 0; round < 4; round++)
+      for (int set = 0; set < set_count; set++) begin
+        tables.break_path(td, pages[parity_pages[0][set][round]].va, 3, 1'b0);
+        memory.set_error(world_own_base + {13'd0, pages[parity_pages[1][set][round]].pa[43:16], 3'b000});
+      end
+
+    if ($realtime >= flip_ns)
+      report_error($sformatf("the parity sets were filled only after the faults at %0d ns", flip_ns));
+    $display("%t parity sets filled, faults due at %0d ns", $realtime, flip_ns);
+    while ($realtime < flip_ns + 10)
+      @(posedge clk);
+
+    // Each page is sent alone and must miss its faulty cache. A page of the first group reads
+    // four faulty TLB words. One of the second group reads four faulty ownership words at
+    // stage 4 and four more in the ownership lookup that its miss-queue entry asks for. The
+    // count is read after every request so that each carry shows.
+    for (int group = 0; group < 2; group++) begin
+      words_per_request = group == 0 ? 4 : 8;
+      for (int round = 0; round < 4; round++)
+        for (int set = 0; set < set_count; set++) begin
+          latency_of.delete();
+          touch_alone(parity_pages[group][set][round], "request over words with bad parity");
+          if (latency_of_page(parity_pages[group][set][round]) <= HIT_LATENCY)
+            report_error($sformatf("page %0d of group %0d in set %0d hit a word with bad parity", round, group, set));
+          expected_parity_count += 32'(words_per_request);
+          apb_expect(REG_PARITY_COUNT, '1, expected_parity_count,
+                     $sformatf("parity count after page %0d of group %0d in set %0d", round, group, set));
+        end
+    end
+
+    // An invalidation of the TD clears the faulty words, and the count then stays.
+    invalidate(1'b0, td, "invalidation of the parity sets");
+    send_parity_round(0, 0, set_count);
+    send_parity_round(1, 0, set_count);
+    wait_idle(20000, "requests after the invalidation of the parity sets");
+    apb_expect(REG_PARITY_COUNT, '1, expected_parity_count, "parity count after the invalidation");
+
+    final_checks();
+  endtask
+
   // MAIN
   initial begin
     string name;
@@ -3251,6 +3384,7 @@ module pastoral_otc_tb;
     power_withdrawn_answers = 0;
     in_monitor = 1'b0;
     ctrl_value = 0;
+    expected_parity_count = 0;
     test_hold = 1'b0;
     ready_low_streak = 0;
     longest_ready_low = 0;
@@ -3318,6 +3452,7 @@ module pastoral_otc_tb;
       "reset_sweep": test_reset_sweep();
       "bist": test_bist();
       "backpressure": test_backpressure();
+      "parity": test_parity();
       default: report_error($sformatf("no test named %s", name));
     endcase
 
