@@ -25,5 +25,5 @@ reason = "the offer register loads on every grant, so the branch above it takes 
 
 [[coverage.exclude]]
 module = "otc_regbank"
-text = ["end else if (parity_saturate) begin", "if (parity_carry) begin"]
-reason = "the parity count grows only on a macro word with bad parity, and no port can write one because every word the design writes carries its parity and every BIST ends with a clear"
+text = ["end else if (parity_saturate) begin"]
+reason = "the parity count saturates only after 2^32 - 1 words with bad parity, which no run of the bench can reach"
