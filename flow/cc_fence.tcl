@@ -128,11 +128,22 @@ foreach inst [$block getInsts] {
 # where its nets' other pins are nearest, from where legalization takes it. The nearest edge
 # alone took F13's clock buffers to the east edge, up to 150 um from registers in the north
 # channel.
+# A clock buffer goes by its loads alone, since its driver is often a branch buffer that moves
+# out of the fence too.
 proc pin_distance { inst x y } {
   set distance 0
+  set clock_buffer 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_buffer 1
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {$clock_buffer && [$iterm isInputSignal]} {
       continue
     }
     foreach other [$net getITerms] {
