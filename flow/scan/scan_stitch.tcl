@@ -334,6 +334,11 @@ foreach inst [$block getInsts] {
 if {$clamp_enable eq ""} {
   error "scan_stitch: no inverted clamp enable found in the clamps"
 }
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set loads [$test_mode_net getITerms]
+if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set test_mode_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
 
 # LONG HOPS
 # A register's QN drives each hop longer than 20 um through a buffer beside it, which keeps
@@ -424,6 +429,18 @@ dict for {index order} $chain_members {
     $clamp setLocation [lindex $location 0] [lindex $location 1]
     $clamp setPlacementStatus PLACED
     set previous $clamped_net
+
+    # The last register of a region chain can hold an unknown value after power-up until the
+    # logic first loads it, and the clamp opens with the others, so the port shows only the
+    # shifted bit while test_mode is high.
+    set gate [odb::dbInst_create $block $clamp_master "scan_out_gate_$index"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm Y] connect $gated_net
+    $gate setLocation [lindex $location 0] [lindex $location 1]
+    $gate setPlacementStatus PLACED
+    set previous $gated_net
   }
   [$buffer findITerm A] connect $previous
 }
