@@ -154,7 +154,7 @@ def trace_back(netlist, net, clock=False, through_and=None):
         elif through_and is not None and re.match(r"^AND2", cell):
             sources = []
             for input_pin in ("A", "B"):
-                source, count = trace_back(netlist, netlist.input_net(instance, input_pin))
+                source, count = trace_back(netlist, netlist.input_net(instance, input_pin), through_and=through_and)
                 if source[0] == "register" and source[1] in through_and:
                     sources.append((source, count))
             if len(sources) != 1:
@@ -239,7 +239,8 @@ def main():
             order.append(current)
             inversions += link_inversions[current] + 1
 
-        # The region's chains leave through an AND clamp, whose other input is the clamp enable.
+        # The region's chains leave through an AND clamp, whose other input is the clamp enable,
+        # and an AND with test_mode.
         end, end_inversions = trace_back(netlist, f"scan_out[{index}]", through_and=scan_flops)
         if not order:
             fail(f"scan_in[{index}] reaches no register")
