@@ -1,0 +1,63 @@
+ECO stage after detailed routing
+===============================
+
+The ECO repairs the last setup, hold and slew misses on the extracted routed database and
+routes the nets that it changed. Up to F12 it ran as a stage of its own (``flow/eco.tcl`` in a
+new OpenROAD session on ``5_2_route_drt.odb``), and its router never finished: on F8's repaired
+database the first pass stood at 827,942 violations a third of the way in, and E1 ended that
+pass at 2,086,268 and stopped on a broken net. The stage was therefore off from ``9bb95cc``.
+
+E2, the router on an unchanged layout
+-------------------------------------
+
+E2 took F12's routed database (``5_2_route_drt.odb``, no router violations) and ran the
+router for one pass in a new session on eight threads, with nothing changed::
+
+  [INFO DRT-0157] Number of guides:     637986
+  [INFO DRT-0184] Done with 283475 vertical wires in 9 frboxes and 213109 horizontal wires in 5 frboxes.
+      Completing 10% with 0 violations.
+      elapsed time = 00:02:11, memory = 15039.93 (MB).
+      Completing 20% with 0 violations.
+      elapsed time = 00:04:28, memory = 25228.57 (MB).
+      Completing 30% with 432 violations.
+      elapsed time = 00:08:10, memory = 31382.93 (MB).
+
+The run was stopped there to keep memory for other runs. The database holds the global
+router's guides for all 56,659 routed nets besides their wires, and the new session's router
+read both and took every net again: its track assignment covered the whole die, as the route
+stage's did (282,371 vertical wires in E1, 283,475 here), and its memory grew as in a full
+first pass. On a clean layout with no change it had already made 432 violations by 30% of the
+die. A second probe on the same database ran ``global_route -start_incremental`` and
+``-end_incremental`` with no change between them: the global router routed no net and every
+net kept its guides, so incremental global routing alone does not cause the full reroute.
+
+So the cause is the new session, not the ECO's edits. OpenROAD's router works
+incrementally only inside the session in which it routed the block. There it keeps its own
+model of the layout and takes up only the nets and instances that changed afterwards, which is
+how the flow's own antenna repair calls the router a second time. In a new session it builds
+that model from the database and routes every net that has guides. E1's further rise to 2
+million violations, with zero-length segments and a broken port net, came on top of that full
+reroute on a layout that the repair had changed. The report of that run was not kept, so which
+rules and layers made up the count cannot be read any more.
+
+The fix
+-------
+
+From ``d4aaace`` the ECO runs at the end of the route stage, as that stage's post-routing step
+(``POST_DETAIL_ROUTE_TCL``), in the router's own session:
+
+- the router's clean result is written first as ``5_2_route_drt.odb``;
+- the layout is extracted and read at SS, TT and FF, and when every corner meets setup and
+  hold by 3 ps with no slew or capacitance miss, nothing changes;
+- otherwise ``repair_design`` and ``repair_timing`` for setup and for hold run on the extracted
+  parasitics, new and resized cells are legalized with every other cell locked, supplies are
+  joined, and every net whose pins changed loses its wires;
+- incremental global routing routes those nets, and ``detailed_route`` runs again in the same
+  session;
+- the result is extracted again and reported, and the stage writes ``5_2_route.odb``.
+
+``make`` runs it by default (``ECO=1``), and ``make signoff`` with it. The route stage's key
+covers ``flow/eco.tcl``, so a change to the ECO routes the block again. That costs a full
+route, which is the price of the router's session.
+
+The first layout routed this way is F13, described in the record of the fixed outline.

@@ -1,0 +1,78 @@
+Runs at the fixed outline
+=========================
+
+The outline was fixed at RTL freeze from F8's routed area of cells and macros, 14,302.8 um2,
+which fills 53% of a core of 232.20 x 116.10 um (4,300 sites by 430 rows, 2:1 west to east).
+With the margin of 2.16 um the die is 236.52 x 120.42 um, 28,481.7 um2. The bump grid keeps its
+origin, so the VDD_CC block of four sites stays centred at (149.0, 60.21) um, which is now also
+the core's vertical centre. ``flow/config.mk`` takes this outline from ``b00337e`` on.
+
+F7 against F6, read again
+-------------------------
+
+F7 had tried nearly the same outline (230.85 x 115.56 um) on F6's flow and lost 11% of wire and
+64 ps of setup at global routing. F7's branch and databases are gone, so F7 itself cannot be
+read any more. Its flow was F6's with two changes: the outline, and a BUFx2 at each scan input
+in the stitch. F13 repeats the first change alone, on the flow of ``88bf96d``, and F12's
+placement (F6's flow up to global routing, whose global routing gave exactly F6's wire) stands
+for F6. The figures below come from one query of each ``3_place.odb`` (half-perimeter wire
+of each net's pins by class, and the mean position of each unit's cells):
+
+.. list-table:: Placement, F12's outline against the fixed outline
+   :header-rows: 1
+
+   * - 
+     - F12 (F6's flow)
+     - F13
+   * - core
+     - 226.26 x 113.13 um
+     - 232.20 x 116.10 um
+   * - signal HPWL, scan HPWL, clock HPWL
+     - 269.5, 78.0, 13.1 mm
+     - 262.9, 75.3, 12.3 mm
+   * - macros
+     - page TLB at x 12.2 / 48.9, y 15.1 / 61.4; ownership row at y 38.9
+     - the same positions
+   * - PD_CC fence
+     - (97.6, 25.2) to (200.4, 95.7)
+     - the same
+   * - north port span (``mem_rsp_data``)
+     - x 114.8 to 139.3 um
+     - the same
+   * - walk cache, page walker, miss queue centroids
+     - (98.1, 104.9), (108.0, 104.1), (128.1, 72.1)
+     - (111.3, 106.9), (117.5, 102.2), (135.1, 75.8)
+   * - wire after global routing
+     - 598.5 mm (F8)
+     - 583.4 mm
+
+The macros, the fence and the port spans are placed from the bumps, the core's west edge and
+the region's edge, so the larger core left them where they were, and the extra 6 um of width and
+3 um of height went to the east and north channels. The logic moved a few microns east and
+north into that room, and wire fell by 2.5% instead of rising by 11%. The outline was therefore
+not F7's cause. Of F7's changes only the scan-input buffer is left, and F7 was also the only run
+on two threads. Neither was tested again, since the stitch has been rewritten since (see F14).
+
+F13, the first full run at the fixed outline
+--------------------------------------------
+
+F13 is the flow of ``88bf96d`` from synthesis (``make cts``, then ``make route``, ten threads):
+the fixed outline, hold repaired at SS, TT and FF from the tree on (``d4aaace``), the ECO in the
+route stage's session, and the fence rule below.
+
+The first tree at this outline (``d4aaace``) left always-on clock buffers up to 150 um from
+their registers. The tree builder puts branch buffers where their subtree's centre is, and for
+subtrees with registers north and south of PD_CC that lies inside the fence. The fence script
+then moved each such cell out by its nearest edge, which for ``clkbuf_5_27_0_clk_regs`` was the
+east edge at x = 202.3 um, while its nine leaf buffers stood in the north channel at x = 117 to
+159 um. The register ``u_sector_port.outstanding[3]`` was then clocked 280 ps after the tree's
+mean, and hold repair stopped at -75.3 ps. From ``88bf96d`` a cell inside the fence leaves by
+the edge that is nearest its nets' other pins. After that fix the tree stage still ended at
+-71.6 ps of setup and -25.6 ps of hold, with ten clock nets longer than 100 um, the longest
+153 um (leaf nets of the gate ``_41122_``).
+
+Global routing found no overflow (M2 45.9%, M3 46.2%) with 583.4 mm of wire. Its repair
+ended at -72.0 ps on the region gate's test enable, which every sign-off mode holds by case
+analysis, and left hold at -36.8 ps on the sector port's ``outstanding`` registers after 513
+hold buffers. The router's first pass ended at 17,822 violations in 26 minutes, against F12's
+17,650.
