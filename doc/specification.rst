@@ -795,7 +795,7 @@ request's status, physical address and key at acceptance. The testbench checks e
 against that prediction, the latency and order of every request that must hit, every sector read
 against the walks that may make it, the APB registers, the power handshake and the resets. Every
 run ends by checking that every request was answered, that no read is still held and that the
-parity count reads zero.
+parity count reads zero, or in the ``parity`` run the count that its faults must give.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -822,6 +822,8 @@ parity count reads zero.
      - BIST from ``BIST_CTRL`` and from ``mbist_start`` with CC off and on, and the commands that wait for it
    * - ``backpressure``
      - ``out_ready`` back-pressure and sector-port stalls
+   * - ``parity``
+     - words with bad parity planted in both caches, lookups that must miss them, the parity count after every request
 
 Replacement
 ~~~~~~~~~~~
@@ -841,16 +843,53 @@ round:
 
 An access to one set that moves the replacement bits of another set shows as a lost hit.
 
+Parity faults
+~~~~~~~~~~~~~
+
+No port can write a word with bad parity, so our macro model flips stored bits on command. A run
+that passes ``+fakeram_flip=TIME_NS:BIT:FIRST:LAST:PATH`` has bit BIT of words FIRST to LAST
+flipped at TIME_NS in every macro whose instance path contains PATH. The path test works on the
+RTL and on the netlists, where each macro's name is one escaped identifier, so the testbench
+names nothing inside the design. Without the plusarg the model behaves as before. The ``parity``
+run passes ``8000:40:0:15:u_ram``, which flips bit 40 of sets 0 to 15 in all eight macros at
+8 us. Bit 40 lies in the PPN of a page-TLB word and in the zero field of an ownership word, so a
+flipped word still matches its request.
+
+The run turns CC on and maps two groups of 64 pages, four to a set. The first group has its
+page-TLB words in sets 0 to 15 and its ownership words in sets 16 to 31, and the second group the
+reverse.
+
+- Four rounds of misses fill every set that the pages use, and all 128 pages must then hit, with
+  the count at zero.
+- The first group's leaves are then made not present, and the second group's ownership entries
+  answer with a bus error. A lookup that used a faulty word would pass where the walk fails, and
+  a failed walk installs nothing, so the faulty words stay.
+- After the faults each page is sent alone. It must miss the faulty cache and end in a page fault
+  or a bus error.
+- The count is read after each of the 128 requests. A page of the first group adds 4, the TLB
+  words of its set. One of the second group adds 8, four ownership words at stage 4 and four in
+  the ownership lookup that its miss-queue entry asks for. The count ends at 768, after 48 carries
+  out of its low four bits.
+- An invalidation of the TD then clears the faulty words, and 32 more requests leave the count
+  at 768.
+
+The run takes the count as every word with bad parity that a lookup reads, as the register table
+of the interface document gives it, so a lookup counts all four words of its set whether they
+match or not. It does not reach a set in which a good and a faulty way match together, the bits
+of the count above bit 9, or its saturation, which needs 2^32 - 1 words and stays excluded from
+coverage.
+
 Mutants
 ~~~~~~~
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. SO4 (``4f0aca5``) left
-the five below. The replacement test catches mutant 106. With it, ``signoff run --only
-lock,design,bench,coverage,mutants`` at ``a86338a`` catches 27 of 30 in the all-modules draw and
-19 of 20 in the control draw (18 in SO4), with all 14 bench items, 99.88% of lines and 99.86% of
-branches. The ``sharing`` run now takes 34 us of simulated time (22 us before) and 0.2 s. For
-the other four we found no input sequence, test mode included, in which an output or a readable
-register differs, and the reasons follow the table.
+the five below. The replacement test catches mutant 106 and the ``parity`` run mutant 0, which
+sets bit 20 of the count at its first carry. With both, ``signoff run --only
+lock,design,bench,coverage,mutants`` at ``f40f7e9`` catches 28 of 30 in the all-modules draw and
+19 of 20 in the control draw (27 and 18 in SO4), with all 15 bench items, 99.88% of lines and
+99.86% of branches. The ``parity`` run takes 22 us of simulated time and 0.1 s, and the ten runs
+before it are unchanged. For the other three we found no input sequence, test mode included, in
+which an output or a readable register differs, and the reasons follow the table.
 
 .. list-table:: Survivors of SO4
    :header-rows: 1
@@ -860,7 +899,7 @@ register differs, and the reasons follow the table.
      - now
    * - 0
      - ``u_regbank.parity_count_q[20]`` inverted in the increment of the parity count's upper bits
-     - survives
+     - caught by ``parity``
    * - 16
      - bit 3 of the reset value of ``u_cc.u_check.verdict_key`` inverted
      - survives
@@ -873,17 +912,6 @@ register differs, and the reasons follow the table.
    * - 106
      - the touch condition of the ownership cache's pseudo-LRU entry of set 45 stuck at 1
      - caught by ``sharing``
-
-**Parity count (0).** ``PARITY_COUNT`` grows only on a macro word with bad parity, and bits
-above bit 3 change only after 16 of them. No port can make such a word. Installs carry their
-parity, clears write zero words, and the BIST backgrounds are all zeros or all ones, which have
-even parity over 64 bits. Every page-TLB word is cleared before ingress opens, and the only
-reads of ownership words that the power-up clear has not yet written are those of slots that
-pass stage 3 just after the region reset ends, whose counts are clamped to zero. With a correct
-macro model the count stays zero in every simulation. The counter serves its function in
-silicon, where it counts real macro faults. A test needs a macro model that can corrupt a stored
-bit on command from the testbench, which would also check the rule that a matching way with bad
-parity turns the whole lookup into a miss.
 
 **Verdict key reset (16).** The egress takes the key only with the status pass, and pass needs
 ``verdict_pass``, which resets to 0 at the same edge. The key register loads on every edge after
@@ -902,8 +930,9 @@ enable, which is high while PD_CC is on, as the Test section requires before ``t
 rises. The one exception is a core reset in test mode: it clears the enable while the held
 registers keep the region out of reset and unclamped. The block is then in CC off. There the
 verdict is ignored, no ownership walk is issued and BIST leaves the ownership macros out, and
-only the parity count takes a lookup result, which stays zero because no word has bad parity. CC
-comes on again only through a core reset after ``test_mode`` falls and a power-up that resets
+only the parity count takes a lookup result. No run plants a faulty ownership word in this state,
+and whether a lookup with CC off reads the ownership macros at all is left open above, so the
+count stays zero here. CC comes on again only through a core reset after ``test_mode`` falls and a power-up that resets
 the region. The pin serves its function in scan shift, where the clock-enable register is itself
 in an AON chain and shifts, and the test enable keeps the region clock running for chains 5 and
 6. Only the netlist has those chains, so only the netlist scan shift simulation can show this
