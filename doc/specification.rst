@@ -182,9 +182,10 @@ Memories
    * - ownership cache way
      - [0] valid, [20:1] PA[43:24], [28:21] owner, [36:29] key ID, [38:37] state, [62:39] zero, [63] parity
 
-The parity bit makes the XOR of all 64 bits zero. If a way whose tag matches has wrong parity,
-the whole lookup counts as a miss, even when another way matches with good parity, and
-``PARITY_COUNT`` grows by one. The walk then answers the request. A cleared word (all zero) has
+The parity bit makes the XOR of all 64 bits zero. Every word with wrong parity that a lookup
+reads adds one to ``PARITY_COUNT``, whether its tag matches or not. If a way whose tag matches
+has wrong parity, the whole lookup counts as a miss, even when another way matches with good
+parity, and the walk then answers the request. A cleared word (all zero) has
 correct parity and valid 0.
 
 The large-page TLB holds 24 entries in flip-flops (valid, VA[47:21], TD, PA[43:21], write,
@@ -873,9 +874,8 @@ reverse.
 - An invalidation of the TD then clears the faulty words, and 32 more requests leave the count
   at 768.
 
-The run takes the count as every word with bad parity that a lookup reads, as the register table
-of the interface document gives it, so a lookup counts all four words of its set whether they
-match or not. It does not reach a set in which a good and a faulty way match together, the bits
+A lookup counts all four words of its set, as the Memories section gives it. The run does not
+reach a set in which a good and a faulty way match together, the bits
 of the count above bit 9, or its saturation, which needs 2^32 - 1 words and stays excluded from
 coverage.
 
