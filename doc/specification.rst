@@ -918,7 +918,10 @@ which an output or a readable register differs, and the reasons follow the table
 the reset, so its reset value lasts one cycle, in which the status cannot be pass. This holds in
 test mode too, where a core reset leaves the clamps open. The reset also does no work: during
 any reset of two cycles or more the register loads zero anyway, because the stage-4 ownership
-hit is itself reset and holds pass low. It is a reset that serves nothing.
+hit is itself reset and holds pass low. It is a reset that serves nothing. We keep it in the
+frozen RTL of this release, because taking it out changes nothing at the ports, would remove at
+most one gate for each of the key's eight bits, and would change the design only to remove a
+mutant. It goes with the next change of the check stage.
 
 **Region clock gate test enable (25).** ``test_mode`` reaches only the sequencer's held
 registers and this pin. With ``test_mode`` low the mutant keeps the region clock running, but
