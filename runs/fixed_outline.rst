@@ -74,5 +74,24 @@ the edge that is nearest its nets' other pins. After that fix the tree stage sti
 Global routing found no overflow (M2 45.9%, M3 46.2%) with 583.4 mm of wire. Its repair
 ended at -72.0 ps on the region gate's test enable, which every sign-off mode holds by case
 analysis, and left hold at -36.8 ps on the sector port's ``outstanding`` registers after 513
-hold buffers. The router's first pass ended at 17,822 violations in 26 minutes, against F12's
-17,650.
+hold buffers. The router ended with no violations after eight passes (17,822, 1,924, 1,130,
+30, 6, 5, 5, 0) in 86 minutes on ten threads, against F12's seven passes from 17,650. The
+routed database holds 14,342.0 um2 of cells and macros, 53.20% of the core, so the fixed outline
+meets the utilization target where F12 read 55.97%.
+
+The ECO then ran in the router's session for the first time. Its extraction read, over the
+three corners::
+
+  ECO before
+  worst slack max -51.3
+  worst slack min -36.9
+  tns max -177.7
+
+with slew misses up to 367 ps on a repair clone's enable and on cells of PD_CC. The repair
+resized 17 cells, added 225 hold buffers and left 578 nets to route again. The router's second
+call then rebuilt its guides and track assignment for the whole die, as the first had, and its
+first pass stood at 0 violations after 10% with 32.6 GB in use, again the memory of a full
+pass. We stopped it there, so that F14 could route: two such routers do not fit in the
+machine's 47 GB. So inside the session the router does take the existing wires as they are
+(no violation where E2's new session had made hundreds), but it still visits every part of the
+die, and an ECO costs about one full pass of time and memory.
