@@ -75,7 +75,8 @@ Global routing found no overflow (M2 45.9%, M3 46.2%) with 583.4 mm of wire. Its
 ended at -72.0 ps on the region gate's test enable, which every sign-off mode holds by case
 analysis, and left hold at -36.8 ps on the sector port's ``outstanding`` registers after 513
 hold buffers. The router ended with no violations after eight passes (17,822, 1,924, 1,130,
-30, 6, 5, 5, 0) in 86 minutes on ten threads, against F12's seven passes from 17,650. The
+30, 6, 5, 5, 0) in 90 minutes on ten threads (peak 38.5 GB), against F12's seven passes from
+17,650. The
 routed database holds 14,342.0 um2 of cells and macros, 53.20% of the core, so the fixed outline
 meets the utilization target where F12 read 55.97%.
 
