@@ -122,10 +122,11 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done $(call rerun_withou
 PROJECT_CHECKS = check-slvt check-utilization check-size scan-flush x-reset x-power bist-netlist \
   sim-cases handoff check-handoff check-handoff-cases check-upf check-upf-cases
 SIGNOFF_OUT = build/signoff/pastoral_otc$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
+SIGNOFF_JOBS ?= 11
 
 signoff: final
 	status=0; \
-	signoff run signoff/pastoral_otc.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/pastoral_otc.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) --record -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
