@@ -119,15 +119,23 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done $(call rerun_withou
 # SIGN-OFF
 # Sign-off and the project's own checks all run, and the target fails when any of them failed.
 # The sign-off report is in build/signoff/pastoral_otc.
-PROJECT_CHECKS = check-slvt check-utilization check-size scan-flush x-reset x-power bist-netlist \
-  sim-cases handoff check-handoff check-handoff-cases check-upf check-upf-cases
+# The checks of the layout and netlist run beside the sign-off. The hand-off views come after
+# it, since their drop maps are drawn from its IR results.
+LAYOUT_CHECKS = check-slvt check-utilization check-size scan-flush x-reset x-power bist-netlist sim-cases
+HANDOFF_CHECKS = handoff check-handoff check-handoff-cases check-upf check-upf-cases
+PROJECT_CHECKS = $(LAYOUT_CHECKS) $(HANDOFF_CHECKS)
 SIGNOFF_OUT = build/signoff/pastoral_otc$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 SIGNOFF_JOBS ?= 11
 
 signoff: final
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/pastoral_otc.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) --record -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
+	signoff run signoff/pastoral_otc.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) --record \
+	  -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1 & signoff_job=$$!; \
+	$(MAKE) -k -j 4 $(LAYOUT_CHECKS) || status=1; \
+	wait $$signoff_job || status=1; \
+	cat $(SIGNOFF_OUT).log; \
+	$(MAKE) -k $(HANDOFF_CHECKS) || status=1; \
 	exit $$status
 
 # FLOORPLAN CHECK
