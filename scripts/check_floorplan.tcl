@@ -366,7 +366,7 @@ if {$region eq "NULL"} {
 
 # SCAN CHAINS
 # A chain runs from scan_in[i] to scan_out[i] from SI to QN, through buffers, inverters and,
-# out of PD_CC, a clamp.
+# out of PD_CC, a clamp and the AND with test_mode.
 proc is_repeater { inst } {
   return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
@@ -411,7 +411,8 @@ proc next_in_chain { net } {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found [list register $inst]
-        } elseif {[is_repeater $inst] || [string match *clamp* [$inst getName]]} {
+        } elseif {[is_repeater $inst] || [regexp {^scan_out_(clamp|gate)_[0-9]+$} [$inst getName]]
+                  || [string match *clamp* [$inst getName]]} {
           lappend next [repeater_output $inst]
         }
       }
