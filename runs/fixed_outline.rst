@@ -96,3 +96,39 @@ pass. We stopped it there, so that F14 could route: two such routers do not fit 
 machine's 47 GB. So inside the session the router does take the existing wires as they are
 (no violation where E2's new session had made hundreds), but it still visits every part of the
 die, and an ECO costs about one full pass of time and memory.
+
+F14, the release layout
+-----------------------
+
+F14 is the flow of ``7f22135`` in a variant of its own (``FLOW_VARIANT=rel``), built by make from
+an empty variant: ``make cts`` on five threads, ``make route`` on fourteen, and ``make signoff``.
+Beside F13's flow it carries the tree rewrite and the gate copies (C2, C3), the fence rule for
+clock buffers (``f107642``) and the scan order by placement with the ``test_mode`` gate on the
+region's chains (SC1). Its detailed routing was started once more from its finished global
+routing after a stop for memory, with the stage's own command (``do-5_2_route``), since a second
+router beside F13's ECO would not fit.
+
+The tree stage copied 78 gates into 359 more, moved 124 gates to the centre of their loads,
+made 66 drivers stronger and added 8 repeaters for slew, and fed 14 port-register leaves one
+stage higher. It ended at -26.4 ps of setup and -77.3 ps of hold. Global routing found no
+overflow (M2 45.6%, M3 46.4%) with 583.2 mm of wire. Its repair left setup at -104.7 ps on the
+chip enable of an ownership macro and hold at -61.9 ps on ``u_sector_port.outstanding[3]``, after
+1,719 hold buffers. That hold miss is a clock skew: the register is clocked 207 ps after the gated
+group that launches into it (TT, global-routing parasitics), on a branch that still runs from the
+fence's east edge at (202, 48) um across the north channel, and the 88 ps of setup slack on the
+same endpoint leaves no room to delay the data at all three corners.
+
+The router's first pass ended at 20,450 violations in 27 minutes (F13: 17,822). In its second
+pass, at 60% of the die with 10,743 violations and 41.8 GB in use, the kernel's memory killer
+stopped it::
+
+  Out of memory: Killed process 29997 (openroad.bin) total-vm:43949812kB, anon-rss:43274108kB
+
+A CI check of the repository was running beside it, paused by a guard whenever free memory
+fell under 3 GB. The guard knew the check's jobs by their paths, and it missed the compiler of
+the check's Verilator build, which kept running and growing; the router, as the largest process,
+was the one killed. A new detailed routing of F14 takes about 100 minutes and its ECO about 30
+more, which the session could not hold, so F14 stops at its global routing. F13's clean routed
+database goes on to GDS without its ECO instead, as ``ECO=0`` does (``5_2_route_drt.odb`` as the
+routed database, then fill, the final report and the GDS), and it is the layout that SO5 signs
+off.
