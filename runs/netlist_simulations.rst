@@ -12,8 +12,7 @@ for 130 cycles after the clamps open.
 The commands were::
 
   make x-power bist-netlist sim-cases \
-    NETLIST=/var/cache/pastoral_otc/f12_keep/6_final.v \
-    NETLIST_ODB=/var/cache/pastoral_otc/f12_keep/6_final.odb SIM_BUILD=build/simdev
+    NETLIST=<F12's 6_final.v> NETLIST_ODB=<F12's 6_final.odb> SIM_BUILD=build/simdev
 
 The region is every instance whose power pin the flow joined to VDD_CC in F12's database: 7,861
 instances, of which 1,259 are registers and 4 are the ownership macros. The other 9,728
@@ -292,5 +291,96 @@ What was not checked
   timing. The supply is a step, so partial supply levels are not modelled.
 - BIST was not run with VDD_CC off, where the ownership macros must read not run, nor started
   from ``BIST_CTRL``.
-- The RTL bench was not rerun. Its figures are those of B3 and SO4.
-- The closed layout has not been simulated yet.
+- The RTL bench was not rerun with NS1. Its figures are those of B3 and SO4.
+
+NS2 and NS3
+-----------
+
+NS2 ran the same targets on F13's final netlist (``88bf96d``, the best routed layout at the
+fixed outline) with the bench and scripts of ``ad57de7``, through ``make -k -j 4`` of the layout
+checks beside SO5. Scan flush shifts through all eight chains (157 s), the four-state reset
+passes on the RTL and the netlist (11 s), BIST passes on all eight macros with every word read
+10 times and written 11 times at the macro's pins (111 s), and every spoiled case fails with its
+message. The power run fails as NS1 did, and only on ``scan_out[6]``::
+
+  ERROR at 2244.0 ns, cycle 2380: unknown at a port: scan_out[6] (chain 6 ends in u_cc.own_done_entry[1]_reg)
+  power: 7819 region outputs forced unknown while off, 0 cycles with an unknown from the region in the 9728 always-on registers, 130 cycles with an unknown port
+
+.. list-table:: Power run on F13's netlist (NS2)
+   :header-rows: 1
+
+   * - phase
+     - region
+     - cycles
+     - hits
+     - hit latency
+     - hits per 1000 cycles
+     - unknown ports
+   * - off
+     - off
+     - 2021
+     - 1204
+     - 6
+     - 1000
+     - 0
+   * - power request
+     - off
+     - 20
+     - 0
+     - 
+     - 
+     - 0
+   * - region reset
+     - on, in reset
+     - 30
+     - 16
+     - 6
+     - 
+     - 0
+   * - tag clear
+     - on, clamped
+     - 270
+     - 0
+     - 
+     - 
+     - 0
+   * - clamp release
+     - on
+     - 16
+     - 0
+     - 
+     - 
+     - 16
+   * - on
+     - on
+     - 1360
+     - 1204
+     - 6
+     - 1000
+     - 114
+   * - power-down
+     - clamped, then off
+     - 71
+     - 0
+     - 
+     - 
+     - 0
+   * - off again
+     - off
+     - 1281
+     - 1208
+     - 6
+     - 1000
+     - 0
+
+No always-on register was unknown in any phase. The last register of a region chain holds no
+reset and loads only when its walk returns, and the clamp on ``scan_out`` opens with all the
+others, so the port shows that register until then. From ``7f22135`` the stitch gates each
+region chain's ``scan_out`` with ``test_mode`` after its clamp. F13 predates that commit.
+
+NS3 ran ``make x-power`` on the placed netlist of SC1 (``write_verilog`` of its ``3_place.odb``,
+stitch of ``7f22135``, bench scripts of ``4900c89``). It passes: 0 unknown ports and 0 unknown
+always-on registers in all eight phases, with the same hits, 6-cycle latency and 1000 hits per
+1000 cycles in the off, on and off-again phases (110 s of simulation). A placed netlist has no
+clock tree, hold buffers or fill, so NS3 shows the gate and not the final netlist; no routed
+layout with the gate exists yet.
