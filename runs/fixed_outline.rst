@@ -132,3 +132,51 @@ more, which the session could not hold, so F14 stops at its global routing. F13'
 database goes on to GDS without its ECO instead, as ``ECO=0`` does (``5_2_route_drt.odb`` as the
 routed database, then fill, the final report and the GDS), and it is the layout that SO5 signs
 off.
+
+SO5
+---
+
+SO5 is ``signoff run signoff/pastoral_otc.toml -D variant=base --record -j 11`` at ``ad57de7`` on
+F13's layout, GDS and synthesized netlist (flow of ``88bf96d``, no ECO), with the layout and
+netlist checks (NS2) beside it. It took 1,392 s and ended in SIGNOFF OPEN with 25 checks passed
+and slack, clocks and electrical open. ``runs/signoff.csv`` is as ``--record`` wrote it.
+
+.. list-table:: SO5 against SO4
+   :header-rows: 1
+
+   * - 
+     - SO4 (F12, old outline)
+     - SO5 (F13, fixed outline)
+   * - setup at SS
+     - -19.6 ps, 16 endpoints
+     - -47.1 ps, 4 endpoints (``mem_rsp_id`` into ``u_sector_port.drop`` and ``outstanding``)
+   * - hold at SS / TT / FF
+     - -3.4 / -5.1 / -3.5 ps
+     - -10.2 / -20.6 / -36.1 ps (212 endpoints at FF)
+   * - slew at SS
+     - 40 pins over, worst 0.390 ns
+     - 28 pins over, worst 0.367 ns (a repair clone's enable)
+   * - port skew at SS / clock-pin slew at TT
+     - 63.9 ps / 68.9 ps
+     - 107.8 ps (86 of 488 over) / 173.9 ps (4 pins, ``u_miss_queue.alloc_q``)
+   * - IR drop, VSS / VDD / VDD_CC
+     - 2.33 / 1.13 / 0.50%
+     - 2.22 / 1.12 / 0.50% (15.5 mV at ownership way 1); 68.0 mW
+   * - die area, utilization
+     - 27,081.6 um2, 55.97%
+     - 28,481.7 um2 (the goal passes), 53.20%
+   * - wire, cells
+     - 486 mm, 56,800
+     - 473 mm, 57,117
+
+The goals, routing (no open among the signal nets), DRC (no marker beyond the rules that stock
+blocks break, in 63 of 312 windows), LVS, equivalence, the RTL-to-netlist match, crossings, the
+bench on RTL and netlists, coverage and mutants (28 of 30 and 19 of 20) pass. VSS keeps 0.18% of
+its 2.4% budget, more than the 0.1% below which a grid remedy would be taken, so the grid stays.
+
+Every open item is F13's tree and its missing ECO. The sector port's registers hang on the
+branch that the fence sent to its east edge: ``u_sector_port.mem_req_valid`` is clocked 108 ps
+after the mean at SS, which narrows the window of the ``mem_rsp_id`` inputs from both sides, and
+the four scattered ``alloc_q`` leaves behind one clock gate give the slew at TT. C3's gate copies
+and the fence rule for clock buffers are meant for both, but they are only in F14, which was not
+routed.
