@@ -382,9 +382,10 @@ the three files carry the same parasitics and differ only in their date. The dro
 from the pin voltages of sign-off's ir check where its run holds them, and otherwise from the
 placement estimate, and ``drop.txt`` names which.
 
-We last built and checked the views on F12's layout (``4f0aca5``, SO4), which still has the
-earlier outline (core 226.26 x 113.13 um). Every view and every figure of the drop maps passed
-there, and the drop figures equal those of SO4.
+We last built and checked the views on F13's layout (``88bf96d``, SO5) at the fixed outline.
+Every view passed its check there, the drop maps were drawn from SO5's pin voltages, and the UPF
+check passed with 110 clamp gates. F13 is not signed off (see Open items), so these views are
+those of the best routed layout, not of a closed one.
 
 Estimates
 ---------
@@ -401,10 +402,13 @@ macro's delays, and are estimates:
 Open items
 ----------
 
-- The block is not signed off. In SO4 setup misses by 19.6 ps at SS on 16 internal endpoints,
-  and hold by up to 5.1 ps at TT on the ``in_tag`` inputs with a minimum input delay of 0. Until
-  this is closed, the L2 TLB stage's hold time to the block must cover it.
-- In SO4 the ``clk`` port registers' skew is 63.9 ps at SS against 47 ps, so the arrival that the
-  port budgets count from spreads more than the specification allows.
-- The UPF does not yet name the two clamps that the scan stitch adds on the region's chains
-  (``scan_out_clamp_5`` and ``scan_out_clamp_6``), and ``make check-upf`` fails on them.
+- The block is not signed off. In SO5, on F13's layout without its ECO, setup misses by
+  47.1 ps at SS on four endpoints of the sector port's ``mem_rsp_id`` inputs, and hold by up to
+  36.1 ps at FF on 212 endpoints, the worst on those same inputs. Until this is closed, the
+  responder's output timing to the block must cover it.
+- In SO5 the ``clk`` port registers' skew is 107.8 ps at SS against 47 ps, so the arrival that
+  the port budgets count from spreads more than the specification allows, most of all for the
+  sector port.
+- F13's final netlist shows ``scan_out[6]`` unknown for 130 cycles after the clamps open; the
+  stitch of ``7f22135`` gates the region chains' ``scan_out`` with ``test_mode``, which no routed
+  layout has yet.

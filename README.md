@@ -9,92 +9,83 @@ or with a fault. Misses wait in a 12-entry miss queue served by a page-table wal
 ownership walker over one 256-bit sector read port. The ownership side runs on the switched
 supply VDD_CC in its own fenced region. The block is one flat ASAP7 level at 1.06 GHz (SS).
 
-![Routed layout](runs/routed_f8.png)
+![Routed layout](runs/routed_f13.png)
 
-The picture is the routing view of run F8's final report (`9bb95cc`, RTL of `c31f025`). The
-four ownership macros stand in one row inside PD_CC, east of centre, and the four page-TLB
-macros in two facing columns in the west half.
+The picture is the routing view of run F13's final report (`88bf96d`, RTL of `c31f025`), the
+first layout at the fixed outline (die 236.52 x 120.42 um). The four ownership macros stand in one
+row inside PD_CC, east of centre, and the four page-TLB macros in two facing columns in the west
+half.
 
 ## Status
 
-The block is **not signed off**. Closed: the trial netlist and its placement (issue 2), with
-placed timing at SS within the specification's 5% (D1), and the first full pass to GDS with a
-whole sign-off run in every mode (issue 3). Open: the sign-off misses listed below. The RTL is **frozen at `c31f025`**, the RTL of every
-run from P7 on: a later RTL change needs a reason from a report, a review or a failing test.
+The block is **not signed off**, and release 1.0 is not made. Closed: the trial netlist and its
+placement (issue 2), and the first full pass to GDS with a whole sign-off run in every mode
+(issue 3). The RTL is **frozen at `c31f025`**, the RTL of every run from P7 on.
 
-The flow runs from RTL to GDS (`make final`), and detailed routing now finishes on the full
-block: no violations after seven passes, in 71 minutes on fourteen threads with the flow of
-`9bb95cc` (F8) and in 82 minutes with the repair margins of `4f0aca5` (F12). The latest whole
-sign-off run, SO4 on F12's layout, ends in SIGNOFF OPEN with 25 checks passed, among them
-routing, DRC, LVS, IR, the RTL-to-netlist match, equivalence, crossings and the gate-level
-bench. Open: setup misses by 19.6 ps at SS on 16 endpoints, hold by up to 5.1 ps (at TT) on
-the `in_tag` inputs, 40 pins are over the slew limit at SS, and the clock's port skew and slew
-at TT stay over their limits. The ECO stage that would repair setup, hold and slew stops with
-a runaway router (E1) and is off by default. Utilization is 55.97% against 53 +- 2%. Each
-figure below names its run, and the run table (Runs, in `runs/`) gives each run's commit.
-Every check that is not met stands in `signoff/pending` with its figure.
+Figures below come from commit `88bf96d` (run F13, the layout) with the sign-off configuration,
+checks and bench of `ad57de7` (run SO5), unless the row names another run. F13 is the best routed
+database: it is at the fixed outline and routed clean, but it went to GDS without its ECO, whose
+router was stopped to free memory for F14. F14 (`7f22135`) carries the clock-tree and scan-order
+fixes below and was meant as the release layout, but its router was killed for memory in its
+second pass, so no `make signoff` run has ended on it. Each figure names its run, the run table
+(Runs, in `runs/`) gives each run's commit, and every check that is not met stands in
+`signoff/pending` with its figure.
+
+Closed since issue 3:
+
+- The outline of the limits (core 232.20 x 116.10 um): F13's routed database fills 53.20% of the
+  core, and the placement query against F12 showed that the outline did not cause F7's loss.
+- The ECO's runaway router: a new OpenROAD session's router takes every net again even on an
+  unchanged clean layout (E2), so the ECO now runs at the end of the route stage, in the router's
+  own session. On F13 that router kept the existing wires, with no violation after 10% of its pass,
+  but it needs a full pass's time and memory.
+- Hold is repaired at SS, TT and FF; clock gates move to their registers and scattered gates are
+  copied (C3: no register clock pin over 60 ps at any corner in the tree stage); scan chains are
+  ordered by placement (SC1: 29.8 mm of scan wire against 43.9 mm, no hop over 100 um); and each
+  region chain's `scan_out` is gated by `test_mode`, with which the four-state power run on SC1's
+  placed netlist shows no unknown at any port. None of these is in a routed layout yet.
+- Tests: the parity run catches mutant 0 and the replacement test mutant 106 (28 of 30 and 19 of
+  20 caught); the other survivors are argued in the specification's Verification section.
+- Hand-off: 17 views with their check, a UPF check against the final netlist, and the
+  integration notes.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | B3, SO3 |
-| hit latency, west to east | at most 7 cycles | 6 in both modes | B3, SO3 |
-| bench runs | all pass | 10 of 10 | B3, SO3 |
-| coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | C1, SO3 |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | 27 of 30, 18 of 20 | B4, SO3 |
+| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | SO5 |
+| hit latency, west to east | at most 7 cycles | 6 in both modes | SO5 |
+| bench runs | all pass | 15 of 15 items | SO5 |
+| coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | SO5 |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 19 of 20 | SO5 |
 | protocol models | no error | pipeline model 7,847,018 states (M2), message model as in M1 | M1, M2 |
-| cells at synthesis | about 50,000 placed | 58,180 at the first synthesis (depth 16, S1); 51,474 at depth 12 | S1, S4 |
-| placed cells | about 50,000 | 51,214 and 8 macros at depth 12 (`make check-size`) | D1 |
-| setup WNS at SS, placed, ideal clocks | about -47 ps or better | -19.2 ps, TNS -0.038 ns | D1 |
-| stage paths of R11, placed | named | stage 2 into the ownership macros +32.0 ps, stage-4 way compare +177.5 ps, stage-4 results through the clamps +293.8 ps | D1 |
-| setup at SS / hold at FF after global routing and its repair | 0 (12 ps margin in F12) | F8: +0.1 ps / +5.0 ps, 754 hold buffers; F12: +5.9 ps / +12.0 ps, 964 hold buffers | F8, F12 |
-| global routing overflow | none | 0 (M2 50.2%, M3 49.8% of capacity) | F8 |
-| detailed routing | no violations | 0 after seven passes (17,640 after the first, 1,875 after the second); 0 after seven in F12 | F8, F12 |
-| setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -19.6 / -19.6 / +229.7 ps; FF: +247.7 / +247.7 / +569.4 ps (SO3 on F8: -10.3 ps at SS) | SO4 |
-| hold WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -3.4 / -2.8 / -3.4 ps; TT: -4.2 / -5.1 / -4.2 ps; FF: -3.5 / -3.5 / -3.5 ps, no ECO (SO3 on F8: -8.9 ps at FF) | SO4 |
-| slew at SS | 0.32 ns | 40 pins over, worst 0.390 ns (no ECO) | SO4 |
-| static IR drop by sign-off | 2.4% at the workload's power | VDD 1.13%, VDD_CC 0.50%, VSS 2.33% (68.0 mW) | SO4 |
-| clock port skew at SS / clock slew at TT | 47 ps / 60 ps | 63.9 ps / 68.9 ps | SO4 |
-| equivalence, synthesized to final netlist | equal | passes (with `scan_en` low) | SO4 |
-| RTL to final netlist | matched | passes; 47 of 34,038 points rest on random cycles | SO3, SO4 |
-| DRC | clean | no violation in the deck's 58 windows beyond the rules that stock blocks break | SO3, SO4 |
-| LVS | clean | passes (SO3: no short, none of 56,416 nets open) | SO3, SO4 |
-| bench on the synthesized and final netlists | all pass | passes | SO3, SO4 |
-| unread inputs and constant outputs | each listed with its reason | 82 ignored input bits and `mem_req_id[2]` listed; passes | SO4 |
-| cells, final | about 50,000 | 56,800 and 8 macros (56,472 in F8) | F12 |
-| utilization, final | 53% | 55.97% (`make check-utilization` fails; 55.88% in F8) | F12 |
-| SLVT share, final | at most 28% of cells | 8.9%, 5,059 of 56,800 (`make check-slvt`) | F12 |
-| netlist simulations on the final netlist | pass | scan flush through all eight chains, four-state reset, VDD_CC off/on/off and BIST pass | F8, F12 |
-| hand-off views | complete | 13 views, `make check-handoff` passes | F8, F12 |
-
-B3 is the bench of `make test` on a clean clone of `0b927f3`, C1 is `signoff run --only coverage`
-at `4a355bf`, B4 is `--only mutants` at `2cc83dc`, and M2 is `make model` at `0b927f3`. SO3
-(`9bb95cc`) and SO4 (`4f0aca5`) repeat the bench, coverage and mutant figures. F8 is `make
-final` at `9bb95cc`, F12 the same from global routing on at `4f0aca5`, and their netlist
-simulations and layout checks ran on their final databases.
+| cells, final | about 50,000 | 57,117 and 8 macros (`make check-size`) | F13 |
+| utilization, final | 53 +- 2% | 53.20% (14,342.0 um2 of cells and macros) | F13 |
+| die area | 28,300 to 28,700 um2 | 28,481.7 um2 (236.52 x 120.42 um) | F13 |
+| global routing overflow | none | 0 (M2 45.9%, M3 46.2%) | F13 |
+| detailed routing | no violations | 0 after eight passes (17,822 after the first) | F13, SO5 |
+| setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -47.1 / -43.4 ps / met, 4 endpoints (`mem_rsp_id` into `u_sector_port`), no ECO | SO5 |
+| hold WNS by sign-off, every mode | 0 | SS -10.2 ps, TT -20.6 ps, FF -36.1 ps (212 endpoints), no ECO | SO5 |
+| slew at SS | 0.32 ns | 28 pins over, worst 0.367 ns at a repair clone's enable (no ECO) | SO5 |
+| clock port skew at SS / clock slew at TT | 47 ps / 60 ps | 107.8 ps (86 of 488 port registers over) / 173.9 ps (4 pins behind one gate) | SO5 |
+| static IR drop by sign-off | 2.4% at the workload's power | VSS 2.22%, VDD 1.12%, VDD_CC 0.50% (68.0 mW) | SO5 |
+| routing, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass; DRC finds nothing beyond the rules that stock blocks break, in 63 of 312 windows | SO5 |
+| SLVT share, final | at most 28% of cells | 9.6%, 5,480 of 57,117 (`make check-slvt`) | F13 |
+| netlist simulations on the final netlist | pass | scan flush, four-state reset and BIST on all eight macros pass; the power run fails on `scan_out[6]` only, unknown for 130 cycles after the clamps open (fixed in the stitch of `7f22135`, not in F13) | NS2 |
+| hand-off views and UPF | complete | 17 views, `make check-handoff` and `make check-upf` pass with their spoiled cases; drop maps from SO5's IR results | F13, SO5 |
 
 What is open:
 
-- Setup, hold and slew after routing (SO4). Global routing's repair keeps 12 ps of setup and
-  hold margin since F12, which took the worst hold miss from 8.9 to 5.1 ps but left setup at
-  -19.6 ps against F8's -10.3 ps. The ECO stage (`make eco ECO=1`) repairs them on the
-  extracted routed database: on F8 its repair added 54 buffers and resized 9 cells, but the
-  router then counted 827,942 violations a third into its first pass on a layout that the
-  route stage had left clean, and the run was stopped. With the supplies of the new cells
-  joined (E1) the pass ended at 2,086,268 and the router stopped on a broken net. The cause is
-  not yet known.
-- Clock tree (SO4). The registers behind each of the 170 clock gates are scattered over the
-  core, and leaf nets reach up to 109 um from their buffer, which gives the clock slew at TT
-  (68.9 ps against 60) and most of the port skew (63.9 ps against 47). C1 (branch `clk`) splits
-  long leaf nets and trims the port registers' arrivals, and cleared both in the tree stage's
-  estimate, with more slew one level up. It has not been routed.
-- Utilization after routing, 55.97% on F12 (55.88% on F8) against 53 +- 2%. The outline was
-  sized from the scan netlist, and the flow then adds about 600 um2 of hold, port and tree
-  buffers. F7 tried the outline sized from the routed area (53.68% at global routing) but took
-  11% more wire and -64.2 ps of setup at global routing, for a cause not yet found, so F8 and
-  F12 kept the smaller one. A core of 232.2 x 116.1 um would give 53.1% of F8's area.
-- Three mutants survive that no test of the ports can reach (the parity counter's high bits,
-  the verdict key's reset value and the region clock gate's test enable), and the control draw
-  leaves the power sequencer's UP_RESET decode and the replacement touch.
+- Slack, slew and clocks on F13 (SO5), which went to GDS without its ECO. Its own extraction read
+  setup -51.3 ps and hold -36.9 ps; the hold misses are clock skew, where a register on a branch
+  from the fence's east edge is clocked up to 207 ps after the group that launches into it
+  (F14's global routing), and too little setup slack is left to delay the data at all three
+  corners.
+- F14, the layout with the tree and scan fixes, needs its detailed routing and ECO again (about
+  130 minutes) and then `make signoff FLOW_VARIANT=rel`. Its global routing left setup at -104.7 ps
+  on an ownership macro's chip enable and hold at -61.9 ps, so the tree still needs work before
+  it can sign off.
+- Mutants 16, 25 and 99 survive, with the argument for each in the specification's Verification
+  section; the verdict key's reset (16) serves nothing and goes with the next change of the check
+  stage.
 
 ## Layout of the repository
 
@@ -122,12 +113,13 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, the floorplan check, the layout checks and their spoiled cases, and `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages to GDS, each rerun when the content of its inputs changes; `eco` copies the routed database on, or with `ECO=1` repairs slew, setup and hold on the extracted routed database and routes the changed nets again (`flow/eco.tcl`) |
-| `make signoff` | the whole flow, the sign-off, and the project's own checks and hand-off views |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages to GDS, each rerun when the content of its inputs changes; `route` ends with the ECO (`flow/eco.tcl`), which repairs slew, setup and hold on the extracted layout in the router's own session and routes the changed nets again (`ECO=0` leaves it out); `eco` adds fill |
+| `make signoff` | the whole flow, the sign-off with `--record`, and the project's own checks and hand-off views; `FLOW_VARIANT=name` builds and signs off a variant of its own |
 | `make check-slvt`, `check-utilization`, `check-size` | SLVT share, utilization and outline, cell count of a database (`ODB=`) |
-| `make scan-flush`, `x-reset`, `x-power`, `bist-netlist` | Icarus runs of a netlist (`NETLIST=`): scan shift through all chains, reset from unknown, VDD_CC off, on and off, BIST on all eight macros |
-| `make handoff` | GDS, netlists, UPF, LEF, SPEF, Liberty at SS and FF, SDC by mode, drop maps of VDD and VDD_CC |
+| `make scan-flush`, `x-reset`, `x-power`, `bist-netlist`, `sim-cases` | Icarus runs of a netlist (`NETLIST=`): scan shift through all chains, reset from unknown, VDD_CC off, on and off with hit latency and throughput in each phase, BIST on all eight macros, and the spoiled cases of these runs |
+| `make handoff`, `check-handoff`, `check-upf` | GDS, netlists with and without physical cells, UPF, LEF, Liberty at SS and FF, SPEF at SS, TT and FF, SDC by mode, drop maps of VDD, VDD_CC and VSS; their check; the UPF read against the final netlist |
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `95fa854`, `make test` (as CI runs it) passed in 13 minutes.
+Build results go to `build/`. On a clean clone of `ad57de7`, `make test` (as CI runs it) passed in
+13 minutes, beside other runs.
