@@ -71,14 +71,13 @@ the edge that is nearest its nets' other pins. After that fix the tree stage sti
 -71.6 ps of setup and -25.6 ps of hold, with ten clock nets longer than 100 um, the longest
 153 um (leaf nets of the gate ``_41122_``).
 
-Global routing found no overflow (M2 45.9%, M3 46.2%) with 583.4 mm of wire. Its repair
-ended at -72.0 ps on the region gate's test enable, which every sign-off mode holds by case
-analysis, and left hold at -36.8 ps on the sector port's ``outstanding`` registers after 513
-hold buffers. The router ended with no violations after eight passes (17,822, 1,924, 1,130,
-30, 6, 5, 5, 0) in 90 minutes on ten threads (peak 38.5 GB), against F12's seven passes from
-17,650. The
-routed database holds 14,342.0 um2 of cells and macros, 53.20% of the core, so the fixed outline
-meets the utilization target where F12 read 55.97%.
+Global routing found no overflow (M2 45.9%, M3 46.2%) with 583.4 mm of wire. Its repair ended at
+-72.0 ps on the region gate's test enable, which every sign-off mode holds by case analysis, and
+left hold at -36.8 ps on the sector port's ``outstanding`` registers after 513 hold buffers. The
+router ended with no violations after eight passes (17,822, 1,924, 1,130, 30, 6, 5, 5, 0) in 90
+minutes on ten threads (peak 38.5 GB), against F12's seven passes from 17,650. The routed
+database holds 14,342.0 um2 of cells and macros, 53.20% of the core, so the fixed outline meets
+the utilization target where F12 read 55.97%.
 
 The ECO then ran in the router's session for the first time. Its extraction read, over the
 three corners::
@@ -124,14 +123,14 @@ stopped it::
 
   Out of memory: Killed process 29997 (openroad.bin) total-vm:43949812kB, anon-rss:43274108kB
 
-A CI check of the repository was running beside it, paused by a guard whenever free memory
-fell under 3 GB. The guard knew the check's jobs by their paths, and it missed the compiler of
-the check's Verilator build, which kept running and growing; the router, as the largest process,
-was the one killed. A new detailed routing of F14 takes about 100 minutes and its ECO about 30
-more, which the session could not hold, so F14 stops at its global routing. F13's clean routed
-database goes on to GDS without its ECO instead, as ``ECO=0`` does (``5_2_route_drt.odb`` as the
-routed database, then fill, the final report and the GDS), and it is the layout that SO5 signs
-off.
+A CI check of the repository was running beside it, paused by a guard whenever free memory fell
+under 3 GB. The guard knew the check's jobs by their paths, and it missed the compiler of the
+check's Verilator build, which kept running and growing; the router, as the largest process, was
+the one killed. A new detailed routing of F14 takes about 100 minutes and its ECO about 30 more,
+and that time was not left before this layout had to be signed off, so F14 stops at its global
+routing. F13's clean routed database goes on to GDS without its ECO instead, as ``ECO=0`` does
+(``5_2_route_drt.odb`` as the routed database, then fill, the final report and the GDS), and it
+is the layout that SO5 signs off.
 
 SO5
 ---

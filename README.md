@@ -18,9 +18,9 @@ half.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not made. Closed: the trial netlist and its
-placement (issue 2), and the first full pass to GDS with a whole sign-off run in every mode
-(issue 3). The RTL is **frozen at `c31f025`**, the RTL of every run from P7 on.
+The block is **not signed off**, and release 1.0 is not made. Closed earlier: the trial netlist
+and its placement, and the first full pass to GDS with a whole sign-off run in every mode. The
+RTL is **frozen at `c31f025`**, the RTL of every run from P7 on.
 
 Figures below come from commit `88bf96d` (run F13, the layout) with the sign-off configuration,
 checks and bench of `ad57de7` (run SO5), unless the row names another run. F13 is the best routed
@@ -31,7 +31,7 @@ second pass, so no `make signoff` run has ended on it. Each figure names its run
 (Runs, in `runs/`) gives each run's commit, and every check that is not met stands in
 `signoff/pending` with its figure.
 
-Closed since issue 3:
+Closed since that first pass:
 
 - The outline of the limits (core 232.20 x 116.10 um): F13's routed database fills 53.20% of the
   core, and the placement query against F12 showed that the outline did not cause F7's loss.
