@@ -97,11 +97,17 @@ ROUTE_END_ITERATION ?=
 ECO ?= 1
 ECO_ROUTE_END_ITERATION ?=
 
-$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done $(call rerun_without,5_2_route.odb)
+# Global routing has a stamp of its own, so that a detailed routing that stops (F14's was
+# killed for memory) starts again from it.
+$(STAMPS)/grt.done: $(STAMPS)/route.key $(STAMPS)/cts.done $(call rerun_without,5_1_grt.odb)
+	$(ORFS_CORNERS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done $(call rerun_without,5_2_route.odb)
 	OTC_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 	  $(ORFS_CORNERS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_detail_route.tcl \
 	  $(if $(filter 1,$(ECO)),POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/eco.tcl) \
-	  $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) do-5_1_grt do-5_2_route
+	  $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) do-5_2_route
 ifneq ($(ECO),1)
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 endif
