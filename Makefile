@@ -28,11 +28,12 @@ FLOW_CORNERS = slow typical fast
 # STAGE KEYS
 # A stage runs again when the content of its inputs changes, whatever the files' dates. Each
 # key holds a digest of the inputs and the key of the stage before, and its file is written
-# only when it differs, so make sees a new date exactly then.
+# only when it differs, so make sees a new date exactly then. Paths are named from the
+# checkout, so that a stage's key does not depend on where the checkout lies.
 digest = $(shell for file in $(sort $(1)); do echo "$$file"; cat "$$file"; done | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS = $(wildcard design.json rtl/*.sv rtl/*.svh constraints/*.sdc flow/synth.mk \
-  flow/synth/* flow/config.mk flow/mq_depth.sv) $(DESIGN_CONFIG)
+  flow/synth/* flow/config.mk flow/mq_depth.sv) $(patsubst $(CURDIR)/%,%,$(DESIGN_CONFIG))
 FLOORPLAN_INPUTS = $(wildcard flow/floorplan.tcl flow/bumps.tcl flow/pdn.tcl flow/post_pdn.tcl \
   flow/cc_supply.tcl flow/post_floorplan.tcl flow/scan/*)
 PLACE_INPUTS = $(wildcard flow/post_global_place.tcl flow/cc_fence.tcl flow/region_hooks.tcl flow/cc_legalize.tcl \
