@@ -79,8 +79,10 @@ What is open:
   from the fence's east edge is clocked up to 207 ps after the group that launches into it
   (F14's global routing), and too little setup slack is left to delay the data at all three
   corners.
-- F14, the layout with the tree and scan fixes, needs its detailed routing and ECO again (about
-  130 minutes) and then `make signoff FLOW_VARIANT=rel`. Its global routing left setup at -104.7 ps
+- F14, the layout with the tree and scan fixes, needs its detailed routing and ECO again:
+  `make signoff FLOW_VARIANT=rel NUM_CORES=14` starts from its finished global routing (about
+  130 minutes to the routed database, then about 35 for GDS and the checks), and the router needs
+  the machine's memory to itself. Its global routing left setup at -104.7 ps
   on an ownership macro's chip enable and hold at -61.9 ps, so the tree still needs work before
   it can sign off.
 - Mutants 16, 25 and 99 survive, with the argument for each in the specification's Verification
