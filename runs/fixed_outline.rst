@@ -132,6 +132,15 @@ routing. F13's clean routed database goes on to GDS without its ECO instead, as 
 (``5_2_route_drt.odb`` as the routed database, then fill, the final report and the GDS), and it
 is the layout that SO5 signs off.
 
+F14's tree, measured with placement parasitics after the tree stage (the query of C2 and C3),
+already meets the clock item's bars there: port registers within 46.5 ps of their mean at SS,
+44.4 at TT and 41.7 at FF (none of 464 over 47 ps), no register clock pin over 60 ps at any
+corner (worst 55.9 ps at SS), the walk cache's ``match_q`` and the page walker's table clocked
+within 16 ps of each other, and hold at -97.5 ps before repair. A further fence rule that sent a
+clock buffer to the centre of its loads was tried on F14's placement at the tree stage and ended
+that stage at -98.6 ps of setup and -112.9 ps of hold, against -26.4 and -77.3 ps, so it was not
+kept.
+
 SO5
 ---
 
