@@ -82,9 +82,10 @@ What is open:
 - F14, the layout with the tree and scan fixes, needs its detailed routing and ECO again:
   `make signoff FLOW_VARIANT=rel NUM_CORES=14` starts from its finished global routing (about
   130 minutes to the routed database, then about 35 for GDS and the checks), and the router needs
-  the machine's memory to itself. Its global routing left setup at -104.7 ps
-  on an ownership macro's chip enable and hold at -61.9 ps, so the tree still needs work before
-  it can sign off.
+  the machine's memory to itself. Its tree meets the clock bars in the tree stage's estimate
+  (port registers within 46.5 ps, no clock pin over 60 ps), but its global routing left setup at
+  -104.7 ps on an ownership macro's chip enable and hold at -61.9 ps, so it may not sign off
+  without more work on the tree and the ECO.
 - Mutants 16, 25 and 99 survive, with the argument for each in the specification's Verification
   section; the verdict key's reset (16) serves nothing and goes with the next change of the check
   stage.
