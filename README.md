@@ -124,5 +124,5 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `ad57de7`, `make test` (as CI runs it) passed in
-13 minutes, beside other runs.
+Build results go to `build/`. On a clean clone of `75af7ec`, `make test` (as CI runs it) passed in
+14 minutes, beside other runs.
