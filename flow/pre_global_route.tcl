@@ -10,6 +10,28 @@ proc ::repair_timing_helper { args } {
   ::otc_stock_repair_timing_helper {*}$args
 }
 
+# CLOCK TREE CELLS
+# Timing repair here takes the tree's buffers for logic. On F14 it swapped the eleven buffers
+# ahead of the region's clock gate to SLVT. PD_CC and its SRAMs were then clocked 187 ps
+# earlier at SS and the SRAM enables missed setup by 104.7 ps. The same swaps moved the
+# registers behind the inferred gates earlier, and hold at the sector port opened from
+# -77.3 ps after the tree to -173.9 ps. The buffers and inverters of the tree therefore stay
+# as the tree stage left them.
+set clock_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setDoNotTouch true
+      incr clock_cells
+      break
+    }
+  }
+}
+utl::info FLW 984 "$clock_cells clock tree buffers are kept from timing repair."
+
 # REPAIR MARGINS
 # Routing moved F8's slack by up to 10 ps for setup and 14 ps for hold against global routing's
 # estimate, while the ECO stage that should take these up cannot yet run. Global routing's
