@@ -44,6 +44,14 @@ ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_sup
 ECO_INPUTS = $(wildcard flow/eco.tcl flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_fence.tcl flow/cc_supply.tcl)
 FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl)
 
+# The router stops after pass ROUTE_END_ITERATION when it is given (counted from 0). The ECO
+# (flow/eco.tcl) runs at the end of the route stage's session, and the database before it is
+# kept as 5_2_route_drt.odb. ECO=0 leaves it out. These are set ahead of the keys, which take
+# their values when they are defined.
+ROUTE_END_ITERATION ?=
+ECO ?= 1
+ECO_ROUTE_END_ITERATION ?=
+
 KEY_synth := $(call digest,$(SYNTH_INPUTS)) $(MQ_DEPTH)
 KEY_floorplan := $(KEY_synth) $(call digest,$(FLOORPLAN_INPUTS))
 KEY_place := $(KEY_floorplan) $(call digest,$(PLACE_INPUTS)) $(DETAIL_PLACEMENT_ARGS)
@@ -91,12 +99,6 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done $(call rerun_without,
 	$(ORFS_CORNERS) do-cts
 	touch $@
 
-# The router stops after pass ROUTE_END_ITERATION when it is given (counted from 0). The ECO
-# (flow/eco.tcl) runs at the end of the route stage's session, and the database before it is
-# kept as 5_2_route_drt.odb. ECO=0 leaves it out.
-ROUTE_END_ITERATION ?=
-ECO ?= 1
-ECO_ROUTE_END_ITERATION ?=
 
 # Global routing has a stamp of its own, so that a detailed routing that stops (F14's was
 # killed for memory) starts again from it.
