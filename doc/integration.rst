@@ -382,10 +382,11 @@ the three files carry the same parasitics and differ only in their date. The dro
 from the pin voltages of sign-off's ir check where its run holds them, and otherwise from the
 placement estimate, and ``drop.txt`` names which.
 
-We last built and checked the views on F13's layout (``88bf96d``, SO5) at the fixed outline.
-Every view passed its check there, the drop maps were drawn from SO5's pin voltages, and the UPF
-check passed with 110 clamp gates. F13 is not signed off (see Open items), so these views are
-those of the best routed layout, not of a closed one.
+We last built and checked the views on F15's layout (flow of ``62a3fbd``, final stage and
+views of ``76a4963``, SO7) at the fixed outline. Every view passed its check there, the drop maps
+were drawn from SO7's pin voltages, and the UPF check passed with 110 clamp gates. F15 is not
+signed off (see Open items), so these views are those of the best routed layout, not of a
+closed one.
 
 Estimates
 ---------
@@ -402,13 +403,16 @@ macro's delays, and are estimates:
 Open items
 ----------
 
-- The block is not signed off. In SO5, on F13's layout without its ECO, setup misses by
-  47.1 ps at SS on four endpoints of the sector port's ``mem_rsp_id`` inputs, and hold by up to
-  36.1 ps at FF on 212 endpoints, the worst on those same inputs. Until this is closed, the
-  responder's output timing to the block must cover it.
-- In SO5 the ``clk`` port registers' skew is 107.8 ps at SS against 47 ps, so the arrival that
-  the port budgets count from spreads more than the specification allows, most of all for the
-  sector port.
-- F13's final netlist shows ``scan_out[6]`` unknown for 130 cycles after the clamps open; the
-  stitch of ``7f22135`` gates the region chains' ``scan_out`` with ``test_mode``, which no routed
-  layout has yet.
+- The block is not signed off. In SO7, on F15's layout without its ECO, hold misses by up to
+  90.1 ps at SS, 62.4 ps at TT and 53.7 ps at FF on 10 to 13 endpoints, all behind the
+  ``mem_rsp_id`` inputs into the sector port's ``rsp_id`` and ``outstanding`` registers, and
+  setup misses by 10.1 ps at SS on three endpoints inside the block. Until this is closed, the
+  responder must hold ``mem_rsp_id`` for that much after the clock edge at the block's pins.
+- In SO7 the ``clk`` port registers' skew is 69.1 ps at SS against 47 ps on two or three
+  registers of the large-page TLB, and within 47 ps at TT and FF.
+- 100 pins exceed the 0.32 ns slew limit at SS in SO7, the worst of them the enables of copied
+  clock gates. They lie inside the block and do not change its pins' timing.
+- The Liberty views are written from the mode's SDC, whose ``set_driving_cell`` covers the clock
+  ports too. OpenROAD's timing model writer counts that driving cell into every arc, so the
+  views' clock-to-output can read a few tens of ps longer than flat timing. This has not been
+  measured on this block. A top that times hold against the views must leave that margin.

@@ -61,3 +61,13 @@ covers ``flow/eco.tcl``, so a change to the ECO routes the block again. That cos
 route, which is the price of the router's session.
 
 The first layout routed this way is F13, described in the record of the fixed outline.
+F13's ECO router had no violation after 10% of its first pass when it was stopped.
+
+F15 is the second. Its repair changed little (17 slew buffers, two Vt swaps, no hold buffer),
+and 73 nets lost their wires. The router's second call in the same process still built its
+track assignment for the whole die, and its first pass stood at 167 violations at 30% after 10
+minutes with 41.6 GB in use, where the unchanged layout had none. So keeping the router's
+process does not make it incremental either: the ECO costs a full route with its cleanup
+passes, about as long as the route itself. F15's ECO was stopped there, and F15 went to GDS
+from ``5_2_route_drt.odb``. Until the router can be limited to the changed nets (for instance
+with guides kept only for them), each fix has to be in the layout before detailed routing.

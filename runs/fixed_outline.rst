@@ -188,3 +188,142 @@ after the mean at SS, which narrows the window of the ``mem_rsp_id`` inputs from
 the four scattered ``alloc_q`` leaves behind one clock gate give the slew at TT. C3's gate copies
 and the fence rule for clock buffers are meant for both, but they are only in F14, which was not
 routed.
+
+F15, F14's tree kept through the repair
+---------------------------------------
+
+F15 is F14's variant from its tree stage on, with the flow of ``62a3fbd``: ``make signoff
+FLOW_VARIANT=rel NUM_CORES=12`` in a clean checkout, which found F14's synthesis, placement and
+tree up to date and started at global routing (that stage alone on fourteen threads).
+
+F14's global-routing repair had swapped eleven of the 3,055 cells that drive clock nets, all
+from RVT to SLVT: the clock port's buffer and its repeater, which every register shares, and the
+nine buffers from the root of the gates' tree down to the region's clock gate
+``u_cc_clock_gate.u_icg``. On the path to an ownership macro's clock pin those nine took
+463.0 ps at SS after the tree stage and 275.8 ps after the repair (placement parasitics), so
+PD_CC and its SRAMs were clocked 187 ps earlier than the tree had balanced them. That was the
+-104.7 ps on the chip enable of ``u_cc.u_own_cache.u_way3.u_ram``. The same swaps made the
+launch of the gated sector-port registers earlier, and F14's hold repair began at -173.9 ps on
+``u_sector_port.outstanding[3]``, against -77.3 ps at the end of the tree stage. From
+``62a3fbd`` the buffers and inverters of the tree (2,525 cells) are dont-touch before the
+repair of global routing, and the ECO inherits that from the database.
+
+.. list-table:: Global routing's repair, F14 against F15 (as the flow's repair reports it)
+   :header-rows: 1
+
+   * - 
+     - F14
+     - F15
+   * - setup after repair
+     - -104.7 ps, ``u_way3.u_ram/ce_in``
+     - -9.5 ps, ``scan_out[6]`` (3 endpoints)
+   * - hold endpoints before repair, worst
+     - 1,108, -173.9 ps
+     - 688, -93.7 ps
+   * - hold after repair
+     - -61.9 ps, 1,719 hold buffers
+     - -76.1 ps at ``u_sector_port.rsp_id[3]``, 473 hold buffers
+   * - cells resized, of them to another Vt
+     - 265, 216
+     - 254, 205
+   * - overflow
+     - 0
+     - 0
+
+The hold repair stops on the ``mem_rsp_id`` inputs, and its log gives no reason. Our reading,
+not tested: the input buffer of ``mem_rsp_id[3]`` drives both ``rsp_id[3]`` and the compare that
+sets ``outstanding``, and in a query of F15's ``5_1_grt.odb`` (placement parasitics) the
+``outstanding`` registers miss setup at SS (-13.8 ps) and hold at FF (-90.6 ps) at once, so a
+buffer on that net that also delays the compare breaks its setup. That window is set by the clock of those registers, on the
+branch that runs from the fence's east edge (see F14), which F15 keeps.
+
+The router ended with no violations after ten passes (18,828, 2,178, 1,227, 37, 8, 6, 6, 1, 1,
+0) in 145 minutes on twelve threads, with a peak of 43.0 GB. The ECO's extraction then read, over
+the three corners::
+
+  ECO before
+  worst slack max -10.1
+  worst slack min -84.1
+  tns max -37.3
+
+with 103 pins over the 320 ps slew limit, the worst 551.8 ps at the enable of the clock gate
+``_83477_`` and its five copies. Its repair added 17 buffers in 12 nets for slew, swapped two
+cells to a faster Vt (setup -6.6 ps left) and added no hold buffer (hold -57.0 ps left on 13
+endpoints, RSZ-0064), and 73 nets lost their wires. The router's pass in the same process then
+stood at 167 violations at 30% of the die after 10 minutes, with 41.6 GB in use. So the router
+takes up the whole die again inside its own process too, and makes new violations there as E2's
+new process did (432 at 30%). Its later passes would have taken about an hour more, which was
+not left for this layout, so we stopped it and F15 went on from ``5_2_route_drt.odb`` (the
+routed database before the ECO) as F13 did: that file as ``5_2_route.odb``, then fill, the final
+report and the GDS.
+
+SO6 and SO7, sign-off on F15
+----------------------------
+
+SO6 is ``make signoff FLOW_VARIANT=rel`` at ``62a3fbd`` on that layout. Its layout checks pass:
+58,658 cells, 5,332 of them SLVT (9.1%), and 54.06% of the core in cells and macros. The
+netlist simulations on F15's final netlist pass, the four-state power run among them, so the
+``test_mode`` gate on the region chains' ``scan_out`` cleared NS2's miss. Sign-off ended in
+SIGNOFF FAIL, with grid and ir failed besides the open slack, clocks and electrical::
+
+  grid  pins  2525 supply pins are on no net of their kind (global_connect ties cells that were added late)
+  ir    run   the current of clkbuf_leaf_0_clk, clkbuf_regs_2_pclk, clkbuf_regs_1_clk and 2522 more cannot be counted
+
+The 2,525 cells are exactly the tree buffers made dont-touch at global routing, and
+OpenROAD's ``global_connect`` passes over dont-touch instances. The final report's connection
+from ``76a4963`` releases the flag first (nothing is repaired after it), and SO7 is the same
+command at that commit, which ran the final stage again on the same routed database.
+
+SO7 took 1,588 s and ended in SIGNOFF OPEN with 25 checks passed, grid and ir among them, and
+slack, clocks and electrical open. ``runs/signoff.csv`` is as its ``--record`` wrote it.
+
+.. list-table:: SO7 (F15) against SO5 (F13)
+   :header-rows: 1
+
+   * - 
+     - SO5 (F13)
+     - SO7 (F15)
+   * - setup at SS
+     - -47.1 ps, 4 endpoints (``mem_rsp_id`` into ``u_sector_port``)
+     - -10.1 ps, 3 endpoints (``u_cc.u_own_resolve.touch_valid_q`` into ``u_way1.u_ram/we_in``)
+   * - hold at SS / TT / FF
+     - -10.2 / -20.6 / -36.1 ps (212 endpoints at FF)
+     - -90.1 / -62.4 / -53.7 ps (10, 11 and 13 endpoints), all behind ``mem_rsp_id``
+   * - slew at SS
+     - 28 pins over, worst 0.367 ns
+     - 100 pins over, worst 0.552 ns (enable of ``_83477_`` and its five copies)
+   * - port skew at SS / TT / FF
+     - 107.8 / 93.0 / 81.4 ps (86 of 488 over at SS)
+     - 69.1 / 47.1 / 38.8 ps (2 of 485 over at SS, ``u_large_tlb.base_q[23][20]``)
+   * - clock-pin slew at TT
+     - 173.9 ps
+     - 48.7 ps (met)
+   * - IR drop, VSS / VDD / VDD_CC
+     - 2.22 / 1.12 / 0.50%, 68.0 mW
+     - 2.19 / 1.14 / 0.50%, 67.8 mW
+   * - cells, utilization, wire
+     - 57,117, 53.20%, 473 mm
+     - 58,658, 54.06%, 473 mm
+
+The tree of C3 with the swaps kept out met the clock-slew bar and two of the three port-skew
+corners, and setup at SS is within 10.1 ps. What is left has three causes:
+
+- Hold on the ``mem_rsp_id`` inputs. The input delays count from the clock arrival of one
+  reference register, and the 5% derate of the constraints takes the early arrival of that
+  register for the launch and the late arrival of the capturing register, with no common path
+  between the two to credit back. With clock latencies near 780 ps at SS, that is about 80 ps on
+a path of one buffer. A query of F15's ``5_1_grt.odb`` (placement parasitics, three corners) put
+the reference register at 725.9 ps for the launch of a hold check and 836.9 ps for setup. The
+  flow's repair saw these endpoints (-76.1 ps at global routing, -84.1 ps before the ECO) and
+  stopped without a buffer (RSZ-0064). Delay cells placed by ``insert_buffer -load_pins`` at
+  these D pins after the repair are the next step, with the setup of ``outstanding`` checked at
+  SS, since those registers take the compare of the same inputs.
+- Slew on clock-gate enables. C3 copies a scattered gate, and all copies share the one enable
+  net of the original, which now spans the copies' spread (``_83477_`` and five copies at
+  0.552 ns). Global routing's repair met the flow's view of the limit on estimated wires. The
+  ECO's repair on extracted wires added 17 buffers in 12 nets, and we did not read which nets
+  they were. The copies need an enable buffer each, placed with them.
+- Port skew at SS on two or three registers of the large-page TLB, 22 ps over the bar.
+
+SO6 and SO7 ran beside their layout and netlist checks, which passed both times, and the
+hand-off views were built after SO7 (F15, ``76a4963``).

@@ -384,3 +384,11 @@ always-on registers in all eight phases, with the same hits, 6-cycle latency and
 1000 cycles in the off, on and off-again phases (110 s of simulation). A placed netlist has no
 clock tree, hold buffers or fill, so NS3 shows the gate and not the final netlist; no routed
 layout with the gate exists yet.
+
+NS4 is the set of netlist runs that ``make signoff FLOW_VARIANT=rel`` at ``76a4963`` made beside
+SO7, on F15's final netlist, the first routed layout with the gate. Scan flush, four-state
+reset, BIST on all eight macros and the power sequence pass, and each spoiled case fails with
+its message. In the power run 7,647 region outputs were forced unknown while VDD_CC was off,
+and no cycle had an unknown from the region in any of the 9,728 always-on registers or at any
+port. The on and off-again phases answered with a hit latency of 6 cycles and 1000 results in
+1000 cycles.

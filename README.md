@@ -9,12 +9,12 @@ or with a fault. Misses wait in a 12-entry miss queue served by a page-table wal
 ownership walker over one 256-bit sector read port. The ownership side runs on the switched
 supply VDD_CC in its own fenced region. The block is one flat ASAP7 level at 1.06 GHz (SS).
 
-![Routed layout](runs/routed_f13.png)
+![Routed layout](runs/routed_f15.png)
 
-The picture is the routing view of run F13's final report (`88bf96d`, RTL of `c31f025`), the
-first layout at the fixed outline (die 236.52 x 120.42 um). The four ownership macros stand in one
-row inside PD_CC, east of centre, and the four page-TLB macros in two facing columns in the west
-half.
+The picture is the routing view of run F15's final report (flow of `62a3fbd` with the final stage
+of `76a4963`, RTL of `c31f025`) at the fixed outline (die 236.52 x 120.42 um). The four
+ownership macros stand in one row inside PD_CC, east of centre, and the four page-TLB macros in
+two facing columns in the west half.
 
 ## Status
 
@@ -22,28 +22,24 @@ The block is **not signed off**, and release 1.0 is not made. Closed earlier: th
 and its placement, and the first full pass to GDS with a whole sign-off run in every mode. The
 RTL is **frozen at `c31f025`**, the RTL of every run from P7 on.
 
-Figures below come from commit `88bf96d` (run F13, the layout) with the sign-off configuration,
-checks and bench of `ad57de7` (run SO5), unless the row names another run. F13 is the best routed
-database: it is at the fixed outline and routed clean, but it went to GDS without its ECO, whose
-router was stopped to free memory for F14. F14 (`7f22135`) carries the clock-tree and scan-order
-fixes below and was meant as the release layout, but its router was killed for memory in its
-second pass, so no `make signoff` run has ended on it. Each figure names its run, the run table
+Figures below come from run SO7, `make signoff FLOW_VARIANT=rel` at commit `76a4963` on F15's
+layout, unless the row names another run. F15 routed clean, but it went to GDS without its ECO,
+whose router took up the whole die again and was stopped. SO7 ended in SIGNOFF OPEN with 25
+checks passed and slack, clocks and electrical open. Each figure names its run, the run table
 (Runs, in `runs/`) gives each run's commit, and every check that is not met stands in
 `signoff/pending` with its figure.
 
 Closed since that first pass:
 
-- The outline of the limits (core 232.20 x 116.10 um): F13's routed database fills 53.20% of the
-  core, and the placement query against F12 showed that the outline did not cause F7's loss.
-- The ECO's runaway router: a new OpenROAD session's router takes every net again even on an
-  unchanged clean layout (E2), so the ECO now runs at the end of the route stage, in the router's
-  own session. On F13 that router kept the existing wires, with no violation after 10% of its pass,
-  but it needs a full pass's time and memory.
-- Hold is repaired at SS, TT and FF; clock gates move to their registers and scattered gates are
-  copied (C3: no register clock pin over 60 ps at any corner in the tree stage); scan chains are
-  ordered by placement (SC1: 29.8 mm of scan wire against 43.9 mm, no hop over 100 um); and each
-  region chain's `scan_out` is gated by `test_mode`, with which the four-state power run on SC1's
-  placed netlist shows no unknown at any port. None of these is in a routed layout yet.
+- The outline of the limits (core 232.20 x 116.10 um), with F15's routed database at 54.06% of
+  the core.
+- The clock tree: gates move to their registers, scattered gates are copied, SRAM clock pins get
+  their own buffers, and the tree's buffers are kept out of timing repair from global routing on
+  (F14's repair had swapped eleven of them to SLVT and skewed PD_CC's clock by 187 ps at SS).
+  In SO7 clock-pin slew meets 60 ps at TT (48.7 ps) and port skew meets 47 ps at TT and FF.
+- Scan chains ordered by placement, and the `test_mode` gate on each region chain's `scan_out`:
+  the four-state power run on F15's final netlist passes.
+- Hold is repaired at SS, TT and FF, and the stage keys follow content, not dates.
 - Tests: the parity run catches mutant 0 and the replacement test mutant 106 (28 of 30 and 19 of
   20 caught); the other survivors are argued in the specification's Verification section.
 - Hand-off: 17 views with their check, a UPF check against the final netlist, and the
@@ -51,41 +47,40 @@ Closed since that first pass:
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | SO5 |
-| hit latency, west to east | at most 7 cycles | 6 in both modes | SO5 |
-| bench runs | all pass | 15 of 15 items | SO5 |
-| coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | SO5 |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 19 of 20 | SO5 |
+| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | SO7 |
+| hit latency, west to east | at most 7 cycles | 6 in both modes | SO7 |
+| bench runs | all pass | 15 of 15 items | SO7 |
+| coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | SO7 |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 19 of 20 | SO7 |
 | protocol models | no error | pipeline model 7,847,018 states (M2), message model as in M1 | M1, M2 |
-| cells, final | about 50,000 | 57,117 and 8 macros (`make check-size`) | F13 |
-| utilization, final | 53 +- 2% | 53.20% (14,342.0 um2 of cells and macros) | F13 |
-| die area | 28,300 to 28,700 um2 | 28,481.7 um2 (236.52 x 120.42 um) | F13 |
-| global routing overflow | none | 0 (M2 45.9%, M3 46.2%) | F13 |
-| detailed routing | no violations | 0 after eight passes (17,822 after the first) | F13, SO5 |
-| setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -47.1 / -43.4 ps / met, 4 endpoints (`mem_rsp_id` into `u_sector_port`), no ECO | SO5 |
-| hold WNS by sign-off, every mode | 0 | SS -10.2 ps, TT -20.6 ps, FF -36.1 ps (212 endpoints), no ECO | SO5 |
-| slew at SS | 0.32 ns | 28 pins over, worst 0.367 ns at a repair clone's enable (no ECO) | SO5 |
-| clock port skew at SS / clock slew at TT | 47 ps / 60 ps | 107.8 ps (86 of 488 port registers over) / 173.9 ps (4 pins behind one gate) | SO5 |
-| static IR drop by sign-off | 2.4% at the workload's power | VSS 2.22%, VDD 1.12%, VDD_CC 0.50% (68.0 mW) | SO5 |
-| routing, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass; DRC finds nothing beyond the rules that stock blocks break, in 63 of 312 windows | SO5 |
-| SLVT share, final | at most 28% of cells | 9.6%, 5,480 of 57,117 (`make check-slvt`) | F13 |
-| netlist simulations on the final netlist | pass | scan flush, four-state reset and BIST on all eight macros pass; the power run fails on `scan_out[6]` only, unknown for 130 cycles after the clamps open (fixed in the stitch of `7f22135`, not in F13) | NS2 |
-| hand-off views and UPF | complete | 17 views, `make check-handoff` and `make check-upf` pass with their spoiled cases; drop maps from SO5's IR results | F13, SO5 |
+| cells, final | about 50,000 | 58,658 and 8 macros (`make check-size`) | F15 |
+| utilization, final | 53 +- 2% | 54.06% (14,573.6 um2 of cells and macros) | F15 |
+| die area | 28,300 to 28,700 um2 | 28,481.7 um2 (236.52 x 120.42 um) | F15 |
+| global routing overflow | none | 0 (M2 45.6%, M3 46.4%) | F15 |
+| detailed routing | no violations | 0 after ten passes (18,828 after the first) | F15, SO7 |
+| setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -10.1 / -10.1 ps / met, 3 endpoints (into an ownership macro's write enable), no ECO | SO7 |
+| hold WNS by sign-off, every mode | 0 | SS -90.1 ps, TT -62.4 ps, FF -53.7 ps, 10 to 13 endpoints, all behind `mem_rsp_id`, no ECO | SO7 |
+| slew at SS | 0.32 ns | 100 pins over, worst 0.552 ns at a copied clock gate's enable (no ECO) | SO7 |
+| clock port skew / clock slew at TT | 47 ps / 60 ps | SS 69.1 ps (2 of 485 port registers over), TT 47.1 ps, FF 38.8 ps / 48.7 ps | SO7 |
+| static IR drop by sign-off | 2.4% at the workload's power | VSS 2.19%, VDD 1.14%, VDD_CC 0.50% (67.8 mW) | SO7 |
+| supply connection, routing, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass | SO7 |
+| SLVT share, final | at most 28% of cells | 9.1%, 5,332 of 58,658 (`make check-slvt`) | F15 |
+| netlist simulations on the final netlist | pass | scan flush, four-state reset, four-state power sequence and BIST on all eight macros pass, with their spoiled cases | SO7 (layout checks of `make signoff`) |
+| hand-off views and UPF | complete | 17 views, `make check-handoff` and `make check-upf` pass with their spoiled cases; drop maps from SO7's IR results | F15, SO7 |
 
 What is open:
 
-- Slack, slew and clocks on F13 (SO5), which went to GDS without its ECO. Its own extraction read
-  setup -51.3 ps and hold -36.9 ps; the hold misses are clock skew, where a register on a branch
-  from the fence's east edge is clocked up to 207 ps after the group that launches into it
-  (F14's global routing), and too little setup slack is left to delay the data at all three
-  corners.
-- F14, the layout with the tree and scan fixes, needs its detailed routing and ECO again:
-  `make signoff FLOW_VARIANT=rel NUM_CORES=14` starts from its finished global routing (about
-  130 minutes to the routed database, then about 35 for GDS and the checks), and the router needs
-  the machine's memory to itself. Its tree meets the clock bars in the tree stage's estimate
-  (port registers within 46.5 ps, no clock pin over 60 ps), but its global routing left setup at
-  -104.7 ps on an ownership macro's chip enable and hold at -61.9 ps, so it may not sign off
-  without more work on the tree and the ECO.
+- Hold on the `mem_rsp_id` inputs (SO7). The input delays count from one reference register's
+  clock arrival, and under the constraints' 5% derate the launch takes that register's early
+  arrival and the capture the late one, with no common path to credit. The flow's repair saw
+  these endpoints and added no buffer (RSZ-0064). Delay cells at those D pins after the repair
+  are the next step.
+- Slew at the enables of copied clock gates: each copy shares the original's enable net, which
+  spans the copies' spread. Each copy needs its own enable buffer.
+- Port skew at SS on two or three large-page TLB registers (69.1 ps against 47 ps).
+- The ECO: OpenROAD's router takes up the whole die again even inside its own process, with new
+  violations (F15: 167 at 30% of its first pass), so an ECO costs a full route. Until that is
+  solved, each fix must be in place before detailed routing.
 - Mutants 16, 25 and 99 survive, with the argument for each in the specification's Verification
   section; the verdict key's reset (16) serves nothing and goes with the next change of the check
   stage.
