@@ -315,9 +315,8 @@ corners, and setup at SS is within 10.1 ps. What is left has three causes:
 a path of one buffer. A query of F15's ``5_1_grt.odb`` (placement parasitics, three corners) put
 the reference register at 725.9 ps for the launch of a hold check and 836.9 ps for setup. The
   flow's repair saw these endpoints (-76.1 ps at global routing, -84.1 ps before the ECO) and
-  stopped without a buffer (RSZ-0064). Delay cells placed by ``insert_buffer -load_pins`` at
-  these D pins after the repair are the next step, with the setup of ``outstanding`` checked at
-  SS, since those registers take the compare of the same inputs.
+  stopped without a buffer (RSZ-0064). Probe H1 below shows that a delay at the D pins mends
+  ``rsp_id`` but not ``outstanding``.
 - Slew on clock-gate enables. C3 copies a scattered gate, and all copies share the one enable
   net of the original, which now spans the copies' spread (``_83477_`` and five copies at
   0.552 ns). Global routing's repair met the flow's view of the limit on estimated wires. The
@@ -327,3 +326,57 @@ the reference register at 725.9 ps for the launch of a hold check and 836.9 ps f
 
 SO6 and SO7 ran beside their layout and netlist checks, which passed both times, and the
 hand-off views were built after SO7 (F15, ``76a4963``).
+
+H1, a hold probe on F15
+-----------------------
+
+H1 read F15's final database and SPEF in OpenROAD with the ``func_cc_on`` constraints, one
+corner a process as sign-off reads them (SS, then FF), listed the endpoints that miss hold, and
+put three BUFx2 in front of each of their D pins by ``insert_buffer -load_pins``
+(``scripts/hold_probe.tcl`` with ``TAG=SS`` or ``FF``, ``STAGES=3``, and ``ODB`` and ``SPEF``
+naming ``6_final.odb`` and ``6_final.spef``). Its figures before the insertion equal SO7's
+(setup -10.1 ps and hold -90.1 ps at SS, hold -53.7 ps at FF). The SPEF has no wire for the new
+nets, so the figures after the insertion are an estimate. Nothing was written back.
+
+.. list-table:: H1 at SS, slack in ps before and after three BUFx2 at each D pin
+   :header-rows: 1
+
+   * - endpoint
+     - hold before
+     - setup before
+     - hold after
+     - setup after
+   * - ``u_sector_port.rsp_id[3]``
+     - -90.1
+     - +342.4
+     - -19.8
+     - +272.5
+   * - ``u_sector_port.rsp_id[0]``
+     - -46.4
+     - +290.4
+     - +28.3
+     - +215.3
+   * - ``u_sector_port.outstanding[3]``
+     - -64.2
+     - +60.1
+     - +8.0
+     - -25.1
+   * - ``u_sector_port.outstanding[2]``
+     - -49.7
+     - +43.6
+     - +23.0
+     - -40.6
+   * - ``u_sector_port.outstanding[1]``
+     - -15.0
+     - +20.5
+     - +57.6
+     - -63.6
+
+At FF the same insertion took the worst hold from -53.7 to -20.7 ps (``outstanding[3]``), with
+setup there above +215 ps. The ``rsp_id`` registers have room for as many delay cells as hold
+needs. The ``outstanding`` registers do not: at SS the sum of their setup and hold slack is
+-4.1 ps for ``outstanding[3]`` and -6.1 ps for ``outstanding[2]``. A shift of their clock leaves
+that sum as it is, and a delay in front of the D pin makes it worse under the derate (-17.1 ps
+for ``outstanding[3]`` after the three buffers). Those two endpoints can
+be met only by a shorter long path (the compare of ``mem_rsp_id`` with the outstanding IDs) or a
+delay on the short branch alone, away from the compare.

@@ -73,8 +73,10 @@ What is open:
 - Hold on the `mem_rsp_id` inputs (SO7). The input delays count from one reference register's
   clock arrival, and under the constraints' 5% derate the launch takes that register's early
   arrival and the capture the late one, with no common path to credit. The flow's repair saw
-  these endpoints and added no buffer (RSZ-0064). Delay cells at those D pins after the repair
-  are the next step.
+  these endpoints and added no buffer (RSZ-0064). Probe H1 shows that delay cells at the D pins
+  mend the `rsp_id` registers, but two `outstanding` registers have less setup slack at SS than
+  their hold miss, so their compare path must get shorter or the delay must go on the short
+  branch alone.
 - Slew at the enables of copied clock gates: each copy shares the original's enable net, which
   spans the copies' spread. Each copy needs its own enable buffer.
 - Port skew at SS on two or three large-page TLB registers (69.1 ps against 47 ps).
