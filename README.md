@@ -29,7 +29,7 @@ checks passed and slack, clocks and electrical open. Each figure names its run, 
 (Runs, in `runs/`) gives each run's commit, and every check that is not met stands in
 `signoff/pending` with its figure.
 
-Closed since that first pass:
+Done since that first pass (the open items below say what is still missed):
 
 - The outline of the limits (core 232.20 x 116.10 um), with F15's routed database at 54.06% of
   the core.
@@ -121,5 +121,6 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `75af7ec`, `make test` (as CI runs it) passed in
-14 minutes, beside other runs.
+Build results go to `build/`. On a clean clone of `0e1c1fd`, `make test` (as CI runs it) passed in
+14 minutes (798 s), beside other runs. The commits after it change documents and add the probe
+script `scripts/hold_probe.tcl`, which `make test` does not run.
