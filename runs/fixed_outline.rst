@@ -234,8 +234,8 @@ The hold repair stops on the ``mem_rsp_id`` inputs, and its log gives no reason.
 not tested: the input buffer of ``mem_rsp_id[3]`` drives both ``rsp_id[3]`` and the compare that
 sets ``outstanding``, and in a query of F15's ``5_1_grt.odb`` (placement parasitics) the
 ``outstanding`` registers miss setup at SS (-13.8 ps) and hold at FF (-90.6 ps) at once, so a
-buffer on that net that also delays the compare breaks its setup. That window is set by the clock of those registers, on the
-branch that runs from the fence's east edge (see F14), which F15 keeps.
+buffer on that net that also delays the compare breaks its setup. Probe H1 (below) measured
+that window on the final layout.
 
 The router ended with no violations after ten passes (18,828, 2,178, 1,227, 37, 8, 6, 6, 1, 1,
 0) in 145 minutes on twelve threads, with a peak of 43.0 GB. The ECO's extraction then read, over
