@@ -121,6 +121,5 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `0e1c1fd`, `make test` (as CI runs it) passed in
-14 minutes (798 s), beside other runs. The commits after it change documents and add the probe
-script `scripts/hold_probe.tcl`, which `make test` does not run.
+Build results go to `build/`. On a clean clone of `73aff70`, `make test` (as CI runs it) passed in
+14 minutes (846 s). The commits after it change documents only.
