@@ -77,6 +77,14 @@ export OTC_FLOW_SDC = $(OTC_CONSTRAINTS_DIR)/pastoral_otc_flow.sdc
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export OTC_CTS_SETUP_MOVES = 400
+# Slew margin in percent of the repair after the tree (post_cts.tcl).
+export OTC_CTS_SLEW_MARGIN = 20
+# Hold delay after global routing's repair (pre_global_route.tcl): target above the hold
+# margin, setup slack that a pin keeps above the setup margin, passes and cell.
+export OTC_HOLD_DELAY_EXTRA = 8
+export OTC_HOLD_DELAY_SETUP_ROOM = 30
+export OTC_HOLD_DELAY_PASSES = 8
+export OTC_HOLD_DELAY_CELL = BUFx2_ASAP7_75t_R
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

@@ -81,6 +81,34 @@ set ::env(CONSTRAINTS_DIR) $::env(OTC_CONSTRAINTS_DIR)
 source $::env(OTC_FLOW_SDC)
 estimate_parasitics -placement
 
+# ENABLE AND SCAN NETS
+# The clock gates copied before the tree (pre_cts.tcl) share the enable net of the gate that
+# they copy, so that net now runs to every copy, after placement has repaired its slew. On F15
+# the enable of _83477_ ran from x = 5 to 210 um on one BUFx10: 473.7 ps on placement
+# parasitics at SS, 0.552 ns in sign-off (SO7), while global routing's estimate kept it under
+# the repair's view of the 320 ps limit. The nets are repaired here on placement parasitics,
+# which read these nets 15 to 20% short of extraction, hence the slew margin. The tree's
+# buffers and inverters stay as built. The gates stay free: a dont-touch gate bars a buffer in
+# front of its enable (RSZ-3006), and the repair leaves the drivers of clock nets alone.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setDoNotTouch true
+      lappend kept $inst
+      break
+    }
+  }
+}
+repair_design -slew_margin $::env(OTC_CTS_SLEW_MARGIN) -verbose
+foreach inst $kept {
+  $inst setDoNotTouch false
+}
+utl::info FLW 985 "Enable and data nets repaired with [llength $kept] tree cells kept."
+
 # TIMING REPAIR
 # Setup repair stops after a fixed number of moves, since the tree's skew leaves more than it
 # can mend here. Hold is repaired in full.

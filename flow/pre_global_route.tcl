@@ -8,6 +8,56 @@ proc ::repair_timing_helper { args } {
     lappend args -max_iterations $::env(OTC_CTS_SETUP_MOVES)
   }
   ::otc_stock_repair_timing_helper {*}$args
+  ::otc_hold_delay
+}
+
+# HOLD DELAY AT THE CAPTURE PIN
+# On F15 the stock hold repair stopped at u_sector_port.rsp_id[3] (-76.1 ps, RSZ-0064) without a
+# buffer. The mem_rsp_id buffer there also fed the outstanding-table compare, whose setup slack
+# at SS (43.6 to 60.1 ps in probe H1) lay under the delay that the miss needs. Each endpoint
+# that still misses hold after the stock repair, and has setup slack to spare, gets one BUFx2
+# in front of its own pin a pass until it meets the target, as probe H1 did on F15's final
+# database. The stock flow legalizes and routes the new cells after this. The new nets have no
+# global route until then, so the target keeps OTC_HOLD_DELAY_EXTRA ps above the repair margin.
+proc ::otc_hold_delay { } {
+  set target [expr {$::env(HOLD_SLACK_MARGIN) + $::env(OTC_HOLD_DELAY_EXTRA)}]
+  set setup_floor [expr {$::env(SETUP_SLACK_MARGIN) + $::env(OTC_HOLD_DELAY_SETUP_ROOM)}]
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[string first / [get_full_name $pin]] >= 0} {
+      lappend pins $pin
+    }
+  }
+  set inserted 0
+  set stopped {}
+  for {set pass 0} {$pass < $::env(OTC_HOLD_DELAY_PASSES)} {incr pass} {
+    set changed 0
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold >= $target} {
+        continue
+      }
+      if {$setup < $setup_floor} {
+        dict set stopped $name [format "hold %.1f setup %.1f" $hold $setup]
+        continue
+      }
+      insert_buffer -buffer_cell $::env(OTC_HOLD_DELAY_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name otc_hold_delay_$inserted -net_name otc_hold_delay_net_$inserted
+      incr inserted
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  dict for {name figures} $stopped {
+    utl::warn FLW 986 "Hold delay stopped at $name for setup: $figures ps."
+  }
+  utl::info FLW 987 [format "Hold delay: %d cells at %d capture pins that missed hold, in %d passes; worst hold %.1f ps, worst setup %.1f ps." \
+    $inserted [llength $pins] $pass [sta::worst_slack -min] [sta::worst_slack -max]]
 }
 
 # CLOCK TREE CELLS

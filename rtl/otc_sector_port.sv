@@ -107,11 +107,16 @@ module otc_sector_port
 
   assign response_accept = !quiet && |(response_bit & outstanding);
 
+  // A response clears its own table bit outside the quiet period. response_bit is one-hot, so
+  // a response whose bit is not outstanding clears a bit that is already low, and the clear
+  // needs no term from the table-wide accept. On F15 the accept's reduction put the
+  // mem_rsp_id compare 4 to 6 ps short of the setup plus hold window of these registers at SS
+  // (probe H1), so the clear takes the decode alone.
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= '0;
     end else begin
-      outstanding <= (outstanding & ~(response_accept ? response_bit : 8'd0)) | issue_bit;
+      outstanding <= (outstanding & ~(quiet ? 8'd0 : response_bit)) | issue_bit;
     end
   end
 
