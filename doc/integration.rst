@@ -412,7 +412,9 @@ Open items
   registers of the large-page TLB, and within 47 ps at TT and FF.
 - 100 pins exceed the 0.32 ns slew limit at SS in SO7, the worst of them the enables of copied
   clock gates. They lie inside the block and do not change its pins' timing.
-- The Liberty views are written from the mode's SDC, whose ``set_driving_cell`` covers the clock
-  ports too. OpenROAD's timing model writer counts that driving cell into every arc, so the
-  views' clock-to-output can read a few tens of ps longer than flat timing. This has not been
-  measured on this block. A top that times hold against the views must leave that margin.
+- The Liberty views are written one corner a session (``views.mk``), so that a second corner's
+  clock-to-output cannot enter the first corner's view, and from a copy of the ``func_cc_on``
+  constraints with every ``set_driving_cell`` taken out, since OpenROAD's timing model writer
+  counts the driving cell of the clock port into every arc. The views' arcs have not been
+  compared with flat timing of the block in a top, so a top that times hold against them has no
+  measured margin for the difference.
