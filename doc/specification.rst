@@ -822,7 +822,7 @@ parity count reads zero, or in the ``parity`` run the count that its faults must
    * - ``bist``
      - BIST from ``BIST_CTRL`` and from ``mbist_start`` with CC off and on, and the commands that wait for it
    * - ``backpressure``
-     - ``out_ready`` back-pressure and sector-port stalls
+     - ``out_ready`` back-pressure, sector-port stalls and the arbitration between both walkers
    * - ``parity``
      - words with bad parity planted in both caches, lookups that must miss them, the parity count after every request
 
@@ -878,6 +878,18 @@ A lookup counts all four words of its set, as the Memories section gives it. The
 reach a set in which a good and a faulty way match together, the bits
 of the count above bit 9, or its saturation, which needs 2^32 - 1 words and stays excluded from
 coverage.
+
+Sector-port arbitration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``backpressure`` run ends with both walkers waiting for the sector port, with CC on. Four
+page walks of fresh TDs and four ownership walks, of granules 4, 8, 12 and 16 of a large page
+that hits the TLB, queue while ``mem_req_ready`` is held low. Their first reads are held, so each
+walker has exactly four reads to issue. The port then takes one read in every 12 cycles, and
+while both walkers still have a read to issue, each grant must go to the walker (``mem_req_id[3]``)
+that did not take the one before. This catches mutant 20 of the current draw, which keeps the
+arbiter's record of the last grant at the page-table walker, so that the ownership walker wins
+every conflict and takes its four grants in a row.
 
 Mutants
 ~~~~~~~

@@ -282,6 +282,18 @@ module pastoral_otc_tb;
   int orphan_drops_late;
   int max_latency_seen;
 
+  // While port_held is set, mem_req_ready is low, except for one cycle in every port_pace
+  // cycles when port_pace is not zero.
+  bit port_held;
+  int port_pace;
+
+  // ARBITER CHECK
+  // Reads that the bench knows each walker (index mem_req_id[3]) still has to issue.
+  bit arbiter_armed;
+  int arbiter_left [2];
+  int arbiter_last;
+  int arbiter_grants;
+
   // POWER MANAGER
   typedef enum int {POWER_OFF, POWER_RISING, POWER_ON, POWER_FALLING} power_state_e;
   power_state_e power_state;
@@ -585,6 +597,26 @@ module pastoral_otc_tb;
     schedule[due] = response;
   endfunction
 
+  // While both walkers still have a read to issue, each grant goes to the walker that did not
+  // have the one before.
+  function automatic void note_grant(bit [3:0] id);
+    string names [2];
+    int walker;
+    if (!arbiter_armed)
+      return;
+    names = '{"page-table", "ownership"};
+    walker = int'(id[3]);
+    if (arbiter_left[walker] == 0)
+      report_error($sformatf("read ID %0d beyond the reads set up for the arbiter phase", id));
+    else if (arbiter_grants > 0 && arbiter_left[0] > 0 && arbiter_left[1] > 0 && walker == arbiter_last)
+      report_error($sformatf("%s walker granted twice in a row (ID %0d) while the %s walker waited for the sector port",
+                             names[walker], id, names[1 - walker]));
+    if (arbiter_left[walker] > 0)
+      arbiter_left[walker]--;
+    arbiter_last = walker;
+    arbiter_grants++;
+  endfunction
+
   function automatic void accept_read(bit [43:5] address, bit [3:0] id);
     response_t response;
     sector_t sector;
@@ -600,6 +632,7 @@ module pastoral_otc_tb;
       report_error($sformatf("read with ID %0d outside the walkers' ranges", id));
     if (outstanding[id])
       report_error($sformatf("read with ID %0d while that ID is outstanding", id));
+    note_grant(id);
     if (!legal_sectors.exists(sector) && verbose)
       foreach (pages[i]) begin
         walk_t path;
@@ -897,7 +930,10 @@ module pastoral_otc_tb;
       mem_rsp_data <= {8{$urandom}};
       mem_rsp_err <= 1'b0;
     end
-    if (mem_ready_stall_left > 0) begin
+    if (port_held) begin
+      mem_req_ready <= port_pace > 0 && cycle % port_pace == 0;
+    end
+    else if (mem_ready_stall_left > 0) begin
       mem_ready_stall_left--;
       mem_req_ready <= 1'b0;
     end
@@ -3159,6 +3195,67 @@ module pastoral_otc_tb;
   endtask
 
   // OUT_READY BACK-PRESSURE AND SECTOR-PORT STALLS
+  // Four page walks of fresh TDs and four ownership walks of one large page, which hits the TLB,
+  // wait behind a held sector port. Their first reads are held, so no walk moves on and each
+  // walker has exactly four reads to issue. The port then takes one read in every twelve cycles,
+  // so that each grant is chosen while both walkers' requests stand.
+  task automatic alternate_grants();
+    int large_index;
+    int walk_pages [4];
+    sector_t held [$];
+    longint deadline;
+    wait_idle(20000, "before the arbiter phase");
+    large_index = add_page(tds[0], 1'b1, 1'b1, 1'b1);
+    touch_alone(large_index, "large page of the arbiter phase");
+    for (int i = 0; i < 4; i++) begin
+      sector_t root;
+      sector_t owner;
+      walk_pages[i] = add_page(fresh_td(), 1'b0, 1'b1, 1'b1);
+      root = tables.path_entry(pages[walk_pages[i]].td, pages[walk_pages[i]].va, -1) >> 5;
+      owner = model.owner_of(pages[large_index].pa[43:16] + 28'(4 * (i + 1))).sector;
+      hold_sectors[root] = 1'b1;
+      hold_sectors[owner] = 1'b1;
+      held.push_back(root);
+      held.push_back(owner);
+    end
+
+    // both walkers queue behind the held port
+    port_held = 1'b1;
+    port_pace = 0;
+    wait_cycles(2);
+    arbiter_left = '{4, 4};
+    arbiter_grants = 0;
+    arbiter_armed = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      send_page(walk_pages[i], 0, 4'b0001);
+      send_page(large_index, 4 * (i + 1), 4'b0001);
+    end
+    deadline = cycle + 500;
+    while ((ingress_queue.size() > 0 || driving) && cycle < deadline)
+      @(posedge clk);
+    if (ingress_queue.size() > 0 || driving)
+      report_error("the requests of the arbiter phase were not accepted");
+    wait_cycles(80);
+
+    // eight grants, one every twelve cycles
+    port_pace = 12;
+    deadline = cycle + 400;
+    while (arbiter_grants < 8 && cycle < deadline)
+      @(posedge clk);
+    port_held = 1'b0;
+    port_pace = 0;
+    arbiter_armed = 1'b0;
+    if (arbiter_grants != 8 || arbiter_left[0] != 0 || arbiter_left[1] != 0)
+      report_error($sformatf("arbiter phase: %0d grants, %0d page-table and %0d ownership reads not issued",
+                             arbiter_grants, arbiter_left[0], arbiter_left[1]));
+
+    foreach (held[i])
+      hold_sectors.delete(held[i]);
+    foreach (held[i])
+      release_held(held[i], cycle + 2 + i);
+    wait_idle(5000, "walks of the arbiter phase");
+  endtask
+
   task automatic test_backpressure();
     int hot_last;
     int cold_first;
@@ -3203,6 +3300,10 @@ module pastoral_otc_tb;
     wait_idle(200000, "stream with short gaps");
     out_ready_percent = 100;
     mem_ready_percent = 95;
+
+    // both walkers waiting for the sector port
+    phase = 3;
+    alternate_grants();
     final_checks();
   endtask
 
@@ -3370,6 +3471,9 @@ module pastoral_otc_tb;
     latency_mode = 1;
     mem_ready_percent = 95;
     mem_ready_stall_left = 0;
+    port_held = 1'b0;
+    port_pace = 0;
+    arbiter_armed = 1'b0;
     last_mem_stalled = 1'b0;
     orphan_drops_early = 0;
     orphan_drops_late = 0;
