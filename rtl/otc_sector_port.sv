@@ -41,8 +41,8 @@ module otc_sector_port
 
   // QUIET PERIOD
   // A read issued before the reset may still be answered, with an ID that a new read would reuse.
-  // Nothing is therefore issued, and every response is dropped, until the responder's longest
-  // latency has passed.
+  // We therefore issue nothing and drop every response until the responder's longest latency
+  // has passed.
   logic [$clog2(QUIET_CYCLES)-1:0] quiet_count;
   logic quiet;
 
