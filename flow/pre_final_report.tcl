@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] region_hooks.tcl]
 
+# THRESHOLD-VOLTAGE ECO
+# The last setup, hold and slew misses are mended by flavor swaps, which keep every wire
+# (eco_vt.tcl). It runs while the tree, the gates and the clamps are still dont-touch.
+source [file join [file dirname [info script]] eco_vt.tcl]
+
 # SUPPLIES OF THE TREE
 # The tree's buffers are dont-touch from global routing on, and global_connect passes over
 # dont-touch instances. F15's first final database had 2,525 clock buffers with no supply net,

@@ -1,0 +1,213 @@
+# THRESHOLD-VOLTAGE ECO ON THE ROUTED LAYOUT
+# The last setup, hold and slew misses are mended here by changing cells between their RVT,
+# LVT and SLVT flavors. The three flavors of a cell share one outline and one pin layout, so
+# the routed wires stay as the router left them and no net is routed again; only the final
+# database, its netlist and the GDS change. A full ECO with new cells costs a route of the
+# whole die (ECO record), which this stage avoids.
+#
+# The stage runs at the start of the final report (pre_final_report.tcl), on the extracted
+# parasitics of every corner, and before the report releases the dont-touch flags: the clock
+# tree, the clock gates, the clamps and the macros stay as they are, and so does every cell
+# that drives a clock net.
+#
+# - Setup: each endpoint under OTC_VT_SETUP_MARGIN ps takes the cells of its worst path one
+#   step faster (RVT to LVT, LVT to SLVT).
+# - Slew: each driver of a pin over its slew limit at any corner takes the fastest flavor.
+# - Hold: each endpoint under OTC_VT_HOLD_MARGIN ps takes the cells of its worst hold path one
+#   step slower (SLVT to LVT, LVT to RVT) while their own setup slack stays OTC_VT_HOLD_SETUP_ROOM
+#   ps above the setup margin.
+# A change that takes the worst hold or setup slack of the block below where it stood, and
+# below its margin, is taken back at once.
+
+set block [ord::get_db_block]
+
+# SETTINGS
+# Margins in ps, the setup room that a cell keeps before it is slowed for hold, the passes,
+# and the mode's constraints. Each can be given in the environment instead.
+foreach {name value} [list OTC_VT_SETUP_MARGIN 10 OTC_VT_HOLD_MARGIN 10 OTC_VT_HOLD_SETUP_ROOM 30 \
+    OTC_VT_PASSES 3 OTC_VT_SDC [file join [file dirname [file normalize [info script]]] .. constraints pastoral_otc_func_cc_on.sdc]] {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+set ::otc_vt_setup_margin $::env(OTC_VT_SETUP_MARGIN)
+set ::otc_vt_hold_margin $::env(OTC_VT_HOLD_MARGIN)
+
+# EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::otc_vt_spef $::env(RESULTS_DIR)/6_eco_vt_before.spef
+write_spef $::otc_vt_spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::otc_vt_spef
+}
+
+# CONSTRAINTS OF THE MODE
+# The flow's constraints leave scan_en and test_mode free, which times paths that no mode has
+# (the region gate's test enable, -23.3 ps on F16), and their port delays count from the
+# reference register that the flow found after the tree. The stage reads the func_cc_on
+# constraints on the routed tree instead, as sign-off does, with every corner loaded at once.
+# The final report that follows times with these constraints too.
+set ::clock_tree_built 1
+read_sdc $::env(OTC_VT_SDC)
+set_propagated_clock [all_clocks]
+
+# CELLS THAT STAY
+set ::otc_vt_kept [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set keep [expr {[$inst isDoNotTouch] || [$master isBlock] || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName]]
+                  || [regexp {^(ICG|SDF|DFF|ASYNC|DLL|DHL|TIE|DECAP|FILL|TAP)} [$master getName]]}]
+  if {!$keep} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set keep 1
+        break
+      }
+    }
+  }
+  if {$keep} {
+    dict set ::otc_vt_kept [$inst getName] 1
+  }
+}
+
+proc otc_vt_flavor { inst } {
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor
+  return $flavor
+}
+
+# The same cell in another flavor, or "" where the library has none.
+proc otc_vt_master { inst flavor } {
+  set name [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "_ASAP7_75t_$flavor"]
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return $master
+}
+
+proc otc_vt_worst { } {
+  return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# Swaps an instance to a flavor, and takes the swap back if the block's worst setup or hold
+# slack falls below where it stood and below its margin. Returns 1 for a kept swap.
+proc otc_vt_try { inst flavor } {
+  if {[dict exists $::otc_vt_kept [$inst getName]] || [otc_vt_flavor $inst] eq $flavor} {
+    return 0
+  }
+  set master [otc_vt_master $inst $flavor]
+  if {$master eq ""} {
+    return 0
+  }
+  lassign [otc_vt_worst] setup_before hold_before
+  set old [$inst getMaster]
+  $inst swapMaster $master
+  lassign [otc_vt_worst] setup_after hold_after
+  if {($setup_after < $setup_before && $setup_after < $::otc_vt_setup_margin)
+      || ($hold_after < $hold_before && $hold_after < $::otc_vt_hold_margin)} {
+    $inst swapMaster $old
+    return 0
+  }
+  return 1
+}
+
+# The instances whose outputs lie on a path, from the launch to the endpoint.
+proc otc_vt_path_insts { path } {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc otc_vt_report { stage } {
+  lassign [otc_vt_worst] setup hold
+  utl::info FLW 990 [format "VT ECO %s: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses." \
+    $stage $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+otc_vt_report before
+set faster {R L L SL SL SL}
+set slower {SL L L R R R}
+set counts [dict create setup 0 slew 0 hold 0]
+
+for {set pass 0} {$pass < $::env(OTC_VT_PASSES)} {incr pass} {
+  set changed 0
+
+  # SETUP
+  # Each path is read out in full before the first swap, which leaves the found paths stale.
+  set insts {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $::otc_vt_setup_margin] {
+    lappend insts {*}[otc_vt_path_insts $path]
+  }
+  foreach inst [lsort -unique $insts] {
+    if {[otc_vt_try $inst [dict get $faster [otc_vt_flavor $inst]]]} {
+      dict incr counts setup
+      incr changed
+    }
+  }
+
+  # SLEW
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst ne "NULL" && [otc_vt_try $inst SL]} {
+      dict incr counts slew
+      incr changed
+    }
+  }
+
+  # HOLD
+  set insts {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $::otc_vt_hold_margin] {
+    lappend insts {*}[otc_vt_path_insts $path]
+  }
+  foreach inst [lsort -unique $insts] {
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set pin [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"]
+    if {[get_property $pin slack_max] < $::otc_vt_setup_margin + $::env(OTC_VT_HOLD_SETUP_ROOM)} {
+      continue
+    }
+    if {[otc_vt_try $inst [dict get $slower [otc_vt_flavor $inst]]]} {
+      dict incr counts hold
+      incr changed
+    }
+  }
+
+  if {$changed == 0} {
+    break
+  }
+}
+
+utl::info FLW 991 [format "VT ECO: %d swaps for setup, %d for slew and %d for hold in %d passes." \
+  [dict get $counts setup] [dict get $counts slew] [dict get $counts hold] [expr {$pass + 1}]]
+otc_vt_report after
