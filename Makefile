@@ -42,7 +42,7 @@ CTS_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/clock_ba
 ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_supply.tcl flow/pre_global_route.tcl \
   flow/pre_detail_route.tcl)
 ECO_INPUTS = $(wildcard flow/eco.tcl flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_fence.tcl flow/cc_supply.tcl)
-FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl flow/eco_vt.tcl)
+FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl flow/eco_vt.tcl flow/eco_vt_run.tcl flow/clock_balance.tcl)
 
 # The router stops after pass ROUTE_END_ITERATION when it is given (counted from 0). The ECO
 # (flow/eco.tcl) runs at the end of the route stage's session, and the database before it is

@@ -5,11 +5,16 @@
 # database, its netlist and the GDS change. A full ECO with new cells costs a route of the
 # whole die (ECO record), which this stage avoids.
 #
-# The stage runs at the start of the final report (pre_final_report.tcl), on the extracted
-# parasitics of every corner, and before the report releases the dont-touch flags: the clock
-# tree, the clock gates, the clamps and the macros stay as they are, and so does every cell
-# that drives a clock net.
+# The final report (pre_final_report.tcl) runs this file in a session of its own on the
+# filled database, and applies the swaps that it writes to OTC_VT_SWAPS. The extraction here
+# rewrites the order of the routed wires, and a DEF written after it gave the GDS 13 joined M2
+# paths that the layout no longer matched (F16 with the first form of this stage, sign-off's
+# gds/wires check), so the final database never sees it. The stage times the extracted
+# parasitics of every corner and leaves the clock tree, the clock gates, the clamps and the
+# macros as they are, and every cell that drives a clock net, with one exception below.
 #
+# - Port registers: the leaf buffer of a clk port register far from the registers' mean
+#   arrival takes another flavor (below).
 # - Setup: each endpoint under OTC_VT_SETUP_MARGIN ps takes the cells of its worst path one
 #   step faster (RVT to LVT, LVT to SLVT).
 # - Slew: each driver of a pin over its slew limit at any corner takes the fastest flavor.
@@ -25,7 +30,7 @@ set block [ord::get_db_block]
 # Margins in ps, the setup room that a cell keeps before it is slowed for hold, the passes,
 # and the mode's constraints. Each can be given in the environment instead.
 foreach {name value} [list OTC_VT_SETUP_MARGIN 10 OTC_VT_HOLD_MARGIN 10 OTC_VT_HOLD_SETUP_ROOM 30 \
-    OTC_VT_PASSES 3 OTC_VT_SDC [file join [file dirname [file normalize [info script]]] .. constraints pastoral_otc_func_cc_on.sdc]] {
+    OTC_VT_PASSES 3 OTC_VT_PORT_TOLERANCE 38 OTC_VT_SDC [file join [file dirname [file normalize [info script]]] .. constraints pastoral_otc_func_cc_on.sdc]] {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -54,7 +59,9 @@ set_propagated_clock [all_clocks]
 
 # CELLS THAT STAY
 set ::otc_vt_kept [dict create]
+set ::otc_vt_original [dict create]
 foreach inst [$block getInsts] {
+  dict set ::otc_vt_original [$inst getName] [[$inst getMaster] getName]
   set master [$inst getMaster]
   set keep [expr {[$inst isDoNotTouch] || [$master isBlock] || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName]]
                   || [regexp {^(ICG|SDF|DFF|ASYNC|DLL|DHL|TIE|DECAP|FILL|TAP)} [$master getName]]}]
@@ -92,8 +99,8 @@ proc otc_vt_worst { } {
 
 # Swaps an instance to a flavor, and takes the swap back if the block's worst setup or hold
 # slack falls below where it stood and below its margin. Returns 1 for a kept swap.
-proc otc_vt_try { inst flavor } {
-  if {[dict exists $::otc_vt_kept [$inst getName]] || [otc_vt_flavor $inst] eq $flavor} {
+proc otc_vt_try { inst flavor {clock_leaf 0} } {
+  if {(!$clock_leaf && [dict exists $::otc_vt_kept [$inst getName]]) || [otc_vt_flavor $inst] eq $flavor} {
     return 0
   }
   set master [otc_vt_master $inst $flavor]
@@ -102,14 +109,18 @@ proc otc_vt_try { inst flavor } {
   }
   lassign [otc_vt_worst] setup_before hold_before
   set old [$inst getMaster]
+  set barred [$inst isDoNotTouch]
+  $inst setDoNotTouch false
   $inst swapMaster $master
   lassign [otc_vt_worst] setup_after hold_after
+  set kept 1
   if {($setup_after < $setup_before && $setup_after < $::otc_vt_setup_margin)
       || ($hold_after < $hold_before && $hold_after < $::otc_vt_hold_margin)} {
     $inst swapMaster $old
-    return 0
+    set kept 0
   }
-  return 1
+  $inst setDoNotTouch $barred
+  return $kept
 }
 
 # The instances whose outputs lie on a path, from the launch to the endpoint.
@@ -141,6 +152,89 @@ proc otc_vt_report { stage } {
 }
 
 otc_vt_report before
+
+# PORT REGISTERS
+# Port delays count from the mean clock arrival of all registers, and each register at a port
+# must lie within 5% of the period of it. The tree stage draws the port registers to the mean
+# on placement parasitics (clock_balance.tcl); on F16's routed layout eight of them lay up to
+# 48.0 ps from it at SS, 0.85 ps beyond the bar. Here the leaf buffer of each port register
+# more than OTC_VT_PORT_TOLERANCE ps from the mean takes one flavor faster when the register
+# is late, or one slower when it is early, at most once, and only where no setup or hold slack
+# falls below its margin. Registers of pclk are left out.
+source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+proc otc_vt_port_registers { } {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set seen [dict create]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+      if {[regexp {^(in_|out_|mem_|scan_in|scan_out|mbist_done|mbist_fail)} [$bterm getName]] && [$bterm getIoType] eq $direction} {
+        lappend nets [$bterm getNet]
+      }
+    }
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^ICG} [$master getName]]} {
+          continue
+        }
+        if {[regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]]} {
+          dict set registers [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+set mean [otc_register_mean clk]
+set clk_nets [dict create]
+foreach net [otc_clock_nets [[$block findBTerm clk] getNet]] {
+  dict set clk_nets [$net getName] 1
+}
+set leaves [dict create]
+foreach inst [otc_vt_port_registers] {
+  set pin [$inst findITerm CLK]
+  if {![dict exists $clk_nets [[$pin getNet] getName]]} {
+    continue
+  }
+  set offset [expr {[otc_clock_arrival $pin] - $mean}]
+  if {abs($offset) <= $::env(OTC_VT_PORT_TOLERANCE)} {
+    continue
+  }
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  dict set leaves [[$driver getInst] getName] [expr {$offset > 0 ? "late" : "early"}]
+}
+set port_swaps 0
+dict for {name side} $leaves {
+  set inst [$block findInst $name]
+  set flavor [otc_vt_flavor $inst]
+  set to [dict get [expr {$side eq "late" ? {R L L SL SL SL} : {SL L L R R R}}] $flavor]
+  if {[otc_vt_try $inst $to 1]} {
+    incr port_swaps
+  }
+}
+utl::info FLW 992 [format "VT ECO: %d of %d port-register leaves more than %s ps from the mean of %.1f ps changed flavor." \
+  $port_swaps [dict size $leaves] $::env(OTC_VT_PORT_TOLERANCE) $mean]
 set faster {R L L SL SL SL}
 set slower {SL L L R R R}
 set counts [dict create setup 0 slew 0 hold 0]
@@ -211,3 +305,16 @@ for {set pass 0} {$pass < $::env(OTC_VT_PASSES)} {incr pass} {
 utl::info FLW 991 [format "VT ECO: %d swaps for setup, %d for slew and %d for hold in %d passes." \
   [dict get $counts setup] [dict get $counts slew] [dict get $counts hold] [expr {$pass + 1}]]
 otc_vt_report after
+
+# SWAP LIST
+set stream [open $::env(OTC_VT_SWAPS) w]
+set swaps 0
+dict for {name master} $::otc_vt_original {
+  set now [[[$block findInst $name] getMaster] getName]
+  if {$now ne $master} {
+    puts $stream [list $name $master $now]
+    incr swaps
+  }
+}
+close $stream
+utl::info FLW 993 "VT ECO: $swaps cells change flavor, listed in $::env(OTC_VT_SWAPS)."

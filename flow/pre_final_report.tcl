@@ -1,9 +1,36 @@
 source [file join [file dirname [info script]] region_hooks.tcl]
 
 # THRESHOLD-VOLTAGE ECO
-# The last setup, hold and slew misses are mended by flavor swaps, which keep every wire
-# (eco_vt.tcl). It runs while the tree, the gates and the clamps are still dont-touch.
-source [file join [file dirname [info script]] eco_vt.tcl]
+# The last setup, hold and slew misses are mended by flavor swaps, which keep every wire. The
+# swaps are found in a session of their own (eco_vt.tcl), since its extraction rewrites the
+# wires, and applied here: each listed cell must still have the master that the list starts
+# from.
+set ::env(OTC_VT_SWAPS) $::env(RESULTS_DIR)/6_eco_vt_swaps.txt
+file delete $::env(OTC_VT_SWAPS)
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}] \
+  -exit [file join [file dirname [file normalize [info script]]] eco_vt_run.tcl] \
+  >@ stdout 2>@ stderr
+set stream [open $::env(OTC_VT_SWAPS)]
+set swapped 0
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name from to
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+    utl::error FLW 994 "VT ECO: $name is not a $from in the final database."
+  }
+  set barred [$inst isDoNotTouch]
+  $inst setDoNotTouch false
+  if {![$inst swapMaster [[ord::get_db] findMaster $to]]} {
+    utl::error FLW 995 "VT ECO: $name did not take $to."
+  }
+  $inst setDoNotTouch $barred
+  incr swapped
+}
+close $stream
+utl::info FLW 996 "VT ECO: $swapped cells changed flavor in the final database."
 
 # SUPPLIES OF THE TREE
 # The tree's buffers are dont-touch from global routing on, and global_connect passes over
