@@ -44,12 +44,14 @@ ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_sup
 ECO_INPUTS = $(wildcard flow/eco.tcl flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_fence.tcl flow/cc_supply.tcl)
 FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl flow/eco_vt.tcl flow/eco_vt_run.tcl flow/clock_balance.tcl)
 
-# The router stops after pass ROUTE_END_ITERATION when it is given (counted from 0). The ECO
-# (flow/eco.tcl) runs at the end of the route stage's session, and the database before it is
-# kept as 5_2_route_drt.odb. ECO=0 leaves it out. These are set ahead of the keys, which take
-# their values when they are defined.
+# The router stops after pass ROUTE_END_ITERATION when it is given (counted from 0). ECO=1 runs
+# the ECO with new cells (flow/eco.tcl) at the end of the route stage's session, and keeps the
+# database before it as 5_2_route_drt.odb. Its router takes up the whole die again (F15: 167
+# violations at 30% of its first pass), so it is off by default, and the threshold-voltage ECO
+# of the final stage (flow/eco_vt.tcl) is the one that reaches the layout (F16v, SO10). These
+# are set ahead of the keys, which take their values when they are defined.
 ROUTE_END_ITERATION ?=
-ECO ?= 1
+ECO ?= 0
 ECO_ROUTE_END_ITERATION ?=
 
 KEY_synth := $(call digest,$(SYNTH_INPUTS)) $(MQ_DEPTH)

@@ -46,7 +46,7 @@ First review
      - high
      - 256 clear slots write every TLB way invalid after ``rst_n`` with ``in_ready`` low.
      - bench ``test=resets`` and ``test=reset_sweep``; four-state reset simulation ``make x-reset``, passed on P7's placed
-       netlist and on the final netlists of F3R, F13 (NS2) and F15 (layout checks of SO7)
+       netlist and on the final netlists of F3R, F13 (NS2), F15 (layout checks of SO7) and F16v (layout checks of SO10)
    * - R5
      - Ten misses to a new page share one page walk, and then each starts its own ownership
        walk. Ten reads and ten installs of one granule fill the set with copies.
@@ -84,7 +84,8 @@ First review
      - The project's own macro model has a plain write and an X read while disabled, and is
        named as the macro's model in every simulation.
      - bench ``test=bist``; BIST netlist simulation ``make bist-netlist``, passed on
-       all eight macros of F13's (NS2) and F15's final netlists (layout checks of SO7)
+       all eight macros of F13's (NS2), F15's (layout checks of SO7) and F16v's final netlists
+       (layout checks of SO10)
    * - R10
      - The sequencer's registers sit on a scan chain, so ``pwr_cc_req``, the clamp enable and
        the region reset toggle during shift.
@@ -92,7 +93,8 @@ First review
      - Those three registers are left out of the chains and hold while ``test_mode`` is high.
      - floorplan and scan check (sequencer registers out of every chain); bench ``test=power``
        (the request holds through a core reset in test mode); scan flush simulation ``make scan-flush``,
-       passed on F13's (NS2) and F15's final netlists (layout checks of SO7)
+       passed on F13's (NS2), F15's (layout checks of SO7) and F16v's final netlists (layout checks
+       of SO10)
    * - R11
      - Allocation at stage 4 followed the ownership compare, a clamp and a trip out of the
        fence in one cycle, about 925 ps against 915 ps.
@@ -101,14 +103,14 @@ First review
        Latency stays at 6 cycles.
      - placed timing at SS (runs P1, P2, P6 and D1), with the stage-2 and stage-4 paths reported
        by name; on D1 they have +32.0, +177.5 and +293.8 ps (through the clamps); sign-off
-       slack on F13 (SO5) and F15 (SO7), where no stage-2 or stage-4 path is among the misses
+       slack on F13 (SO5), F15 (SO7) and F16v (SO10, where setup is met in every mode and corner)
    * - R12
      - Four ownership macros at 3.5 mW and the region's logic on two VDD_CC bumps drop 2.3 to
        4.7%, against 2.4% at the workload's power.
      - high
      - The region covers a 2 x 2 block of bump sites, all VDD_CC. VDD and VSS sites follow the
        first IR estimate.
-     - IR estimate at placement; signoff ``ir`` (SO3: VDD 1.13%, VDD_CC 0.50%, VSS 2.32%; SO7 on F15: 1.14%, 0.50%, 2.19%)
+     - IR estimate at placement; signoff ``ir`` (SO3: VDD 1.13%, VDD_CC 0.50%, VSS 2.32%; SO7 on F15: 1.14%, 0.50%, 2.19%; SO10 on F16v: 1.13%, 0.50%, 2.18%)
    * - R13
      - Two stacked ownership macros (84 um) do not fit an 85 um region with its channels.
      - high

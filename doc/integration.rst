@@ -382,11 +382,11 @@ the three files carry the same parasitics and differ only in their date. The dro
 from the pin voltages of sign-off's ir check where its run holds them, and otherwise from the
 placement estimate, and ``drop.txt`` names which.
 
-We last built and checked the views on F15's layout (flow of ``62a3fbd``, final stage and
-views of ``76a4963``, SO7) at the fixed outline. Every view passed its check there, the drop maps
-were drawn from SO7's pin voltages, and the UPF check passed with 110 clamp gates. F15 is not
-signed off (see Open items), so these views are those of the best routed layout, not of a
-closed one.
+We last built and checked the views on F16v's layout (flow and RTL of ``0c5cfc7``, final
+stage and views of ``6df1c09``, SO10) at the fixed outline. Every view passed its check there,
+the drop maps were drawn from SO10's pin voltages, and the UPF check passed with 110 clamp
+gates. F16v is not signed off (see Open items), so these views are those of the best routed
+layout, not of a closed one.
 
 Estimates
 ---------
@@ -403,15 +403,14 @@ macro's delays, and are estimates:
 Open items
 ----------
 
-- The block is not signed off. In SO7, on F15's layout without its ECO, hold misses by up to
-  90.1 ps at SS, 62.4 ps at TT and 53.7 ps at FF on 10 to 13 endpoints, all behind the
-  ``mem_rsp_id`` inputs into the sector port's ``rsp_id`` and ``outstanding`` registers, and
-  setup misses by 10.1 ps at SS on three endpoints inside the block. Until this is closed, the
-  responder must hold ``mem_rsp_id`` for that much after the clock edge at the block's pins.
-- In SO7 the ``clk`` port registers' skew is 69.1 ps at SS against 47 ps on two or three
-  registers of the large-page TLB, and within 47 ps at TT and FF.
-- 100 pins exceed the 0.32 ns slew limit at SS in SO7, the worst of them the enables of copied
-  clock gates. They lie inside the block and do not change its pins' timing.
+- The block is not signed off. In SO10, on F16v's layout, setup is met in every mode and
+  corner, and hold misses by up to 3.9 ps at SS, 4.6 ps at TT and 6.7 ps at FF on one or two
+  endpoints: ``scan_in[0]`` into the first register of its chain. Until this is closed, the
+  tester must hold ``scan_in[0]`` for that much after the clock edge at the block's pin. The
+  ``clk`` port registers lie within 39.1 ps of their mean at SS (47.15 ps allowed).
+- 61 pins exceed the 0.32 ns slew limit at SS in SO10 (53 at TT, 84 at FF), the worst of them
+  the scan enables of copied clock gates. They lie inside the block and do not change its
+  pins' timing.
 - The Liberty views are written one corner a session (``views.mk``), so that a second corner's
   clock-to-output cannot enter the first corner's view, and from a copy of the ``func_cc_on``
   constraints with every ``set_driving_cell`` taken out, since OpenROAD's timing model writer

@@ -56,7 +56,7 @@ From ``d4aaace`` the ECO runs at the end of the route stage, as that stage's pos
   session;
 - the result is extracted again and reported, and the stage writes ``5_2_route.odb``.
 
-``make`` runs it by default (``ECO=1``), and ``make signoff`` with it. The route stage's key
+``make`` ran it by default (``ECO=1``) until ``6df1c09``, and ``make signoff`` with it. The route stage's key
 covers ``flow/eco.tcl``, so a change to the ECO routes the block again. That costs a full
 route, which is the price of the router's session.
 
@@ -71,3 +71,10 @@ process does not make it incremental either: the ECO costs a full route with its
 passes, about as long as the route itself. F15's ECO was stopped there, and F15 went to GDS
 from ``5_2_route_drt.odb``. Until the router can be limited to the changed nets (for instance
 with guides kept only for them), each fix has to be in the layout before detailed routing.
+
+After ``6df1c09``, ``ECO`` is 0 by default, so ``make`` and ``make
+signoff`` leave this stage out. The ECO that reaches the layout is the threshold-voltage ECO at
+the start of the final report (``flow/eco_vt.tcl``): flavor swaps keep every wire, so no net is
+routed again. It mended SO8's setup and port skew on F16 (SO10, in the record of the fixed
+outline). A miss that needs a new cell (the hold of one chain head, and slew on long nets)
+still needs a route.

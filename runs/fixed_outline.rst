@@ -380,3 +380,220 @@ that sum as it is, and a delay in front of the D pin makes it worse under the de
 for ``outstanding[3]`` after the three buffers). Those two endpoints can
 be met only by a shorter long path (the compare of ``mem_rsp_id`` with the outstanding IDs) or a
 delay on the short branch alone, away from the compare.
+
+F16, the outstanding-table clear and the repairs before routing
+---------------------------------------------------------------
+
+F16 is ``make signoff FLOW_VARIANT=rel ECO=0 NUM_CORES=12`` at ``0c5cfc7`` in a clean checkout,
+from synthesis on, since the RTL changed. Its three changes follow H1 and SO7:
+
+- RTL. ``response_bit`` is one-hot, so a response clears its own table bit without the
+  table-wide accept: ``outstanding <= (outstanding & ~(quiet ? 0 : response_bit)) | issue_bit``.
+  A response whose bit is not outstanding clears a bit that is already low, so the table's
+  next state is the same in every cycle. The accept's OR-reduction had put the compare of
+  ``mem_rsp_id`` 4 to 6 ps short of the setup-plus-hold window of ``outstanding[3]`` and
+  ``[2]`` (H1). The bench, coverage and mutants passed on it (``signoff run --only
+  lock,design,bench,coverage,mutants``), and sign-off's equivalence compares the new RTL with
+  the new netlist.
+- Tree stage. The copied clock gates share the enable net of the gate that they copy, which
+  then ran across the die after placement had repaired it (SO7: 0.552 ns at ``_83477_``). After
+  the tree, ``repair_design`` runs again on placement parasitics with a 20% slew margin, with
+  the tree's buffers and inverters dont-touch and the gates free. A dont-touch gate bars a
+  buffer in front of its enable: a trial on F15's ``4_cts.odb`` stopped with RSZ-3006. The same
+  trial with the gates free took ``_83477_``'s enable from 473.7 to 204.3 ps.
+- Global routing. Each endpoint that still misses hold after the stock repair, with setup to
+  spare, gets a BUFx2 at its own pin a pass (the stock repair had stopped at
+  ``rsp_id[3]``). A trial on F15's ``5_1_grt.odb`` without the stock repair ran clean.
+
+What the log shows, stage by stage:
+
+.. list-table:: F16 against F15, as the flow reports it
+   :header-rows: 1
+
+   * - 
+     - F15
+     - F16
+   * - repair after the tree
+     - none
+     - 97 slew misses, 221 buffers in 86 nets, +0.3% area
+   * - setup after global routing's repair
+     - -9.5 ps (3 endpoints)
+     - -18.8 ps (3 endpoints, all ``u_cc_clock_gate.u_icg/SE``, which every mode holds constant)
+   * - hold at global routing, before and after its repair
+     - 688 endpoints, -93.7 ps; -76.1 ps at ``rsp_id[3]``, 473 buffers
+     - 769 endpoints, -0.9 ps; +10.4 ps, 705 buffers
+   * - hold delay at capture pins
+     - 
+     - no endpoint left to take one
+   * - global routing
+     - overflow 0
+     - overflow 0, M2 45.6%, M3 46.1%, 573,581 um
+   * - detailed routing, twelve threads
+     - 0 after ten passes, 145 min, 43.0 GB
+     - 0 after seven passes (18,352, 2,052, 1,084, 42, 11, 11, 0), 112 min, 43.8 GB
+
+With the accept out of the clear, the stock hold repair mended the ``mem_rsp_id`` endpoints by
+itself. The whole run took 171 minutes, from synthesis to the hand-off views.
+
+The tree stage's setup repair swapped the top of the clock tree to SLVT (``clkbuf_port_clk``,
+``clkbuf_0_clk`` and the first levels below them), which every register shares. The clock
+latency at SS went from 698.6 ps (SO7) to 548.7 ps (SO8), the spread of the registers'
+arrivals from 193.2 to 126.5 ps, and the port skew from 69.1 to 48.0 ps. From global routing
+on, the tree is dont-touch as before (``62a3fbd``), so nothing moves it after this stage. A
+shorter tree also takes less from the port paths, whose launch and capture share no clock path
+to credit under the 5% derate.
+
+SO8, sign-off on F16
+--------------------
+
+SO8 is the sign-off of ``make signoff`` in that run, at ``3bf2311`` (F16's flow and RTL, with
+the bench that catches mutant 20). It ended in SIGNOFF OPEN with 25 checks passed, and slack,
+clocks and electrical open:
+
+.. list-table:: SO8 against SO7
+   :header-rows: 1
+
+   * - 
+     - SO7 on F15
+     - SO8 on F16
+   * - setup at SS
+     - -10.1 ps, 3 endpoints
+     - -15.9 ps, 20 endpoints, -60.7 ps in all (``u_own_cache.next_set[0]`` into
+       ``plru_early_q[2]``, the ``walk_table`` inputs of the page walker)
+   * - hold, SS / TT / FF
+     - -90.1 / -62.4 / -53.7 ps, 10 to 13 endpoints behind ``mem_rsp_id``
+     - -3.5 / -6.0 / -6.2 ps (worst over the modes), 1 or 2 endpoints: ``scan_in[0]`` into the
+       scan input of ``u_large_tlb.base_q[19][5]``
+   * - port skew at SS
+     - 69.1 ps, 2 of 485
+     - 48.0 ps, 8 of 485 over 47.15 ps (worst ``u_egress.head_q[34]``)
+   * - slew, pins over 0.32 ns at SS / TT / FF
+     - 100 / 25 / 33, worst 0.552 ns
+     - 80 / 64 / 87, worst 0.384 ns at SS (scan enables of copied gates) and 0.375 ns at FF
+   * - clock-pin slew
+     - 48.7 ps
+     - 32.6 ps
+   * - IR drop, VSS / VDD / VDD_CC
+     - 2.19 / 1.14 / 0.50%, 67.8 mW
+     - 2.18 / 1.13 / 0.50%, 67.4 mW
+   * - cells, utilization (``make check-utilization``), SLVT
+     - 58,658, 54.06%, 9.1%
+     - 57,720, 53.73%, 8.6%
+   * - wire
+     - 473 mm
+     - 462 mm
+
+The scan input of ``base_q[19][5]`` is the head of a chain: ``scan_in[0]`` reaches it through
+three hold buffers (BUFx2, RVT), and its register is clocked 44.7 ps after the reference
+register at FF. Its setup slack is 330 ps, so more delay would mend it, but no slower flavor
+of those buffers exists. The layout checks (SLVT share, utilization, size, scan flush through
+all eight chains, four-state reset, the four-state power sequence and BIST on all eight
+macros, with their spoiled cases) and the hand-off views with their check and the UPF check
+passed after SO8.
+
+SO9, the first form of the threshold-voltage ECO
+------------------------------------------------
+
+The last misses of SO8 are small, and an ECO with new cells costs a route of the whole die
+(ECO record). ASAP7's RVT, LVT and SLVT flavors of a cell share one outline and one pin layout,
+so a flavor swap keeps every wire. From ``e65c4ff`` the final report starts with such an ECO
+(``flow/eco_vt.tcl``): it extracts the filled database, reads the ``func_cc_on`` constraints on
+every corner, and swaps cells one flavor faster on paths under 10 ps of setup, drivers of slew
+misses to SLVT, and cells one flavor slower on hold paths with setup to spare. A swap that
+worsens the block's worst slack below its margin is taken back.
+
+On F16's filled database the flow's own constraints gave -23.3 ps at the region gate's test
+enable, a path that every mode holds constant, and port budgets from the reference register
+that the flow found after the tree; the mode's constraints gave SO8's figures (-15.9 ps setup,
+-5.9 ps hold at FF), so the stage reads those. Its log::
+
+  [INFO FLW-0990] VT ECO before: worst setup -15.9 ps, worst hold -5.9 ps, 104 slew and 0 capacitance misses.
+  [INFO FLW-0991] VT ECO: 52 swaps for setup, 6 for slew and 35 for hold in 3 passes.
+  [INFO FLW-0990] VT ECO after: worst setup 13.1 ps, worst hold -5.9 ps, 88 slew and 0 capacitance misses.
+
+SO9 is ``make signoff FLOW_VARIANT=rel ECO=0`` at ``e65c4ff`` on F16 with that final stage.
+Setup passed in every mode and corner, and slew misses fell to 61, 53 and 84 pins at SS, TT and
+FF (worst 0.366 ns at SS). Hold stayed at SO8's figures. But ``lvs`` failed: 13 wires, vias or
+pins of the database on M2 were missing from the GDS. KLayout's merge had warned 13 times
+that it joined an M2 path with short-edged end segments. The stage's extraction rewrites the
+order of the routed wires in the database, and the final report wrote its DEF after it, where
+F16's own final report writes the DEF before its extraction. SO9 was stopped there. From
+``6df1c09`` the swaps are found in a session of their own (``flow/eco_vt_run.tcl``) and the
+final report applies them by name, so the final database never sees that extraction.
+
+The hold miss cannot be mended by a flavor: the three hold buffers between ``scan_in[0]`` and
+``base_q[19][5]`` are already RVT, the slowest.
+
+SO10, F16 with the threshold-voltage ECO
+----------------------------------------
+
+From ``6df1c09`` the ECO also moves clk port registers towards the registers' mean clock
+arrival: the leaf buffer of each port register more than 38 ps from the mean (in the flow's
+measure, the latest arrival over the loaded corners) takes one flavor faster when the register
+is late and one slower when it is early, under the same take-back rule. The swaps are found in
+``flow/eco_vt_run.tcl``, a session of its own on the filled database, and the final report
+applies them by name; its log::
+
+  [INFO FLW-0990] VT ECO before: worst setup -15.9 ps, worst hold -5.9 ps, 104 slew and 0 capacitance misses.
+  [INFO FLW-0992] VT ECO: 13 of 13 port-register leaves more than 38 ps from the mean of 585.6 ps changed flavor.
+  [INFO FLW-0991] VT ECO: 52 swaps for setup, 6 for slew and 35 for hold in 3 passes.
+  [INFO FLW-0990] VT ECO after: worst setup 13.1 ps, worst hold -5.9 ps, 88 slew and 0 capacitance misses.
+  [INFO FLW-0993] VT ECO: 90 cells change flavor, listed in .../6_eco_vt_swaps.txt.
+  [INFO FLW-0996] VT ECO: 90 cells changed flavor in the final database.
+
+Of the 90 cells, 40 went from RVT to LVT, 24 from LVT to SLVT, 15 from LVT to RVT, 9 from
+SLVT to LVT and 2 from SLVT to RVT; 13 are clock leaf buffers. KLayout's merge joined no path
+this time. The stage adds about four minutes to the final report. Call this layout F16v.
+
+SO10 is ``make signoff FLOW_VARIANT=rel ECO=0`` at ``6df1c09`` on F16v: only the final stage
+ran again. Its last line was SIGNOFF FAIL with 25 checks passed, because ``clocks`` had
+nothing left to fail under its pending row, which sign-off then fails as stale (``fail
+pending/*: nothing fails under the pending row pastoral_otc:clocks:*: remove the row``). The
+row is gone from ``signoff/pending``, so slack and electrical are the open checks.
+
+.. list-table:: SO10 against SO8
+   :header-rows: 1
+
+   * - 
+     - SO8 on F16
+     - SO10 on F16v
+   * - setup at SS
+     - -15.9 ps, 20 endpoints
+     - +13.1 ps, met in every mode and corner
+   * - hold, SS / TT / FF (worst over the modes)
+     - -3.5 / -6.0 / -6.2 ps
+     - -3.9 / -4.6 / -6.7 ps, 1 or 2 endpoints, ``scan_in[0]`` into ``base_q[19][5]``
+   * - port skew, SS / TT / FF
+     - 48.0 ps (8 of 485 over 47.15 ps) / met / met
+     - 39.1 / 36.0 / 33.5 ps, met
+   * - slew, pins over at SS / TT / FF
+     - 80 / 64 / 87
+     - 61 / 53 / 84, worst 0.366 ns (SS), 0.353 ns (TT), 0.373 ns (FF)
+   * - clock-pin slew
+     - 32.6 ps
+     - 32.6 ps
+   * - IR drop, VSS / VDD / VDD_CC
+     - 2.18 / 1.13 / 0.50%, 67.4 mW
+     - 2.18 / 1.13 / 0.50%, 67.4 mW
+   * - SLVT share (``make check-slvt``)
+     - 8.59%
+     - 8.61%
+   * - LVS, DRC, grid, routing, equivalence, gate-level bench
+     - pass
+     - pass
+
+The layout checks of the same run pass on F16v's final netlist: SLVT share and utilization
+(53.73%), size, scan flush through all eight chains, the four-state reset, BIST on all eight
+macros, and the four-state power sequence, whose phases keep 6 cycles of hit latency and
+1000 hits per 1000 cycles with no unknown register or port, each with its spoiled case.
+
+What is open after SO10:
+
+- Hold on ``scan_in[0]`` into the chain head ``base_q[19][5]`` (-6.7 ps at FF). Its three hold
+  buffers are RVT already. A trial on F16's filled database that also took the capture leaf
+  of a hold miss one flavor faster left it at -5.9 ps in the ECO's own measure, and was not
+  committed. A delay cell at its scan input before detailed routing would mend it (330 ps of
+  setup slack); that needs a new route.
+- Slew on long nets of many loads, mostly the scan and clock enables of copied gates. The
+  ECO's swaps of drivers to SLVT left them over; a stronger driver or a buffer needs a new
+  route.

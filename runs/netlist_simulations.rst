@@ -392,3 +392,12 @@ its message. In the power run 7,647 region outputs were forced unknown while VDD
 and no cycle had an unknown from the region in any of the 9,728 always-on registers or at any
 port. The on and off-again phases answered with a hit latency of 6 cycles and 1000 results in
 1000 cycles.
+
+NS5 is the set of netlist runs that ``make signoff FLOW_VARIANT=rel ECO=0`` at ``6df1c09`` made
+beside SO10, on F16v's final netlist (the RTL of ``0c5cfc7``, with the threshold-voltage ECO's
+90 swaps). Scan flush, four-state reset, BIST on all eight macros and the power sequence pass,
+and each spoiled case fails with its message. In the power run 7,662 region outputs were forced
+unknown while VDD_CC was off, and no cycle had an unknown from the region in any of the 9,728
+always-on registers or at any port. The off, on and off-again phases answered with a hit
+latency of 6 cycles and 1000 results in 1000 cycles (1,204, 1,204 and 1,208 hits). The same
+runs beside SO8 on F16's final netlist passed too.

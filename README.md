@@ -9,80 +9,86 @@ or with a fault. Misses wait in a 12-entry miss queue served by a page-table wal
 ownership walker over one 256-bit sector read port. The ownership side runs on the switched
 supply VDD_CC in its own fenced region. The block is one flat ASAP7 level at 1.06 GHz (SS).
 
-![Routed layout](runs/routed_f15.png)
+![Routed layout](runs/routed_f16.png)
 
-The picture is the routing view of run F15's final report (flow of `62a3fbd` with the final stage
-of `76a4963`, RTL of `c31f025`) at the fixed outline (die 236.52 x 120.42 um). The four
-ownership macros stand in one row inside PD_CC, east of centre, and the four page-TLB macros in
-two facing columns in the west half.
+The picture is the routing view of run F16v's final report (flow and RTL of `0c5cfc7`, final
+stage of `6df1c09`) at the fixed outline (die 236.52 x 120.42 um), scaled to 921 pixels wide
+(`convert -resize 921x` of the final report's `final_routing` picture). The four ownership
+macros stand in one row inside PD_CC, east of centre, and the four page-TLB macros in two
+facing columns in the west half.
 
 ## Status
 
 The block is **not signed off**, and release 1.0 is not made. Closed earlier: the trial netlist
 and its placement, and the first full pass to GDS with a whole sign-off run in every mode. The
-RTL is **frozen at `c31f025`**, the RTL of every run from P7 on.
+RTL froze at `c31f025` and changed once after that, at `0c5cfc7`: the sector port clears an
+outstanding-table bit from its own response decode, which has the same next state in every
+cycle and took the `mem_rsp_id` compare off the hold-critical registers (probe H1). Runs F16
+on use it.
 
-Figures below come from run SO7, `make signoff FLOW_VARIANT=rel` at commit `76a4963` on F15's
-layout, unless the row names another run. F15 routed clean, but it went to GDS without its ECO,
-whose router took up the whole die again and was stopped. SO7 ended in SIGNOFF OPEN with 25
-checks passed and slack, clocks and electrical open. Each figure names its run, the run table
-(Runs, in `runs/`) gives each run's commit, and every check that is not met stands in
-`signoff/pending` with its figure.
+Figures below come from run SO10, `make signoff FLOW_VARIANT=rel ECO=0` at commit `6df1c09` on
+layout F16v (F16 routed clean from `0c5cfc7`, and the threshold-voltage ECO of the final stage),
+unless the row names another run. SO10's last line was SIGNOFF FAIL with 25 checks passed:
+slack and electrical are open, and `clocks` passed every item but failed its pending row, which
+had become stale; the row is gone since. Each figure names its run, the run table (Runs, in
+`runs/`) gives each run's commit, and every check that is not met stands in `signoff/pending`
+with its figure.
 
 Done since that first pass (the open items below say what is still missed):
 
-- The outline of the limits (core 232.20 x 116.10 um), with F15's routed database at 54.06% of
+- The outline of the limits (core 232.20 x 116.10 um), with F16v's final database at 53.73% of
   the core.
 - The clock tree: gates move to their registers, scattered gates are copied, SRAM clock pins get
-  their own buffers, and the tree's buffers are kept out of timing repair from global routing on
-  (F14's repair had swapped eleven of them to SLVT and skewed PD_CC's clock by 187 ps at SS).
-  In SO7 clock-pin slew meets 60 ps at TT (48.7 ps) and port skew meets 47 ps at TT and FF.
-- Scan chains ordered by placement, and the `test_mode` gate on each region chain's `scan_out`:
-  the four-state power run on F15's final netlist passes.
+  their own buffers, and the tree's buffers are kept out of timing repair from global routing on.
+  In SO10 clock-pin slew is 32.6 ps and port skew 39.1 ps at SS, within 60 and 47.15 ps.
+- Hold on the `mem_rsp_id` inputs (SO7: -90.1 ps): mended by the RTL change above, with the
+  flow's hold repair then reaching +10.4 ps at global routing (F16).
+- Setup (SO8: -15.9 ps) and port skew (SO8: 48.0 ps): mended by the threshold-voltage ECO of the
+  final stage (`flow/eco_vt.tcl`), which swaps cells between RVT, LVT and SLVT. The flavors share
+  one outline and pin layout, so no wire changes and no route is needed.
+- Scan chains ordered by placement, and the `test_mode` gate on each region chain's `scan_out`.
 - Hold is repaired at SS, TT and FF, and the stage keys follow content, not dates.
-- Tests: the parity run catches mutant 0 and the replacement test mutant 106 (28 of 30 and 19 of
-  20 caught); the other survivors are argued in the specification's Verification section.
+- Tests: the parity run catches mutant 0, the replacement test mutant 106 and the arbitration
+  phase of the `backpressure` run mutant 20 (28 of 30 and 19 of 20 caught); the other survivors
+  are argued in the specification's Verification section.
 - Hand-off: 17 views with their check, a UPF check against the final netlist, and the
   integration notes.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | SO7 |
-| hit latency, west to east | at most 7 cycles | 6 in both modes | SO7 |
-| bench runs | all pass | 15 of 15 items | SO7 |
-| coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | SO7 |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 19 of 20 | SO7 |
+| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | SO10 |
+| hit latency, west to east | at most 7 cycles | 6 in both modes | SO10 |
+| bench runs | all pass | 15 of 15 items | SO10 |
+| coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | SO10 |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 19 of 20 | SO10 |
 | protocol models | no error | pipeline model 7,847,018 states (M2), message model as in M1 | M1, M2 |
-| cells, final | about 50,000 | 58,658 and 8 macros (`make check-size`) | F15 |
-| utilization, final | 53 +- 2% | 54.06% (14,573.6 um2 of cells and macros) | F15 |
-| die area | 28,300 to 28,700 um2 | 28,481.7 um2 (236.52 x 120.42 um) | F15 |
-| global routing overflow | none | 0 (M2 45.6%, M3 46.4%) | F15 |
-| detailed routing | no violations | 0 after ten passes (18,828 after the first) | F15, SO7 |
-| setup WNS by sign-off, func_cc_on / func_cc_off / scan_shift | 0 | SS: -10.1 / -10.1 ps / met, 3 endpoints (into an ownership macro's write enable), no ECO | SO7 |
-| hold WNS by sign-off, every mode | 0 | SS -90.1 ps, TT -62.4 ps, FF -53.7 ps, 10 to 13 endpoints, all behind `mem_rsp_id`, no ECO | SO7 |
-| slew at SS | 0.32 ns | 100 pins over, worst 0.552 ns at a copied clock gate's enable (no ECO) | SO7 |
-| clock port skew / clock slew at TT | 47 ps / 60 ps | SS 69.1 ps (2 of 485 port registers over), TT 47.1 ps, FF 38.8 ps / 48.7 ps | SO7 |
-| static IR drop by sign-off | 2.4% at the workload's power | VSS 2.19%, VDD 1.14%, VDD_CC 0.50% (67.8 mW) | SO7 |
-| supply connection, routing, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass | SO7 |
-| SLVT share, final | at most 28% of cells | 9.1%, 5,332 of 58,658 (`make check-slvt`) | F15 |
-| netlist simulations on the final netlist | pass | scan flush, four-state reset, four-state power sequence and BIST on all eight macros pass, with their spoiled cases | SO7 (layout checks of `make signoff`) |
-| hand-off views and UPF | complete | 17 views, `make check-handoff` and `make check-upf` pass with their spoiled cases; drop maps from SO7's IR results | F15, SO7 |
+| cells, final | about 50,000 | 57,720 and 8 macros (`make check-size`) | F16v |
+| utilization, final | 53 +- 2% | 53.73% (14,486.0 um2 of cells and macros) | F16v |
+| die area | 28,300 to 28,700 um2 | 28,481.7 um2 (236.52 x 120.42 um) | F16v |
+| global routing overflow | none | 0 (M2 45.6%, M3 46.1%) | F16 |
+| detailed routing | no violations | 0 after seven passes (18,352 after the first) | F16, SO10 |
+| setup WNS by sign-off, every mode | 0 | met: +13.1 ps at SS | SO10 |
+| hold WNS by sign-off, every mode | 0 | SS -3.9 ps, TT -4.6 ps, FF -6.7 ps on 1 or 2 endpoints (`scan_in[0]` into a chain head) | SO10 |
+| slew at SS | 0.32 ns | 61 pins over at SS (53 at TT, 84 at FF), worst 0.366 ns at the scan enables of copied clock gates | SO10 |
+| clock port skew / clock slew | 47.15 ps / 60 ps | SS 39.1 ps, TT 36.0 ps, FF 33.5 ps / 32.6 ps | SO10 |
+| static IR drop by sign-off | 2.4% at the workload's power | VSS 2.18%, VDD 1.13%, VDD_CC 0.50% (67.4 mW) | SO10 |
+| supply connection, routing, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass | SO10 |
+| SLVT share, final | at most 28% of cells | 8.61%, 4,969 of 57,720 (`make check-slvt`) | F16v |
+| netlist simulations on the final netlist | pass | scan flush, four-state reset, four-state power sequence and BIST on all eight macros pass, with their spoiled cases | SO10 (layout checks of `make signoff`) |
+| hand-off views and UPF | complete | 17 views, `make check-handoff` and `make check-upf` pass with their spoiled cases; drop maps from SO10's IR results | F16v, SO10 |
 
 What is open:
 
-- Hold on the `mem_rsp_id` inputs (SO7). The input delays count from one reference register's
-  clock arrival, and under the constraints' 5% derate the launch takes that register's early
-  arrival and the capture the late one, with no common path to credit. The flow's repair saw
-  these endpoints and added no buffer (RSZ-0064). Probe H1 shows that delay cells at the D pins
-  mend the `rsp_id` registers, but two `outstanding` registers have less setup slack at SS than
-  their hold miss, so their compare path must get shorter or the delay must go on the short
-  branch alone.
-- Slew at the enables of copied clock gates: each copy shares the original's enable net, which
-  spans the copies' spread. Each copy needs its own enable buffer.
-- Port skew at SS on two or three large-page TLB registers (69.1 ps against 47 ps).
-- The ECO: OpenROAD's router takes up the whole die again even inside its own process, with new
-  violations (F15: 167 at 30% of its first pass), so an ECO costs a full route. Until that is
-  solved, each fix must be in place before detailed routing.
+- Hold on `scan_in[0]` into the scan input of `u_large_tlb.base_q[19][5]`, the head of a chain
+  (SO10: -6.7 ps at FF). The three hold buffers on that path are RVT already, so no flavor swap
+  slows them; its setup slack is 330 ps, so a delay cell at the pin would mend it, which needs a
+  new route.
+- Slew on long nets of many loads (61 pins at SS), mostly the scan and clock enables of copied
+  gates. The ECO's swaps to SLVT left them over; stronger drivers or buffers need a new route.
+- The ECO with new cells: OpenROAD's router takes up the whole die again even inside its own
+  process (F15: 167 violations at 30% of its first pass), so such an ECO costs a full route.
+  The Makefile leaves it off (`ECO=0`), and the threshold-voltage ECO of the final stage is the
+  ECO that reaches the layout.
 - Mutants 16, 25 and 99 survive, with the argument for each in the specification's Verification
   section; the verdict key's reset (16) serves nothing and goes with the next change of the check
   stage.
@@ -113,7 +119,7 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, the floorplan check, the layout checks and their spoiled cases, and `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages to GDS, each rerun when the content of its inputs changes; `route` ends with the ECO (`flow/eco.tcl`), which repairs slew, setup and hold on the extracted layout in the router's own session and routes the changed nets again (`ECO=0` leaves it out); `eco` adds fill |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages to GDS, each rerun when the content of its inputs changes; with `ECO=1`, `route` ends with the ECO with new cells (`flow/eco.tcl`), which repairs slew, setup and hold on the extracted layout in the router's own session and routes the changed nets again (off by default, see the open items); `eco` adds fill; `final` starts with the threshold-voltage ECO (`flow/eco_vt.tcl`, found in its own session by `flow/eco_vt_run.tcl`), which swaps cells between RVT, LVT and SLVT for setup, hold, slew and port skew and keeps every wire |
 | `make signoff` | the whole flow, the sign-off with `--record`, and the project's own checks and hand-off views; `FLOW_VARIANT=name` builds and signs off a variant of its own |
 | `make check-slvt`, `check-utilization`, `check-size` | SLVT share, utilization and outline, cell count of a database (`ODB=`) |
 | `make scan-flush`, `x-reset`, `x-power`, `bist-netlist`, `sim-cases` | Icarus runs of a netlist (`NETLIST=`): scan shift through all chains, reset from unknown, VDD_CC off, on and off with hit latency and throughput in each phase, BIST on all eight macros, and the spoiled cases of these runs |
