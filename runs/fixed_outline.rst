@@ -549,7 +549,9 @@ SO10 is ``make signoff FLOW_VARIANT=rel ECO=0`` at ``6df1c09`` on F16v: only the
 ran again. Its last line was SIGNOFF FAIL with 25 checks passed, because ``clocks`` had
 nothing left to fail under its pending row, which sign-off then fails as stale (``fail
 pending/*: nothing fails under the pending row pastoral_otc:clocks:*: remove the row``). The
-row is gone from ``signoff/pending``, so slack and electrical are the open checks.
+row is gone from ``signoff/pending``, so slack and electrical are the open checks. SO10c,
+``signoff run signoff/pastoral_otc.toml -D variant=rel --only clocks`` on F16v with the row gone
+(``402de66``), ended ``PASS clocks 24 of 24 items passed``.
 
 .. list-table:: SO10 against SO8
    :header-rows: 1

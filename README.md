@@ -30,7 +30,8 @@ Figures below come from run SO10, `make signoff FLOW_VARIANT=rel ECO=0` at commi
 layout F16v (F16 routed clean from `0c5cfc7`, and the threshold-voltage ECO of the final stage),
 unless the row names another run. SO10's last line was SIGNOFF FAIL with 25 checks passed:
 slack and electrical are open, and `clocks` passed every item but failed its pending row, which
-had become stale; the row is gone since. Each figure names its run, the run table (Runs, in
+had become stale; the row is gone since, and `signoff run --only clocks` on the same layout
+with it gone (SO10c) passed 24 of 24 items. Each figure names its run, the run table (Runs, in
 `runs/`) gives each run's commit, and every check that is not met stands in `signoff/pending`
 with its figure.
 
@@ -127,5 +128,5 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `73aff70`, `make test` (as CI runs it) passed in
-14 minutes (846 s). The commits after it change documents only.
+Build results go to `build/`. On a clean clone of `402de66`, `make test` (as CI runs it) passed in
+12 minutes (729 s). The commits after it change documents only.
