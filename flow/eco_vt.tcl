@@ -107,10 +107,6 @@ proc otc_vt_try { inst flavor {clock_leaf 0} } {
   if {$master eq ""} {
     return 0
   }
-  return [otc_vt_try_master $inst $master]
-}
-
-proc otc_vt_try_master { inst master } {
   lassign [otc_vt_worst] setup_before hold_before
   set old [$inst getMaster]
   set barred [$inst isDoNotTouch]
@@ -296,32 +292,6 @@ for {set pass 0} {$pass < $::env(OTC_VT_PASSES)} {incr pass} {
       continue
     }
     if {[otc_vt_try $inst [dict get $slower [otc_vt_flavor $inst]]]} {
-      dict incr counts hold
-      incr changed
-    }
-  }
-
-  # A hold miss that is left, on a path whose buffers are BUFx2 at RVT, the slowest flavor,
-  # takes the hold buffer of the same outline one cell at a time: HB2xp67 is 0.27 x 0.27 um
-  # too, its input pin covers the BUFx2's, and its output keeps the BUFx2's right-hand bar on
-  # M1. On F16 that is scan_in[0] into the chain head u_large_tlb.base_q[19][5]. Sign-off's
-  # routing and LVS checks judge the result.
-  set insts {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
-    lappend insts {*}[otc_vt_path_insts $path]
-  }
-  foreach inst [lsort -unique $insts] {
-    if {[sta::worst_slack -min] >= 0} {
-      break
-    }
-    if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R" || [dict exists $::otc_vt_kept [$inst getName]]} {
-      continue
-    }
-    set pin [sta::find_pin "[$inst getName]/Y"]
-    if {[get_property $pin slack_max] < $::otc_vt_setup_margin + $::env(OTC_VT_HOLD_SETUP_ROOM)} {
-      continue
-    }
-    if {[otc_vt_try_master $inst [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]]} {
       dict incr counts hold
       incr changed
     }
