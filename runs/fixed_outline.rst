@@ -599,3 +599,22 @@ What is open after SO10:
 - Slew on long nets of many loads, mostly the scan and clock enables of copied gates. The
   ECO's swaps of drivers to SLVT left them over; a stronger driver or a buffer needs a new
   route.
+
+SO11, a hold buffer of the same outline (taken back)
+----------------------------------------------------
+
+``5df4a0e`` let the ECO give a hold miss that was left on BUFx2 buffers at RVT the hold buffer
+HB2xp67, which has the same 0.27 x 0.27 um outline and an input pin that covers the BUFx2's;
+its output pin keeps only the right-hand M1 bar of the BUFx2's output. On F16's filled database
+the three buffers from ``scan_in[0]`` to ``base_q[19][5]`` became HB2xp67 (96 cells changed in
+all), and SO11, ``make signoff FLOW_VARIANT=rel2 ECO=0`` on a copy of F16's variant, timed that
+endpoint as met: the only hold miss left was -1.2 ps at FF on
+``u_cc.u_own_cache.scan_clear_q`` (from ``u_page_tlb.stage1_q[195]`` through an INVx1 and an
+AND3x1, both RVT, captured 65.8 ps after the launch). But the router's vias on two of the three
+outputs lay on the part of the BUFx2 pin that HB2xp67 lacks::
+
+  fail opens: 2 of 58126 nets open: net11378 (hold11379/Y on M1 at 57.521 2.394 um does not reach u_large_tlb.base_q[19][5]_reg/SI), net10135 (hold10136/Y on M1 at 76.745 2.394 um does not reach hold11379/A)
+
+and ``parasitics`` failed on the same two nets. SO11 was stopped there and ``6ed5348`` takes the
+swap back, so the flow is again that of SO10. A cell swap between different cells needs the
+router's pin access checked against the new pin, or a new route.

@@ -83,7 +83,9 @@ What is open:
 - Hold on `scan_in[0]` into the scan input of `u_large_tlb.base_q[19][5]`, the head of a chain
   (SO10: -6.7 ps at FF). The three hold buffers on that path are RVT already, so no flavor swap
   slows them; its setup slack is 330 ps, so a delay cell at the pin would mend it, which needs a
-  new route.
+  new route. Swapping them for HB2xp67, a hold buffer of the same outline, met that endpoint but
+  left two nets open, since the output pins differ (SO11, taken back). A second endpoint,
+  `u_cc.u_own_cache.scan_clear_q`, then misses by 1.2 ps at FF on two RVT gates.
 - Slew on long nets of many loads (61 pins at SS), mostly the scan and clock enables of copied
   gates. The ECO's swaps to SLVT left them over; stronger drivers or buffers need a new route.
 - The ECO with new cells: OpenROAD's router takes up the whole die again even inside its own
