@@ -130,5 +130,5 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `402de66`, `make test` (as CI runs it) passed in
-12 minutes (729 s). The commits after it change documents only.
+Build results go to `build/`. On a clean clone of `7dd00cc`, `make test` (as CI runs it) passed in
+13 minutes (804 s). The commits after it change documents only.
