@@ -19,14 +19,41 @@ proc ::repair_timing_helper { args } {
 # in front of its own pin a pass until it meets the target, as probe H1 did on F15's final
 # database. The stock flow legalizes and routes the new cells after this. The new nets have no
 # global route until then, so the target keeps OTC_HOLD_DELAY_EXTRA ps above the repair margin.
+#
+# The first register of each scan chain gets a target of its own, OTC_HOLD_DELAY_SCAN_TARGET
+# ps at every corner. F16's chain head behind scan_in[0] (u_large_tlb.base_q[19][5]) had
+# +14.4 ps of hold at FF here with the flow's constraints (probe G1 on F16's 5_1_grt.odb) and
+# -6.7 ps in sign-off's scan_shift mode on the routed layout (SO10): its clock arrives 45 ps
+# after the registers' mean, from which sign-off counts the port delay, and routing moved it
+# further. No flavor swap after routing could take up the 21 ps, since its three hold buffers
+# were RVT already. The eight chain heads have over 300 ps of setup slack on their scan input.
 proc ::otc_hold_delay { } {
   set target [expr {$::env(HOLD_SLACK_MARGIN) + $::env(OTC_HOLD_DELAY_EXTRA)}]
+  set scan_target [expr {[info exists ::env(OTC_HOLD_DELAY_SCAN_TARGET)] ? $::env(OTC_HOLD_DELAY_SCAN_TARGET) : 35}]
   set setup_floor [expr {$::env(SETUP_SLACK_MARGIN) + $::env(OTC_HOLD_DELAY_SETUP_ROOM)}]
   set pins {}
+  set targets [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     set pin [get_property $path endpoint]
     if {[string first / [get_full_name $pin]] >= 0} {
       lappend pins $pin
+      dict set targets [get_full_name $pin] $target
+    }
+  }
+  set scan_ports [get_ports -quiet scan_in*]
+  if {[llength $scan_ports] != 8} {
+    utl::error FLW 988 "Hold delay: [llength $scan_ports] scan_in ports found where the block has eight."
+  }
+  foreach port $scan_ports {
+    foreach path [find_timing_paths -path_delay min -from $port -group_path_count 4 -endpoint_path_count 1 -slack_max $scan_target] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[string first / $name] >= 0 && ![dict exists $targets $name]} {
+        lappend pins $pin
+      }
+      if {[string first / $name] >= 0} {
+        dict set targets $name $scan_target
+      }
     }
   }
   set inserted 0
@@ -37,7 +64,7 @@ proc ::otc_hold_delay { } {
       set name [get_full_name $pin]
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
-      if {$hold >= $target} {
+      if {$hold >= [dict get $targets $name]} {
         continue
       }
       if {$setup < $setup_floor} {
@@ -85,10 +112,18 @@ utl::info FLW 984 "$clock_cells clock tree buffers are kept from timing repair."
 # REPAIR MARGINS
 # Routing moved F8's slack by up to 10 ps for setup and 14 ps for hold against global routing's
 # estimate, while the ECO stage that should take these up cannot yet run. Global routing's
-# repair keeps these margins instead. With a slew margin of 20% as well, the repair left the
-# SRAM address inputs 63.7 ps short of the setup margin (F11), so slew keeps none.
+# repair keeps these margins instead.
+#
+# Slew keeps OTC_GRT_SLEW_MARGIN percent. On F16 global routing estimated 249 to 318 ps at the
+# loads of four nets that routing then took to 333 to 373 ps against the limit of 320 ps (probe
+# G1 against SO10): each is a placement buffer driving 56 to 86 loads on resistive low metal, up
+# to 97 um across, where the estimate's wires were short of the routed ones by 15 to 34%. With
+# 25% the repair splits the 46 nets estimated above 240 ps, which hold none of the SRAM pins:
+# F11's 20% margin had left the SRAM address inputs 63.7 ps short of setup, when those nets
+# were among the repaired.
 set ::env(SETUP_SLACK_MARGIN) 12
 set ::env(HOLD_SLACK_MARGIN) 12
+set ::env(SLEW_MARGIN) [expr {[info exists ::env(OTC_GRT_SLEW_MARGIN)] ? $::env(OTC_GRT_SLEW_MARGIN) : 25}]
 
 # LAYER ADJUSTMENTS
 # The first full pass routed globally without overflow at the platform's flat 0.25, with M2
