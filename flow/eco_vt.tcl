@@ -21,6 +21,10 @@
 # - Hold: each endpoint under OTC_VT_HOLD_MARGIN ps takes the cells of its worst hold path one
 #   step slower (SLVT to LVT, LVT to RVT) while their own setup slack stays OTC_VT_HOLD_SETUP_ROOM
 #   ps above the setup margin.
+# - Hold at a late register: an endpoint still under OTC_VT_HOLD_CLOCK_MARGIN ps takes the
+#   buffers of its own clock branch one step faster, from the leaf upwards, while it is under. This is the second
+#   exception to the tree: only the OTC_VT_HOLD_CLOCK_LEVELS buffers nearest the register, and
+#   only those with at most OTC_VT_HOLD_CLOCK_SINKS registers below them.
 # A change that takes the worst hold or setup slack of the block below where it stood, and
 # below its margin, is taken back at once.
 
@@ -30,7 +34,7 @@ set block [ord::get_db_block]
 # Margins in ps, the setup room that a cell keeps before it is slowed for hold, the passes,
 # and the mode's constraints. Each can be given in the environment instead.
 foreach {name value} [list OTC_VT_SETUP_MARGIN 10 OTC_VT_HOLD_MARGIN 10 OTC_VT_HOLD_SETUP_ROOM 30 \
-    OTC_VT_PASSES 3 OTC_VT_PORT_TOLERANCE 38 OTC_VT_SDC [file join [file dirname [file normalize [info script]]] .. constraints pastoral_otc_func_cc_on.sdc]] {
+    OTC_VT_PASSES 3 OTC_VT_PORT_TOLERANCE 38 OTC_VT_HOLD_CLOCK_MARGIN 3 OTC_VT_HOLD_CLOCK_LEVELS 2 OTC_VT_HOLD_CLOCK_SINKS 32 OTC_VT_SDC [file join [file dirname [file normalize [info script]]] .. constraints pastoral_otc_func_cc_on.sdc]] {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -93,6 +97,12 @@ proc otc_vt_master { inst flavor } {
   return $master
 }
 
+# The database's instance of a name that timing gives: the database keeps the brackets of a
+# bus register's name escaped, so u_large_tlb.base_q[19][5]_reg is found only with them.
+proc otc_vt_db_inst { name } {
+  return [[ord::get_db_block] findInst [regsub -all {([][])} $name {\\\1}]]
+}
+
 proc otc_vt_worst { } {
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
@@ -137,7 +147,7 @@ proc otc_vt_path_insts { path } {
     if {$slash < 0} {
       continue
     }
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set inst [otc_vt_db_inst [string range $name 0 [expr {$slash - 1}]]]
     if {$inst ne "NULL"} {
       lappend insts $inst
     }
@@ -237,7 +247,7 @@ utl::info FLW 992 [format "VT ECO: %d of %d port-register leaves more than %s ps
   $port_swaps [dict size $leaves] $::env(OTC_VT_PORT_TOLERANCE) $mean]
 set faster {R L L SL SL SL}
 set slower {SL L L R R R}
-set counts [dict create setup 0 slew 0 hold 0]
+set counts [dict create setup 0 slew 0 hold 0 hold_clock 0]
 
 for {set pass 0} {$pass < $::env(OTC_VT_PASSES)} {incr pass} {
   set changed 0
@@ -272,7 +282,7 @@ for {set pass 0} {$pass < $::env(OTC_VT_PASSES)} {incr pass} {
     }
   }
   foreach name [dict keys $drivers] {
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    set inst [otc_vt_db_inst [string range $name 0 [expr {[string last / $name] - 1}]]]
     if {$inst ne "NULL" && [otc_vt_try $inst SL]} {
       dict incr counts slew
       incr changed
@@ -297,13 +307,56 @@ for {set pass 0} {$pass < $::env(OTC_VT_PASSES)} {incr pass} {
     }
   }
 
+  # HOLD AT A LATE REGISTER
+  # F16's chain head u_large_tlb.base_q[19][5] was clocked 45 ps after the registers' mean and
+  # missed hold by 5.9 ps in this stage's timing, behind three hold buffers that were RVT
+  # already. Its leaf buffer and the one above it, each with eight or sixteen registers, one
+  # and two steps faster gave it +2.8 ps at no cost in setup (probe L1 on F16v's final database).
+  # Each such swap moves up to OTC_VT_HOLD_CLOCK_SINKS registers earlier, so the margin here is
+  # smaller than the one of the data cells: with the same 10 ps, L1's run of this stage changed
+  # 92 tree buffers for endpoints that already met hold.
+  # The endpoints are read out before the first swap, which leaves the found paths stale.
+  set names {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+                  -slack_max $::env(OTC_VT_HOLD_CLOCK_MARGIN)] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $names {
+    set slash [string last / $name]
+    if {$slash < 0} {
+      continue
+    }
+    set register [otc_vt_db_inst [string range $name 0 [expr {$slash - 1}]]]
+    if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set net [[$register findITerm CLK] getNet]
+    for {set level 0} {$level < $::env(OTC_VT_HOLD_CLOCK_LEVELS) && $net ne "NULL"} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {[llength [lindex [otc_clock_loads [$driver getNet]] 0]] > $::env(OTC_VT_HOLD_CLOCK_SINKS)} {
+        break
+      }
+      while {[get_property [sta::find_pin $name] slack_min] < $::env(OTC_VT_HOLD_CLOCK_MARGIN)
+             && [otc_vt_flavor $buffer] ne "SL"
+             && [otc_vt_try $buffer [dict get $faster [otc_vt_flavor $buffer]] 1]} {
+        dict incr counts hold_clock
+        incr changed
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+  }
+
   if {$changed == 0} {
     break
   }
 }
 
-utl::info FLW 991 [format "VT ECO: %d swaps for setup, %d for slew and %d for hold in %d passes." \
-  [dict get $counts setup] [dict get $counts slew] [dict get $counts hold] [expr {$pass + 1}]]
+utl::info FLW 991 [format "VT ECO: %d swaps for setup, %d for slew, %d for hold and %d in the clock branches of late registers in %d passes." \
+  [dict get $counts setup] [dict get $counts slew] [dict get $counts hold] [dict get $counts hold_clock] [expr {$pass + 1}]]
 otc_vt_report after
 
 # SWAP LIST
