@@ -618,3 +618,98 @@ outputs lay on the part of the BUFx2 pin that HB2xp67 lacks::
 and ``parasitics`` failed on the same two nets. SO11 was stopped there and ``6ed5348`` takes the
 swap back, so the flow is again that of SO10. A cell swap between different cells needs the
 router's pin access checked against the new pin, or a new route.
+
+G1, global routing's estimate against the routed slew and hold
+-------------------------------------------------------------
+
+G1 read F16's global-routing database (``5_1_grt.odb``) in a session of its own: the same
+layer adjustments as ``flow/pre_global_route.tcl``, ``global_route``, ``estimate_parasitics
+-global_routing``, and the slew at every load pin at SS and FF. The four nets that SO10 found
+over the 320 ps limit are each driven by a placement buffer with 56 to 86 loads:
+
+.. list-table:: G1: estimated slew at global routing against sign-off's on the routed layout
+   :header-rows: 1
+
+   * - net
+     - driver, loads, half-perimeter of the loads
+     - G1 (estimate)
+     - routed (F16v's final SPEF, worst of SS and FF)
+   * - ``net8925``
+     - BUFx10 SLVT, 77 loads, 39 um
+     - 310.6 ps
+     - 372.7 ps
+   * - ``net9575``
+     - BUFx5 SLVT, 56 loads (clock-gate ``SE``), 97 um
+     - 318.3 ps
+     - 365.5 ps
+   * - ``net8956``
+     - BUFx5 SLVT, 60 loads, 48 um
+     - 281.6 ps
+     - 343.1 ps
+   * - ``net8889``
+     - BUFx10 SLVT, 85 loads, 30 um
+     - 248.9 ps
+     - 333.3 ps
+
+The routed figures are those of SO10's own reports (``_60085_/A``, 0.373 ns at FF, is on
+``net8925``). At the driver's output the slew is 61 ps on ``net8925`` and 184 ps on
+``net9575``: most of the slew at the loads comes from the resistance of the routed tree, which
+the estimate puts 15 to 34% short. Global routing's
+repair had no slew margin (F11's 20% had left the SRAM address inputs short of setup), so it
+saw nothing to mend. With a margin of 25%, the nets estimated above 240 ps are 46, with 847 load
+pins, and none of them reaches an SRAM pin. From ``e981f65`` global routing's repair keeps that
+margin (``OTC_GRT_SLEW_MARGIN``, default 25 in the hook).
+
+In the same database and with the flow's constraints, G1 timed each ``scan_in`` port to its
+chain head. The head behind ``scan_in[0]`` had +14.4 ps of hold at FF (+33.2 ps at SS), and
+sign-off found -6.7 ps on the routed layout with the ECO (SO10); the other seven heads had
++17.4 to +22.8 ps at FF. So routing and sign-off's reference took 21 ps from that path. From
+``e981f65`` the hold delay after global routing's repair (``otc_hold_delay``) gives each chain
+head a target of 35 ps at every corner (``OTC_HOLD_DELAY_SCAN_TARGET``); the eight heads have
+over 300 ps of setup slack on their scan inputs.
+
+L1, the clock branch of a late register
+---------------------------------------
+
+L1 read F16v's final database with its SPEF and the ``func_cc_on`` constraints at SS, TT and FF,
+in which the chain head ``u_large_tlb.base_q[19][5]`` misses hold on its scan input by 5.9 ps and
+``u_cc.u_own_cache.scan_clear_q`` on its data input by 1.2 ps. The chain head is clocked through
+the clock gate ``_83491_``, ``clkbuf_0__41200_`` (15 registers below it) and the leaf
+``clkbuf_1_1__f__41200_`` (8 registers), all RVT:
+
+.. list-table:: L1: hold of the chain head as its clock branch gets faster
+   :header-rows: 1
+
+   * - change
+     - hold at ``base_q[19][5]/SI``
+     - worst setup
+   * - none
+     - -5.9 ps
+     - +13.1 ps
+   * - leaf to LVT
+     - -2.6 ps
+     - +13.1 ps
+   * - leaf to SLVT
+     - -0.9 ps
+     - +13.1 ps
+   * - and the buffer above to LVT
+     - +1.7 ps
+     - +13.1 ps
+   * - and the buffer above to SLVT
+     - +2.8 ps
+     - +13.1 ps
+
+The leaf of ``scan_clear_q`` (16 registers) at LVT took that endpoint from -1.2 to +4.0 ps.
+The trial after SO10 that took a capture leaf one flavor faster and left the chain head at
+-5.9 ps had never reached it: the ECO looked each instance up by the name that timing gives,
+and the database keeps the brackets of a bus register's name escaped
+(``u_large_tlb.base_q\[19\]\[5\]_reg``), so the lookup found no instance. The same lookup in the
+ECO's setup, slew and hold steps had missed every instance with a bracket in its name.
+
+From ``f6dc6a2`` the ECO looks instances up with the brackets escaped, and an endpoint still
+under 3 ps of hold after the data cells' step takes the two buffers nearest its register one
+flavor faster at a time, each only when it has at most 32 registers below it, and under the
+same take-back rule as every swap. With the data cells' margin of 10 ps instead of 3, the run
+of the whole stage on F16's filled database changed 92 tree buffers for endpoints that already
+met hold (worst hold +2.8 ps, worst setup +11.2 ps, 159 cells in all), so the clock step keeps
+its own smaller margin.
