@@ -5,6 +5,12 @@ The plan was reviewed twice against the requirements alone, by working concrete 
 Each row gives the failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
+The run on the closed layout is SO13, the sign-off of layout F17v (run table, in ``runs/``):
+every bench run named here passed in its ``bench`` check (15 of 15 items) and in its
+gate-level bench on the final netlist (``gatesim``, 22 of 22 items), and the netlist
+simulations named here passed on F17v's final netlist in the same run (NS6). The pipeline and
+message models are models of the specification, not of a layout: their runs are M1 and M2.
+
 First review
 ------------
 
@@ -46,7 +52,8 @@ First review
      - high
      - 256 clear slots write every TLB way invalid after ``rst_n`` with ``in_ready`` low.
      - bench ``test=resets`` and ``test=reset_sweep``; four-state reset simulation ``make x-reset``, passed on P7's placed
-       netlist and on the final netlists of F3R, F13 (NS2), F15 (layout checks of SO7) and F16v (layout checks of SO10)
+       netlist and on the final netlists of F3R, F13 (NS2), F15 (layout checks of SO7), F16v (layout checks of SO10) and F17v (NS6, layout checks of SO13, the
+       closed layout)
    * - R5
      - Ten misses to a new page share one page walk, and then each starts its own ownership
        walk. Ten reads and ten installs of one granule fill the set with copies.
@@ -84,8 +91,8 @@ First review
      - The project's own macro model has a plain write and an X read while disabled, and is
        named as the macro's model in every simulation.
      - bench ``test=bist``; BIST netlist simulation ``make bist-netlist``, passed on
-       all eight macros of F13's (NS2), F15's (layout checks of SO7) and F16v's final netlists
-       (layout checks of SO10)
+       all eight macros of F13's (NS2), F15's (layout checks of SO7), F16v's (layout checks of SO10)
+       and F17v's final netlists (NS6, layout checks of SO13, the closed layout)
    * - R10
      - The sequencer's registers sit on a scan chain, so ``pwr_cc_req``, the clamp enable and
        the region reset toggle during shift.
@@ -93,8 +100,8 @@ First review
      - Those three registers are left out of the chains and hold while ``test_mode`` is high.
      - floorplan and scan check (sequencer registers out of every chain); bench ``test=power``
        (the request holds through a core reset in test mode); scan flush simulation ``make scan-flush``,
-       passed on F13's (NS2), F15's (layout checks of SO7) and F16v's final netlists (layout checks
-       of SO10)
+       passed on F13's (NS2), F15's (layout checks of SO7), F16v's (layout checks of SO10) and F17v's
+       final netlists (NS6, layout checks of SO13, the closed layout)
    * - R11
      - Allocation at stage 4 followed the ownership compare, a clamp and a trip out of the
        fence in one cycle, about 925 ps against 915 ps.
@@ -103,14 +110,15 @@ First review
        Latency stays at 6 cycles.
      - placed timing at SS (runs P1, P2, P6 and D1), with the stage-2 and stage-4 paths reported
        by name; on D1 they have +32.0, +177.5 and +293.8 ps (through the clamps); sign-off
-       slack on F13 (SO5), F15 (SO7) and F16v (SO10, where setup is met in every mode and corner)
+       slack on F13 (SO5), F15 (SO7), F16v (SO10, where setup is met in every mode and corner) and
+       F17v (SO13, the closed layout: setup +11.9 ps at SS and hold +4.7 ps at FF at the worst)
    * - R12
      - Four ownership macros at 3.5 mW and the region's logic on two VDD_CC bumps drop 2.3 to
        4.7%, against 2.4% at the workload's power.
      - high
      - The region covers a 2 x 2 block of bump sites, all VDD_CC. VDD and VSS sites follow the
        first IR estimate.
-     - IR estimate at placement; signoff ``ir`` (SO3: VDD 1.13%, VDD_CC 0.50%, VSS 2.32%; SO7 on F15: 1.14%, 0.50%, 2.19%; SO10 on F16v: 1.13%, 0.50%, 2.18%)
+     - IR estimate at placement; signoff ``ir`` (SO3: VDD 1.13%, VDD_CC 0.50%, VSS 2.32%; SO7 on F15: 1.14%, 0.50%, 2.19%; SO10 on F16v: 1.13%, 0.50%, 2.18%; SO13 on F17v, the closed layout: 1.13%, 0.50%, 2.18%)
    * - R13
      - Two stacked ownership macros (84 um) do not fit an 85 um region with its channels.
      - high

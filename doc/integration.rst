@@ -4,8 +4,8 @@ Pastoral-OTC integration notes
 Pastoral-OTC is a flat hard block, and the GPU places eight copies of it, one per GPC. Every
 copy is the same layout with the same views, so these notes hold for each of them. Ports and
 registers are given in the interface document (Pastoral-OTC interface) and the behaviour in
-the specification (Pastoral-OTC specification). The block is not signed off yet, and the open
-items that touch integration are listed at the end.
+the specification (Pastoral-OTC specification). These notes describe release 1.0, layout F17v,
+which signs off in SO13; the open items that touch integration are listed at the end.
 
 Outline
 -------
@@ -134,6 +134,10 @@ run SO4, ``4f0aca5``) one copy draws the currents below at the typical corner (0
      - 68.0 mW returned
      - 97.1 mA
      - 16.3 mV (2.33%)
+
+The split by rail was measured in SO4 and not again. On the closed layout (SO13) the block draws
+67.4 mW in all at the same workload, and its worst drops are 7.92 mV on VDD (1.13%), 3.48 mV on
+VDD_CC (0.50%) and 15.3 mV on VSS (2.18%).
 
 The drop figures are measured from ideal bump supplies. The specification allows 3% of each rail
 at 1.25 times the workload's power for block and chip together, and the block signs off at 2.4%
@@ -382,11 +386,17 @@ the three files carry the same parasitics and differ only in their date. The dro
 from the pin voltages of sign-off's ir check where its run holds them, and otherwise from the
 placement estimate, and ``drop.txt`` names which.
 
-We last built and checked the views on F16v's layout (flow and RTL of ``0c5cfc7``, final
-stage and views of ``6df1c09``, SO10) at the fixed outline. Every view passed its check there,
-the drop maps were drawn from SO10's pin voltages, and the UPF check passed with 110 clamp
-gates. F16v is not signed off (see Open items), so these views are those of the best routed
-layout, not of a closed one.
+We built and checked the views on F17v's layout, the closed layout of release 1.0 (RTL of
+``0c5cfc7``, routing of ``e981f65``, final stage of ``f6dc6a2``, views and sign-off of SO13 at
+``77d3053``), at the fixed outline. Every view passed its check there, the drop maps were drawn
+from SO13's pin voltages (VSS 2.18%, VDD 1.13%, VDD_CC 0.50%), and the UPF check passed with
+110 clamp gates (108 AND, 2 OR), each enabled by ``u_power_seq.clamp_q_reg``.
+
+In SO13, on F17v's layout, setup and hold are met in every mode and corner: setup +11.9 ps at
+SS, hold +20.0 ps at SS, +13.9 ps at TT and +4.7 ps at FF at the worst. The ``clk`` port
+registers lie within 42.0 ps of their mean at SS (47.15 ps allowed), and no pin exceeds the
+0.32 ns slew limit (worst 0.285 ns at FF). The port budgets count from that mean, so a top that
+clocks the block with a different insertion delay must move them by the difference.
 
 Estimates
 ---------
@@ -396,21 +406,13 @@ macro's delays, and are estimates:
 
 - every setup and hold figure of a path that starts or ends at a macro pin (the TLB read and
   resolve, stages 1 and 2, the ownership read and resolve, stages 3 and 4, and BIST);
-- the macros' share of the block's power, 50.2 mW of 68.0 mW in SO4, which includes the 3.5 mW
+- the macros' share of the block's power, 50.2 mW of 67.4 mW in SO13, which includes the 3.5 mW
   that each macro is given for IR;
 - the static drop of every rail, which follows from that power.
 
 Open items
 ----------
 
-- The block is not signed off. In SO10, on F16v's layout, setup is met in every mode and
-  corner, and hold misses by up to 3.9 ps at SS, 4.6 ps at TT and 6.7 ps at FF on one or two
-  endpoints: ``scan_in[0]`` into the first register of its chain. Until this is closed, the
-  tester must hold ``scan_in[0]`` for that much after the clock edge at the block's pin. The
-  ``clk`` port registers lie within 39.1 ps of their mean at SS (47.15 ps allowed).
-- 61 pins exceed the 0.32 ns slew limit at SS in SO10 (53 at TT, 84 at FF), the worst of them
-  the scan enables of copied clock gates. They lie inside the block and do not change its
-  pins' timing.
 - The Liberty views are written one corner a session (``views.mk``), so that a second corner's
   clock-to-output cannot enter the first corner's view, and from a copy of the ``func_cc_on``
   constraints with every ``set_driving_cell`` taken out, since OpenROAD's timing model writer

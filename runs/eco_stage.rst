@@ -1,5 +1,5 @@
 ECO stage after detailed routing
-===============================
+================================
 
 The ECO repairs the last setup, hold and slew misses on the extracted routed database and
 routes the nets that it changed. Up to F12 it ran as a stage of its own (``flow/eco.tcl`` in a
@@ -77,4 +77,11 @@ signoff`` leave this stage out. The ECO that reaches the layout is the threshold
 the start of the final report (``flow/eco_vt.tcl``): flavor swaps keep every wire, so no net is
 routed again. It mended SO8's setup and port skew on F16 (SO10, in the record of the fixed
 outline). A miss that needs a new cell (the hold of one chain head, and slew on long nets)
-still needs a route.
+still needs a route. F17 took both into global routing's repair from ``e981f65`` (a 25% slew
+margin, and a 35 ps hold target at the eight chain heads, from probe G1), and its routed
+layout with the threshold-voltage ECO, F17v, meets setup, hold and slew in every mode and
+corner (SO12, SO13, in the record of the fixed outline).
+
+From ``f6dc6a2`` the threshold-voltage ECO has one more step: an endpoint still under 3 ps of
+hold takes the two clock buffers nearest its register one flavor faster, each only where at
+most 32 registers lie below it (probe L1). On F17 it found no endpoint under 3 ps.

@@ -312,8 +312,8 @@ corners, and setup at SS is within 10.1 ps. What is left has three causes:
   reference register, and the 5% derate of the constraints takes the early arrival of that
   register for the launch and the late arrival of the capturing register, with no common path
   between the two to credit back. With clock latencies near 780 ps at SS, that is about 80 ps on
-a path of one buffer. A query of F15's ``5_1_grt.odb`` (placement parasitics, three corners) put
-the reference register at 725.9 ps for the launch of a hold check and 836.9 ps for setup. The
+  a path of one buffer. A query of F15's ``5_1_grt.odb`` (placement parasitics, three corners) put
+  the reference register at 725.9 ps for the launch of a hold check and 836.9 ps for setup. The
   flow's repair saw these endpoints (-76.1 ps at global routing, -84.1 ps before the ECO) and
   stopped without a buffer (RSZ-0064). Probe H1 below shows that a delay at the D pins mends
   ``rsp_id`` but not ``outstanding``.
@@ -620,7 +620,7 @@ swap back, so the flow is again that of SO10. A cell swap between different cell
 router's pin access checked against the new pin, or a new route.
 
 G1, global routing's estimate against the routed slew and hold
--------------------------------------------------------------
+--------------------------------------------------------------
 
 G1 read F16's global-routing database (``5_1_grt.odb``) in a session of its own: the same
 layer adjustments as ``flow/pre_global_route.tcl``, ``global_route``, ``estimate_parasitics
@@ -713,3 +713,124 @@ same take-back rule as every swap. With the data cells' margin of 10 ps instead 
 of the whole stage on F16's filled database changed 92 tree buffers for endpoints that already
 met hold (worst hold +2.8 ps, worst setup +11.2 ps, 159 cells in all), so the clock step keeps
 its own smaller margin.
+
+F17, global routing's slew margin and the chain heads' hold target
+------------------------------------------------------------------
+
+F17 is ``make route FLOW_VARIANT=rel NUM_CORES=12`` at ``e981f65`` in a clean checkout: the
+keys of synthesis, floorplan, placement and the tree were those of F16, so F17 starts from
+F16's ``4_cts.odb`` and runs global and detailed routing again with the two changes of G1.
+Global routing's log::
+
+  [INFO RSZ-0034] Found 40 slew violations.
+  [INFO RSZ-0039] Resized 2 instances.
+  [INFO RSZ-0038] Inserted 62 buffers in 38 nets.
+  [INFO RSZ-0032] Inserted 683 hold buffers.
+  [INFO FLW-0987] Hold delay: 16 cells at 8 capture pins that missed hold, in 2 passes; worst hold 10.4 ps, worst setup -18.8 ps.
+
+With the 25% margin the repair found 40 slew misses and split 38 nets with 62 buffers (F16:
+one miss, two buffers). Each of the eight chain heads took two BUFx2 delay cells towards its
+35 ps. Worst setup with the flow's constraints stands at -18.8 ps as in F16; it is the region
+gate's test enable, which no mode times that way. Global routing had no overflow (M2 45.6%,
+M3 46.1%) and took 8.5 minutes. Detailed routing went 18,473, 2,031, 1,154, 28, 4, 4, 3 and 0
+violations in eight passes, 1 hour 46 minutes on 12 threads with 41.8 GB at its peak (F16:
+18,352 to 0 in seven passes, 112 minutes).
+
+The routing view of F17v's final report (after the ECO of SO12, which changes no wire), scaled
+to 640 pixels wide:
+
+.. image:: routed_f17.png
+
+SO12, sign-off on F17 with the ECO of ``f6dc6a2``
+-------------------------------------------------
+
+SO12 is ``make signoff FLOW_VARIANT=rel NUM_CORES=12`` at ``5afa70c`` (the ECO of ``f6dc6a2``):
+fill, the final stage and the sign-off ran on F17's routing. The ECO's log::
+
+  [INFO FLW-0990] VT ECO before: worst setup -24.6 ps, worst hold 3.7 ps, 0 slew and 0 capacitance misses.
+  [INFO FLW-0992] VT ECO: 16 of 16 port-register leaves more than 38 ps from the mean of 585.5 ps changed flavor.
+  [INFO FLW-0991] VT ECO: 40 swaps for setup, 0 for slew, 35 for hold and 0 in the clock branches of late registers in 3 passes.
+  [INFO FLW-0990] VT ECO after: worst setup 11.9 ps, worst hold 4.7 ps, 0 slew and 0 capacitance misses.
+  [INFO FLW-0993] VT ECO: 81 cells change flavor, listed in .../6_eco_vt_swaps.txt.
+
+So on F17 the routed layout already had no slew miss and no hold miss in the ECO's measure, and
+the clock-branch step of ``f6dc6a2`` found nothing under its 3 ps: the chain heads' hold came
+from the delay cells at global routing. Of the 81 cells, 33 went from RVT to LVT, 19 from LVT
+to SLVT, 15 from LVT to RVT, 12 from SLVT to LVT and 2 from SLVT to RVT; 16 are clock leaf
+buffers. Call this layout F17v.
+
+SO12's last line was ``SIGNOFF FAIL pastoral_otc (not signed off): 26 passed; failed: slack,
+electrical``. Both failed only their pending rows, each as ``nothing fails under the pending
+row ...: remove the row``; every item under them passed. ``77d3053`` empties
+``signoff/pending``.
+
+.. list-table:: SO12 on F17v against SO10 on F16v
+   :header-rows: 1
+
+   * - 
+     - SO10 on F16v
+     - SO12 on F17v
+   * - setup, worst over the modes, SS / TT / FF
+     - +13.1 ps / met / met
+     - +11.9 / +163.4 / +228.9 ps
+   * - hold, worst over the modes, SS / TT / FF
+     - -3.9 / -4.6 / -6.7 ps
+     - +20.0 / +13.9 / +4.7 ps
+   * - slew, pins over 0.32 ns at SS / TT / FF
+     - 61 / 53 / 84, worst 0.373 ns
+     - 0 / 0 / 0, worst 0.268 / 0.271 / 0.285 ns (``u_cc.cell_742/B``)
+   * - clk port skew, SS / TT / FF (at most 47.15 ps)
+     - 39.1 / 36.0 / 33.5 ps
+     - 42.0 / 38.3 / 35.4 ps
+   * - clock-pin slew (at most 60 ps)
+     - 32.6 ps
+     - 32.8 ps
+   * - IR drop, VSS / VDD / VDD_CC (at most 2.4%)
+     - 2.18 / 1.13 / 0.50%, 67.4 mW
+     - 2.18 / 1.13 / 0.50%, 67.4 mW
+   * - cells, utilization, SLVT share
+     - 57,720, 53.73%, 8.61%
+     - 57,774, 53.79%, 8.59% (4,961)
+   * - wire
+     - 461,785 um
+     - 462,096 um, 652,382 vias
+
+The worst setup path at SS is ``u_cc.u_own_cache.next_set[1]`` into ``plru_early_q[2]``, and
+the worst hold at FF ``u_payload.stage5_q[142]`` into ``u_egress.store_q[5][48]``, in every
+mode. LVS, DRC, grid, routing, equivalence, gate-level bench, bench, coverage, mutants, IR,
+crossings, constraints and goals passed. The layout checks of the same run pass on F17v's final
+netlist: SLVT share, utilization (53.79%), size, scan flush through all eight chains, the
+four-state reset, BIST on all eight macros and the four-state power sequence (6 cycles of hit
+latency and 1000 hits per 1000 cycles in every phase), each with its spoiled case, and the
+hand-off views and the UPF check with theirs.
+
+SO13, sign-off of F17v with an empty pending list (release 1.0)
+---------------------------------------------------------------
+
+SO13 is ``make signoff FLOW_VARIANT=rel NUM_CORES=12`` at ``77d3053``, whose only change from
+SO12's commit is the empty ``signoff/pending``. Every stage key matched, so no flow stage ran:
+the sign-off, the project's layout checks, the netlist simulations (NS6) and the hand-off views
+ran on F17v as SO12 had built it. It took 26 minutes (21:02 to 21:28 UTC on 2026-12-26) and
+ended::
+
+  SIGNOFF PASS pastoral_otc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with ``make`` exiting 0, so every project check passed too: SLVT share (8.59%), utilization
+(53.79%), size and outline, scan flush through all eight chains, the four-state reset, BIST on
+all eight macros, the four-state power sequence and the six spoiled cases of these runs, the 17
+hand-off views with their check, and the UPF check with its three spoiled cases. Every figure of
+SO13's report equals SO12's but the RTL simulation's time (1.166 s against 1.172 s), and
+``runs/signoff.csv`` is as SO13's ``--record`` wrote it.
+
+Why F17 closed what F16 had left open: the four slew nets were split before detailed routing,
+where their estimate had stood 15 to 34% under the routed figure, and the chain heads took
+their delay cells at global routing, where routing and sign-off's reference later took 21 ps.
+Neither needed a cell after routing. The threshold-voltage ECO then met setup (-24.6 to
++11.9 ps in its own measure) and port skew, as on F16.
+
+SO13r is ``signoff run signoff/pastoral_otc.toml -D variant=rel --release --out
+build/signoff/pastoral_otc_rel_release`` at ``77d3053`` on F17v, started as SO13 ended. With
+the release bars nothing may be open, and ``record`` compares the run's main figures with
+``runs/signoff.csv`` as SO13 wrote it. It took 20 minutes and ended::
+
+  SIGNOFF PASS pastoral_otc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -401,3 +401,92 @@ unknown while VDD_CC was off, and no cycle had an unknown from the region in any
 always-on registers or at any port. The off, on and off-again phases answered with a hit
 latency of 6 cycles and 1000 results in 1000 cycles (1,204, 1,204 and 1,208 hits). The same
 runs beside SO8 on F16's final netlist passed too.
+
+NS6 is the set of netlist runs that ``make signoff FLOW_VARIANT=rel NUM_CORES=12`` made beside
+SO12 (``5afa70c``) and again beside SO13 (``77d3053``), on F17v's final netlist, the closed
+layout of release 1.0 (the RTL of ``0c5cfc7``, routing of ``e981f65``, the threshold-voltage
+ECO's 81 swaps). Scan flush, four-state reset, BIST on all eight macros and the power sequence
+pass, and each spoiled case fails with its message. In the power run 7,676 region outputs were
+forced unknown while VDD_CC was off, and no cycle had an unknown from the region in any of the
+9,728 always-on registers or at any port:
+
+.. list-table:: NS6: the power sequence on F17v's final netlist (SO13's layout checks)
+   :header-rows: 1
+
+   * - phase
+     - region
+     - cycles
+     - hits
+     - hit latency
+     - hits per 1000 cycles
+     - unknown registers
+     - unknown ports
+   * - off
+     - off
+     - 2021
+     - 1204
+     - 6
+     - 1000
+     - 0
+     - 0
+   * - power request
+     - off
+     - 20
+     - 0
+     - -
+     - -
+     - 0
+     - 0
+   * - region reset
+     - on, in reset
+     - 30
+     - 16
+     - 6
+     - -
+     - 0
+     - 0
+   * - tag clear
+     - on, clamped
+     - 270
+     - 0
+     - -
+     - -
+     - 0
+     - 0
+   * - clamp release
+     - on
+     - 16
+     - 0
+     - -
+     - -
+     - 0
+     - 0
+   * - on
+     - on
+     - 1360
+     - 1204
+     - 6
+     - 1000
+     - 0
+     - 0
+   * - power-down
+     - clamped, then off
+     - 71
+     - 0
+     - -
+     - -
+     - 0
+     - 0
+   * - off again
+     - off
+     - 1281
+     - 1208
+     - 6
+     - 1000
+     - 0
+     - 0
+
+The off, on and off-again phases answered with a hit latency of 6 cycles and 1000 results in
+1000 cycles, as the RTL bench does. The table is the power run's own output, as
+``build/sim/netlist/power.log`` holds it after SO13's layout checks; SO12's run gave the same
+figures.
