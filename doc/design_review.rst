@@ -5,7 +5,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
 Each row gives the failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
-The run on the closed layout is SO13, the sign-off of layout F17v (run table, in ``runs/``):
+The run on the closed layout is SO13, the sign-off of layout F17v (Runs, run table):
 every bench run named here passed in its ``bench`` check (15 of 15 items) and in its
 gate-level bench on the final netlist (``gatesim``, 22 of 22 items), and the netlist
 simulations named here passed on F17v's final netlist in the same run (NS6). The pipeline and

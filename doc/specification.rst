@@ -713,7 +713,7 @@ round it through the channels. The macros' M4 rails meet the M5 straps above the
 
 The 6 um pitch of M8 and M9 divides the 48 um bump pitch, so every pad covers two or three straps
 of each rail of its pair. The choice of widths and pitches came from the drop estimates at
-placement (Runs, Power grid and bumps).
+placement (Power grid and bumps).
 
 Bumps
 ~~~~~
@@ -724,7 +724,7 @@ and 84.21 um. The rows are centred on the core's middle, and the third and fourt
 on x = 149 um, east of the core's centre (118.26 um), which places PD_CC east of centre with the
 east strip beside it. Those four sites are VDD_CC and stand over the region. The other six are
 shared between VDD and VSS as three each, placed so that both rails have a site in the west, the
-centre and the east (map B of the estimate, Runs, Power grid and bumps). The map with each site's
+centre and the east (map B of the estimate, Power grid and bumps). The map with each site's
 rail is given in the integration notes (Pastoral-OTC integration notes, Bumps).
 
 Clocking

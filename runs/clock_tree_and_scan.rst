@@ -1,5 +1,5 @@
 Clock tree and scan order at the fixed outline
-=============================================
+==============================================
 
 SO4 left the clock's port skew (63.9 ps at SS against 47) and clock-pin slew at TT (68.9 ps
 against 60) open, with 40 pins over the slew limit at SS. These runs took F13's placement
@@ -91,7 +91,7 @@ in that order, so that neighbours in a group could stand a band apart.
 ``3ac1562`` makes each clock-gate group one short path (nearest neighbour, then 2-opt), joins
 the groups end to end from ``scan_in`` to ``scan_out``, and buffers any hop over 20 um beside
 its driving register (73 buffers). ``7f22135`` adds an AND with ``test_mode`` after each region
-chain's clamp (see the netlist simulations record). SC1 placed F13's floorplan with the new
+chain's clamp (Netlist simulations of F12). SC1 placed F13's floorplan with the new
 stitch, and ``make scan-flush`` on its placed netlist shifted through all eight chains.
 
 .. list-table:: Scan hops at placement (10,976 hops)

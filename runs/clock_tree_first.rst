@@ -118,3 +118,54 @@ second pass, which was stopped too, to leave the machine to the CI run before la
 sign-off run has been made on it. Before the next pass we will take the routing settings of the
 closing notes for a flat block of this size (global-route layer adjustments that spread M2 and
 M3) and judge them at global routing.
+
+C1, leaf nets split and port registers trimmed
+----------------------------------------------
+
+SO2 missed the clock's port skew (85.8 ps against 47) and its slew at TT (88.2 ps against 60).
+The registers behind one clock gate are scattered, and the tree builder leaves a leaf buffer at
+its branch point, up to 109 um (half perimeter) from its registers on F8's tree. C1 (branch
+``clk``, ``0e657e7``) adds two steps to ``flow/clock_balance.tcl`` after the clock-gate balance.
+Each leaf net with a register clock pin over 50 ps at SS is split by position into groups of at
+most 20 um, each with its own buffer at its centre. Each group of port registers that arrives
+late is then fed from higher up the tree, and one that arrives early gets delay buffers. C1 ran
+only the tree stage, on two threads, on a copy of F8's placement. Its figures come from a script
+of the run with placement parasitics, not from sign-off:
+
+.. list-table:: F8 and C1 after the clock tree and its repair
+   :header-rows: 1
+
+   * - 
+     - F8
+     - C1
+   * - port registers over 47 ps from their mean at SS / TT / FF (of 488)
+     - 28 / 28 / 11
+     - 0 / 0 / 0
+   * - port registers' spread from their mean at SS
+     - -24.8 to +57.4 ps
+     - -19.1 to +27.1 ps
+   * - register clock pins over 60 ps at TT (of 10,995); worst
+     - 20; 67.1 ps
+     - 0; 51.6 ps
+   * - clock-buffer input pins over 60 ps at TT; worst
+     - 23; 93.0 ps
+     - 69; 105.0 ps
+   * - longest register leaf net
+     - 108.9 um
+     - 67.3 um
+   * - setup / hold after repair (the stage's log)
+     - +0.5 / +5.0 ps
+     - +1.7 / +5.0 ps
+   * - clock-tree buffers; cells
+     - 1,848; 56,332
+     - 1,970; 56,486
+   * - time of the tree stage
+     - 3.7 minutes
+     - 16.7 minutes
+
+C1 clears both misses in the estimate but moves the slew up a level, onto the inputs of the
+buffers that drive the split leaves, whose nets are mostly wire. Which pins sign-off's slew item
+reads was not confirmed. The worst port register stays 27 ps off its mean, and routing moved
+port registers by up to 22 ps on F5R, so the margin is small. C1 was not routed and not merged,
+because F8 was already routed with the tree of ``9bb95cc``. F10 later routed globally with C1's
+tree (Detailed routing to the first finished layout).

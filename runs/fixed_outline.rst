@@ -7,6 +7,48 @@ With the margin of 2.16 um the die is 236.52 x 120.42 um, 28,481.7 um2. The bump
 origin, so the VDD_CC block of four sites stays centred at (149.0, 60.21) um, which is now also
 the core's vertical centre. ``flow/config.mk`` takes this outline from ``b00337e`` on.
 
+F7, a larger outline
+--------------------
+
+F5R's final database holds 14,261 um2 of cells and macros, 55.71% of the core, because the flow
+adds hold and port buffers after the scan netlist has been measured. F7 (branch ``f7``,
+``3ceafdd`` and ``20bb03a`` on the flow of ``6c4d9cb``) sized the core from that routed area
+instead: 4,275 sites by 428 rows (230.85 x 115.56 um, die 235.17 x 119.88 um with the same
+2.16 um margin and bump origin). Its stitch also gave every scan input without a load its own
+BUFx2 at the port, since port buffering runs before the stitch and skips such ports (all eight
+``scan_in`` ports, three of them SO2's electrical miss). F7 ran from synthesis to global routing
+on two threads, and the floorplan check passed.
+
+.. list-table:: F6 and F7 at global routing
+   :header-rows: 1
+
+   * - 
+     - F6
+     - F7
+   * - utilization after global routing
+     - 55.88%
+     - 53.68%
+   * - cells; cell area
+     - 56,467; 8,685 um2
+     - 56,611; 8,703 um2
+   * - hold buffers after the tree; after global routing
+     - 690; 64
+     - 1,397; 240
+   * - detailed-placement HPWL; global-routing wire
+     - 361 mm; 598 mm
+     - 411 mm; 664 mm
+   * - M2 and M4 usage
+     - 50.2%, 38.9%
+     - 55.4%, 46.3%
+   * - worst setup at SS after global routing and its repair
+     - +0.1 ps
+     - -64.2 ps on 218 endpoints (the miss queue's ``wait_index``)
+
+The larger core cost 11% more wire and more routing usage, not less, and twice the hold buffers.
+We did not find the cause in that session, so F7 was not merged and the runs up to F12 kept
+F6's outline. The scan-input buffer was held back too, because it changes the stitch under a
+routing run that had already started. The next section takes F7 up again.
+
 F7 against F6, read again
 -------------------------
 
@@ -95,6 +137,10 @@ pass. We stopped it there, so that F14 could route: two such routers do not fit 
 machine's 47 GB. So inside the session the router does take the existing wires as they are
 (no violation where E2's new session had made hundreds), but it still visits every part of the
 die, and an ECO costs about one full pass of time and memory.
+
+.. image:: routed_f13.png
+
+The picture is the routing view of F13's final report, without the ECO.
 
 F14, the release layout
 -----------------------
@@ -256,6 +302,10 @@ new process did (432 at 30%). Its later passes would have taken about an hour mo
 not left for this layout, so we stopped it and F15 went on from ``5_2_route_drt.odb`` (the
 routed database before the ECO) as F13 did: that file as ``5_2_route.odb``, then fill, the final
 report and the GDS.
+
+.. image:: routed_f15.png
+
+The picture is the routing view of F15's final report (final stage of ``76a4963``).
 
 SO6 and SO7, sign-off on F15
 ----------------------------
@@ -494,13 +544,13 @@ passed after SO8.
 SO9, the first form of the threshold-voltage ECO
 ------------------------------------------------
 
-The last misses of SO8 are small, and an ECO with new cells costs a route of the whole die
-(ECO record). ASAP7's RVT, LVT and SLVT flavors of a cell share one outline and one pin layout,
-so a flavor swap keeps every wire. From ``e65c4ff`` the final report starts with such an ECO
-(``flow/eco_vt.tcl``): it extracts the filled database, reads the ``func_cc_on`` constraints on
-every corner, and swaps cells one flavor faster on paths under 10 ps of setup, drivers of slew
-misses to SLVT, and cells one flavor slower on hold paths with setup to spare. A swap that
-worsens the block's worst slack below its margin is taken back.
+The last misses of SO8 are small, and an ECO with new cells costs a route of the whole die (ECO
+stage after detailed routing). ASAP7's RVT, LVT and SLVT flavors of a cell share one outline and
+one pin layout, so a flavor swap keeps every wire. From ``e65c4ff`` the final report starts with
+such an ECO (``flow/eco_vt.tcl``): it extracts the filled database, reads the ``func_cc_on``
+constraints on every corner, and swaps cells one flavor faster on paths under 10 ps of setup,
+drivers of slew misses to SLVT, and cells one flavor slower on hold paths with setup to spare. A
+swap that worsens the block's worst slack below its margin is taken back.
 
 On F16's filled database the flow's own constraints gave -23.3 ps at the region gate's test
 enable, a path that every mode holds constant, and port budgets from the reference register
@@ -544,6 +594,10 @@ applies them by name; its log::
 Of the 90 cells, 40 went from RVT to LVT, 24 from LVT to SLVT, 15 from LVT to RVT, 9 from
 SLVT to LVT and 2 from SLVT to RVT; 13 are clock leaf buffers. KLayout's merge joined no path
 this time. The stage adds about four minutes to the final report. Call this layout F16v.
+
+.. image:: routed_f16.png
+
+The picture is the routing view of F16v's final report.
 
 SO10 is ``make signoff FLOW_VARIANT=rel ECO=0`` at ``6df1c09`` on F16v: only the final stage
 ran again. Its last line was SIGNOFF FAIL with 25 checks passed, because ``clocks`` had

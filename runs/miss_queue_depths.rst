@@ -6,6 +6,8 @@ entries in the outline that 16 entries sized (232.2 x 116.1 um), to see that the
 holds across the range (``make depths``). The depth reaches the miss queue through a
 ``defparam`` in a second top (``flow/mq_depth.sv``), so the RTL keeps its default of 16.
 P4 (16 entries), D12 and D20 share the RTL as of ``5fbc65e`` and the scripts of ``5442e71``.
+Synthesis of that RTL alone gives 53,501 cells at 12 entries (S2) and 65,025 at 20 (S3), against
+58,180 at 16 (S1).
 
 .. list-table:: Placement at each depth
    :header-rows: 1

@@ -55,6 +55,12 @@ one of 87 registers on ``pclk``), with the three sequencer registers left out.
      - -135.4
      - -8.5
      - not run
+   * - P3
+     - 58,345 cells and 8 macros
+     - 53.3%
+     - -140.5
+     - -9.2
+     - 0 (M2 37%, M3 35%)
 
 The worst endpoints in P1 were the scan enables of the ownership cache's replacement
 registers (-154 ps). The flow's SDC leaves ``scan_en`` timed on ``clk`` so that shift paths
@@ -71,6 +77,39 @@ case analysis. The worst functional paths were:
 
 Global routing of P1 on M2 to M7 found no overflow, with M2 at 38% and M7 at 0.3% of its
 capacity, so the grid may take more of M5 to M7.
+
+P3: the CI flow at ``5fbc65e``
+------------------------------
+
+P3 is the flow of ``make test`` on a clean clone of ``5fbc65e``, which took 26 minutes with the
+bench. Synthesis of that RTL at 16 entries (S1) gives 58,180 cells of 13,423 um2. The floorplan
+check passed every item and failed, as it must, on each of its three spoiled cases. ``signoff
+run --early`` on the placed database passed sdc, constrained, exceptions and the tap rule.
+``make report`` and ``make image`` ran on the same database afterwards. The cell count and the
+SLVT share (4,563 of 58,345 cells, 7.8%) come from a query of the placed database, not from a
+project script.
+
+The RTL of ``4e59af8`` removed the two worst paths of P2 (stage 2 into the ownership macros'
+enables, and the miss-queue granule compare). P3 shows the next ones::
+
+  Startpoint: out_ready (input port clocked by clk)
+  Endpoint: u_ingress.egress_used_q[3]_reg
+                          380.00  380.00 ^ input external delay
+                                1013.78   data arrival time
+                               -140.52   slack (VIOLATED)
+
+  Startpoint: u_tlb_resolve.slot_q[192]_reg
+  Endpoint: u_cc.u_own_cache.u_way0.u_ram (wd_in[63])
+                                 985.58   data arrival time
+                               -120.58   slack (VIOLATED)
+
+``out_ready`` feeds the egress credit count in the same cycle, after its 380 ps input budget,
+because the count takes a pop in the cycle that it happens. Registering ``out_ready`` first
+needs one more FIFO entry to keep one translation a cycle. The ownership macros' write data
+still passes the stage-2 merge and a 63-bit parity tree, and building the install word one
+stage earlier removes it (Placement timing rounds at 12 entries).
+
+.. image:: placed_p3.png
 
 P4: the kept power grid
 -----------------------

@@ -1,0 +1,67 @@
+Bench, coverage, mutant and model runs
+======================================
+
+These runs judge the RTL alone: the top-level bench, line and branch coverage, the mutant draws
+of sign-off, and the two Murphi models of ``make model``. The bench's figures (hits per 1000
+cycles and hit latency) are those of its sustained-hit runs. Later sign-off runs repeat the
+bench, coverage and mutants on every layout (SO1 onwards), and their figures stand in the
+records of those runs.
+
+.. list-table:: RTL runs
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - result
+   * - B1
+     - ``5fbc65e``
+     - ``signoff run --only lock,design,bench``
+     - 10 of 10 runs pass, 1000 hits per 1000 cycles, hit latency 6 cycles
+   * - M1
+     - ``a932b43``
+     - ``make model``
+     - both models end without error
+   * - B2
+     - ``48324b4``
+     - ``signoff run --only mutants``, 623 s on six cores
+     - 25 of 30 caught in the all-modules draw (26 needed), 16 of 20 in control logic
+   * - B3
+     - ``0b927f3``
+     - bench of ``make test`` on a clean clone
+     - 10 of 10 runs pass, 1000 hits per 1000 cycles, hit latency 6 cycles
+   * - C1
+     - ``4a355bf``
+     - ``signoff run --only coverage``
+     - 99.88% of lines, 99.86% of branches
+   * - B4
+     - ``2cc83dc``
+     - ``signoff run --only mutants``
+     - 27 of 30 and 18 of 20 caught
+   * - M2
+     - ``0b927f3``
+     - ``make model``, then ``make -C model/murphi bad``
+     - pipeline model 7,847,018 states in 126 s, no error; all six broken rules fail
+   * - B5
+     - ``2af00a5``
+     - ``signoff run --only bench,coverage,mutants``
+     - bench 14 of 14 items, coverage 10 of 10, mutants as in B4
+   * - B6
+     - ``a86338a``
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - 27 of 30 and 19 of 20 caught
+
+C1 here is the coverage run. The clock-tree run of the same name is described in First clock
+trees. Coverage counts with the exclusions of ``signoff/coverage.toml``.
+
+B2 missed the all-modules bar by one mutant. The tests added after it (B4, B6) took the count
+to 27 of 30, and SO5 (``ad57de7``, with the ``parity`` run) to 28 of 30 and 19 of 20, the figure
+that every later sign-off repeats. The survivors and the argument for each are in the
+specification's Verification section (Mutants).
+
+M2 ran after the pipeline model took the new served rule. The six broken rules of ``make -C
+model/murphi bad`` each still end in an error, so the model can fail. The state counts of both
+models and the error of each broken rule are given in Protocol models (Results).
+
+B5 ran after the bench's egress monitor learned to wait for the first reset to act (G2, in
+Sign-off of the first layouts). It shows that the change left the RTL benches passing.

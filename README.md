@@ -19,7 +19,7 @@ macros in two facing columns in the west half.
 
 ## Status
 
-**Release 1.0** is the commit tagged `v1.0`, the first whose README carries this paragraph. Its figures come from
+**Release 1.0** is commit `698f968`, the first whose README carries this paragraph. Its figures come from
 run SO13, `make signoff FLOW_VARIANT=rel NUM_CORES=12` at commit `77d3053` on layout F17v, which
 ended `SIGNOFF PASS pastoral_otc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
 record` and took 26 minutes on 2026-12-26 (21:02 to 21:28 UTC). The same
