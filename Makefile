@@ -127,6 +127,43 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done $(call rerun_withou
 	$(ORFS_CORNERS) do-gds
 	touch $@
 
+# RELEASE 1.1 ECO
+# The ECO changes release 1.0's final database and leaves every stage above untouched. Its
+# sources are a copy of the frozen ones with the patches in eco/ applied, and their paths in the
+# copy's design.json are named from the checkout.
+ECO_NAME = eco1
+ECO_SOURCE = build/$(ECO_NAME)/src
+ECO_VARIANT = $(FLOW_VARIANT)_$(ECO_NAME)
+ECO_RESULTS = $(WORK_HOME)/results/asap7/pastoral_otc/$(ECO_VARIANT)
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = design.json rtl model tb constraints tests/netlist
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(ECO_NAME)/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) \
+  OTC_ECO_DESIGN=$(CURDIR)/$(ECO_SOURCE)/design.json
+
+KEY_eco_source := $(call digest,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null))
+KEY_eco_synth := $(KEY_eco_source) $(KEY_synth) $(call digest,flow/$(ECO_NAME)/config.mk)
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_SOURCE)/design.json
+eco-synth: $(STAMPS)/eco_synth.done
+
+$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.key
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	set -e; for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = lambda f: sys.argv[2] + "/" + f; \
+	  d["files"] = [p(f) for f in d["files"]]; d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; \
+	  d["model"] = p(d["model"]); d["flow"]["config"] = "flow/$(ECO_NAME)/config.mk"; \
+	  d["flow"]["sdc"] = [p(f) for f in d["flow"]["sdc"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' \
+	  $(ECO_SOURCE)/design.json $(ECO_SOURCE)
+
+$(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.key $(ECO_SOURCE)/design.json $(if $(wildcard $(ECO_RESULTS)/1_2_yosys.v),,FORCE)
+	$(ORFS_ECO) clean_synth
+	$(ORFS_ECO) synth
+	touch $@
+
 # SIGN-OFF
 # Sign-off and the project's own checks all run, and the target fails when any of them failed.
 # The sign-off report is in build/signoff/pastoral_otc.

@@ -10,8 +10,9 @@ SIM_TIMEOUT ?= 1200
 SIM_CELLS = $(SIM_BUILD)/cells
 SIM_NETLIST = $(SIM_BUILD)/netlist
 SIM_RTL = $(SIM_BUILD)/rtl
-SIM_BENCH = tests/netlist/otc_netlist_tb.sv
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_BENCH ?= tests/netlist/otc_netlist_tb.sv
+SIM_DESIGN ?= design.json
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN))
 
 .PHONY: scan-flush x-reset x-power bist-netlist sim-cases sim-all SIM_FORCE
 SIM_FORCE:
@@ -49,7 +50,7 @@ $(SIM_NETLIST)/bench_reference.vvp: $(SIM_NETLIST)/bench.vvp
 	  $(SIM_BENCH) $(SIM_CELLS)/asap7_cells.v $(SRAM_MODEL) $(NETLIST)
 
 # RTL BENCH
-$(SIM_RTL)/bench.vvp: design.json $(RTL_FILES) $(SRAM_MODEL) $(SIM_BENCH) $(SIM_CELLS)/asap7_cells.v \
+$(SIM_RTL)/bench.vvp: $(SIM_DESIGN) $(RTL_FILES) $(SRAM_MODEL) $(SIM_BENCH) $(SIM_CELLS)/asap7_cells.v \
     scripts/sim/rtl_elaborate.tcl $(SIM_NETLIST)/sources.key
 	mkdir -p $(@D)
 	RTL_FILES='$(RTL_FILES)' SRAM_MODEL=$(SRAM_MODEL) CELL_STUBS=$(SIM_CELLS)/asap7_stubs.v \

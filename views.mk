@@ -55,7 +55,9 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,pastoral_otc.gds pastoral_otc.upf pastor
   pastoral_otc.lef $(HANDOFF_CORNERS:%=pastoral_otc_%.spef) pastoral_otc_ss.lib pastoral_otc_ff.lib \
   $(HANDOFF_MODES:%=sdc/pastoral_otc_%.sdc) $(HANDOFF_NETS:%=ir/%.png) ir/drop.txt)
 
-HANDOFF_CHECK = ODB=$(ODB) HANDOFF=$(HANDOFF) GDS=$(HANDOFF_GDS) UPF=constraints/pastoral_otc.upf \
+UPF_FILE ?= constraints/pastoral_otc.upf
+UPF_RTL ?= $(wildcard rtl/*.sv)
+HANDOFF_CHECK = ODB=$(ODB) HANDOFF=$(HANDOFF) GDS=$(HANDOFF_GDS) UPF=$(UPF_FILE) \
   $(OPENROAD) scripts/checks/handoff.tcl
 
 .PHONY: handoff check-handoff check-handoff-cases
@@ -70,7 +72,7 @@ $(HANDOFF)/pastoral_otc.gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/pastoral_otc.upf: constraints/pastoral_otc.upf
+$(HANDOFF)/pastoral_otc.upf: $(UPF_FILE)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -156,7 +158,7 @@ check-handoff-cases:
 	  rm -rf $(VIEWS_LOGS)/cases/$$name; \
 	  HANDOFF=$(HANDOFF) SPOILED_HANDOFF=$(VIEWS_LOGS)/cases/$$name \
 	    $(OPENROAD) $$case > $(VIEWS_LOGS)/cases/$$name.spoil.log 2>&1; \
-	  if ODB=$(ODB) HANDOFF=$(VIEWS_LOGS)/cases/$$name GDS=$(HANDOFF_GDS) UPF=constraints/pastoral_otc.upf \
+	  if ODB=$(ODB) HANDOFF=$(VIEWS_LOGS)/cases/$$name GDS=$(HANDOFF_GDS) UPF=$(UPF_FILE) \
 	    $(OPENROAD) scripts/checks/handoff.tcl > $(VIEWS_LOGS)/cases/$$name.log 2>&1; then \
 	    echo "$$name: check-handoff passed a spoiled hand-off"; exit 1; \
 	  fi; \
@@ -168,12 +170,12 @@ check-handoff-cases:
 
 # UPF CHECK
 # The UPF is read against the power-aware netlist of the hand-off and the database that wrote it.
-UPF_CHECK = ODB=$(ODB) RTL_FILES="$(wildcard rtl/*.sv)" $(OPENROAD) scripts/checks/upf.tcl
+UPF_CHECK = ODB=$(ODB) RTL_FILES="$(UPF_RTL)" $(OPENROAD) scripts/checks/upf.tcl
 
 .PHONY: check-upf check-upf-cases
 check-upf: $(HANDOFF)/pastoral_otc_pg.v
 	mkdir -p $(VIEWS_LOGS)
-	set -o pipefail; UPF=constraints/pastoral_otc.upf NETLIST=$< $(UPF_CHECK) 2>&1 | tee $(VIEWS_LOGS)/check_upf.log
+	set -o pipefail; UPF=$(UPF_FILE) NETLIST=$< $(UPF_CHECK) 2>&1 | tee $(VIEWS_LOGS)/check_upf.log
 
 # Each case spoils a copy of the UPF or of the netlist, and the check must fail on it with the
 # message of its first line.
@@ -186,7 +188,7 @@ check-upf-cases: $(HANDOFF)/pastoral_otc_pg.v
 	  expected=$$(sed -n '1s/^# expect: //p' $$case); \
 	  spoiled=$(VIEWS_LOGS)/cases/$$name; \
 	  rm -rf $$spoiled; mkdir -p $$spoiled; \
-	  cp constraints/pastoral_otc.upf $< $$spoiled/; \
+	  cp $(UPF_FILE) $< $$spoiled/; \
 	  SPOILED=$$spoiled tclsh $$case > $$spoiled.spoil.log 2>&1; \
 	  if UPF=$$spoiled/pastoral_otc.upf NETLIST=$$spoiled/$$(basename $<) $(UPF_CHECK) > $$spoiled.log 2>&1; then \
 	    echo "$$name: check-upf passed a spoiled input"; exit 1; \

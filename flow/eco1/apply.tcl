@@ -1,0 +1,292 @@
+set ::otc_eco_block [ord::get_db_block]
+set ::otc_eco_new {}
+set ::otc_eco_touched {}
+
+# NAMES
+# The database keeps the brackets of an escaped name escaped, and a bus bit's plain.
+proc otc_eco_find { kind name } {
+  set block $::otc_eco_block
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return NULL
+}
+
+proc otc_eco_net { reference } {
+  set block $::otc_eco_block
+  lassign [split $reference :] kind name
+  switch $kind {
+    new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+    db {
+      set net [otc_eco_find Net $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 1101 "ECO: no net $name in the database."
+      }
+      return $net
+    }
+    tie {
+      set master [expr {$name ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+      set index [llength $::otc_eco_new]
+      set inst [otc_eco_create eco1_tie_$index $master 0]
+      set net [odb::dbNet_create $block eco1_tie_net_$index]
+      [$inst findITerm [expr {$name ? "H" : "L"}]] connect $net
+      return $net
+    }
+  }
+  utl::error FLW 1102 "ECO: bad net reference $reference."
+}
+
+# PATCH CALLS
+proc otc_eco_create { name master in_cc } {
+  set block $::otc_eco_block
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    utl::error FLW 1103 "ECO: no master $master."
+  }
+  if {[otc_eco_find Inst $name] ne "NULL"} {
+    utl::error FLW 1104 "ECO: instance $name exists already."
+  }
+  set inst [odb::dbInst_create $block $cell $name]
+  if {$in_cc} {
+    [$block findGroup PD_CC] addInst $inst
+  }
+  lappend ::otc_eco_new $inst
+  return $inst
+}
+
+# A new register takes the clock of its sibling, the layout register with the same clock and
+# the nearest name, and joins the sibling's scan chain just ahead of it.
+set ::otc_eco_registers {}
+
+proc otc_eco_register { name master in_cc sibling } {
+  set source [otc_eco_find Inst $sibling]
+  if {$source eq "NULL"} {
+    utl::error FLW 1109 "ECO: no sibling register $sibling for $name."
+  }
+  if {[$source findITerm SI] ne "NULL"} {
+    set master [[$source getMaster] getName]
+  }
+  set inst [otc_eco_create $name $master $in_cc]
+  [$inst findITerm CLK] connect [[$source findITerm CLK] getNet]
+  lappend ::otc_eco_registers $inst $source
+}
+
+proc otc_eco_cell { name master in_cc } {
+  otc_eco_create $name $master $in_cc
+}
+
+proc otc_eco_stitch {} {
+  foreach {inst source} $::otc_eco_registers {
+    set scan_in [$source findITerm SI]
+    if {$scan_in eq "NULL"} {
+      continue
+    }
+    set previous [$scan_in getNet]
+    set output [[$inst findITerm QN] getNet]
+    [$inst findITerm SE] connect [[$source findITerm SE] getNet]
+    [$inst findITerm SI] connect $previous
+    $scan_in disconnect
+    $scan_in connect $output
+    utl::info FLW 1110 "ECO: [$inst getName] joins the scan chain ahead of [$source getName]."
+  }
+}
+
+proc otc_eco_connect { name pin reference } {
+  set inst [otc_eco_find Inst $name]
+  set net [otc_eco_net $reference]
+  [$inst findITerm $pin] connect $net
+}
+
+proc otc_eco_endpoint { name pin reference } {
+  set inst [otc_eco_find Inst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1105 "ECO: no register $name in the database."
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend ::otc_eco_touched $old
+  }
+  $iterm connect [otc_eco_net $reference]
+}
+
+# SWEEP
+# A gate none of whose outputs has a load is removed, and so in turn are the gates that
+# only it read. Registers, macros, clock gates and clamps stay.
+proc otc_eco_loads { net } {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc otc_eco_sweep {} {
+  set removed {}
+  set work $::otc_eco_touched
+  while {[llength $work] > 0} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[otc_eco_loads $net] > 0} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [$driver getMaster]
+    set name [$driver getName]
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]
+        || [string match u_clamp_* $name] || [$driver isDoNotTouch]} {
+      continue
+    }
+    set used 0
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && [otc_eco_loads $other] > 0} {
+        set used 1
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs $other
+      }
+    }
+    if {$used} {
+      continue
+    }
+    lappend removed "$name [$master getName]"
+    set outputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach other $outputs {
+      if {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+        odb::dbNet_destroy $other
+      }
+    }
+    lappend ::otc_eco_touched {*}$inputs
+    lappend work {*}$inputs
+  }
+  return $removed
+}
+
+# PLACEMENT
+# A new cell starts at the middle of the placed pins on its nets, and is legalized with every
+# other cell locked.
+proc otc_eco_seed {} {
+  set block $::otc_eco_block
+  set region [lindex [[$block findRegion PD_CC] getBoundaries] 0]
+  set pending $::otc_eco_new
+  for {set pass 0} {$pass < 8 && [llength $pending] > 0} {incr pass} {
+    set later {}
+    foreach inst $pending {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [$neighbour isPlaced]} {
+            lassign [$neighbour getLocation] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          lassign [$bterm getFirstPinLocation] found x y
+          if {$found} {
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {[llength $xs] == 0} {
+        lappend later $inst
+        continue
+      }
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      if {[$inst getGroup] ne "NULL"} {
+        set x [expr {min(max($x, [$region xMin]), [$region xMax] - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max($y, [$region yMin]), [$region yMax] - [[$inst getMaster] getHeight])}]
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    set pending $later
+  }
+  if {[llength $pending] > 0} {
+    utl::error FLW 1106 "ECO: [llength $pending] new cells have no placed neighbour."
+  }
+}
+
+proc otc_eco_place {} {
+  set block $::otc_eco_block
+  otc_eco_seed
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::otc_eco_new $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set status [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$status} {
+    utl::error FLW 1107 "ECO: legalization of the new cells failed: $message"
+  }
+  set moved 0
+  foreach inst $::otc_eco_new {
+    incr moved
+  }
+  utl::info FLW 1108 "ECO: $moved new cells legalized with [llength $locked] cells locked."
+}
+
+# NETS TO ROUTE
+# A net is routed again when any of its pins is new, gone or moved.
+proc otc_eco_signatures {} {
+  set signatures [dict create]
+  foreach net [$::otc_eco_block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[$inst getLocation]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}

@@ -1,0 +1,575 @@
+#!/usr/bin/env python3
+"""Changed cones between the ECO's netlist and the final layout's netlist.
+
+Both netlists are simulated with the same random values on every register, port and macro
+output. A register of the ECO's netlist whose next state differs from the layout's register
+of the same name is a changed endpoint. Its cone is copied from the ECO's netlist, and the copy
+stops at every net whose values equal those of a net of the layout, which it then reads.
+The result is a Tcl file of calls that flow/eco1/apply.tcl defines.
+"""
+
+import argparse
+import gzip
+import hashlib
+import re
+import sys
+from pathlib import Path
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+# A net matches only with enough ones and zeros, since rare values say little.
+MIN_ONES = 64
+
+
+# LIBERTY
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            if name in cells:
+                continue
+            body = group_body(text, match.end() - 1)
+            cell = {"pins": {}, "sequential": bool(re.search(r"\b(ff|latch|ff_bank|latch_bank|statetable)\s*\(|clock_gating_integrated_cell", body))}
+            for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", body):
+                pin_body = group_body(body, pin.end() - 1)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                cell["pins"][pin.group(2)] = {
+                    "direction": direction.group(1) if direction else "internal",
+                    "function": function.group(1) if function else None,
+                }
+            cells[name] = cell
+    return cells
+
+
+def group_body(text, brace):
+    depth = 0
+    for index in range(brace, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[brace + 1:index]
+    raise ValueError("unbalanced Liberty group")
+
+
+def compile_function(function):
+    expression = function.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+    expression = re.sub(r"\b1\b", "MASK", expression)
+    expression = re.sub(r"\b0\b", "0", expression)
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)) - {"MASK"})
+    return names, compile(expression.strip(), function, "eval")
+
+
+# NETLIST
+TOKEN = re.compile(r"\\\S+\s|[A-Za-z_][\w$]*|\d*'[bhdBHD][0-9a-fA-FxXzZ_]+|\d+|\S")
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    for token in TOKEN.findall(text):
+        yield token[1:].rstrip() if token.startswith("\\") else token
+
+
+class Netlist:
+    def __init__(self, path, cells):
+        self.cells = cells
+        self.vectors = {}
+        self.ports = {}
+        self.instances = {}
+        self.aliases = []
+        stream = list(tokens(Path(path).read_text()))
+        self.parse(stream)
+
+    def parse(self, stream):
+        position = 0
+        while stream[position] != "module":
+            position += 1
+        while stream[position] != ";":
+            position += 1
+        position += 1
+        while position < len(stream):
+            token = stream[position]
+            if token == "endmodule":
+                break
+            if token in ("input", "output", "inout", "wire"):
+                position = self.declaration(stream, position)
+            elif token == "assign":
+                end = stream.index(";", position)
+                equal = stream.index("=", position)
+                left = self.bits(stream[position + 1:equal])
+                right = self.bits(stream[equal + 1:end])
+                self.aliases.extend(zip(left, right))
+                position = end + 1
+            else:
+                position = self.instance(stream, position)
+
+    def declaration(self, stream, position):
+        kind = stream[position]
+        end = stream.index(";", position)
+        body = stream[position + 1:end]
+        msb = lsb = None
+        if body and body[0] == "[":
+            msb, lsb = int(body[1]), int(body[3])
+            body = body[5:]
+        for name in [item for item in body if item != ","]:
+            if msb is not None:
+                self.vectors[name] = (msb, lsb)
+            if kind != "wire":
+                self.ports[name] = kind
+        return end + 1
+
+    def bits(self, items):
+        items = [item for item in items if item not in ("{", "}")]
+        result = []
+        index = 0
+        while index < len(items):
+            item = items[index]
+            if item == ",":
+                index += 1
+                continue
+            if "'" in item:
+                size, value = item.split("'")
+                base = {"b": 2, "h": 16, "d": 10}[value[0].lower()]
+                number = int(value[1:].replace("_", ""), base)
+                result.extend("1'b%d" % ((number >> bit) & 1) for bit in reversed(range(int(size))))
+                index += 1
+                continue
+            if index + 1 < len(items) and items[index + 1] == "[":
+                if items[index + 3] == ":":
+                    high, low = int(items[index + 2]), int(items[index + 4])
+                    step = -1 if high >= low else 1
+                    result.extend("%s[%d]" % (item, bit) for bit in range(high, low + step, step))
+                    index += 6
+                else:
+                    result.append("%s[%s]" % (item, items[index + 2]))
+                    index += 4
+                continue
+            if item in self.vectors:
+                high, low = self.vectors[item]
+                step = -1 if high >= low else 1
+                result.extend("%s[%d]" % (item, bit) for bit in range(high, low + step, step))
+            else:
+                result.append(item)
+            index += 1
+        return result
+
+    def instance(self, stream, position):
+        master, name = stream[position], stream[position + 1]
+        position += 2
+        if stream[position] == "#":
+            raise ValueError("parameterized instance %s" % name)
+        assert stream[position] == "(", (master, name, stream[position])
+        position += 1
+        pins = {}
+        while stream[position] != ")":
+            if stream[position] == ",":
+                position += 1
+                continue
+            assert stream[position] == ".", (name, stream[position])
+            pin = stream[position + 1]
+            depth = 0
+            start = position + 3
+            position = start
+            while True:
+                if stream[position] == "(":
+                    depth += 1
+                elif stream[position] == ")":
+                    if depth == 0:
+                        break
+                    depth -= 1
+                position += 1
+            pins[pin] = self.bits(stream[start:position])
+            position += 1
+        assert stream[position + 1] == ";", name
+        self.instances[name] = (master, pins)
+        return position + 2
+
+    # Drivers and loads by net bit, with assign aliases folded in.
+    def connect(self):
+        self.root = {}
+        for left, right in self.aliases:
+            self.root[left] = right
+        self.drivers = {}
+        self.loads = {}
+        for name, (master, pins) in self.instances.items():
+            cell = self.cells.get(master)
+            if cell is None:
+                raise ValueError("no Liberty cell %s for %s" % (master, name))
+            for pin, nets in pins.items():
+                info = cell["pins"].get(pin)
+                if info is None:
+                    raise ValueError("no pin %s on %s" % (pin, master))
+                for offset, net in enumerate(nets):
+                    net = self.find(net)
+                    bit = len(nets) - 1 - offset
+                    if info["direction"] == "output":
+                        self.drivers[net] = (name, pin, bit)
+                    elif info["direction"] == "input":
+                        self.loads.setdefault(net, []).append((name, pin, bit))
+
+    def find(self, net):
+        seen = 0
+        while net in self.root:
+            net = self.root[net]
+            seen += 1
+            if seen > 100:
+                raise ValueError("assign loop at %s" % net)
+        return net
+
+    def registers(self):
+        return {name for name, (master, pins) in self.instances.items()
+                if self.cells[master]["sequential"] and "D" in pins}
+
+    def macros(self):
+        return {name for name, (master, pins) in self.instances.items()
+                if all(info["function"] is None for info in self.cells[master]["pins"].values()
+                       if info["direction"] == "output") and not self.cells[master]["sequential"]}
+
+
+# SIMULATION
+def leaf_value(key):
+    digest = hashlib.sha256(key.encode()).digest()
+    value = 0
+    counter = 0
+    while value.bit_length() < WIDTH:
+        value = (value << 256) | int.from_bytes(hashlib.sha256(digest + counter.to_bytes(4, "big")).digest(), "big")
+        counter += 1
+    return value & MASK
+
+
+class Simulator:
+    def __init__(self, netlist, held):
+        self.netlist = netlist
+        self.held = held
+        self.values = {}
+        self.functions = {}
+        self.registers = netlist.registers()
+        self.keys = {}
+
+    def leaf(self, net):
+        """Name of the leaf that drives net, or None for a gate."""
+        net = self.netlist.find(net)
+        if net in ("1'b0", "1'b1"):
+            return "const:" + net[-1]
+        driver = self.netlist.drivers.get(net)
+        if driver is None:
+            port = net.split("[")[0]
+            if self.netlist.ports.get(port) == "input":
+                return "port:" + net
+            return "undriven:" + net
+        name, pin, bit = driver
+        master = self.netlist.instances[name][0]
+        cell = self.netlist.cells[master]
+        if cell["sequential"] or cell["pins"][pin]["function"] is None:
+            return "cell:%s/%s[%d]" % (name, pin, bit)
+        return None
+
+    def value(self, net):
+        net = self.netlist.find(net)
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.values[current] = self.leaf_signal(leaf)
+                stack.pop()
+                continue
+            name, pin, bit = self.netlist.drivers[current]
+            master, pins = self.netlist.instances[name]
+            names, code = self.function(master, pin)
+            inputs = [self.netlist.find(pins[item][0]) for item in names]
+            pending = [item for item in inputs if item not in self.values]
+            if pending:
+                stack.extend(pending)
+                if len(stack) > 200000:
+                    raise ValueError("combinational loop near %s" % current)
+                continue
+            scope = {item: self.values[source] for item, source in zip(names, inputs)}
+            scope["MASK"] = MASK
+            self.values[current] = eval(code, {}, scope) & MASK
+            stack.pop()
+        return self.values[net]
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.functions:
+            self.functions[key] = compile_function(self.netlist.cells[master]["pins"][pin]["function"])
+        return self.functions[key]
+
+    def leaf_signal(self, leaf):
+        kind, _, rest = leaf.partition(":")
+        if kind == "const":
+            return MASK if rest == "1" else 0
+        if kind == "port":
+            if rest in self.held:
+                return MASK if self.held[rest] else 0
+            return leaf_value("port:" + rest)
+        if kind == "undriven":
+            return 0
+        name, pin = rest.rsplit("/", 1)
+        if name in self.registers:
+            state = leaf_value(self.keys.get(name, "register:" + name))
+            if pin.startswith("QN"):
+                return state ^ MASK
+            if pin.startswith("Q"):
+                return state
+        return leaf_value("cell:" + rest)
+
+
+# ECO
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--eco", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--layout", required=True, help="netlist of the final layout")
+    parser.add_argument("--domains", required=True, help="layout instances of PD_CC, a name a line")
+    parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE for inputs held in both")
+    parser.add_argument("--inserted", nargs="*", default=[], help="outputs that scan insertion rewired")
+    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    options = parser.parse_args()
+
+    cells = read_liberty(options.liberty)
+    held = {item.split("=")[0]: int(item.split("=")[1]) for item in options.hold}
+    eco = Netlist(options.eco, cells)
+    layout = Netlist(options.layout, cells)
+    eco.connect()
+    layout.connect()
+    in_region = set(Path(options.domains).read_text().split())
+    eco_sim = Simulator(eco, held)
+    layout_sim = Simulator(layout, held)
+    report = []
+
+    # Ports that only the layout has (scan) are held at 0 there.
+    for port, kind in layout.ports.items():
+        if kind == "input" and port not in eco.ports:
+            width = layout.vectors.get(port)
+            bits = ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)] if width else [port]
+            for bit in bits:
+                held.setdefault(bit, 0)
+
+    # CHANGED ENDPOINTS
+    eco_registers = eco.registers()
+    layout_registers = layout.registers()
+    # Registers that synthesis named automatically are paired by their next state, with every
+    # unpaired register at one common value.
+    gone = sorted(layout_registers - eco_registers)
+    pairs = {}
+    if gone:
+        fresh = sorted(eco_registers - layout_registers)
+        for simulator, names in ((eco_sim, fresh), (layout_sim, gone)):
+            simulator.keys = {name: "register:unpaired" for name in names}
+            simulator.values = {}
+        candidates = {}
+        for name in fresh:
+            candidates.setdefault(eco_sim.value(eco.instances[name][1]["D"][0]), []).append(name)
+        for name in gone:
+            found = candidates.get(layout_sim.value(layout.instances[name][1]["D"][0]), [])
+            if len(found) != 1:
+                sys.exit("ECO: layout register %s pairs with %d registers of the ECO's netlist" % (name, len(found)))
+            pairs[found[0]] = name
+        if len(set(pairs)) != len(pairs):
+            sys.exit("ECO: two layout registers pair with one register of the ECO's netlist")
+        eco_sim.keys = {name: "register:" + layout_name for name, layout_name in pairs.items()}
+        layout_sim.keys = {}
+        eco_sim.values = {}
+        layout_sim.values = {}
+        report.append("registers paired by next state: " + ", ".join("%s = %s" % item for item in sorted(pairs.items())))
+    changed = []
+    added = []
+    for name in sorted(eco_registers):
+        eco_pins = eco.instances[name][1]
+        if name in pairs:
+            layout_pins = layout.instances[pairs[name]][1]
+        elif name not in layout_registers:
+            added.append(name)
+            changed.append(name)
+            continue
+        else:
+            layout_pins = layout.instances[name][1]
+        if eco_sim.value(eco_pins["D"][0]) != layout_sim.value(layout_pins["D"][0]):
+            changed.append(name)
+    for port, kind in eco.ports.items():
+        if kind != "output" or port in options.inserted:
+            continue
+        width = eco.vectors.get(port)
+        bits = ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)] if width else [port]
+        for bit in bits:
+            if eco_sim.value(bit) != layout_sim.value(bit):
+                sys.exit("ECO: output %s changes, which this ECO does not handle" % bit)
+    for name in eco.macros():
+        master, pins = eco.instances[name]
+        for pin, nets in pins.items():
+            if cells[master]["pins"][pin]["direction"] != "input":
+                continue
+            layout_nets = layout.instances[name][1][pin]
+            for eco_net, layout_net in zip(nets, layout_nets):
+                if eco_sim.value(eco_net) != layout_sim.value(layout_net):
+                    sys.exit("ECO: macro input %s/%s changes, which this ECO does not handle" % (name, pin))
+    report.append("changed endpoints: %d (new registers: %d)" % (len(changed), len(added)))
+    report.extend("  endpoint %s%s" % (name, " (new)" if name in added else "") for name in changed)
+
+    # LAYOUT NETS BY VALUE
+    # A new cell of the always-on domain may read only nets that the always-on domain drives.
+    by_value = {}
+    for net, driver in layout.drivers.items():
+        name, pin, bit = driver
+        master = layout.instances[name][0]
+        if master.startswith(("ICG", "TIE")) or net.startswith("clknet"):
+            continue
+        value = layout_sim.value(net)
+        ones = bin(value).count("1")
+        if ones < MIN_ONES or ones > WIDTH - MIN_ONES:
+            continue
+        by_value.setdefault(value, []).append((net, name in in_region))
+    for port in layout.ports:
+        if layout.ports[port] != "input":
+            continue
+        width = layout.vectors.get(port)
+        bits = ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)] if width else [port]
+        for bit in bits:
+            if bit in held:
+                continue
+            by_value.setdefault(layout_sim.value(bit), []).append((bit, False))
+
+    def layout_net(value, region):
+        for net, net_region in sorted(by_value.get(value, []), key=lambda item: (item[1] != region, item[0])):
+            if region or not net_region:
+                return net
+        return None
+
+    # CONE COPY
+    # A gate's domain follows its name, since synthesis names every cell of the region u_cc.
+    # A new always-on gate reads only always-on nets, except a clamp, which is the crossing.
+    def in_cc(name):
+        return name.startswith("u_cc.")
+
+    cells_out = {}
+    nets_out = {}
+    connections = []
+    endpoints = []
+    matched = 0
+
+    def new_net(net):
+        if net not in nets_out:
+            nets_out[net] = "%snet_%d" % (options.prefix, len(nets_out))
+        return "new:" + nets_out[net]
+
+    def reference(net, reader, work):
+        nonlocal matched
+        net = eco.find(net)
+        if net in ("1'b0", "1'b1"):
+            return "tie:" + net[-1]
+        leaf = eco_sim.leaf(net)
+        if leaf is not None and leaf.startswith("cell:"):
+            name = leaf[5:].rsplit("/", 1)[0]
+            if name in added:
+                return new_net(net)
+        found = layout_net(eco_sim.value(net), in_cc(reader) or reader.startswith("u_clamp_"))
+        if found is not None:
+            matched += 1
+            return "db:" + found
+        if leaf is not None:
+            raise SystemExit("ECO: no layout net carries leaf %s" % leaf)
+        name, pin, _ = eco.drivers[net]
+        master, pins = eco.instances[name]
+        # A buffer of synthesis is left out, and its load reads its input.
+        if cells[master]["pins"][pin]["function"] in ("A", "(A)") and not name.startswith("u_clamp_"):
+            return reference(pins["A"][0], reader, work)
+        if name not in cells_out:
+            cells_out[name] = (None, in_cc(name))
+            work.append(name)
+        return new_net(net)
+
+    work = []
+    for name in changed:
+        endpoints.append((pairs.get(name, name), "D", reference(eco.instances[name][1]["D"][0], name, work)))
+    for name in added:
+        master, pins = eco.instances[name]
+        for pin, nets in pins.items():
+            if cells[master]["pins"][pin]["direction"] == "output":
+                connections.append((name, pin, new_net(nets[0])))
+    while work:
+        name = work.pop()
+        master, pins = eco.instances[name]
+        for pin, nets in pins.items():
+            direction = cells[master]["pins"][pin]["direction"]
+            if direction == "output":
+                connections.append((name, pin, new_net(nets[0])))
+            elif direction == "input":
+                connections.append((name, pin, reference(nets[0], name, work)))
+    # A clamp's gate keeps its name, so that the isolation checks find it. Other gates are renamed.
+    renamed = {}
+    for index, name in enumerate(sorted(cells_out)):
+        if name.startswith("u_clamp_") and name not in layout.instances:
+            renamed[name] = name
+        elif cells_out[name][1]:
+            renamed[name] = "u_cc.%scell_%d" % (options.prefix, index)
+        else:
+            renamed[name] = "%scell_%d" % (options.prefix, index)
+    for name in added:
+        renamed[name] = name
+        if name in layout.instances:
+            raise SystemExit("ECO: new register %s exists in the layout" % name)
+
+    # Each new register takes the clock of the layout register with the same clock and the
+    # longest common name.
+    clocks = []
+    for name in added:
+        clock_net = eco.find(eco.instances[name][1]["CLK"][0])
+        siblings = [other for other in eco_registers
+                    if other in layout_registers and eco.find(eco.instances[other][1]["CLK"][0]) == clock_net]
+        if not siblings:
+            raise SystemExit("ECO: no clock sibling for %s" % name)
+        sibling = max(siblings, key=lambda other: (len(common_prefix(other, name)), other))
+        clocks.append((name, sibling))
+
+    # OUTPUT
+    lines = []
+    siblings = dict(clocks)
+    for name in added:
+        lines.append("otc_eco_register {%s} %s %d {%s}" % (name, eco.instances[name][0], in_cc(name), siblings[name]))
+    for name in sorted(cells_out):
+        lines.append("otc_eco_cell {%s} %s %d" % (renamed[name], eco.instances[name][0], cells_out[name][1]))
+    for name, pin, net in connections:
+        lines.append("otc_eco_connect {%s} %s {%s}" % (renamed[name], pin, net))
+    for name, pin, net in endpoints:
+        lines.append("otc_eco_endpoint {%s} %s {%s}" % (name, pin, net))
+    Path(options.tcl).write_text("\n".join(lines) + "\n")
+
+    report.append("new cells: %d (%d in PD_CC), new registers: %d, new nets: %d, layout nets read: %d"
+                  % (len(cells_out), sum(1 for item in cells_out.values() if item[1]), len(added),
+                     len(nets_out), matched))
+    masters = {}
+    for name in cells_out:
+        masters[eco.instances[name][0]] = masters.get(eco.instances[name][0], 0) + 1
+    report.extend("  %-28s %d" % item for item in sorted(masters.items()))
+    Path(options.report).write_text("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+def common_prefix(first, second):
+    length = 0
+    for a, b in zip(first, second):
+        if a != b:
+            break
+        length += 1
+    return first[:length]
+
+
+if __name__ == "__main__":
+    main()
