@@ -133,10 +133,10 @@ proc otc_vt_try { inst flavor {clock_leaf 0} } {
   return $kept
 }
 
-# The instances whose outputs lie on a path, from the launch to the endpoint.
+# The database names of the instances whose outputs lie on a path, from the launch to the
+# endpoint.
 proc otc_vt_path_insts { path } {
-  set block [ord::get_db_block]
-  set insts {}
+  set names {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} {
@@ -149,10 +149,10 @@ proc otc_vt_path_insts { path } {
     }
     set inst [otc_vt_db_inst [string range $name 0 [expr {$slash - 1}]]]
     if {$inst ne "NULL"} {
-      lappend insts $inst
+      lappend names [$inst getName]
     }
   }
-  return $insts
+  return $names
 }
 
 proc otc_vt_report { stage } {
@@ -254,12 +254,16 @@ for {set pass 0} {$pass < $::env(OTC_VT_PASSES)} {incr pass} {
 
   # SETUP
   # Each path is read out in full before the first swap, which leaves the found paths stale.
-  set insts {}
+  # The cells are taken in the order of their names. Each swap is judged on the slack that the
+  # swaps before it left, so the order decides the result. Sorted handles would follow the
+  # cells' addresses in memory, which change with the session's environment.
+  set names {}
   foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
                   -slack_max $::otc_vt_setup_margin] {
-    lappend insts {*}[otc_vt_path_insts $path]
+    lappend names {*}[otc_vt_path_insts $path]
   }
-  foreach inst [lsort -unique $insts] {
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
     if {[otc_vt_try $inst [dict get $faster [otc_vt_flavor $inst]]]} {
       dict incr counts setup
       incr changed
@@ -290,12 +294,13 @@ for {set pass 0} {$pass < $::env(OTC_VT_PASSES)} {incr pass} {
   }
 
   # HOLD
-  set insts {}
+  set names {}
   foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
                   -slack_max $::otc_vt_hold_margin] {
-    lappend insts {*}[otc_vt_path_insts $path]
+    lappend names {*}[otc_vt_path_insts $path]
   }
-  foreach inst [lsort -unique $insts] {
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set pin [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"]
     if {[get_property $pin slack_max] < $::otc_vt_setup_margin + $::env(OTC_VT_HOLD_SETUP_ROOM)} {
