@@ -5,7 +5,8 @@ Pastoral-OTC is a flat hard block, and the GPU places eight copies of it, one pe
 copy is the same layout with the same views, so these notes hold for each of them. Ports and
 registers are given in the interface document (Pastoral-OTC interface) and the behaviour in
 the specification (Pastoral-OTC specification). These notes describe release 1.0, layout F17v,
-which signs off in SO13; the open items that touch integration are listed at the end.
+which signs off in SO13, and the one change that release 1.1 makes to it (see Releases). The
+open items that touch integration are listed at the end.
 
 Outline
 -------
@@ -409,6 +410,45 @@ macro's delays, and are estimates:
 - the macros' share of the block's power, 50.2 mW of 67.4 mW in SO13, which includes the 3.5 mW
   that each macro is given for IR;
 - the static drop of every rail, which follows from that power.
+
+Releases
+--------
+
+Release 1.1 is a functional ECO on release 1.0's routed layout. It changes one result. With CC
+on, a request whose granule is blocked leaves with status 6 (granule blocked) in place of status
+2 (ownership fault), and the fault log records it with ``FAULT_INFO`` status 6. The precedence
+is bus error, page fault, permission fault, granule blocked, ownership fault. With CC off both
+releases give the same results, and code 7 is never sent.
+
+Software tells the releases apart by the low byte of ``ID``, the revision. The upper three bytes
+name the block and are the same in both.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - revision
+     - blocked granule with CC on
+   * - 1.0
+     - 0x4F54_4301
+     - 0x01
+     - status 2, logged as 2
+   * - 1.1
+     - 0x4F54_4302
+     - 0x02
+     - status 6, logged as 6
+
+A driver that serves both reads ``ID`` once after the core reset and its 128 cycles of APB
+refusal. On revision 0x02 it treats status 6 as an access to retry once the granule has been
+reassigned, and status 2 as a violation. On revision 0x01 a status 2 can be either, and the
+driver has to read the granule's state in the ownership table to tell them apart.
+
+The ECO adds one output to PD_CC, the blocked flag of the check stage's verdict. It passes the
+verdict's clamp in PD_AON with clamp value 0, so a clamped region can never give status 6, and
+the UPF names it among that clamp's ports. The ECO must keep release 1.0's ports, pin positions,
+pin order and outline, which its own sign-off checks against 1.0's final database. Until that
+sign-off has run, the layout figures of these notes are release 1.0's.
 
 Open items
 ----------

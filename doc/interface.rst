@@ -93,7 +93,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
      - out
      - 3
      - ``clk``
-     - result status
+     - result status, codes 0 to 6 in release 1.1 and 0 to 5 in release 1.0
    * - ``mem_req_valid``
      - out
      - 1
@@ -219,12 +219,16 @@ Registers
 ---------
 
 APB registers are 32 bits at word addresses. Every register reads zero after a core reset,
-``ID`` aside. When the fault log is full, a new fault is not logged and sets the overflow flag,
-which a read of ``FAULT_STATUS`` clears. A read of an unmapped address returns zero with
-``apb_pslverr``, and a write there has no effect and also returns ``apb_pslverr``. A write to a
-read-only register has no effect and no error, and a read of ``FAULT_POP`` returns zero. While
-the core is in reset, and for 128 ``clk`` cycles after, every transfer ends with
-``apb_pslverr`` and has no effect.
+``ID`` aside. A read of an unmapped address returns zero with ``apb_pslverr``, and a write there
+has no effect and also returns ``apb_pslverr``. A write to a read-only register has no effect and
+no error, and a read of ``FAULT_POP`` returns zero. While the core is in reset, and for 128
+``clk`` cycles after, every transfer ends with ``apb_pslverr`` and has no effect.
+
+The fault log holds up to 8 faults, oldest at the head. Every result with a fault status enters
+it in the order in which the results leave, with its VA, TD, access type and status. In release
+1.1 these are codes 2 to 6, so a blocked granule is logged with ``FAULT_INFO`` status 6. Release
+1.0 logs codes 2 to 5 and logs a blocked granule with status 2. When the fault log is full, a new
+fault is not logged and sets the overflow flag, which a read of ``FAULT_STATUS`` clears.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -236,7 +240,7 @@ the core is in reset, and for 128 ``clk`` cycles after, every transfer ends with
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F54_4301
+     - 0x4F54_4302 in release 1.1 and 0x4F54_4301 in release 1.0, with the revision in [7:0]
    * - 0x004
      - ``CTRL``
      - RW
@@ -268,7 +272,7 @@ the core is in reset, and for 128 ``clk`` cycles after, every transfer ends with
    * - 0x020
      - ``FAULT_INFO``
      - RO
-     - head entry [15:0] VA[47:32], [23:16] TD, [27:24] access, [30:28] status
+     - head entry [15:0] VA[47:32], [23:16] TD, [27:24] access, [30:28] status (codes 2 to 6)
    * - 0x024
      - ``FAULT_POP``
      - WO

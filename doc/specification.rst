@@ -75,7 +75,7 @@ A request with several bits set needs the permission of each of them. A request 
      - CC off, page found and permitted, ``out_key`` is 0
    * - 2
      - ownership fault
-     - CC on, the granule's owner or state denies the access
+     - CC on, the granule's owner or state denies the access and the state is not blocked
    * - 3
      - page fault
      - a page-table entry on the walk was not present, or a leaf stood above level 2
@@ -85,9 +85,19 @@ A request with several bits set needs the permission of each of them. A request 
    * - 5
      - walk bus error
      - ``mem_rsp_err`` on a read of either walk
+   * - 6
+     - granule blocked
+     - CC on, the granule's state is blocked (release 1.1)
 
-Codes 6 and 7 are never sent. On every fault ``out_pa`` and ``out_key`` are zero. The order of
-precedence is bus error, page fault, permission fault, ownership fault.
+Code 7 is never sent. On every fault ``out_pa`` and ``out_key`` are zero. The order of
+precedence is bus error, page fault, permission fault, granule blocked, ownership fault.
+
+Release 1.0 sends a blocked granule as an ownership fault (code 2) and never sends code 6. A
+blocked granule is one that is being reassigned, so software retries the access later, whereas
+an owner mismatch is a violation. Release 1.1 gives the blocked granule a code of its own so
+that software can tell the two apart, and the ``ID`` register tells the releases apart
+(Pastoral-OTC interface, Registers). Nothing else changes between them. With CC off both
+releases send the same codes, since a blocked granule is checked only with CC on.
 
 Page table
 ~~~~~~~~~~
@@ -168,6 +178,11 @@ bits 17:16 the state. Other bits are ignored.
    * - 3
      - blocked
      - nobody
+
+With CC on, a request that its granule's state does not pass leaves with status 6 when the state
+is blocked, whoever the owner is, and with status 2 otherwise. Release 1.0 sends status 2 in both
+cases. Only a lookup that hits or an ownership walk that ends gives the state, because a lookup
+that misses sends nothing and waits for the walk, so a miss can never give status 6.
 
 Memories
 --------
@@ -433,8 +448,10 @@ Power domains
 PD_CC holds the ownership cache with its four macros, the ownership walker, the check stage and
 the ownership BIST comparators. Every PD_CC output passes an ``otc_iso_clamp`` in AON. Ownership
 results and the verdict clamp to deny (miss, state blocked), the walker's request valid and
-result valid clamp to 0, the BIST comparators to not run, and everything else to 0. The clamp
-enable and the region reset are registers of the sequencer that reset to clamped and asserted.
+result valid clamp to 0, the BIST comparators to not run, and everything else to 0. In release
+1.1 the verdict carries a blocked flag beside its pass bit, and the flag clamps to 0, so a clamped
+verdict can never give status 6. The clamp enable and the region reset are registers of the
+sequencer that reset to clamped and asserted.
 
 Sequencer
 ~~~~~~~~~
@@ -825,6 +842,15 @@ parity count reads zero, or in the ``parity`` run the count that its faults must
      - ``out_ready`` back-pressure, sector-port stalls and the arbitration between both walkers
    * - ``parity``
      - words with bad parity planted in both caches, lookups that must miss them, the parity count after every request
+   * - ``blocked``
+     - release 1.1: status 6 on blocked granules after a walk and on a hit, its precedence, the fault log, CC off, a power cycle
+
+The bench of release 1.1 runs the eleven runs above and ``blocked``, against a reference model
+that gives status 6 for a blocked granule with CC on. In the other runs the random ownership
+entries make one granule in twenty blocked for its own TD, so those granules now leave with
+status 6, and any result with code 7, or with code 6 for a request accepted with CC off, fails
+the run. Every run reads ``ID`` at its start and expects its release's value. Release 1.0's
+bench has the first eleven runs alone and checks code 2 there.
 
 Replacement
 ~~~~~~~~~~~
@@ -878,6 +904,36 @@ A lookup counts all four words of its set, as the Memories section gives it. The
 reach a set in which a good and a faulty way match together, the bits
 of the count above bit 9, or its saturation, which needs 2^32 - 1 words and stays excluded from
 coverage.
+
+Granule blocked
+~~~~~~~~~~~~~~~
+
+The ``blocked`` run turns CC on and gives each request below a status of its own, taken from
+this specification, which the bench checks beside the model's prediction. Each page has a
+granule of its own, so its first request walks both tables and the next one must hit both
+caches in 6 cycles with no sector read.
+
+- Sixteen pages over blocked granules, one for each of eight access types (none, read, write,
+  read and write, atomic, read and atomic, all three, and write with the reserved bit), once with
+  the requester as owner and once with another TD. Each gives status 6 after its walk and again
+  on a hit.
+- A 2 MB page whose granules are in turn blocked for the requester, blocked for another TD,
+  private to the requester and private to another TD gives 6, 6, 0 and 2 over its 32 granules,
+  after the walks and on hits.
+- Precedence. A write or atomic access to a read-only page over a blocked granule gives 4, after
+  a walk and on a hit, while a read of it gives 6. An ownership entry that reads blocked but
+  whose sector answers with ``mem_rsp_err``, and a page walk that fails on the way to a blocked
+  granule, give 5. A page over a blocked granule gives 6, and after its leaf is made not present
+  and its TD invalidated it gives 3, while the granule stays cached. An owner mismatch and a
+  write to a private read-only granule by its owner still give 2.
+- An alias from a fresh TD walks its page and finds the cached blocked granule through an
+  ownership lookup, with no ownership read, and gives 6.
+- The fault log, with the interrupt enabled, holds two entries with ``FAULT_INFO`` status 6 and
+  one with status 2 in the order of the results, and the interrupt rises and falls with it.
+- With CC off the same requests pass in bypass (a permission fault stays 4), and no result has
+  status 6.
+- After a power-up the ownership cache is empty, so every blocked page walks the ownership table
+  again and gives 6, then gives 6 on a hit, with the same results as before the power cycle.
 
 Sector-port arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -968,3 +1024,19 @@ reset at power-up serves its function in silicon, where the region's registers a
 VDD_CC comes up. The four-state netlist simulation of VDD_CC off, on and off sets every region
 register to X while the supply is off and is the test that can show this mutant; it has not been
 run with it.
+
+**Release 1.1.** Run h1_function, ``signoff run signoff/pastoral_otc_eco1.toml --only
+lock,design,bench,coverage,mutants`` on the patched copy (release 1.0 with the patches in eco/),
+passes with the twelve runs. It catches 28 of 30 in the all-modules draw and 19 of 20 in the
+control draw (one more proved equivalent), with 99.88% of lines (1622 of 1624) and 99.86% of
+branches (720 of 721), and the twelve runs take 1.4 s of simulation together. The survivors are
+16, 25 and 99 again, for the reasons above, and the patch of release 1.1 keeps the verdict key's
+reset. No mutant of the draw falls in the logic that release 1.1 adds. Four points of that logic
+cannot be seen at the ports, for the same kind of reason as mutant 16: the blocked flag's
+gating by slot kind, by the lookup's hit and by the ownership bus error, and its reset value. The
+egress reads the flag only for a request or release slot that leaves, after a bus error, a page
+fault and a permission fault. A request whose lookup missed goes to the miss queue and never
+reaches the egress, and a release with CC on carries an ownership result unless it leaves with a
+page fault, a permission fault or a bus error, which come first. Only a hit or a walk result
+reaches the flag, and a bus error there already gives status 5. The flag's reset value lasts one
+cycle, in which no slot leaves.
