@@ -164,26 +164,72 @@ $(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.key $(ECO_SOURCE)/design.json $(if
 	$(ORFS_ECO) synth
 	touch $@
 
+# ECO LAYOUT
+# The cones are copied into release 1.0's final database, whose layout stays as it is apart
+# from the new cells and the nets that they change. The stock final report and GDS follow.
+ECO_WORK = $(WORK_HOME)/eco/$(ECO_VARIANT)
+ECO_LOGS = $(WORK_HOME)/logs/asap7/pastoral_otc/$(ECO_VARIANT)
+ECO_LIBERTY = $(filter-out %SRAM_TT_nldm_211120.lib.gz,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_*.lib*)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+ECO_SETTINGS = $(shell $(ORFS) print-FILL_CELLS print-OTC_CELL_PAD 2>/dev/null \
+  | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1="\2"/p')
+KEY_eco_layout := $(KEY_final) $(KEY_eco_synth) $(call digest,$(wildcard flow/eco1/*.tcl flow/eco1/*.py))
+eco_rerun_without = $(if $(wildcard $(ECO_RESULTS)/$(1)),,FORCE)
+
+.PHONY: eco-layout eco-final
+eco-layout: $(STAMPS)/eco_layout.done
+eco-final: $(STAMPS)/eco_final.done
+
+$(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.key $(STAMPS)/final.done $(STAMPS)/eco_synth.done \
+    $(call eco_rerun_without,5_route.odb)
+	mkdir -p $(ECO_WORK) $(ECO_LOGS)
+	OTC_ECO_START=$(RESULTS)/6_final.odb OTC_ECO_REGION=$(ECO_WORK)/region.txt \
+	  $(OPENROAD) flow/eco1/region.tcl > $(ECO_WORK)/region.log 2>&1
+	set -o pipefail; python3 flow/eco1/cones.py --liberty $(ECO_LIBERTY) --eco $(ECO_RESULTS)/1_2_yosys.v \
+	  --layout $(RESULTS)/6_final.v --domains $(ECO_WORK)/region.txt --hold scan_en=0 test_mode=0 \
+	  --inserted scan_out --tcl $(ECO_WORK)/patch.tcl --report $(ECO_WORK)/cones.txt 2>&1 | tee $(ECO_LOGS)/5_eco_cones.log
+	set -o pipefail; OTC_ECO_START=$(RESULTS)/6_final.odb OTC_ECO_PATCH=$(ECO_WORK)/patch.tcl \
+	  OTC_ECO_REPORT=$(ECO_WORK)/eco.txt OTC_ECO_RESULTS=$(ECO_RESULTS) OTC_ECO_WORK=$(ECO_WORK) \
+	  OTC_FLOW_DIR=$(CURDIR)/flow $(ECO_SETTINGS) $(OPENROAD) flow/eco1/stage.tcl 2>&1 | tee $(ECO_LOGS)/5_eco.log
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	touch $@
+
+$(STAMPS)/eco_final.done: $(STAMPS)/eco_layout.done $(call eco_rerun_without,6_final.gds)
+	$(ORFS_ECO) CORNERS="$(FLOW_CORNERS)" do-finish
+	$(ORFS_ECO) CORNERS="$(FLOW_CORNERS)" do-gds
+	touch $@
+
 # SIGN-OFF
-# Sign-off and the project's own checks all run, and the target fails when any of them failed.
-# The sign-off report is in build/signoff/pastoral_otc.
+# Sign-off and the project's own checks all run, for release 1.0 and then for the ECO, and the
+# target fails when any of them failed. The reports are in build/signoff/pastoral_otc and
+# build/signoff/pastoral_otc_eco1.
 # The checks of the layout and netlist run beside the sign-off. The hand-off views come after
 # it, since their drop maps are drawn from its IR results.
 LAYOUT_CHECKS = check-slvt check-utilization check-size scan-flush x-reset x-power bist-netlist sim-cases
 HANDOFF_CHECKS = handoff check-handoff check-handoff-cases check-upf check-upf-cases
 PROJECT_CHECKS = $(LAYOUT_CHECKS) $(HANDOFF_CHECKS)
 SIGNOFF_OUT = build/signoff/pastoral_otc$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
+ECO_SIGNOFF_OUT = build/signoff/pastoral_otc_$(ECO_NAME)$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 SIGNOFF_JOBS ?= 11
 
-signoff: final
+# The ECO's checks read its own netlist, database and patched sources, and write their own folders.
+ECO_CHECK_VARIABLES = FLOW_VARIANT=$(ECO_VARIANT) SIM_BUILD=build/sim_$(ECO_VARIANT) \
+  HANDOFF=$(CURDIR)/build/handoff_$(ECO_VARIANT) HANDOFF_WORK=$(CURDIR)/build/views_$(ECO_VARIANT) \
+  SIM_DESIGN=$(ECO_SOURCE)/design.json SIM_BENCH=$(ECO_SOURCE)/tests/netlist/otc_netlist_tb.sv \
+  UPF_FILE=$(ECO_SOURCE)/constraints/pastoral_otc.upf 'UPF_RTL=$$(wildcard $(ECO_SOURCE)/rtl/*.sv)'
+
+# One level: configuration, report folder, sign-off's variables and the checks' variables.
+signoff_level = signoff run $(1) $(3) --out $(2) --record -j $(SIGNOFF_JOBS) > $(2).log 2>&1 & signoff_job=$$!; \
+  $(MAKE) -k -j 4 $(4) $(LAYOUT_CHECKS) || status=1; \
+  wait $$signoff_job || status=1; \
+  cat $(2).log; \
+  $(MAKE) -k $(4) $(HANDOFF_CHECKS) || status=1
+
+signoff: final eco-final
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/pastoral_otc.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) --record \
-	  -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1 & signoff_job=$$!; \
-	$(MAKE) -k -j 4 $(LAYOUT_CHECKS) || status=1; \
-	wait $$signoff_job || status=1; \
-	cat $(SIGNOFF_OUT).log; \
-	$(MAKE) -k $(HANDOFF_CHECKS) || status=1; \
+	$(call signoff_level,signoff/pastoral_otc.toml,$(SIGNOFF_OUT),-D variant=$(FLOW_VARIANT),); \
+	$(call signoff_level,signoff/pastoral_otc_$(ECO_NAME).toml,$(ECO_SIGNOFF_OUT),-D variant=$(FLOW_VARIANT) -D eco_variant=$(ECO_VARIANT),$(ECO_CHECK_VARIABLES)); \
 	exit $$status
 
 # FLOORPLAN CHECK
@@ -272,8 +318,11 @@ early: place
 test:
 	$(MAKE) -j2 test-function test-flow
 
+# The ECO's patched copy runs its lock, design and bench checks after release 1.0's.
 test-function:
 	signoff run signoff/pastoral_otc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) eco-source
+	signoff run signoff/pastoral_otc_$(ECO_NAME).toml --only lock,design,bench --out build/signoff/function_$(ECO_NAME)
 
 test-flow:
 	$(MAKE) place check-floorplan check-floorplan-cases check-views-cases early

@@ -55,7 +55,7 @@ proc otc_eco_create { name master in_cc } {
   if {[otc_eco_find Inst $name] ne "NULL"} {
     utl::error FLW 1104 "ECO: instance $name exists already."
   }
-  set inst [odb::dbInst_create $block $cell $name]
+  set inst [odb::dbInst_create $block $cell [string map {[ \\[ ] \\]} $name]]
   if {$in_cc} {
     [$block findGroup PD_CC] addInst $inst
   }
@@ -196,8 +196,37 @@ proc otc_eco_sweep {} {
 # PLACEMENT
 # A new cell starts at the middle of the placed pins on its nets, and is legalized with every
 # other cell locked.
+set ::otc_eco_seeds [dict create]
+
+# A first place on a macro or, for an always-on cell, inside the region moves to the nearest
+# edge outside it.
+proc otc_eco_push_out { x y width height box } {
+  lassign $box x0 y0 x1 y1
+  if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} {
+    return [list $x $y]
+  }
+  set moves [list [list [expr {$x0 - $width - $x}] 0] [list [expr {$x1 - $x}] 0] \
+    [list 0 [expr {$y0 - $height - $y}]] [list 0 [expr {$y1 - $y}]]]
+  set best [lindex [lsort -integer -index 2 [lmap move $moves {
+    list {*}$move [expr {abs([lindex $move 0]) + abs([lindex $move 1])}]
+  }]] 0]
+  return [list [expr {$x + [lindex $best 0]}] [expr {$y + [lindex $best 1]}]]
+}
+
+proc otc_eco_macro_boxes {} {
+  set boxes {}
+  foreach inst [$::otc_eco_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
 proc otc_eco_seed {} {
   set block $::otc_eco_block
+  set ::otc_eco_macros [otc_eco_macro_boxes]
   set region [lindex [[$block findRegion PD_CC] getBoundaries] 0]
   set pending $::otc_eco_new
   for {set pass 0} {$pass < 8 && [llength $pending] > 0} {incr pass} {
@@ -232,12 +261,20 @@ proc otc_eco_seed {} {
       }
       set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
       set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
       if {[$inst getGroup] ne "NULL"} {
-        set x [expr {min(max($x, [$region xMin]), [$region xMax] - [[$inst getMaster] getWidth])}]
-        set y [expr {min(max($y, [$region yMin]), [$region yMax] - [[$inst getMaster] getHeight])}]
+        set x [expr {min(max($x, [$region xMin]), [$region xMax] - $width)}]
+        set y [expr {min(max($y, [$region yMin]), [$region yMax] - $height)}]
+      } else {
+        lassign [otc_eco_push_out $x $y $width $height [list [$region xMin] [$region yMin] [$region xMax] [$region yMax]]] x y
+      }
+      foreach box $::otc_eco_macros {
+        lassign [otc_eco_push_out $x $y $width $height $box] x y
       }
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      dict set ::otc_eco_seeds [$inst getName] [list $x $y]
     }
     set pending $later
   }
@@ -246,28 +283,45 @@ proc otc_eco_seed {} {
   }
 }
 
-proc otc_eco_place {} {
+# A cell that legalization takes further than the limit from its first place starts again
+# there, with the fill cleared twice as far around it, for at most four rounds.
+proc otc_eco_place { reach_x reach_y limit } {
   set block $::otc_eco_block
-  otc_eco_seed
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::otc_eco_new $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  set far $::otc_eco_new
+  for {set round 1} {[llength $far] > 0} {incr round} {
+    if {$round > 4} {
+      utl::error FLW 1107 "ECO: [llength $far] new cells still land over [expr {$limit / 1000.0}] um from their first places."
     }
+    otc_eco_clear_fill $far $reach_x $reach_y
+    foreach inst $::otc_eco_new {
+      $inst setLocation {*}[dict get $::otc_eco_seeds [$inst getName]]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::otc_eco_new $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set status [catch {detailed_placement} message]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {$status} {
+      utl::error FLW 1113 "ECO: legalization of the new cells failed: $message"
+    }
+    set far {}
+    foreach inst $::otc_eco_new {
+      lassign [dict get $::otc_eco_seeds [$inst getName]] x y
+      lassign [$inst getLocation] placed_x placed_y
+      if {abs($placed_x - $x) + abs($placed_y - $y) > $limit} {
+        lappend far $inst
+      }
+    }
+    utl::info FLW 1108 "ECO: round $round legalized [llength $::otc_eco_new] new cells, [llength $far] of them over [expr {$limit / 1000.0}] um from their first places."
+    set reach_x [expr {2 * $reach_x}]
+    set reach_y [expr {2 * $reach_y}]
   }
-  set status [catch {detailed_placement} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {$status} {
-    utl::error FLW 1107 "ECO: legalization of the new cells failed: $message"
-  }
-  set moved 0
-  foreach inst $::otc_eco_new {
-    incr moved
-  }
-  utl::info FLW 1108 "ECO: $moved new cells legalized with [llength $locked] cells locked."
 }
 
 # NETS TO ROUTE
@@ -289,4 +343,64 @@ proc otc_eco_signatures {} {
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
+}
+
+# FILL
+# Only the fill around the new cells' first places is taken out. Fill that no new cell
+# covers afterwards comes back with its name and place, and the rest of each gap gets new fill.
+set ::otc_eco_fill {}
+
+proc otc_eco_overlaps { box x0 y0 x1 y1 } {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
+proc otc_eco_clear_fill { insts reach_x reach_y } {
+  set block $::otc_eco_block
+  set windows {}
+  foreach inst $insts {
+    lassign [dict get $::otc_eco_seeds [$inst getName]] x y
+    set master [$inst getMaster]
+    lappend windows [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] \
+      [expr {$x + [$master getWidth] + $reach_x}] [expr {$y + [$master getHeight] + $reach_y}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+      if {[otc_eco_overlaps $box {*}$window]} {
+        lassign [$inst getLocation] x y
+        lappend ::otc_eco_fill [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+}
+
+proc otc_eco_restore_fill { fill_cells } {
+  set block $::otc_eco_block
+  set taken [dict create]
+  foreach record $::otc_eco_fill {
+    lassign $record name master x y orient
+    dict set taken "$master $x $y $orient" $name
+  }
+  filler_placement -prefix ECO1_FILLER_ $fill_cells
+  set restored 0
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match ECO1_FILLER_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set key "[[$inst getMaster] getName] $x $y [$inst getOrient]"
+    if {[dict exists $taken $key]} {
+      $inst rename [dict get $taken $key]
+      incr restored
+    } else {
+      incr added
+    }
+  }
+  utl::info FLW 1112 "ECO: [llength $::otc_eco_fill] fill cells taken out, $restored back in place, $added new."
 }

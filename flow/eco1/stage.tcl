@@ -6,7 +6,6 @@ set ::otc_eco_block [ord::get_db_block]
 set block $::otc_eco_block
 set before [otc_eco_signatures]
 set start_cells [llength [$block getInsts]]
-remove_fillers
 
 # PATCH
 source $::env(OTC_ECO_PATCH)
@@ -23,8 +22,10 @@ foreach line $removed {
 }
 
 # PLACEMENT
+otc_eco_seed
+set site [[lindex [$block getRows] 0] getSite]
 set_placement_padding -global -left $::env(OTC_CELL_PAD) -right $::env(OTC_CELL_PAD)
-otc_eco_place
+otc_eco_place [expr {20 * [$site getWidth]}] [$site getHeight] 10000
 check_placement -verbose
 
 # SUPPLIES
@@ -54,8 +55,8 @@ source $::env(OTC_FLOW_DIR)/eco1/route.tcl
 otc_eco_route $changed
 
 # FILL
-filler_placement $::env(FILL_CELLS)
+otc_eco_restore_fill $::env(FILL_CELLS)
 global_connect
 source $::env(OTC_FLOW_DIR)/cc_supply.tcl
 check_placement
-write_db $::env(OTC_ECO_RESULTS)/6_1_fill.odb
+write_db $::env(OTC_ECO_RESULTS)/5_route.odb
