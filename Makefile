@@ -171,7 +171,8 @@ ECO_WORK = $(WORK_HOME)/eco/$(ECO_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/asap7/pastoral_otc/$(ECO_VARIANT)
 ECO_LIBERTY = $(filter-out %SRAM_TT_nldm_211120.lib.gz,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-ECO_SETTINGS = $(shell $(ORFS) print-FILL_CELLS print-OTC_CELL_PAD 2>/dev/null \
+ECO_SETTINGS = $(shell $(ORFS) print-FILL_CELLS print-OTC_CELL_PAD print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
+  print-MIN_CLK_ROUTING_LAYER 2>/dev/null \
   | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1="\2"/p')
 KEY_eco_layout := $(KEY_final) $(KEY_eco_synth) $(call digest,$(wildcard flow/eco1/*.tcl flow/eco1/*.py))
 eco_rerun_without = $(if $(wildcard $(ECO_RESULTS)/$(1)),,FORCE)
@@ -189,7 +190,7 @@ $(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.key $(STAMPS)/final.done $(STAMP
 	  --layout $(RESULTS)/6_final.v --domains $(ECO_WORK)/region.txt --hold scan_en=0 test_mode=0 \
 	  --inserted scan_out --tcl $(ECO_WORK)/patch.tcl --report $(ECO_WORK)/cones.txt 2>&1 | tee $(ECO_LOGS)/5_eco_cones.log
 	set -o pipefail; OTC_ECO_START=$(RESULTS)/6_final.odb OTC_ECO_PATCH=$(ECO_WORK)/patch.tcl \
-	  OTC_ECO_REPORT=$(ECO_WORK)/eco.txt OTC_ECO_RESULTS=$(ECO_RESULTS) OTC_ECO_WORK=$(ECO_WORK) \
+	  OTC_ECO_REPORT=$(ECO_WORK)/eco.txt OTC_ECO_RESULTS=$(ECO_RESULTS) OTC_ECO_WORK=$(ECO_WORK) OTC_ECO_THREADS=$(NUM_CORES) \
 	  OTC_FLOW_DIR=$(CURDIR)/flow $(ECO_SETTINGS) $(OPENROAD) flow/eco1/stage.tcl 2>&1 | tee $(ECO_LOGS)/5_eco.log
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	touch $@
@@ -216,7 +217,8 @@ SIGNOFF_JOBS ?= 11
 ECO_CHECK_VARIABLES = FLOW_VARIANT=$(ECO_VARIANT) SIM_BUILD=build/sim_$(ECO_VARIANT) \
   HANDOFF=$(CURDIR)/build/handoff_$(ECO_VARIANT) HANDOFF_WORK=$(CURDIR)/build/views_$(ECO_VARIANT) \
   SIM_DESIGN=$(ECO_SOURCE)/design.json SIM_BENCH=$(ECO_SOURCE)/tests/netlist/otc_netlist_tb.sv \
-  UPF_FILE=$(ECO_SOURCE)/constraints/pastoral_otc.upf 'UPF_RTL=$$(wildcard $(ECO_SOURCE)/rtl/*.sv)'
+  UPF_FILE=$(ECO_SOURCE)/constraints/pastoral_otc.upf 'UPF_RTL=$$(wildcard $(ECO_SOURCE)/rtl/*.sv)' \
+  IR_RESULTS=$(CURDIR)/$(ECO_SIGNOFF_OUT)/ir
 
 # One level: configuration, report folder, sign-off's variables and the checks' variables.
 signoff_level = signoff run $(1) $(3) --out $(2) --record -j $(SIGNOFF_JOBS) > $(2).log 2>&1 & signoff_job=$$!; \

@@ -17,3 +17,23 @@ gds = "build/flow/results/asap7/pastoral_otc/$eco_variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/pastoral_otc/$variant/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# ECO SIZE
+# Set from the ECO's dry run on 1.0's final database before its first routing: the patch copies
+# 61 gates and one register and sweeps 33 gates of the old cones, and fill is taken out only
+# around the new cells.
+[[goal]]
+figure = "cells_added"
+max = 300                      # 62 cells of the patch and up to about 240 fill cells in the gaps beside them (dry run: 211)
+
+[[goal]]
+figure = "cells_removed"
+max = 180                      # 33 gates that nothing reads any more and the fill under the new cells (dry run: 125)
+
+[[goal]]
+figure = "cells_moved"
+max = 0                        # every start cell is locked while the new cells are legalized
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200                      # 184 nets whose pins changed, and room for nets whose pins lose access beside a new cell

@@ -283,45 +283,29 @@ proc otc_eco_seed {} {
   }
 }
 
-# A cell that legalization takes further than the limit from its first place starts again
-# there, with the fill cleared twice as far around it, for at most four rounds.
-proc otc_eco_place { reach_x reach_y limit } {
+proc otc_eco_place {} {
   set block $::otc_eco_block
-  set far $::otc_eco_new
-  for {set round 1} {[llength $far] > 0} {incr round} {
-    if {$round > 4} {
-      utl::error FLW 1107 "ECO: [llength $far] new cells still land over [expr {$limit / 1000.0}] um from their first places."
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::otc_eco_new $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    otc_eco_clear_fill $far $reach_x $reach_y
-    foreach inst $::otc_eco_new {
-      $inst setLocation {*}[dict get $::otc_eco_seeds [$inst getName]]
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::otc_eco_new $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    set status [catch {detailed_placement} message]
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    if {$status} {
-      utl::error FLW 1113 "ECO: legalization of the new cells failed: $message"
-    }
-    set far {}
-    foreach inst $::otc_eco_new {
-      lassign [dict get $::otc_eco_seeds [$inst getName]] x y
-      lassign [$inst getLocation] placed_x placed_y
-      if {abs($placed_x - $x) + abs($placed_y - $y) > $limit} {
-        lappend far $inst
-      }
-    }
-    utl::info FLW 1108 "ECO: round $round legalized [llength $::otc_eco_new] new cells, [llength $far] of them over [expr {$limit / 1000.0}] um from their first places."
-    set reach_x [expr {2 * $reach_x}]
-    set reach_y [expr {2 * $reach_y}]
   }
+  set status [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$status} {
+    utl::error FLW 1107 "ECO: legalization of the new cells failed: $message"
+  }
+  set far 0
+  foreach inst $::otc_eco_new {
+    lassign [dict get $::otc_eco_seeds [$inst getName]] x y
+    lassign [$inst getLocation] placed_x placed_y
+    set far [expr {max($far, abs($placed_x - $x) + abs($placed_y - $y))}]
+  }
+  utl::info FLW 1108 "ECO: [llength $::otc_eco_new] new cells legalized with [llength $locked] cells locked, at most [expr {$far / 1000.0}] um from their first places."
 }
 
 # NETS TO ROUTE
@@ -346,46 +330,21 @@ proc otc_eco_signatures {} {
 }
 
 # FILL
-# Only the fill around the new cells' first places is taken out. Fill that no new cell
-# covers afterwards comes back with its name and place, and the rest of each gap gets new fill.
-set ::otc_eco_fill {}
+# The fill is taken out before the edits and placed again after routing. Where a gap is
+# unchanged, the new fill cell has the master and place of an old one and takes its name.
+set ::otc_eco_fill [dict create]
 
-proc otc_eco_overlaps { box x0 y0 x1 y1 } {
-  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
-}
-
-proc otc_eco_clear_fill { insts reach_x reach_y } {
-  set block $::otc_eco_block
-  set windows {}
-  foreach inst $insts {
-    lassign [dict get $::otc_eco_seeds [$inst getName]] x y
-    set master [$inst getMaster]
-    lappend windows [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] \
-      [expr {$x + [$master getWidth] + $reach_x}] [expr {$y + [$master getHeight] + $reach_y}]]
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach window $windows {
-      if {[otc_eco_overlaps $box {*}$window]} {
-        lassign [$inst getLocation] x y
-        lappend ::otc_eco_fill [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
-        odb::dbInst_destroy $inst
-        break
-      }
+proc otc_eco_record_fill {} {
+  foreach inst [$::otc_eco_block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      lassign [$inst getLocation] x y
+      dict set ::otc_eco_fill "[[$inst getMaster] getName] $x $y [$inst getOrient]" [$inst getName]
     }
   }
 }
 
 proc otc_eco_restore_fill { fill_cells } {
   set block $::otc_eco_block
-  set taken [dict create]
-  foreach record $::otc_eco_fill {
-    lassign $record name master x y orient
-    dict set taken "$master $x $y $orient" $name
-  }
   filler_placement -prefix ECO1_FILLER_ $fill_cells
   set restored 0
   set added 0
@@ -395,12 +354,13 @@ proc otc_eco_restore_fill { fill_cells } {
     }
     lassign [$inst getLocation] x y
     set key "[[$inst getMaster] getName] $x $y [$inst getOrient]"
-    if {[dict exists $taken $key]} {
-      $inst rename [dict get $taken $key]
+    if {[dict exists $::otc_eco_fill $key]} {
+      $inst rename [dict get $::otc_eco_fill $key]
       incr restored
     } else {
       incr added
     }
   }
-  utl::info FLW 1112 "ECO: [llength $::otc_eco_fill] fill cells taken out, $restored back in place, $added new."
+  set removed [expr {[dict size $::otc_eco_fill] - $restored}]
+  utl::info FLW 1112 "ECO: $restored fill cells back in place under their names, $removed gone, $added new."
 }

@@ -1,11 +1,23 @@
 source [file join [file dirname [info script]] apply.tcl]
+source [file join [file dirname [info script]] route.tcl]
 
 # START
 read_db $::env(OTC_ECO_START)
 set ::otc_eco_block [ord::get_db_block]
 set block $::otc_eco_block
 set before [otc_eco_signatures]
-set start_cells [llength [$block getInsts]]
+otc_eco_record_fill
+
+# Global routing's layers and adjustments are the route stage's (pre_global_route.tcl).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.2
+set ::otc_eco_route_dir $::env(OTC_ECO_WORK)/route
+set ::otc_eco_route_threads $::env(OTC_ECO_THREADS)
+otc_eco_route_begin
 
 # PATCH
 source $::env(OTC_ECO_PATCH)
@@ -23,9 +35,8 @@ foreach line $removed {
 
 # PLACEMENT
 otc_eco_seed
-set site [[lindex [$block getRows] 0] getSite]
 set_placement_padding -global -left $::env(OTC_CELL_PAD) -right $::env(OTC_CELL_PAD)
-otc_eco_place [expr {20 * [$site getWidth]}] [$site getHeight] 10000
+otc_eco_place
 check_placement -verbose
 
 # SUPPLIES
@@ -37,21 +48,15 @@ set after [otc_eco_signatures]
 set changed {}
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend changed [$block findNet $name]
+    lappend changed $name
   }
 }
 puts $report "nets to route: [llength $changed]"
-foreach net $changed {
-  puts $report "  route [$net getName]"
+foreach name $changed {
+  puts $report "  route $name"
 }
 close $report
 utl::info FLW 1111 "ECO: [llength $::otc_eco_new] cells added, [llength $removed] removed, [llength $changed] nets to route."
-
-if {[info exists ::env(OTC_ECO_STOP_BEFORE_ROUTE)]} {
-  write_db $::env(OTC_ECO_RESULTS)/6_eco_placed.odb
-  exit
-}
-source $::env(OTC_FLOW_DIR)/eco1/route.tcl
 otc_eco_route $changed
 
 # FILL
