@@ -203,7 +203,7 @@ $(STAMPS)/eco_final.done: $(STAMPS)/eco_layout.done $(call eco_rerun_without,6_f
 # SIGN-OFF
 # Sign-off and the project's own checks all run, for release 1.0 and then for the ECO, and the
 # target fails when any of them failed. The reports are in build/signoff/pastoral_otc and
-# build/signoff/pastoral_otc_eco1.
+# build/signoff/pastoral_otc_eco1, with the variant's name appended.
 # The checks of the layout and netlist run beside the sign-off. The hand-off views come after
 # it, since their drop maps are drawn from its IR results.
 LAYOUT_CHECKS = check-slvt check-utilization check-size scan-flush x-reset x-power bist-netlist sim-cases
@@ -220,18 +220,24 @@ ECO_CHECK_VARIABLES = FLOW_VARIANT=$(ECO_VARIANT) SIM_BUILD=build/sim_$(ECO_VARI
   UPF_FILE=$(ECO_SOURCE)/constraints/pastoral_otc.upf 'UPF_RTL=$$(wildcard $(ECO_SOURCE)/rtl/*.sv)' \
   IR_RESULTS=$(CURDIR)/$(ECO_SIGNOFF_OUT)/ir
 
-# One level: configuration, report folder, sign-off's variables and the checks' variables.
-signoff_level = signoff run $(1) $(3) --out $(2) --record -j $(SIGNOFF_JOBS) > $(2).log 2>&1 & signoff_job=$$!; \
+# One level: configuration, report folder, sign-off's options and the checks' variables.
+signoff_level = signoff run $(1) $(3) --out $(2) -j $(SIGNOFF_JOBS) > $(2).log 2>&1 & signoff_job=$$!; \
   $(MAKE) -k -j 4 $(4) $(LAYOUT_CHECKS) || status=1; \
   wait $$signoff_job || status=1; \
   cat $(2).log; \
   $(MAKE) -k $(4) $(HANDOFF_CHECKS) || status=1
 
-signoff: final eco-final
+# Release 1.0 is frozen, so its sign-off runs with the release bars, which hold its figures to
+# those recorded in runs/signoff.csv. The ECO's stages run beside it, and its sign-off records
+# its own figures.
+signoff: final
 	mkdir -p build/signoff
 	status=0; \
-	$(call signoff_level,signoff/pastoral_otc.toml,$(SIGNOFF_OUT),-D variant=$(FLOW_VARIANT),); \
-	$(call signoff_level,signoff/pastoral_otc_$(ECO_NAME).toml,$(ECO_SIGNOFF_OUT),-D variant=$(FLOW_VARIANT) -D eco_variant=$(ECO_VARIANT),$(ECO_CHECK_VARIABLES)); \
+	$(MAKE) eco-final > $(ECO_SIGNOFF_OUT).stages.log 2>&1 & eco_job=$$!; \
+	$(call signoff_level,signoff/pastoral_otc.toml,$(SIGNOFF_OUT),-D variant=$(FLOW_VARIANT) --release,); \
+	wait $$eco_job || status=1; \
+	tail -n 20 $(ECO_SIGNOFF_OUT).stages.log; \
+	$(call signoff_level,signoff/pastoral_otc_$(ECO_NAME).toml,$(ECO_SIGNOFF_OUT),-D variant=$(FLOW_VARIANT) -D eco_variant=$(ECO_VARIANT) --record,$(ECO_CHECK_VARIABLES)); \
 	exit $$status
 
 # FLOORPLAN CHECK

@@ -179,6 +179,36 @@ proc otc_eco_route_scratch { dir } {
     }
   }
 
+  # CELLS FAR FROM THE CHANGED NETS
+  # The router finds access points for every cell it reads, which is most of its time and
+  # memory on the whole die. A cell that lies in no tile and has no pin on a changed net is
+  # left out of the scratch session too.
+  set pruned 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    for {set i [expr {[$box xMin] / $tile}]} {!$near && $i <= [$box xMax] / $tile} {incr i} {
+      for {set j [expr {[$box yMin] / $tile}]} {!$near && $j <= [$box yMax] / $tile} {incr j} {
+        set near [dict exists $tiles $i,$j]
+      }
+    }
+    if {$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $names [$net getName]]} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      odb::dbInst_destroy $inst
+      incr pruned
+    }
+  }
+  utl::info FLW 990 "ECO routing: $pruned cells far from the changed nets left out of the scratch session."
+
   # HELD NETS AS SPECIAL WIRING
   set held 0
   set boxes 0
