@@ -330,37 +330,54 @@ proc otc_eco_signatures {} {
 }
 
 # FILL
-# The fill is taken out before the edits and placed again after routing. Where a gap is
-# unchanged, the new fill cell has the master and place of an old one and takes its name.
-set ::otc_eco_fill [dict create]
+# The fill is taken out before the edits and put back after routing, cell by cell with its
+# name and place wherever no new cell stands. The legalizer leaves locked fill alone, so new
+# fill then goes only into what is left of the gaps beside the new cells.
+set ::otc_eco_fill {}
 
 proc otc_eco_record_fill {} {
   foreach inst [$::otc_eco_block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
       lassign [$inst getLocation] x y
-      dict set ::otc_eco_fill "[[$inst getMaster] getName] $x $y [$inst getOrient]" [$inst getName]
+      lappend ::otc_eco_fill [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
     }
   }
 }
 
+proc otc_eco_overlaps { box x0 y0 x1 y1 } {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
 proc otc_eco_restore_fill { fill_cells } {
   set block $::otc_eco_block
-  filler_placement -prefix ECO1_FILLER_ $fill_cells
-  set restored 0
-  set added 0
-  foreach inst [$block getInsts] {
-    if {![string match ECO1_FILLER_* [$inst getName]]} {
+  set restored {}
+  foreach record $::otc_eco_fill {
+    lassign $record name master x y orient
+    set cell [[ord::get_db] findMaster $master]
+    set x1 [expr {$x + [$cell getWidth]}]
+    set y1 [expr {$y + [$cell getHeight]}]
+    set covered 0
+    foreach inst $::otc_eco_new {
+      if {[otc_eco_overlaps [$inst getBBox] $x $y $x1 $y1]} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set key "[[$inst getMaster] getName] $x $y [$inst getOrient]"
-    if {[dict exists $::otc_eco_fill $key]} {
-      $inst rename [dict get $::otc_eco_fill $key]
-      incr restored
-    } else {
-      incr added
-    }
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend restored $inst
   }
-  set removed [expr {[dict size $::otc_eco_fill] - $restored}]
-  utl::info FLW 1112 "ECO: $restored fill cells back in place under their names, $removed gone, $added new."
+  set before [llength [$block getInsts]]
+  filler_placement -prefix ECO1_FILLER_ $fill_cells
+  set added [expr {[llength [$block getInsts]] - $before}]
+  foreach inst $restored {
+    $inst setPlacementStatus PLACED
+  }
+  set gone [expr {[llength $::otc_eco_fill] - [llength $restored]}]
+  utl::info FLW 1112 "ECO: [llength $restored] fill cells back in place under their names, $gone gone, $added new."
 }

@@ -17,6 +17,9 @@ set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5-M7 0.2
 set ::otc_eco_route_dir $::env(OTC_ECO_WORK)/route
 set ::otc_eco_route_threads $::env(OTC_ECO_THREADS)
+# The router's later passes leave a stuck violation as it is (E3: 12 from the tenth pass to the
+# fiftieth), while routing the held net beside it in the next round mends it.
+set ::otc_eco_route_args {-droute_end_iter 10}
 otc_eco_route_begin
 
 # PATCH
