@@ -230,6 +230,7 @@ signoff_level = signoff run $(1) $(3) --out $(2) -j $(SIGNOFF_JOBS) > $(2).log 2
 # Release 1.0 is frozen, so its sign-off runs with the release bars, which hold its figures to
 # those recorded in runs/signoff.csv. The ECO's stages run beside it, and its sign-off records
 # its own figures.
+.PHONY: signoff-eco
 signoff: final
 	mkdir -p build/signoff
 	status=0; \
@@ -237,6 +238,13 @@ signoff: final
 	$(call signoff_level,signoff/pastoral_otc.toml,$(SIGNOFF_OUT),-D variant=$(FLOW_VARIANT) --release,); \
 	wait $$eco_job || status=1; \
 	tail -n 20 $(ECO_SIGNOFF_OUT).stages.log; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# The ECO's level alone, on the ECO's final layout.
+signoff-eco: eco-final
+	mkdir -p build/signoff
+	status=0; \
 	$(call signoff_level,signoff/pastoral_otc_$(ECO_NAME).toml,$(ECO_SIGNOFF_OUT),-D variant=$(FLOW_VARIANT) -D eco_variant=$(ECO_VARIANT) --record,$(ECO_CHECK_VARIABLES)); \
 	exit $$status
 
