@@ -133,6 +133,8 @@ proc otc_eco_loads { net } {
   return $loads
 }
 
+set ::otc_eco_holes {}
+
 proc otc_eco_sweep {} {
   set removed {}
   set work $::otc_eco_touched
@@ -175,6 +177,8 @@ proc otc_eco_sweep {} {
       continue
     }
     lappend removed "$name [$master getName]"
+    set box [$driver getBBox]
+    lappend ::otc_eco_holes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$master getName] [$driver getOrient]]
     set outputs {}
     foreach iterm [$driver getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -331,8 +335,9 @@ proc otc_eco_signatures {} {
 
 # FILL
 # The fill is taken out before the edits and put back after routing, cell by cell with its
-# name and place wherever no new cell stands. The legalizer leaves locked fill alone, so new
-# fill then goes only into what is left of the gaps beside the new cells.
+# name and place wherever no new cell stands. What is left of the space of a fill cell that a
+# new cell covers, and of a swept gate, gets new fill of the same flavor, widest first. The
+# legalizer's own fill is not used here, since it refills every gap of the row.
 set ::otc_eco_fill {}
 
 proc otc_eco_record_fill {} {
@@ -348,12 +353,19 @@ proc otc_eco_overlaps { box x0 y0 x1 y1 } {
   expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
 
+proc otc_eco_flavor { master } {
+  regsub {^.*_ASAP7_75t_} $master {} flavor
+  return $flavor
+}
+
 proc otc_eco_restore_fill { fill_cells } {
   set block $::otc_eco_block
-  set restored {}
+  set db [ord::get_db]
+  set restored 0
+  set holes $::otc_eco_holes
   foreach record $::otc_eco_fill {
     lassign $record name master x y orient
-    set cell [[ord::get_db] findMaster $master]
+    set cell [$db findMaster $master]
     set x1 [expr {$x + [$cell getWidth]}]
     set y1 [expr {$y + [$cell getHeight]}]
     set covered 0
@@ -364,20 +376,70 @@ proc otc_eco_restore_fill { fill_cells } {
       }
     }
     if {$covered} {
+      lappend holes [list $x $y $x1 $y1 $master $orient]
       continue
     }
     set inst [odb::dbInst_create $block $cell $name]
     $inst setOrient $orient
     $inst setLocation $x $y
-    $inst setPlacementStatus LOCKED
-    lappend restored $inst
-  }
-  set before [llength [$block getInsts]]
-  filler_placement -prefix ECO1_FILLER_ $fill_cells
-  set added [expr {[llength [$block getInsts]] - $before}]
-  foreach inst $restored {
     $inst setPlacementStatus PLACED
+    incr restored
   }
-  set gone [expr {[llength $::otc_eco_fill] - [llength $restored]}]
-  utl::info FLW 1112 "ECO: [llength $restored] fill cells back in place under their names, $gone gone, $added new."
+
+  # Fill masters of each flavor, widest first.
+  set by_flavor [dict create]
+  foreach master $fill_cells {
+    dict lappend by_flavor [otc_eco_flavor $master] [list [[$db findMaster $master] getWidth] $master]
+  }
+  set added 0
+  foreach hole $holes {
+    lassign $hole x0 y0 x1 y1 master orient
+    set spans [list [list $x0 $x1]]
+    foreach inst $::otc_eco_new {
+      set box [$inst getBBox]
+      if {[$box yMin] >= $y1 || [$box yMax] <= $y0} {
+        continue
+      }
+      set next {}
+      foreach span $spans {
+        lassign $span a b
+        if {[$box xMax] <= $a || [$box xMin] >= $b} {
+          lappend next $span
+          continue
+        }
+        if {[$box xMin] > $a} {
+          lappend next [list $a [$box xMin]]
+        }
+        if {[$box xMax] < $b} {
+          lappend next [list [$box xMax] $b]
+        }
+      }
+      set spans $next
+    }
+    set choices [lsort -integer -decreasing -index 0 [dict get $by_flavor [otc_eco_flavor $master]]]
+    foreach span $spans {
+      lassign $span a b
+      while {$a < $b} {
+        set placed 0
+        foreach choice $choices {
+          lassign $choice width name
+          if {$a + $width <= $b} {
+            set inst [odb::dbInst_create $block [$db findMaster $name] ECO1_FILLER_$added]
+            $inst setOrient $orient
+            $inst setLocation $a $y0
+            $inst setPlacementStatus PLACED
+            incr added
+            set a [expr {$a + $width}]
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} {
+          utl::error FLW 1114 "ECO: no fill cell fits [expr {$b - $a}] dbu at ($a, $y0)."
+        }
+      }
+    }
+  }
+  set gone [expr {[llength $::otc_eco_fill] - $restored}]
+  utl::info FLW 1112 "ECO: $restored fill cells back in place under their names, $gone gone, $added new."
 }
