@@ -148,7 +148,15 @@ KEY_eco_synth := $(KEY_eco_source) $(KEY_synth) $(call digest,flow/$(ECO_NAME)/c
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(STAMPS)/eco_synth.done
 
-$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.key
+# The copy serves every variant, and so does its key, so that the checks of the ECO's variant
+# find the copy up to date.
+ECO_SOURCE_KEY = $(WORK_HOME)/stamps/$(ECO_NAME)_source.key
+
+$(ECO_SOURCE_KEY): FORCE
+	@mkdir -p $(@D)
+	@echo '$(KEY_eco_source)' | cmp -s - $@ || echo '$(KEY_eco_source)' > $@
+
+$(ECO_SOURCE)/design.json: $(ECO_SOURCE_KEY)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/

@@ -769,3 +769,93 @@ estimate. The last column names the record that describes the run.
      - 0 router violations
      - SIGNOFF PASS, 29 passed, ``record`` against SO13's ``runs/signoff.csv`` among them; 20 minutes
      - Runs at the fixed outline
+   * - V1 to V7
+     - ``5afa70c`` and ``bfa3ee1`` on F17
+     - the final stage in copies of variant ``rel``, and a probe of the ECO's cell order
+     - +11.8 to +11.9
+     - 
+     - +4.7 at FF
+     - 
+     - 
+     - 81 to 84 swaps before the fix, 86 in each of V4 to V6 after it
+     - Repeatable threshold-voltage ECO
+   * - F17w
+     - ``bfa3ee1`` on F17
+     - ``make final FLOW_VARIANT=rel``, the start of the 1.1 ECO
+     - +11.8
+     - 
+     - +4.7 at FF
+     - 
+     - 0 router violations
+     - 86 swaps, database equal to FE1's
+     - Repeatable threshold-voltage ECO
+   * - ES1
+     - ``28aa062`` and ``6db206c``
+     - ``make eco-synth``: the patched copy with 1.0's settings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 52,388 cells, 12,776.8 um2
+     - Release 1.1 ECO on the 1.0 layout
+   * - EC1
+     - ``28aa062`` on F17v
+     - cone copy and placement without routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 changed endpoints, 62 cells added, 33 swept, 184 nets to route
+     - Release 1.1 ECO on the 1.0 layout
+   * - ER0, ER1
+     - scratch on F17v
+     - the router on a synthetic ECO of 34 cells: guides cleared (ER0), scratch session (ER1)
+     - 
+     - 
+     - 
+     - 
+     - ER0 stopped at 20 GB a tenth into its first pass; ER1 0 after two rounds
+     - ER1: 78 nets routed, 58,133 others unchanged
+     - Release 1.1 ECO on the 1.0 layout
+   * - E3
+     - ``b34f6c7`` on F17w
+     - ``make eco-final``, stopped in the scratch router's 51st pass
+     - 
+     - 
+     - 
+     - 
+     - 12 from the tenth pass on
+     - 62 cells added, 184 nets
+     - Release 1.1 ECO on the 1.0 layout
+   * - E4
+     - ``b34f6c7`` with ten passes a round, on F17w
+     - ``make eco-final`` to GDS, and sign-off of it stopped at 1,292 s
+     - +11.8
+     - 
+     - +5.2
+     - 
+     - 0 after two rounds
+     - 188 nets routed, 58,018 unchanged; 332 fill cells gone and 362 new
+     - Release 1.1 ECO on the 1.0 layout
+   * - FE1
+     - ``698f968`` to ``4e0d2da``, clean clone, empty ``build/``
+     - ``make route``, ``make final``, ``make signoff``, ``make signoff-eco``
+     - +11.8
+     - 
+     - +4.7 at FF
+     - 0
+     - 0 router violations
+     - routing equal to F17 pass by pass, final database equal to F17w
+     - Release 1.1 ECO on the 1.0 layout
+   * - SO14
+     - ``570d7ee`` on F17w (FE1)
+     - release 1.0's level of ``make signoff``, with the release bars
+     - +11.8
+     - 
+     - +4.7 at FF
+     - 
+     - 0
+     - SIGNOFF PASS, 28 passed; ``record`` 17 of 17 against SO13's figures; every project check passes
+     - Release 1.1 ECO on the 1.0 layout
