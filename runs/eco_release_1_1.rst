@@ -53,8 +53,8 @@ violation that the router leaves is routed with the changed nets in the next rou
 synthetic ECO of 34 cells (ER1) this gave 0 violations in two rounds with 58,133 nets unchanged.
 
 E3 (``b34f6c7``) ran the router to its default 64 passes. It reached 12 violations by the tenth
-pass and kept them to the fiftieth, when the run was stopped. E4 (``570d7ee``'s parent, with ten
-passes a round) then closed in two rounds:
+pass and kept them to the fiftieth, when the run was stopped. E4 (the flow of ``b34f6c7`` with ten passes a round, which ``570d7ee`` committed) then closed in
+two rounds:
 
 .. list-table:: E4, router violations by pass
    :header-rows: 1
@@ -93,6 +93,59 @@ its name and place and is locked while the legalizer fills what is left of the g
 Results
 -------
 
-The figures of the final ECO layout, F17e, are in the README's target table with their runs.
+FE1 ran the ECO from an empty build folder at ``4e0d2da`` (``make signoff-eco``): the stage gave
+the same 62 cells, 33 swept gates and two routing rounds as E4, and the fill step put 103,938 fill
+cells back under their names, with 68 gone and 204 new. The final report's threshold-voltage ECO
+made 54 swaps. Sign-off SO15 on the result, layout F17e::
 
-What was not run: an antenna check (the kit has none), and a second ECO from another start.
+  FAIL  routing      5 of 10 items passed
+        fail rules/Corner_Spacing/M2: 21 ...  rules/Corner_Spacing/M3: 42 ...  rules/Corner_Spacing/M4: 1
+        fail rules/Lef58EolKeepOut/M4: 3
+  FAIL  drc          3 of 5 items passed
+        fail rule/M2.S.6: 4 ... rule/M3.S.6: 15 ...
+  FAIL  equiv        4 of 6 items passed
+        fail registers: 249 of 10992 registers' next states differ from the synthesised netlist: clknet_0__41120_, clknet_0__41121_, u_page_walker.page_done[0]_reg ...
+  FAIL  goals        7 of 8 items passed
+        fail nets_rerouted: 221 (at most 200)
+  SIGNOFF FAIL pastoral_otc-eco1 (not signed off): 24 passed; failed: equiv, routing, drc, goals
+
+.. list-table:: 1.0 (SO14, F17w) and 1.1 (SO15, F17e)
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - setup, worst mode, SS
+     - +11.83 ps
+     - +11.81 ps
+   * - hold, worst mode, FF
+     - +4.74 ps
+     - +5.20 ps
+   * - power
+     - 67.42 mW
+     - 67.43 mW
+   * - cells placed
+     - 57,774
+     - 57,803
+   * - cells added, removed, moved
+     - 
+     - 62, 33, 0
+   * - nets rerouted
+     - 
+     - 221 (goal at most 200)
+
+The causes, as far as they were read:
+
+- The corner-spacing markers lie where new wires meet held ones. The scratch session holds
+  every untouched net as special wiring, and its router reported 0 violations, so it does not
+  judge these rules against special shapes. Routing the held nets beside each new wire as
+  regular nets, or a final repair pass on the spliced layout, is the next attempt.
+- ``equiv`` pairs clock-gate latches by name. The ECO's synthesis names its clock gates afresh
+  (``_83363_`` and so on), so the gates of the final database, named by 1.0's synthesis, find no
+  partner, and the registers behind them read as different. ``rtl`` proves the final netlist
+  against the 1.1 RTL and passes. Giving the ECO's netlist 1.0's gate names is the next attempt.
+- ``nets_rerouted`` counts the 33 nets that the sweep removed besides the 188 routed ones. The
+  goal of 200 was set from the 184 nets whose pins changed, before the first run, and stays.
+
+What was not run: an antenna check (the kit has none), the ECO's hand-off views and UPF check
+(still running in FE1 when these figures were committed), and a second ECO from another start.

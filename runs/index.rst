@@ -859,3 +859,13 @@ estimate. The last column names the record that describes the run.
      - 0
      - SIGNOFF PASS, 28 passed; ``record`` 17 of 17 against SO13's figures; every project check passes
      - Release 1.1 ECO on the 1.0 layout
+   * - SO15
+     - ``4e0d2da`` on F17e (FE1)
+     - ``make signoff-eco FLOW_VARIANT=rel``
+     - +11.8
+     - 
+     - +5.2 at FF
+     - 
+     - routing 67 markers, DRC 19
+     - SIGNOFF FAIL, 24 passed; failed equiv, routing, drc, goals (``nets_rerouted`` 221)
+     - Release 1.1 ECO on the 1.0 layout

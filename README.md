@@ -17,94 +17,121 @@ to 640 pixels wide (`convert -resize 640x` of the final report's `final_routing`
 four ownership macros stand in one row inside PD_CC, east of centre, and the four page-TLB
 macros in two facing columns in the west half.
 
+
 ## Status
 
-**Release 1.0** is commit `698f968`, the first whose README carries this paragraph. Its figures come from
-run SO13, `make signoff FLOW_VARIANT=rel NUM_CORES=12` at commit `77d3053` on layout F17v, which
-ended `SIGNOFF PASS pastoral_otc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record` and took 26 minutes on 2026-12-26 (21:02 to 21:28 UTC). The same
-layout also passes sign-off's release bars: SO13r, `signoff run signoff/pastoral_otc.toml -D
-variant=rel --release` at `77d3053` right after SO13, ended `SIGNOFF PASS pastoral_otc: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults` in 20 minutes, with `record`
-passing against the `runs/signoff.csv` that SO13 wrote. The commits after `77d3053` change
-documents and run records only.
+**Release 1.1 is not signed off.** It gives a request to a blocked granule its own status, 6
+(granule blocked), where release 1.0 gave the ownership fault (2), and its `ID` register reads
+0x4F54_4302 (Pastoral-OTC specification, Granule blocked; Pastoral-OTC integration notes,
+Releases). The change reaches the layout as an ECO on release 1.0's final database: the frozen
+RTL, bench and scripts stay as they are, the patches in `eco/` apply to a copy in
+`build/eco1/src`, and `flow/eco1/` copies the changed cones into the database, places the new
+cells with every start cell locked and routes only the nets whose pins changed (run record:
+Release 1.1 ECO on the 1.0 layout). Its first sign-off, SO15 (`make signoff-eco
+FLOW_VARIANT=rel NUM_CORES=12` at `4e0d2da` in the from-empty rebuild FE1, 06:38 to 07:35 UTC on
+2026-12-27), ended
 
-Sign-off's checks that had nothing to judge, each with sign-off's own reason: `frozen` (the
-configuration freezes nothing), `antenna` (the kit has no antenna rules), `rebuilt` (no committed
-view is listed for rebuilding), `levels` (no macro is a hardened block with a GDS and no
-netlist), `faults` (no project fault is listed), and in SO13 `record` (SO13 wrote
-`runs/signoff.csv` with `--record`; SO13r compared against it and passed).
+    SIGNOFF FAIL pastoral_otc-eco1 (not signed off): 24 passed; failed: equiv, routing, drc, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-What SO13 rebuilt and what it took over: the stage keys of synthesis, floorplan, placement and
-the clock tree at `77d3053` are those of run F16 (`make signoff` at `0c5cfc7` in a clean
-checkout, from synthesis), and the route key is that of run F17 (`make route` at `e981f65` in a
-clean checkout, global and detailed routing again). SO13's own `make signoff` therefore ran the
-sign-off, the project's checks and the hand-off views on the final database that SO12 (`5afa70c`,
-the same flow) had built; no stage was rerun from an empty build folder at `77d3053`. A rebuild
-from an empty `build/` runs every stage: F16 took 171 minutes from synthesis to the hand-off
-views on 12 threads, most of it in detailed routing, and the sign-off runs beside the project's
-checks for about 25 minutes more.
+Setup (+11.8 ps), hold (+5.2 ps), slew, IR drop, LVS, crossings, frozen ports, pins, pin order
+and outline, the gate-level bench and `rtl` (the final netlist against the 1.1 RTL) pass. The
+four failures stand in `signoff/pending` with their figures: corner-spacing markers at the new
+wires (`routing` 67, `drc` 19), `equiv` against the ECO's synthesized netlist (249 registers,
+led by clock-gate latches whose names the ECO's synthesis gave afresh), and `nets_rerouted`
+221 against the goal of 200 (sign-off counts the 33 nets that the sweep removed). Each is a first
+attempt. The ECO's hand-off views were still being written when this commit landed, so they are
+not checked.
 
-Closed:
+**Release 1.0** is commit `698f968`. Its figures were first those of SO13 (`make signoff
+FLOW_VARIANT=rel NUM_CORES=12` at `77d3053` on layout F17v, SIGNOFF PASS with 28 passed) and
+SO13r (the release bars, 29 passed). A new user's rebuild of `698f968` made 85 threshold-voltage
+swaps where SO12 had made 81: the ECO took its cells in the order of their object handles,
+which follow memory addresses. From `bfa3ee1` it takes them by name, and the final stage
+repeats (runs V4 to V6, and FE1). Release 1.0 as `make` now builds it is therefore layout
+F17w, F17's routing with 86 swaps. SO14, release 1.0's level of `make signoff` in FE1 at
+`570d7ee`, ended
 
-- The outline of the limits (core 232.20 x 116.10 um), with F17v's final database at 53.79%.
-- Setup and hold in all three modes at SS, TT and FF: setup +11.9 ps at SS, hold +4.7 ps at FF
-  at the worst (SO13). Global routing's repair gives the eight scan-chain heads a hold target of
-  35 ps (probe G1: the head behind `scan_in[0]` lost 21 ps between global routing and
-  sign-off on F16), and the threshold-voltage ECO of the final stage (`flow/eco_vt.tcl`) swaps
-  cells between RVT, LVT and SLVT for setup, hold, slew and port skew without moving a wire.
-- Slew: no pin over 0.32 ns in any mode or corner (worst 0.285 ns at FF). Global routing's
-  repair keeps a 25% slew margin, which splits the high-fanout nets that routing had taken over
-  the limit (G1; SO10 had 61 pins over at SS).
-- The clock tree: gates move to their registers, scattered gates are copied, SRAM clock pins get
-  their own buffers, and the tree's buffers are kept out of timing repair from global routing on.
-  Clock-pin slew 32.8 ps and port skew 42.0 ps at SS, within 60 and 47.15 ps.
-- IR drop: VSS 2.18%, VDD 1.13%, VDD_CC 0.50% at 67.4 mW, within 2.4%.
-- Detailed routing with no violation, LVS, DRC, the grid, equivalence from RTL to the final
-  netlist, crossings, the gate-level bench, bench, coverage and mutants.
-- Netlist simulations on the final netlist (NS6): scan flush through all eight chains, the
-  four-state reset, the four-state VDD_CC off, on and off sequence with hit latency and
-  throughput in each phase, and BIST on all eight macros, each with its spoiled case.
-- Hand-off: 17 views with their check, the UPF read against the final netlist, and the
-  integration notes.
+    SIGNOFF PASS pastoral_otc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-| target | limit | measured | run |
+with the release bars, `record` passing against SO13's `runs/signoff.csv` (17 of 17 figures
+within its tolerance: setup +11.83 ps against +11.88 ps), and every project and hand-off check
+of that level passing. `lock` was not applicable there because the rebuild's clone has no
+locked folder beside it.
+
+### The from-empty rebuild FE1
+
+FE1 is a clean clone with an empty `build/`, run as a new user (`env -i`, an empty `HOME`) on
+12 threads. It is not one `make signoff` from start to end:
+
+| step | commit | time (UTC, 2026-12-27) | result |
 | --- | --- | --- | --- |
-| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | SO13 (`77d3053`) |
-| hit latency, west to east | at most 7 cycles | 6 in both modes | SO13 (`77d3053`) |
-| bench runs | all pass | 15 of 15 items | SO13 (`77d3053`) |
-| coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | SO13 (`77d3053`) |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 19 of 20 | SO13 (`77d3053`) |
-| protocol models | no error | pipeline model 7,847,018 states (M2), message model as in M1 | M1 (`a932b43`), M2 (`0b927f3`) |
-| cells, final | about 50,000 | 57,774 and 8 macros (`make check-size`) | SO13 (`77d3053`, F17v) |
-| utilization, final | 53 +- 2% | 53.79% (14,500.7 um2 of cells and macros) | SO13 (`77d3053`, F17v) |
-| die area | 28,300 to 28,700 um2 | 28,481.7 um2 (236.52 x 120.42 um) | SO13 (`77d3053`, F17v) |
-| global routing overflow | none | 0 (M2 45.6%, M3 46.1%) | F17 (`e981f65`) |
-| detailed routing | no violations | 0 after eight passes (18,473 after the first) | F17 (`e981f65`), SO13 (`77d3053`) |
-| setup WNS by sign-off, every mode | 0 | met: +11.9 ps at SS, +163.4 ps at TT, +228.9 ps at FF | SO13 (`77d3053`) |
-| hold WNS by sign-off, every mode | 0 | met: +20.0 ps at SS, +13.9 ps at TT, +4.7 ps at FF | SO13 (`77d3053`) |
-| slew, every mode and corner | 0.32 ns | 0 pins over, worst 0.268 / 0.271 / 0.285 ns at SS / TT / FF | SO13 (`77d3053`) |
-| clock port skew / clock slew | 47.15 ps / 60 ps | SS 42.0 ps, TT 38.3 ps, FF 35.4 ps / 32.8 ps | SO13 (`77d3053`) |
-| static IR drop by sign-off | 2.4% at the workload's power | VSS 2.18%, VDD 1.13%, VDD_CC 0.50% (67.4 mW) | SO13 (`77d3053`) |
-| supply connection, routing, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass | SO13 (`77d3053`) |
-| SLVT share, final | at most 28% of cells | 8.59%, 4,961 of 57,774 (`make check-slvt`) | SO13 (`77d3053`, F17v) |
-| netlist simulations on the final netlist | pass | scan flush, four-state reset, four-state power sequence and BIST on all eight macros pass, with their spoiled cases | NS6 (layout checks of SO13, `77d3053`) |
-| hand-off views and UPF | complete | 17 views, `make check-handoff` and `make check-upf` pass with their spoiled cases; drop maps from SO13's IR results | SO13 (`77d3053`) |
+| `make route` | `698f968` | 01:58 to 02:37 | killed by the kernel's out-of-memory handler in the router's first pass, while an ECO routing probe ran beside it |
+| `make route` again, from its global route | `698f968` | 03:11 to 05:03 | 18,473 violations after the first pass and 0 after the eighth, as F17 |
+| `make final` | `45e4078` | 05:05 to 05:13 | 86 swaps; `6_final.def`, `6_final.v` and the swap list equal to F17w's |
+| `make signoff` | `570d7ee` | 05:55 to 06:37 | release 1.0's level passed (SO14); the ECO's stage beside it was killed for memory in its second routing round, and its level was stopped |
+| `make signoff-eco` | `4e0d2da` | 06:38 to 07:35 (sign-off) | the ECO's stage and level again (SO15); the ECO's hand-off views had not finished at landing |
 
-What is open:
+The commits between `698f968` and `4e0d2da` change no input of the stages up to routing (the
+stage keys matched), and only `flow/eco_vt.tcl` among the final stage's. A single `make signoff`
+from an empty `build/` at one commit has not been run; it would take about 4.5 hours here.
 
-- The ECO with new cells after detailed routing (`flow/eco.tcl`, `ECO=1`): OpenROAD's router
-  takes up the whole die again even inside its own process (F15: 167 violations at 30% of its
-  first pass), so such an ECO costs a full route. The Makefile leaves it off (`ECO=0`), and the
-  threshold-voltage ECO of the final stage is the ECO that reaches the layout; misses that need
-  a new cell are met before detailed routing instead (F17).
-- The clock-branch step of the threshold-voltage ECO (`f6dc6a2`) was tried on F16v's database
-  (probe L1) and found nothing to do on F17; it has not yet mended a miss in a sign-off run.
+### Closed
+
+- Release 1.0, rebuilt from an empty `build/` (FE1, SO14): SIGNOFF PASS with the release bars,
+  every project check and hand-off check, figures within the recorded tolerance.
+- Release 1.1's function: the patched bench (twelve runs, `blocked` among them), coverage and
+  mutants on the patched copy, and 1.0's bench on 1.0's RTL (`signoff run --only
+  lock,design,bench,coverage,mutants` on both configurations).
+- The ECO's cone copy and placement: 12 changed endpoints, 62 cells added (61 gates and the
+  register `verdict_blocked`, which joins the region's scan chain 6), 33 gates swept, no start
+  cell moved, and every untouched net's wiring equal to 1.0's to the character.
+- On the ECO's final netlist: timing, slew, IR drop, LVS, crossings, `rtl`, the gate-level
+  bench, SLVT share, utilization, size, scan flush through all eight chains, the four-state
+  reset and power sequence, and BIST on all eight macros.
+- The final stage repeats: the threshold-voltage ECO gives the same database in any checkout.
+
+### Open
+
+- Release 1.1's sign-off: `routing`, `drc`, `equiv` and the `nets_rerouted` goal (SO15, above).
+- The ECO's hand-off views and UPF check on F17e.
+- A single `make signoff` from an empty `build/` at one commit (see FE1).
+- Four gates of the new `verdict_blocked` logic (its gating by slot kind, by the lookup hit and
+  by the ownership bus error, and its reset value) cannot change any port's value, so no test
+  catches a mutant there. No drawn mutant fell on them (SO15).
 - Mutants 16, 25 and 99 survive, with the argument for each in the specification's Verification
-  section; the verdict key's reset (16) serves nothing and goes with the next change of the check
-  stage.
+  section.
+- The ECO with new cells inside the route stage (`flow/eco.tcl`, `ECO=1`) stays off; the 1.1
+  ECO's scratch-session routing is the way to route a change on a finished layout.
 - SRAM timing rests on the macros' typical-only Liberty with a 10% derate, so every path that
   touches a `fakeram_256x64` is an estimate.
+
+### Targets
+
+| target | limit | 1.0, F17w | 1.1, F17e |
+| --- | --- | --- | --- |
+| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | 1000 in both modes |
+| hit latency, west to east | at most 7 cycles | 6 in both modes | 6 in both modes |
+| bench runs | all pass | 15 of 15 items | 16 of 16 items |
+| coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | 99.88% of lines, 99.86% of branches |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| cells, final | about 50,000 | 57,774 and 8 macros | 57,803 and 8 macros |
+| utilization, final | 53 +- 2% | 53.79% | 53.80% |
+| die area | 28,300 to 28,700 um2 | 28,481.7 um2 (236.52 x 120.42 um) | 28,481.7 um2 |
+| detailed routing | no violations | 0 after eight passes (18,473 after the first) | 0 in the scratch router after two rounds (188 nets), but 67 markers of the router's rules on the final layout (open) |
+| setup WNS by sign-off, every mode | 0 | +11.83 ps at SS, +163.4 ps at TT, +228.9 ps at FF | +11.8 ps at SS, +175.0 ps at TT, +241.4 ps at FF |
+| hold WNS by sign-off, every mode | 0 | +20.0 ps at SS, +13.9 ps at TT, +4.7 ps at FF | +20.7 ps at SS, +13.8 ps at TT, +5.2 ps at FF |
+| slew, every mode and corner | 0.32 ns | 0 pins over | 0 pins over (electrical 19 of 19) |
+| clock port skew / clock slew | 47.15 ps / 60 ps | 42.0 ps at SS / 32.8 ps | 38.3 ps at SS / 32.8 ps |
+| static IR drop by sign-off | 2.4% at the workload's power | VSS 2.18%, VDD 1.13%, VDD_CC 0.50% (67.4 mW) | 2.18% worst rail (67.4 mW) |
+| supply connection, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass | LVS, crossings, gate-level bench, rtl pass; DRC fails (19 corner-spacing markers) and equiv fails (249 registers, clock-gate names), both open |
+| SLVT share, final | at most 28% of cells | 8.59%, 4,961 of 57,774 | 8.60%, 4,972 of 57,803 |
+| netlist simulations on the final netlist | pass | scan flush, four-state reset, four-state power sequence, BIST on all eight macros, with their spoiled cases | scan flush (chain 6 now 631), four-state reset, power sequence, BIST and spoiled cases pass |
+| hand-off views and UPF | complete | 17 views, `make check-handoff` and `make check-upf` with their spoiled cases | not finished when this commit landed |
+| ECO size (frozen figures) | cells added at most 300, removed at most 180, moved 0, nets rerouted at most 200 | not applicable | 62 added, 33 removed, 0 moved; 221 nets rerouted (open) |
+| ports, pins, pin order, outline against 1.0's final database | unchanged | not applicable | unchanged (frozen 4 of 4) |
+
+Runs: 1.0's figures are SO14's (`570d7ee`) and FE1's project checks; 1.1's are SO15's (`4e0d2da`)
+and the ECO's project checks in the same `make signoff-eco`.
 
 ## Layout of the repository
 
@@ -114,9 +141,10 @@ What is open:
 | `tb/` | the self-checking top-level testbench and the project's macro model |
 | `model/` | the reference model used by the bench, and the Murphi protocol models |
 | `constraints/` | SDC for `func_cc_on`, `func_cc_off` and `scan_shift`, the flow SDC, and the UPF |
-| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree and routing scripts over ORFS |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree and routing scripts over ORFS; `flow/eco1/` the release 1.1 ECO |
+| `eco/` | the release 1.1 patches (RTL, model and bench, UPF), applied to a copy |
 | `scripts/` | floorplan and scan check, layout checks, netlist simulations, hand-off views, IR estimate, reports |
-| `signoff/` | sign-off configuration, coverage exclusions and the specification's locked limits |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, the entries they share, coverage exclusions and the specification's locked limits |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `tests/` | unit benches, the netlist bench, and the spoiled cases of the project's checks |
 | `runs/` | the run table and records |
@@ -131,15 +159,17 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, the floorplan check, the layout checks and their spoiled cases, and `signoff run --early` on the placed database |
+| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` and then the ECO copy's `lock,design,bench`, beside the flow through placement, the floorplan check, the layout checks and their spoiled cases, and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages to GDS, each rerun when the content of its inputs changes; with `ECO=1`, `route` ends with the ECO with new cells (`flow/eco.tcl`), which repairs slew, setup and hold on the extracted layout in the router's own session and routes the changed nets again (off by default, see the open items); `eco` adds fill; `final` starts with the threshold-voltage ECO (`flow/eco_vt.tcl`, found in its own session by `flow/eco_vt_run.tcl`), which swaps cells between RVT, LVT and SLVT for setup, hold, slew and port skew and keeps every wire |
-| `make signoff` | the whole flow, the sign-off with `--record`, and the project's own checks and hand-off views; `FLOW_VARIANT=name` builds and signs off a variant of its own |
+| `make signoff` | the whole flow, release 1.0's sign-off with the release bars, the ECO's stages beside it, then the ECO's level (`make signoff-eco`), each level with the project's own checks and hand-off views; `FLOW_VARIANT=name` builds and signs off a variant of its own |
+| `make eco-source`, `eco-synth`, `eco-layout`, `eco-final` | the ECO: the patched copy in `build/eco1/src`, its synthesis with 1.0's settings, the cone copy, placement and routing on 1.0's final database (`flow/eco1/stage.tcl`), and the final report and GDS of variant `<variant>_eco1` |
+| `make signoff-eco` | the ECO's sign-off (`signoff/pastoral_otc_eco1.toml`, with `--record`) and the project's checks and hand-off views on the ECO's netlist, in folders of their own |
 | `make check-slvt`, `check-utilization`, `check-size` | SLVT share, utilization and outline, cell count of a database (`ODB=`) |
 | `make scan-flush`, `x-reset`, `x-power`, `bist-netlist`, `sim-cases` | Icarus runs of a netlist (`NETLIST=`): scan shift through all chains, reset from unknown, VDD_CC off, on and off with hit latency and throughput in each phase, BIST on all eight macros, and the spoiled cases of these runs |
 | `make handoff`, `check-handoff`, `check-upf` | GDS, netlists with and without physical cells, UPF, LEF, Liberty at SS and FF, SPEF at SS, TT and FF, SDC by mode, drop maps of VDD, VDD_CC and VSS; their check; the UPF read against the final netlist |
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `5afa70c` (the flow of SO12 and SO13), `make
-test` (as CI runs it) passed in 15 minutes (889 s). The commits after it change `signoff/pending`,
-documents and run records only.
+Build results go to `build/`. On a clean clone of `ec39779`, `make test` (as CI runs it, with an
+empty `HOME`) passed in 16 minutes (942 s, run CI16). The commits after it change the ECO's fill
+step, the ECO copy's key, documents and run records.
