@@ -147,5 +147,5 @@ The causes, as far as they were read:
 - ``nets_rerouted`` counts the 33 nets that the sweep removed besides the 188 routed ones. The
   goal of 200 was set from the 184 nets whose pins changed, before the first run, and stays.
 
-What was not run: an antenna check (the kit has none), the ECO's hand-off views and UPF check
-(still running in FE1 when these figures were committed), and a second ECO from another start.
+The ECO's 17 hand-off views, their check and the UPF check passed in the same run. What was not
+run: an antenna check (the kit has none), and a second ECO from another start.

@@ -69,7 +69,7 @@ FE1 is a clean clone with an empty `build/`, run as a new user (`env -i`, an emp
 | `make route` again, from its global route | `698f968` | 03:11 to 05:03 | 18,473 violations after the first pass and 0 after the eighth, as F17 |
 | `make final` | `45e4078` | 05:05 to 05:13 | 86 swaps; `6_final.def`, `6_final.v` and the swap list equal to F17w's |
 | `make signoff` | `570d7ee` | 05:55 to 06:37 | release 1.0's level passed (SO14); the ECO's stage beside it was killed for memory in its second routing round, and its level was stopped |
-| `make signoff-eco` | `4e0d2da` | 06:38 to 07:35 (sign-off) | the ECO's stage and level again (SO15); the ECO's hand-off views had not finished at landing |
+| `make signoff-eco` | `4e0d2da` | 06:38 to 07:43 | the ECO's stage and level again (SO15); exit 2 for the sign-off's failures |
 
 The commits between `698f968` and `4e0d2da` change no input of the stages up to routing (the
 stage keys matched), and only `flow/eco_vt.tcl` among the final stage's. A single `make signoff`
@@ -87,13 +87,12 @@ from an empty `build/` at one commit has not been run; it would take about 4.5 h
   cell moved, and every untouched net's wiring equal to 1.0's to the character.
 - On the ECO's final netlist: timing, slew, IR drop, LVS, crossings, `rtl`, the gate-level
   bench, SLVT share, utilization, size, scan flush through all eight chains, the four-state
-  reset and power sequence, and BIST on all eight macros.
+  reset and power sequence, BIST on all eight macros, the hand-off views and the UPF check.
 - The final stage repeats: the threshold-voltage ECO gives the same database in any checkout.
 
 ### Open
 
 - Release 1.1's sign-off: `routing`, `drc`, `equiv` and the `nets_rerouted` goal (SO15, above).
-- The ECO's hand-off views and UPF check on F17e.
 - A single `make signoff` from an empty `build/` at one commit (see FE1).
 - Four gates of the new `verdict_blocked` logic (its gating by slot kind, by the lookup hit and
   by the ownership bus error, and its reset value) cannot change any port's value, so no test
@@ -126,7 +125,7 @@ from an empty `build/` at one commit has not been run; it would take about 4.5 h
 | supply connection, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass | LVS, crossings, gate-level bench, rtl pass; DRC fails (19 corner-spacing markers) and equiv fails (249 registers, clock-gate names), both open |
 | SLVT share, final | at most 28% of cells | 8.59%, 4,961 of 57,774 | 8.60%, 4,972 of 57,803 |
 | netlist simulations on the final netlist | pass | scan flush, four-state reset, four-state power sequence, BIST on all eight macros, with their spoiled cases | scan flush (chain 6 now 631), four-state reset, power sequence, BIST and spoiled cases pass |
-| hand-off views and UPF | complete | 17 views, `make check-handoff` and `make check-upf` with their spoiled cases | not finished when this commit landed |
+| hand-off views and UPF | complete | 17 views, `make check-handoff` and `make check-upf` with their spoiled cases | 17 views, `make check-handoff` and `make check-upf` with their spoiled cases |
 | ECO size (frozen figures) | cells added at most 300, removed at most 180, moved 0, nets rerouted at most 200 | not applicable | 62 added, 33 removed, 0 moved; 221 nets rerouted (open) |
 | ports, pins, pin order, outline against 1.0's final database | unchanged | not applicable | unchanged (frozen 4 of 4) |
 
