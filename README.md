@@ -39,8 +39,8 @@ four failures stand in `signoff/pending` with their figures: corner-spacing mark
 wires (`routing` 67, `drc` 19), `equiv` against the ECO's synthesized netlist (249 registers,
 led by clock-gate latches whose names the ECO's synthesis gave afresh), and `nets_rerouted`
 221 against the goal of 200 (sign-off counts the 33 nets that the sweep removed). Each is a first
-attempt. The ECO's hand-off views were still being written when this commit landed, so they are
-not checked.
+attempt. The ECO's 17 hand-off views, their check and the UPF check (111 clamp gates) pass, with
+their spoiled cases, in the same `make signoff-eco`, which exited 2 for the sign-off's failures.
 
 **Release 1.0** is commit `698f968`. Its figures were first those of SO13 (`make signoff
 FLOW_VARIANT=rel NUM_CORES=12` at `77d3053` on layout F17v, SIGNOFF PASS with 28 passed) and
