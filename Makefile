@@ -179,7 +179,7 @@ ECO_WORK = $(WORK_HOME)/eco/$(ECO_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/asap7/pastoral_otc/$(ECO_VARIANT)
 ECO_LIBERTY = $(filter-out %SRAM_TT_nldm_211120.lib.gz,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-ECO_SETTINGS = $(shell $(ORFS) print-FILL_CELLS print-OTC_CELL_PAD print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
+ECO_SETTINGS = $(shell $(ORFS) print-FILL_CELLS print-TECH_LEF print-OTC_CELL_PAD print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
   print-MIN_CLK_ROUTING_LAYER 2>/dev/null \
   | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1="\2"/p')
 KEY_eco_layout := $(KEY_final) $(KEY_eco_synth) $(call digest,$(wildcard flow/eco1/*.tcl flow/eco1/*.py))
@@ -207,6 +207,41 @@ $(STAMPS)/eco_final.done: $(STAMPS)/eco_layout.done $(call eco_rerun_without,6_f
 	$(ORFS_ECO) CORNERS="$(FLOW_CORNERS)" do-finish
 	$(ORFS_ECO) CORNERS="$(FLOW_CORNERS)" do-gds
 	touch $@
+
+# ECO EQUIVALENCE
+# Sign-off's equiv reads the ECO's synthesized netlist with its numbered names prefixed, since
+# the ECO's synthesis numbers them afresh and the same numbers name unrelated nets of the
+# layout (flow/eco1/rename.py). Its SAT engine leaves the ownership lookup's parity and match
+# cones undecided (signoff/pending); check-eco-cec proves the next states of those registers
+# by BDD instead, and check-eco-cec-cases shows it failing on a spoiled netlist.
+ECO_SYNTH_NETLIST = $(ECO_RESULTS)/1_2_eco.v
+ECO_CEC = $(WORK_HOME)/checks/$(ECO_VARIANT)/cec
+ECO_CEC_REGISTERS = u_cc.u_own_resolve.*
+ECO_CEC_RUN = python3 flow/eco1/cec.py --liberty $(ECO_LIBERTY) --layout $(ECO_RESULTS)/6_final.v \
+  --hold scan_en=0 test_mode=0 --registers '$(ECO_CEC_REGISTERS)'
+
+$(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.done flow/eco1/rename.py
+	python3 flow/eco1/rename.py $(ECO_RESULTS)/1_2_yosys.v $@
+
+.PHONY: check-eco-cec check-eco-cec-cases
+check-eco-cec: eco-final
+	set -o pipefail; $(ECO_CEC_RUN) --eco $(ECO_RESULTS)/1_2_yosys.v --work $(ECO_CEC) 2>&1 | tee $(ECO_CEC).log
+
+# The spoiled netlist gives one parity register the data input of its neighbour.
+check-eco-cec-cases: eco-final
+	mkdir -p $(ECO_CEC)_spoiled
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  find = lambda name: re.search(r"\\" + re.escape(name) + r"\s*\((.*?)\);", text, re.S); \
+	  first, second = find(sys.argv[3]), find(sys.argv[4]); \
+	  data = lambda match: re.search(r"\.D\(([^)]*)\)", match.group(1)).group(1); \
+	  spoiled = text[:first.start()] + first.group(0).replace(data(first), data(second)) + text[first.end():]; \
+	  assert spoiled != text; open(sys.argv[2], "w").write(spoiled)' \
+	  $(ECO_RESULTS)/1_2_yosys.v $(ECO_CEC)_spoiled/eco.v 'u_cc.u_own_resolve.parity_errors_q[0]_reg' \
+	  'u_cc.u_own_resolve.parity_errors_q[1]_reg'
+	if $(ECO_CEC_RUN) --eco $(ECO_CEC)_spoiled/eco.v --work $(ECO_CEC)_spoiled > $(ECO_CEC)_spoiled.log 2>&1; then \
+	  echo "check-eco-cec-cases: the spoiled netlist passed"; exit 1; fi
+	grep -q "cec: FAIL" $(ECO_CEC)_spoiled.log || { echo "check-eco-cec-cases: no 'cec: FAIL'"; cat $(ECO_CEC)_spoiled.log; exit 1; }
+	@echo "check-eco-cec-cases: the spoiled netlist fails: $$(grep 'cec: FAIL' $(ECO_CEC)_spoiled.log)"
 
 # SIGN-OFF
 # Sign-off and the project's own checks all run, for release 1.0 and then for the ECO, and the
@@ -250,10 +285,11 @@ signoff: final
 	exit $$status
 
 # The ECO's level alone, on the ECO's final layout.
-signoff-eco: eco-final
+signoff-eco: eco-final $(ECO_SYNTH_NETLIST)
 	mkdir -p build/signoff
 	status=0; \
 	$(call signoff_level,signoff/pastoral_otc_$(ECO_NAME).toml,$(ECO_SIGNOFF_OUT),-D variant=$(FLOW_VARIANT) -D eco_variant=$(ECO_VARIANT) --record,$(ECO_CHECK_VARIABLES)); \
+	$(MAKE) check-eco-cec check-eco-cec-cases || status=1; \
 	exit $$status
 
 # FLOORPLAN CHECK

@@ -10,7 +10,7 @@ variant = "base"
 eco_variant = "base_eco1"
 
 [files]
-synth = "build/flow/results/asap7/pastoral_otc/$eco_variant/1_2_yosys.v"
+synth = "build/flow/results/asap7/pastoral_otc/$eco_variant/1_2_eco.v"   # the ECO synthesis, numbered names prefixed (flow/eco1/rename.py)
 odb = "build/flow/results/asap7/pastoral_otc/$eco_variant/6_final.odb"
 gds = "build/flow/results/asap7/pastoral_otc/$eco_variant/6_final.gds"
 

@@ -443,3 +443,72 @@ proc otc_eco_restore_fill { fill_cells } {
   set gone [expr {[llength $::otc_eco_fill] - $restored}]
   utl::info FLW 1112 "ECO: $restored fill cells back in place under their names, $gone gone, $added new."
 }
+
+# NETS THAT ONLY LOST LOADS
+# True if the net still exists with a driver, and its pins are some of its old ones.
+proc otc_eco_only_lost { name before after } {
+  if {![dict exists $before $name] || ![dict exists $after $name]} {
+    return 0
+  }
+  set old [dict get $before $name]
+  set new [dict get $after $name]
+  if {[llength $new] == 0 || [llength $new] >= [llength $old]} {
+    return 0
+  }
+  foreach pin $new {
+    if {[lsearch -exact -sorted $old $pin] < 0} {
+      return 0
+    }
+  }
+  set net [$::otc_eco_block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# True if a new cell's outline covers any shape of the net's wiring on the first routing
+# layer, or any via whose lower layer it is.
+proc otc_eco_stub_covered { name } {
+  set net [$::otc_eco_block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set boxes [lmap inst $::otc_eco_new {$inst getBBox}]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if {$level > 1} {
+        continue
+      }
+      foreach box $boxes {
+        if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] &&
+            [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}

@@ -329,6 +329,50 @@ class Simulator:
         return leaf_value("cell:" + rest)
 
 
+# PAIRING
+def hold_layout_only(eco, layout, held):
+    """Ports that only the layout has (scan) are held at 0 there."""
+    for port, kind in layout.ports.items():
+        if kind == "input" and port not in eco.ports:
+            width = layout.vectors.get(port)
+            bits = ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)] if width else [port]
+            for bit in bits:
+                held.setdefault(bit, 0)
+
+
+def pair_registers(eco, layout, eco_sim, layout_sim):
+    """Registers that synthesis named automatically, paired by their next state.
+
+    Every unpaired register is at one common value while the pairs are found. The ECO's
+    simulator then gives each paired register the value of its layout partner. Returns the
+    pairs, ECO name to layout name.
+    """
+    eco_registers = eco.registers()
+    layout_registers = layout.registers()
+    gone = sorted(layout_registers - eco_registers)
+    pairs = {}
+    if gone:
+        fresh = sorted(eco_registers - layout_registers)
+        for simulator, names in ((eco_sim, fresh), (layout_sim, gone)):
+            simulator.keys = {name: "register:unpaired" for name in names}
+            simulator.values = {}
+        candidates = {}
+        for name in fresh:
+            candidates.setdefault(eco_sim.value(eco.instances[name][1]["D"][0]), []).append(name)
+        for name in gone:
+            found = candidates.get(layout_sim.value(layout.instances[name][1]["D"][0]), [])
+            if len(found) != 1:
+                sys.exit("ECO: layout register %s pairs with %d registers of the ECO's netlist" % (name, len(found)))
+            pairs[found[0]] = name
+        if len(set(pairs)) != len(pairs):
+            sys.exit("ECO: two layout registers pair with one register of the ECO's netlist")
+        eco_sim.keys = {name: "register:" + layout_name for name, layout_name in pairs.items()}
+        layout_sim.keys = {}
+        eco_sim.values = {}
+        layout_sim.values = {}
+    return pairs
+
+
 # ECO
 def main():
     parser = argparse.ArgumentParser()
@@ -354,40 +398,13 @@ def main():
     layout_sim = Simulator(layout, held)
     report = []
 
-    # Ports that only the layout has (scan) are held at 0 there.
-    for port, kind in layout.ports.items():
-        if kind == "input" and port not in eco.ports:
-            width = layout.vectors.get(port)
-            bits = ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)] if width else [port]
-            for bit in bits:
-                held.setdefault(bit, 0)
+    hold_layout_only(eco, layout, held)
 
     # CHANGED ENDPOINTS
     eco_registers = eco.registers()
     layout_registers = layout.registers()
-    # Registers that synthesis named automatically are paired by their next state, with every
-    # unpaired register at one common value.
-    gone = sorted(layout_registers - eco_registers)
-    pairs = {}
-    if gone:
-        fresh = sorted(eco_registers - layout_registers)
-        for simulator, names in ((eco_sim, fresh), (layout_sim, gone)):
-            simulator.keys = {name: "register:unpaired" for name in names}
-            simulator.values = {}
-        candidates = {}
-        for name in fresh:
-            candidates.setdefault(eco_sim.value(eco.instances[name][1]["D"][0]), []).append(name)
-        for name in gone:
-            found = candidates.get(layout_sim.value(layout.instances[name][1]["D"][0]), [])
-            if len(found) != 1:
-                sys.exit("ECO: layout register %s pairs with %d registers of the ECO's netlist" % (name, len(found)))
-            pairs[found[0]] = name
-        if len(set(pairs)) != len(pairs):
-            sys.exit("ECO: two layout registers pair with one register of the ECO's netlist")
-        eco_sim.keys = {name: "register:" + layout_name for name, layout_name in pairs.items()}
-        layout_sim.keys = {}
-        eco_sim.values = {}
-        layout_sim.values = {}
+    pairs = pair_registers(eco, layout, eco_sim, layout_sim)
+    if pairs:
         report.append("registers paired by next state: " + ", ".join("%s = %s" % item for item in sorted(pairs.items())))
     changed = []
     added = []

@@ -15,7 +15,8 @@ set ::otc_eco_route_threads 8
 set ::otc_eco_route_args {}
 set ::otc_eco_route_tile 5
 set ::otc_eco_route_margin 10
-set ::otc_eco_route_rounds 3
+set ::otc_eco_route_rounds 8
+set ::otc_eco_route_kept {}
 
 proc otc_eco_route_net { block net } {
   if {[string match {_*_p_odb__dbNet} $net]} {
@@ -86,7 +87,26 @@ proc otc_eco_route { changed } {
       odb::dbWire_destroy $wire
     }
   }
+  # Global routing's end destroys the wiring of every net whose pins changed, those that keep
+  # their wiring too (::otc_eco_route_kept), so their wires wait on nets of their own.
+  set holders {}
+  foreach name $::otc_eco_route_kept {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      error "ECO routing: net $name, which keeps its wiring, has none"
+    }
+    set holder [odb::dbNet_create $block otc_eco_hold_[llength $holders]]
+    [odb::dbWire_create $holder] append [$net getWire]
+    lappend holders $net $holder
+  }
   global_route -end_incremental
+  foreach {net holder} $holders {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append [$holder getWire]
+    odb::dbNet_destroy $holder
+  }
 
   # ROUTING IN A SCRATCH SESSION
   # Every other net is held there as special wiring, which the router reads as fixed metal,
@@ -102,39 +122,100 @@ proc otc_eco_route { changed } {
   }
   puts $stream [list otc_eco_route_scratch $dir]
   close $stream
+  set keepouts {}
+  set keepouts_of [dict create]
   for {set round 1} {1} {incr round} {
     set stream [open $dir/eco_route_nets.txt w]
     puts $stream [join [dict keys $names] "\n"]
+    close $stream
+    set stream [open $dir/eco_route_keepouts.txt w]
+    puts $stream [join $keepouts "\n"]
     close $stream
     if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads $::otc_eco_route_threads \
         -exit $dir/eco_route_scratch.tcl >& $dir/eco_route_scratch_$round.log} message]} {
       error "ECO routing: scratch session $round failed, see $dir/eco_route_scratch_$round.log: $message"
     }
-    set stream [open $dir/eco_route_drc.rpt]
-    set report [read $stream]
-    close $stream
-    set violations [regexp -all {violation type} $report]
+    file copy -force $dir/eco_route_drc.rpt $dir/eco_route_drc_$round.rpt
+    set violations [llength [otc_eco_route_markers $dir/eco_route_drc.rpt]]
     set offenders {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set name [string map {\\ {}} $name]
+    foreach marker [otc_eco_route_markers $dir/eco_route_drc.rpt] {
+      foreach name [dict get $marker nets] {
         set net [$block findNet $name]
-      }
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $names $name]} {
-        lappend offenders $name
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $names $name]} {
+          lappend offenders $name
+        }
       }
     }
     set offenders [lsort -unique $offenders]
-    utl::info FLW 994 "ECO routing round $round: [dict size $names] nets routed, $violations violations left, [llength $offenders] held nets in them."
-    if {[llength $offenders] == 0 || $round >= $::otc_eco_route_rounds} {
+    utl::info FLW 994 "ECO routing round $round: [dict size $names] nets routed, [llength $keepouts] keep-outs, $violations violations left, [llength $offenders] held nets in them."
+    if {[llength $offenders] > 0 && $round < $::otc_eco_route_rounds} {
+      foreach name $offenders {
+        dict set names $name 1
+      }
+      continue
+    }
+
+    # CHECK WITH EVERY NET AS REGULAR WIRING
+    # The router does not judge corner spacing or end-of-line keep-out against the special
+    # wiring that holds the untouched nets (SO15: 67 such markers, none in its own report).
+    # The spliced layout is checked with every net regular, as sign-off reads it, and each
+    # marker between a routed net and a held one becomes a keep-out in the next round: a
+    # routing obstruction over the marker, grown by the layer's corner spacing less its
+    # minimum spacing, which the router keeps its spacing from. A held net that is in a
+    # marker again after a keep-out of its own is routed with the changed nets from then on,
+    # where the router judges the rule, and its keep-outs go.
+    set routed [otc_eco_route_splice $block $dir/eco_route_result.odb $names]
+    set checked [otc_eco_route_check $block $dir $names $round]
+    set added 0
+    set promoted {}
+    set stuck 0
+    set relevant 0
+    foreach marker $checked {
+      set inside {}
+      set outside {}
+      foreach name [dict get $marker nets] {
+        if {[dict exists $names $name]} {
+          lappend inside $name
+        } else {
+          lappend outside $name
+        }
+      }
+      # A marker between held nets alone was in release 1.0's layout too.
+      if {[llength $inside] == 0} {
+        continue
+      }
+      incr relevant
+      if {[llength $outside] == 0} {
+        incr stuck
+        continue
+      }
+      set again [lmap name $outside {expr {[dict exists $keepouts_of $name] ? $name : [continue]}}]
+      if {[llength $again] > 0} {
+        lappend promoted {*}$again
+        continue
+      }
+      set keepout [otc_eco_route_keepout $marker]
+      if {[lsearch -exact $keepouts $keepout] < 0} {
+        lappend keepouts $keepout
+        incr added
+      }
+      foreach name $outside {
+        dict lappend keepouts_of $name $keepout
+      }
+    }
+    set promoted [lsort -unique $promoted]
+    foreach name $promoted {
+      dict set names $name 1
+      foreach keepout [dict get $keepouts_of $name] {
+        set keepouts [lsearch -all -inline -not -exact $keepouts $keepout]
+      }
+    }
+    utl::info FLW 995 "ECO routing round $round: $relevant markers on routed nets with every net regular ([llength $checked] near them in all), $added new keep-outs, [llength $promoted] held nets to route, $stuck markers between routed nets only."
+    set violations [expr {$violations + $relevant}]
+    if {$relevant == 0 || ($added == 0 && [llength $promoted] == 0) || $round >= $::otc_eco_route_rounds} {
       break
     }
-    foreach name $offenders {
-      dict set names $name 1
-    }
   }
-  set routed [otc_eco_route_splice $block $dir/eco_route_result.odb $names]
   utl::info FLW 992 "ECO routing: $routed nets took their new wiring from the scratch session."
   set ::otc_eco_route_violations $violations
 
@@ -285,11 +366,171 @@ proc otc_eco_route_scratch { dir } {
     }
   }
 
+  # KEEP-OUTS
+  # Obstructions that earlier rounds' checks asked for, a layer and a box in database units.
+  set stream [open $dir/eco_route_keepouts.txt]
+  set count 0
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line layer xl yl xh yh
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $xl $yl $xh $yh
+    incr count
+  }
+  close $stream
+  utl::info FLW 996 "ECO routing: $count keep-outs from earlier checks."
+
   # DETAILED ROUTING
   detailed_route -output_drc $dir/eco_route_drc.rpt -verbose 1 {*}$::otc_eco_route_args
 
   # RESULT
   write_db $dir/eco_route_result.odb
+}
+
+# MARKERS
+# The router's and the checker's reports: a type, the nets and a box in microns on a layer.
+proc otc_eco_route_markers { path } {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  set marker {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^violation type: (.*)$} $line match type]} {
+      set marker [dict create type [string trim $type] nets {}]
+    } elseif {[regexp {^\s*srcs:(.*)$} $line match sources]} {
+      set nets {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets $name
+      }
+      dict set marker nets [lsort -unique $nets]
+    } elseif {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+        $line match xl yl xh yh layer]} {
+      dict set marker box [list $xl $yl $xh $yh]
+      dict set marker layer $layer
+      lappend markers $marker
+    } elseif {[string trim $line] ne "" && ![regexp {^\s*(comment|aggressors|victims)} $line]} {
+      error "ECO routing: unread line in $path: $line"
+    }
+  }
+  if {[regexp -all {violation type} $text] != [llength $markers]} {
+    error "ECO routing: [regexp -all {violation type} $text] markers in $path, [llength $markers] read"
+  }
+  return $markers
+}
+
+# CHECK
+# The spliced block goes to a session of its own, which reads it as sign-off's routing check
+# does (no guides, every net's wiring regular) and runs the router's checker over the routed
+# nets' guides, grown by a micron. Returns the markers.
+proc otc_eco_route_check { block dir names round } {
+  set units [$block getDbUnitsPerMicron]
+  set box {}
+  foreach name [dict keys $names] {
+    foreach guide [[$block findNet $name] getGuides] {
+      set rect [$guide getBox]
+      set edges [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      if {$box eq {}} {
+        set box $edges
+      } else {
+        set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+          [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+      }
+    }
+  }
+  if {$box eq {}} {
+    error "ECO routing: the routed nets have no guides to check around"
+  }
+  lassign $box xl yl xh yh
+  set box [list [expr {$xl - $units}] [expr {$yl - $units}] [expr {$xh + $units}] [expr {$yh + $units}]]
+  set guides [dict create]
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    dict set guides $name [lmap guide [$net getGuides] {list [[$guide getLayer] getName] {*}[[$guide getBox] ll] {*}[[$guide getBox] ur]}]
+  }
+  write_db $dir/eco_route_check.odb
+  set stream [open $dir/eco_route_check.tcl w]
+  puts $stream [list read_db $dir/eco_route_check.odb]
+  puts $stream {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+      foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+      $net setWireType ROUTED
+    }
+  }
+  puts $stream [list drt::check_drc -box $box -output_file $dir/eco_route_check_$round.rpt -marker_name eco_check]
+  close $stream
+  if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads $::otc_eco_route_threads \
+      -exit $dir/eco_route_check.tcl >& $dir/eco_route_check_$round.log} message]} {
+    error "ECO routing: check session $round failed, see $dir/eco_route_check_$round.log: $message"
+  }
+  if {![file exists $dir/eco_route_check_$round.rpt]} {
+    error "ECO routing: check session $round wrote no report, see $dir/eco_route_check_$round.log"
+  }
+  return [otc_eco_route_markers $dir/eco_route_check_$round.rpt]
+}
+
+# KEEP-OUT
+# A marker's box grown by the layer's corner spacing less its minimum spacing (at least one
+# database unit), so that a wire at minimum spacing from it is clear of the corner rule too.
+proc otc_eco_route_keepout { marker } {
+  set tech [ord::get_db_tech]
+  set units [$tech getDbUnitsPerMicron]
+  set layer [$tech findLayer [dict get $marker layer]]
+  if {$layer eq "NULL"} {
+    error "ECO routing: no layer [dict get $marker layer]"
+  }
+  set grow [expr {max(1, [otc_eco_route_corner_spacing $layer] - [$layer getSpacing])}]
+  lassign [dict get $marker box] xl yl xh yh
+  return [list [$layer getName] [expr {int(round($xl * $units)) - $grow}] [expr {int(round($yl * $units)) - $grow}] \
+    [expr {int(round($xh * $units)) + $grow}] [expr {int(round($yh * $units)) + $grow}]]
+}
+
+# The largest SPACING of a layer's LEF58_CORNERSPACING property in the technology LEF
+# (::env(TECH_LEF)), in database units, or the layer's minimum spacing where it has none.
+proc otc_eco_route_corner_spacing { layer } {
+  if {![info exists ::otc_eco_route_corners]} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set stream [open $::env(TECH_LEF)]
+    set text [read $stream]
+    close $stream
+    set ::otc_eco_route_corners [dict create]
+    set current ""
+    set rule ""
+    set inside 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^LAYER\s+(\S+)} $line match name]} {
+        set current $name
+      } elseif {[regexp {^END\s} $line]} {
+        set current ""
+      } elseif {$current ne "" && [string match {*PROPERTY LEF58_CORNERSPACING*} $line]} {
+        set inside 1
+        set rule ""
+      }
+      if {!$inside} {
+        continue
+      }
+      append rule $line " "
+      if {[regexp {"[^"]*"} $rule]} {
+        set inside 0
+        foreach {match value} [regexp -all -inline {SPACING\s+([0-9.]+)} $rule] {
+          set spacing [expr {int(round($value * $units))}]
+          if {![dict exists $::otc_eco_route_corners $current] || [dict get $::otc_eco_route_corners $current] < $spacing} {
+            dict set ::otc_eco_route_corners $current $spacing
+          }
+        }
+      }
+    }
+    if {[dict size $::otc_eco_route_corners] == 0} {
+      error "ECO routing: no LEF58_CORNERSPACING read from $::env(TECH_LEF)"
+    }
+  }
+  set name [$layer getName]
+  if {[dict exists $::otc_eco_route_corners $name]} {
+    return [expr {max([$layer getSpacing], [dict get $::otc_eco_route_corners $name])}]
+  }
+  return [$layer getSpacing]
 }
 
 # SPLICE
@@ -344,6 +585,15 @@ proc otc_eco_route_splice { block path names } {
   return $routed
 }
 
+# The wiring of a DEF net entry: everything from its first routing statement on.
+proc otc_eco_def_wiring { entry } {
+  set start [string first "+ ROUTED" $entry]
+  if {$start < 0} {
+    return ""
+  }
+  return [string range $entry $start end]
+}
+
 # COMPARE
 # Every net that kept its pins must keep its DEF entry, wiring included, to the character.
 proc otc_eco_route_compare { names } {
@@ -365,6 +615,15 @@ proc otc_eco_route_compare { names } {
     }
     if {[dict exists $names $name]} {
       incr rerouted [expr {$other ne $entry}]
+      continue
+    }
+    # A net that only lost loads keeps its wiring; its connections lose the swept pins.
+    if {[lsearch -exact $::otc_eco_route_kept $name] >= 0} {
+      if {[otc_eco_def_wiring $other] eq [otc_eco_def_wiring $entry]} {
+        incr kept
+      } else {
+        lappend altered $name
+      }
       continue
     }
     if {$other eq $entry} {

@@ -54,13 +54,31 @@ dict for {name pins} $after {
     lappend changed $name
   }
 }
-puts $report "nets to route: [llength $changed]"
+# A net that only lost loads to the sweep keeps its wiring as it stands, with a dangling
+# branch where a swept gate's pin was, unless a new cell covers any of its shapes on M1 or
+# V1 there. Rerouting it would change a working wire for nothing.
+set route {}
+set kept {}
 foreach name $changed {
+  if {[otc_eco_only_lost $name $before $after] && ![otc_eco_stub_covered $name]} {
+    lappend kept $name
+  } else {
+    lappend route $name
+  }
+}
+puts $report "nets whose pins changed: [llength $changed]"
+puts $report "nets that only lost loads and keep their wiring: [llength $kept]"
+foreach name $kept {
+  puts $report "  keep $name"
+}
+puts $report "nets to route: [llength $route]"
+foreach name $route {
   puts $report "  route $name"
 }
 close $report
-utl::info FLW 1111 "ECO: [llength $::otc_eco_new] cells added, [llength $removed] removed, [llength $changed] nets to route."
-otc_eco_route $changed
+utl::info FLW 1111 "ECO: [llength $::otc_eco_new] cells added, [llength $removed] removed, [llength $changed] nets changed their pins, [llength $kept] of them keep their wiring, [llength $route] to route."
+set ::otc_eco_route_kept $kept
+otc_eco_route $route
 
 # FILL
 otc_eco_restore_fill $::env(FILL_CELLS)
