@@ -149,3 +149,130 @@ The causes, as far as they were read:
 
 The ECO's 17 hand-off views, their check and the UPF check passed in the same run. What was not
 run: an antenna check (the kit has none), and a second ECO from another start.
+
+Second attempts
+---------------
+
+Routing (E6 to E8)
+~~~~~~~~~~~~~~~~~~
+
+The router's own checker, run on the scratch session's result (``drt::check_drc`` over the
+changed nets' area, held nets still special), gave 0 markers; the same checker on the spliced
+layout, with every net regular as sign-off reads it, gave the corner-spacing and end-of-line
+markers. So the router neither avoids nor reports these rules against special wiring. From
+``148bfd6`` each round that the router ends without a held net in its violations is checked
+that way in a session of its own, and
+
+- a marker between a routed net and a held one becomes a keep-out for the next round: a routing
+  obstruction over the marker's box, grown by the layer's corner spacing less its minimum
+  spacing (2 nm on M2 and M3, 16 nm on M4 and M5, read from the technology LEF), which the
+  router keeps its minimum spacing from;
+- a held net that is in a marker again after a keep-out of its own is routed with the changed
+  nets from the next round, where the router judges the rule itself, and its keep-outs go;
+- a marker between held nets alone is not the ECO's: the same check on release 1.0's layout
+  over the same box gave 14 such corner-spacing and 7 such end-of-line markers (and 266
+  single-net markers, which sign-off does not count there either), against 15 and 6 on E6's
+  layout.
+
+E6 checked once, after its third round, and found 33 markers on routed nets; it then stopped on
+the comparison of untouched wiring (below, nets that only lost loads). E7 (``148bfd6``'s routing
+without the last rule, stopped after its fourth round)::
+
+  [INFO FLW-0994] ECO routing round 3: 160 nets routed, 0 keep-outs, 0 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 3: 47 markers on routed nets with every net regular (376 near them in all), 46 new keep-outs, 0 between routed nets only.
+  [INFO FLW-0994] ECO routing round 4: 160 nets routed, 46 keep-outs, 3 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 4: 9 markers on routed nets with every net regular (338 near them in all), 8 new keep-outs, 0 between routed nets only.
+
+E8 (``d326c9c``, with the last rule) promoted three held nets after its third round, and its
+fourth check was killed by the kernel for memory at 44 GB: the router's checker over the whole
+area of the changed nets (123 x 90 um) grows far faster than its box (each quarter of it needed
+under 20 GB and about a minute, either half failed at that cap). From the next commit the check
+runs in tiles of 30 um in one session (a probe of four quarters in one session peaked at
+15.4 GB and gave the same 334 markers as four sessions), and a held net is routed only when it
+meets a marker again in a later round, not twice in one. E9, the stage of that commit on F17w::
+
+  [INFO FLW-1111] ECO: 62 cells added, 33 removed, 184 nets changed their pins, 30 of them keep their wiring, 154 to route.
+  [INFO FLW-0994] ECO routing round 1: 154 nets routed, 0 keep-outs, 8 violations left, 5 held nets in them.
+  [INFO FLW-0994] ECO routing round 2: 159 nets routed, 0 keep-outs, 1 violations left, 1 held nets in them.
+  [INFO FLW-0994] ECO routing round 3: 160 nets routed, 0 keep-outs, 0 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 3: 47 markers on routed nets with every net regular (371 near them in all), 46 new keep-outs, 0 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0994] ECO routing round 4: 160 nets routed, 46 keep-outs, 3 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 4: 9 markers on routed nets with every net regular (333 near them in all), 4 new keep-outs, 5 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0994] ECO routing round 5: 165 nets routed, 44 keep-outs, 1 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 5: 2 markers on routed nets with every net regular (326 near them in all), 2 new keep-outs, 0 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0994] ECO routing round 6: 165 nets routed, 46 keep-outs, 1 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 6: 0 markers on routed nets with every net regular (324 near them in all), 0 new keep-outs, 0 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0992] ECO routing: 165 nets took their new wiring from the scratch session.
+  [INFO FLW-0991] ECO routing: 58041 untouched nets kept their wiring exactly, 0 changed it. 102 existing and 62 new nets were routed, 33 nets were removed.
+
+The router's one violation left in rounds 5 and 6 is a short of ``_00781_`` with a keep-out,
+which is not metal in the final layout; the check with every net regular found nothing on the
+routed nets. The stage took 44 minutes (10:19 to 11:03 UTC), six scratch sessions of 4 to 7
+minutes and five checks of 1 to 2 minutes.
+
+Nets that only lost loads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 188 nets that E4 and FE1 routed, 62 were new, 55 only gained loads, 36 gained and lost,
+31 only lost loads to the sweep, and 4 were held nets routed again. A net that only lost loads
+still works as wired, so from ``148bfd6`` it keeps its wiring, with a dangling branch where the
+swept gate's pin was, unless a new cell covers any of its shapes on M1 or V1 (one of the 31 in
+E7). ``global_route -end_incremental`` destroys the wiring of every net whose pins changed
+(probe: ``net7763`` had its wire after ``dbInst_destroy`` of a swept load and none after the end
+of incremental routing), so the stage parks these wires on nets of its own across that call and
+puts them back (E6 had lost them, and its comparison stopped the stage); the DEF comparison
+holds each such net's wiring, from ``+ ROUTED`` on, equal to 1.0's to the character. E7 routed
+154 nets and kept 30 before its checks.
+
+Equivalence
+~~~~~~~~~~~
+
+The ECO's synthesis numbers the nets and cells that it names itself afresh, so one number names
+unrelated nets of the ECO's netlist and of the final netlist (``_41120_`` is a clock gate's
+output in the layout and a register's data input in the ECO's netlist), and ``equiv`` pairs
+clock gates by such names. Three attempts, each run with ``signoff run --only equiv`` on FE1's
+layout F17e:
+
+.. list-table:: equiv against the ECO's synthesized netlist
+   :header-rows: 1
+
+   * - attempt
+     - netlist given as ``files.synth``
+     - result
+   * - SO15
+     - the ECO's synthesis as written
+     - 249 registers differ (clock gates ``clknet_0__41120_``, ``clknet_0__41121_`` and the page
+       walker's and walk cache's registers behind them); 12 registers and 4 macro inputs
+       undecided
+   * - EQ1
+     - numbered names prefixed with ``eco`` (``flow/eco1/rename.py``)
+     - 0 differ, 11 undecided, 96 s
+   * - EQ2
+     - nets named after the layout's by random simulation (35,359 of 83,423 names; a probe
+       script, not kept)
+     - 0 differ, the same 11 undecided
+   * - EQ3
+     - EQ2 with ``patience = 12``
+     - the same 11 undecided: the conflict limit (``&fraig -x -C 50000; &sat -a -z -C 50000``)
+       does not follow patience
+
+The 11 undecided registers are all in the ownership lookup (``own_hit_q``, ``own_q``,
+``parity_errors_q``, ``scan_ways_q[3]``, ``touch_valid_q``, ``touch_way_q``), whose next states
+read the four 64-bit parity trees of the macros' words. Both netlists hold those trees, but
+grouped differently: in the cone of ``parity_errors_q[0]`` 105 of the ECO netlist's 256 XOR and
+XNOR gates have no net of equal value in the layout. Parity trees of different grouping are the
+textbook hard case for a SAT miter, and ``rtl`` (the final netlist against the 1.1 RTL) passes.
+The item is a ``tool:`` row in ``signoff/pending``; ``make check-eco-cec`` (``flow/eco1/cec.py``)
+stands in. It writes the next-state functions of the 94 registers of ``u_cc.u_own_resolve`` from
+both netlists as BLIF, with register states, macro outputs and free ports as common inputs (a
+clock-gated register takes D under its gate's enable and keeps its state otherwise; scan flops
+are checked with scan enable at 0), and has ABC collapse the miter to its BDD, which parity
+cannot defeat::
+
+  cec: 94 registers (u_cc.u_own_resolve.looked_up_q_reg, u_cc.u_own_resolve.own_hit_q_reg, u_cc.u_own_resolve.own_q[0]_reg ...), 471 inputs
+  UNSATISFIABLE  Time =     0.00 sec
+  cec: PASS, 94 next states proved equal by BDD
+
+``make check-eco-cec-cases`` gives ``parity_errors_q[0]`` the data input of ``parity_errors_q[1]``
+in a copy of the ECO's netlist, and the check fails: ``cec: FAIL, ABC found inputs on which the
+next states differ``.

@@ -37,3 +37,6 @@ max = 0                        # every start cell is locked while the new cells 
 [[goal]]
 figure = "nets_rerouted"
 max = 200                      # 184 nets whose pins changed, and room for nets whose pins lose access beside a new cell
+# Sign-off also counts the nets that the sweep removed (33): SO15 read 221. From 148bfd6 the 30
+# nets that only lost loads to the sweep keep their wiring, so the ECO routes about 160 nets
+# and the figure should come to about 193. The goal stays as it was set before the first run.

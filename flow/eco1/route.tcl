@@ -17,6 +17,7 @@ set ::otc_eco_route_tile 5
 set ::otc_eco_route_margin 10
 set ::otc_eco_route_rounds 8
 set ::otc_eco_route_kept {}
+set ::otc_eco_route_check_tile 30
 
 proc otc_eco_route_net { block net } {
   if {[string match {_*_p_odb__dbNet} $net]} {
@@ -166,6 +167,7 @@ proc otc_eco_route { changed } {
     # where the router judges the rule, and its keep-outs go.
     set routed [otc_eco_route_splice $block $dir/eco_route_result.odb $names]
     set checked [otc_eco_route_check $block $dir $names $round]
+    set earlier $keepouts_of
     set added 0
     set promoted {}
     set stuck 0
@@ -189,7 +191,7 @@ proc otc_eco_route { changed } {
         incr stuck
         continue
       }
-      set again [lmap name $outside {expr {[dict exists $keepouts_of $name] ? $name : [continue]}}]
+      set again [lmap name $outside {expr {[dict exists $earlier $name] ? $name : [continue]}}]
       if {[llength $again] > 0} {
         lappend promoted {*}$again
         continue
@@ -423,7 +425,7 @@ proc otc_eco_route_markers { path } {
 # CHECK
 # The spliced block goes to a session of its own, which reads it as sign-off's routing check
 # does (no guides, every net's wiring regular) and runs the router's checker over the routed
-# nets' guides, grown by a micron. Returns the markers.
+# nets' guides, grown by a micron, in tiles. Returns the markers.
 proc otc_eco_route_check { block dir names round } {
   set units [$block getDbUnitsPerMicron]
   set box {}
@@ -459,16 +461,33 @@ proc otc_eco_route_check { block dir names round } {
       $net setWireType ROUTED
     }
   }
-  puts $stream [list drt::check_drc -box $box -output_file $dir/eco_route_check_$round.rpt -marker_name eco_check]
+  # The checker's memory grows faster than its box: over the whole area of the changed nets
+  # (123 x 90 um) it passed 44 GB (E8), in tiles of 30 um it needs a fraction of that.
+  set step [expr {int($::otc_eco_route_check_tile * $units)}]
+  set reports {}
+  lassign $box xl yl xh yh
+  for {set x $xl} {$x < $xh} {incr x $step} {
+    for {set y $yl} {$y < $yh} {incr y $step} {
+      set tile [list $x $y [expr {min($x + $step, $xh)}] [expr {min($y + $step, $yh)}]]
+      set report $dir/eco_route_check_${round}_[llength $reports].rpt
+      file delete $report
+      lappend reports $report
+      puts $stream [list drt::check_drc -box $tile -output_file $report -marker_name eco_check_[llength $reports]]
+    }
+  }
   close $stream
   if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads $::otc_eco_route_threads \
       -exit $dir/eco_route_check.tcl >& $dir/eco_route_check_$round.log} message]} {
     error "ECO routing: check session $round failed, see $dir/eco_route_check_$round.log: $message"
   }
-  if {![file exists $dir/eco_route_check_$round.rpt]} {
-    error "ECO routing: check session $round wrote no report, see $dir/eco_route_check_$round.log"
+  set markers {}
+  foreach report $reports {
+    if {![file exists $report]} {
+      error "ECO routing: check session $round wrote no report $report, see $dir/eco_route_check_$round.log"
+    }
+    lappend markers {*}[otc_eco_route_markers $report]
   }
-  return [otc_eco_route_markers $dir/eco_route_check_$round.rpt]
+  return $markers
 }
 
 # KEEP-OUT
