@@ -869,3 +869,63 @@ estimate. The last column names the record that describes the run.
      - routing 67 markers, DRC 19
      - SIGNOFF FAIL, 24 passed; failed equiv, routing, drc, goals (``nets_rerouted`` 221)
      - Release 1.1 ECO on the 1.0 layout
+   * - E6
+     - ``148bfd6`` (uncommitted) on F17w
+     - ECO stage: nets that only lost loads kept, one check with every net regular
+     - 
+     - 
+     - 
+     - 
+     - 33 markers on routed nets after round 3
+     - stopped: the kept nets had lost their wiring at the end of incremental global routing
+     - Release 1.1 ECO on the 1.0 layout
+   * - E7
+     - ``148bfd6`` on F17w
+     - ECO stage with keep-outs, stopped after round 4
+     - 
+     - 
+     - 
+     - 
+     - 47 markers on routed nets after round 3, 9 after round 4
+     - 154 nets routed, 30 kept
+     - Release 1.1 ECO on the 1.0 layout
+   * - EQ1 to EQ3
+     - ``148bfd6`` on F17e (FE1)
+     - ``signoff run --only equiv`` with the ECO's netlist renamed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 249 differing registers become 0; 11 undecided in the ownership lookup in each
+     - Release 1.1 ECO on the 1.0 layout
+   * - E8
+     - ``d326c9c`` on F17w
+     - ECO stage, held nets routed when met again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the fourth check was killed by the kernel for memory at 44 GB
+     - Release 1.1 ECO on the 1.0 layout
+   * - FE2
+     - ``d326c9c``, clean clone, empty ``build/``
+     - ``make signoff``, stopped in detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped by hand at 10:11 once E8 showed that its ECO stage would run out of memory
+     - Release 1.1 ECO on the 1.0 layout
+   * - E9
+     - ``8d8022d`` on F17w
+     - ECO stage and final stage (layout F17e2)
+     - 
+     - 
+     - 
+     - 
+     - 0 markers on routed nets after six rounds
+     - 165 nets routed, 30 kept, 46 keep-outs; 60 threshold-voltage swaps
+     - Release 1.1 ECO on the 1.0 layout

@@ -386,6 +386,17 @@ proc otc_eco_restore_fill { fill_cells } {
     incr restored
   }
 
+  # A decap cell has metal of its own on M1, which would short with a via landing there: with
+  # the dangling branch of a net that only lost loads (LVS in SO16: 8 shorts), or with any
+  # routed net's pin access beside a new cell. Only fillers go over those shapes.
+  set landings {}
+  foreach name [concat $::otc_eco_route_kept $::otc_eco_route_routed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend landings {*}[otc_eco_low_shapes $net]
+    }
+  }
+
   # Fill masters of each flavor, widest first.
   set by_flavor [dict create]
   foreach master $fill_cells {
@@ -423,7 +434,7 @@ proc otc_eco_restore_fill { fill_cells } {
         set placed 0
         foreach choice $choices {
           lassign $choice width name
-          if {$a + $width <= $b} {
+          if {$a + $width <= $b && ![otc_eco_fill_shorts [$db findMaster $name] $a $y0 [expr {$a + $width}] $y1 $landings]} {
             set inst [odb::dbInst_create $block [$db findMaster $name] ECO1_FILLER_$added]
             $inst setOrient $orient
             $inst setLocation $a $y0
@@ -474,15 +485,13 @@ proc otc_eco_only_lost { name before after } {
   return 0
 }
 
-# True if a new cell's outline covers any shape of the net's wiring on the first routing
-# layer, or any via whose lower layer it is.
-proc otc_eco_stub_covered { name } {
-  set net [$::otc_eco_block findNet $name]
+# Boxes of the net's wiring on the first routing layer, and of its vias whose lower layer it is.
+proc otc_eco_low_shapes { net } {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return 0
+    return {}
   }
-  set boxes [lmap inst $::otc_eco_new {$inst getBBox}]
+  set boxes {}
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -499,15 +508,47 @@ proc otc_eco_stub_covered { name } {
       } else {
         set level [[$shape getTechLayer] getRoutingLevel]
       }
-      if {$level > 1} {
-        continue
+      if {$level <= 1} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
-      foreach box $boxes {
-        if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] &&
-            [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
-          return 1
-        }
+    }
+  }
+  return $boxes
+}
+
+# True if a new cell's outline covers any shape of the net's wiring on the first routing
+# layer, or any via whose lower layer it is.
+proc otc_eco_stub_covered { name } {
+  set shapes [otc_eco_low_shapes [$::otc_eco_block findNet $name]]
+  foreach inst $::otc_eco_new {
+    set box [$inst getBBox]
+    foreach shape $shapes {
+      if {[otc_eco_overlaps $box {*}$shape]} {
+        return 1
       }
+    }
+  }
+  return 0
+}
+
+# True if the fill master has metal of its own on the first routing layer (a decap's
+# obstructions; a filler has only its supply rails) and the box would cover any of the shapes.
+proc otc_eco_fill_shorts { master x0 y0 x1 y1 shapes } {
+  set metal 0
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == 1} {
+      set metal 1
+      break
+    }
+  }
+  if {!$metal} {
+    return 0
+  }
+  foreach shape $shapes {
+    lassign $shape a b c d
+    if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+      return 1
     }
   }
   return 0

@@ -17,6 +17,7 @@ set ::otc_eco_route_tile 5
 set ::otc_eco_route_margin 10
 set ::otc_eco_route_rounds 8
 set ::otc_eco_route_kept {}
+set ::otc_eco_route_routed {}
 set ::otc_eco_route_check_tile 30
 
 proc otc_eco_route_net { block net } {
@@ -219,6 +220,7 @@ proc otc_eco_route { changed } {
     }
   }
   utl::info FLW 992 "ECO routing: $routed nets took their new wiring from the scratch session."
+  set ::otc_eco_route_routed [dict keys $names]
   set ::otc_eco_route_violations $violations
 
   # UNTOUCHED WIRING

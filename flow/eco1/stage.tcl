@@ -54,13 +54,16 @@ dict for {name pins} $after {
     lappend changed $name
   }
 }
-# A net that only lost loads to the sweep keeps its wiring as it stands, with a dangling
-# branch where a swept gate's pin was, unless a new cell covers any of its shapes on M1 or
-# V1 there. Rerouting it would change a working wire for nothing.
+# A net that only lost loads to the sweep could keep its wiring as it stands, with a dangling
+# branch where a swept gate's pin was, unless a new cell covers any of its shapes on M1 or V1
+# (::otc_eco_keep_lost). That is off: each such branch ends in a via whose M1 landing is left
+# alone under the minimum area (SO16: 43 router markers, 3 of the deck's M1.A.1), so those
+# nets are routed again like every other net whose pins changed.
+set ::otc_eco_keep_lost 0
 set route {}
 set kept {}
 foreach name $changed {
-  if {[otc_eco_only_lost $name $before $after] && ![otc_eco_stub_covered $name]} {
+  if {$::otc_eco_keep_lost && [otc_eco_only_lost $name $before $after] && ![otc_eco_stub_covered $name]} {
     lappend kept $name
   } else {
     lappend route $name
