@@ -224,6 +224,14 @@ puts them back (E6 had lost them, and its comparison stopped the stage); the DEF
 holds each such net's wiring, from ``+ ROUTED`` on, equal to 1.0's to the character. E7 routed
 154 nets and kept 30 before its checks.
 
+SO16 (``make signoff-eco`` on E9's layout, below) showed why that does not hold: each dangling
+branch ends in a V1 via whose M1 landing, without the swept gate's pin under it, is an island
+below the minimum area (43 router markers of ``Min Area/M1``, 3 of the deck's ``M1.A.1``), and
+eight new decaps of the fill step stood over such landings (8 LVS shorts, 10 router shorts,
+7 M1 spacing markers). From ``309db9f`` these nets are routed again like every net whose pins
+changed (the code stays, switched off by ``::otc_eco_keep_lost``), and no new fill cell with
+metal of its own on M1 (a decap) goes over a via landing of a routed or kept net.
+
 Equivalence
 ~~~~~~~~~~~
 
@@ -276,3 +284,112 @@ cannot defeat::
 ``make check-eco-cec-cases`` gives ``parity_errors_q[0]`` the data input of ``parity_errors_q[1]``
 in a copy of the ECO's netlist, and the check fails: ``cec: FAIL, ABC found inputs on which the
 next states differ``.
+
+SO16
+~~~~
+
+``make signoff-eco FLOW_VARIANT=rel NUM_CORES=12`` at ``8d8022d`` on E9's layout (F17e2), 11:08
+to 11:40 UTC for the sign-off::
+
+  FAIL  routing      5 of 8 items passed
+        fail rules/Metal_Spacing/M1: 7 ... rules/Min_Area/M1: 43 ... rules/Short/M1: 10 ...
+  FAIL  drc          3 of 4 items passed
+        fail rule/M1.A.1: 3 of 'Min. area of M1 : 504nm2' ...
+  FAIL  lvs          6 of 7 items passed
+        fail shorts: 8 shorts: _30371_ to the inside of ECO1_FILLER_0, ...
+  OPEN  equiv        5 of 6 items passed
+        error registers: 11 of 10989 registers' next states are undecided: u_cc.u_own_resolve.own_hit_q_reg, ...
+  PASS  goals        8 of 8 items passed
+  SIGNOFF FAIL pastoral_otc-eco1 (not signed off): 25 passed; failed: routing, drc, lvs; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+Every corner-spacing and end-of-line marker of SO15 was gone; all 60 router markers and the
+three deck markers lie at the dangling branches of the nets that kept their wiring. The frozen
+figures were 62 cells added, 33 removed, 58 resized (the final stage made 60 threshold-voltage
+swaps), 0 moved and 197 nets rerouted, within every goal; setup +11.8 ps at SS and hold
++5.2 ps at FF. The ECO's project checks in the same run (SLVT share, utilization 53.80%, size,
+scan flush, four-state reset and power sequence, BIST, the netlist cases, the 17 hand-off views,
+their check and the UPF check, with their spoiled cases) passed. ``check-eco-cec`` did not run
+there: it follows ``eco-final``, whose key the ECO scripts of ``309db9f`` had changed by then, and
+the second copy of the stage that it started beside E10 was stopped.
+
+E10
+~~~
+
+The stage of ``309db9f`` on F17w, 11:40 to 12:33 UTC (seven scratch sessions and five checks),
+with every net whose pins changed routed::
+
+  [INFO FLW-1111] ECO: 62 cells added, 33 removed, 184 nets changed their pins, 0 of them keep their wiring, 184 to route.
+  [INFO FLW-0994] ECO routing round 1: 184 nets routed, 0 keep-outs, 6 violations left, 4 held nets in them.
+  [INFO FLW-0994] ECO routing round 2: 188 nets routed, 0 keep-outs, 0 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 2: 68 markers on routed nets with every net regular (331 near them in all), 67 new keep-outs, 0 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0994] ECO routing round 3: 188 nets routed, 67 keep-outs, 7 violations left, 1 held nets in them.
+  [INFO FLW-0994] ECO routing round 4: 189 nets routed, 67 keep-outs, 6 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 4: 17 markers on routed nets with every net regular (280 near them in all), 1 new keep-outs, 15 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0994] ECO routing round 5: 204 nets routed, 53 keep-outs, 0 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 5: 4 markers on routed nets with every net regular (267 near them in all), 4 new keep-outs, 0 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0994] ECO routing round 6: 204 nets routed, 57 keep-outs, 0 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 6: 1 markers on routed nets with every net regular (264 near them in all), 1 new keep-outs, 0 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0994] ECO routing round 7: 204 nets routed, 58 keep-outs, 0 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 7: 0 markers on routed nets with every net regular (263 near them in all), 0 new keep-outs, 0 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0992] ECO routing: 204 nets took their new wiring from the scratch session.
+  [INFO FLW-0991] ECO routing: 58002 untouched nets kept their wiring exactly, 0 changed it. 141 existing and 62 new nets were routed, 33 nets were removed.
+  [INFO FLW-1112] ECO: 103938 fill cells back in place under their names, 68 gone, 204 new.
+
+Layout F17e3 is this stage's database after the final stage. The figure that sign-off counts as
+``nets_rerouted`` comes to about 204 routed and 33 removed nets, over the goal of 200: the 15
+held nets routed from round 5 on had each met a marker again after a keep-out of their own.
+
+SO17
+~~~~
+
+``make signoff-eco FLOW_VARIANT=rel NUM_CORES=12`` at ``309db9f`` on E10's layout F17e3, from
+12:44 to 13:28 UTC (the sign-off done at 13:17); its project checks and `check-eco-cec` with their spoiled cases passed::
+
+  PASS  frozen       4 of 4 items passed
+  PASS  lvs          7 of 7 items passed
+  OPEN  equiv        5 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  routing      6 of 6 items passed
+  FAIL  goals        7 of 8 items passed
+        fail nets_rerouted: 236 (at most 200)
+  SIGNOFF FAIL pastoral_otc-eco1 (not signed off): 27 passed; failed: goals; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: The ECO's sign-offs
+   :header-rows: 1
+
+   * - figure
+     - SO15 (F17e)
+     - SO16 (F17e2)
+     - SO17 (F17e3)
+   * - router markers on the final layout
+     - 67 (corner spacing, end-of-line)
+     - 60 (M1, at dangling branches)
+     - 0
+   * - deck markers judged
+     - 19 (M2.S.6, M3.S.6)
+     - 3 (M1.A.1)
+     - 0
+   * - LVS
+     - pass
+     - 8 shorts
+     - pass
+   * - equiv
+     - 249 differ
+     - 11 undecided
+     - 11 undecided
+   * - nets rerouted (goal at most 200)
+     - 221
+     - 197
+     - 236
+   * - cells added, removed, resized, moved
+     - 62, 33, 52, 0
+     - 62, 33, 58, 0
+     - 62, 33, 52, 0
+   * - setup at SS, hold at FF
+     - +11.8 ps, +5.2 ps
+     - +11.8 ps, +5.2 ps
+     - +11.8 ps, +5.2 ps
+
+With ``nets_rerouted`` now in ``signoff/pending`` beside ``equiv``, the same layout would end
+SIGNOFF OPEN; neither is signed off.
+

@@ -929,3 +929,43 @@ estimate. The last column names the record that describes the run.
      - 0 markers on routed nets after six rounds
      - 165 nets routed, 30 kept, 46 keep-outs; 60 threshold-voltage swaps
      - Release 1.1 ECO on the 1.0 layout
+   * - SO16
+     - ``8d8022d`` on F17e2 (E9)
+     - ``make signoff-eco FLOW_VARIANT=rel``
+     - +11.8
+     - 
+     - +5.2 at FF
+     - 
+     - routing 60 M1 markers, DRC 3 (M1.A.1)
+     - SIGNOFF FAIL, 25 passed; failed routing, drc, lvs (dangling branches); equiv open; ``nets_rerouted`` 197
+     - Release 1.1 ECO on the 1.0 layout
+   * - CI18, CI19
+     - ``d326c9c``, ``309db9f``, clean clones
+     - ``make test`` as CI runs it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 1,072 s and 927 s, each beside an ECO stage or rebuild
+     - Release 1.1 ECO on the 1.0 layout
+   * - E10
+     - ``309db9f`` on F17w
+     - ECO stage and final stage (layout F17e3)
+     - 
+     - 
+     - 
+     - 
+     - 0 markers on routed nets after seven rounds
+     - 204 nets routed, 58 keep-outs
+     - Release 1.1 ECO on the 1.0 layout
+   * - SO17
+     - ``309db9f`` on F17e3 (E10)
+     - ``make signoff-eco FLOW_VARIANT=rel``
+     - +11.8
+     - 
+     - +5.2 at FF
+     - 
+     - 0 router violations, DRC 0
+     - SIGNOFF FAIL, 27 passed; failed goals (``nets_rerouted`` 236); equiv open (tool row)
+     - Release 1.1 ECO on the 1.0 layout

@@ -21,11 +21,11 @@ pastoral_otc-eco1,core_area_um2,26958.4
 pastoral_otc-eco1,die_area_um2,28481.7
 pastoral_otc-eco1,excepted_endpoints,510
 pastoral_otc-eco1,exceptions,18
-pastoral_otc-eco1,hold_slack_ns,0.005195
+pastoral_otc-eco1,hold_slack_ns,0.005192
 pastoral_otc-eco1,max_delays_ns,0.943
 pastoral_otc-eco1,period_ns,0.943
-pastoral_otc-eco1,power_mw,67.4311
+pastoral_otc-eco1,power_mw,67.4309
 pastoral_otc-eco1,setup_slack_ns,0.011813
 pastoral_otc-eco1,synth_cells,52380
 pastoral_otc-eco1,timed_endpoints,69650
-pastoral_otc-eco1,wire_length_um,463424
+pastoral_otc-eco1,wire_length_um,463427

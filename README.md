@@ -26,21 +26,38 @@ macros in two facing columns in the west half.
 Releases). The change reaches the layout as an ECO on release 1.0's final database: the frozen
 RTL, bench and scripts stay as they are, the patches in `eco/` apply to a copy in
 `build/eco1/src`, and `flow/eco1/` copies the changed cones into the database, places the new
-cells with every start cell locked and routes only the nets whose pins changed (run record:
-Release 1.1 ECO on the 1.0 layout). Its first sign-off, SO15 (`make signoff-eco
-FLOW_VARIANT=rel NUM_CORES=12` at `4e0d2da` in the from-empty rebuild FE1, 06:38 to 07:35 UTC on
-2026-12-27), ended
+cells with every start cell locked and routes only the nets whose pins changed, checking the
+result with every net as regular wiring and routing again around what the check finds (run
+record: Release 1.1 ECO on the 1.0 layout). Its latest sign-off, SO17 (`make signoff-eco
+FLOW_VARIANT=rel NUM_CORES=12` at `309db9f` on layout F17e3, 12:44 to 13:28 UTC on 2026-12-27,
+the sign-off done at 13:17), ended
 
-    SIGNOFF FAIL pastoral_otc-eco1 (not signed off): 24 passed; failed: equiv, routing, drc, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL pastoral_otc-eco1 (not signed off): 27 passed; failed: goals; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
 
-Setup (+11.8 ps), hold (+5.2 ps), slew, IR drop, LVS, crossings, frozen ports, pins, pin order
-and outline, the gate-level bench and `rtl` (the final netlist against the 1.1 RTL) pass. The
-four failures stand in `signoff/pending` with their figures: corner-spacing markers at the new
-wires (`routing` 67, `drc` 19), `equiv` against the ECO's synthesized netlist (249 registers,
-led by clock-gate latches whose names the ECO's synthesis gave afresh), and `nets_rerouted`
-221 against the goal of 200 (sign-off counts the 33 nets that the sweep removed). Each is a first
-attempt. The ECO's 17 hand-off views, their check and the UPF check (111 clamp gates) pass, with
-their spoiled cases, in the same `make signoff-eco`, which exited 2 for the sign-off's failures.
+Routing (0 router violations), DRC (0 markers outside the rules that stock blocks break too),
+LVS, setup (+11.8 ps at SS), hold (+5.2 ps at FF), slew, clocks, IR drop, crossings, frozen
+ports, pins, pin order and outline, the gate-level bench and `rtl` (the final netlist against
+the 1.1 RTL) pass, and the ECO added 62 cells, removed 33 and moved none. Two items stay open in
+`signoff/pending`, each after three attempts:
+
+- `nets_rerouted` is 236 against the goal of at most 200, set before the first run from the 184
+  nets whose pins changed: sign-off also counts the 33 nets that the sweep removed, and the
+  router's rounds route 20 held nets beside new wires. Keeping the wiring of the 30 nets that
+  only lost loads gave 197 (SO16), but their dangling branches broke M1 minimum area and
+  shorted to new decaps, so that was turned off.
+- `equiv` (a `tool:` row) leaves 11 registers of the ownership lookup undecided against the
+  ECO's synthesized netlist: the two syntheses grouped the 64-bit parity XOR trees differently,
+  and the check's SAT engine stops at a fixed conflict limit. `make check-eco-cec` stands in and
+  proves the next states of all 94 registers of `u_cc.u_own_resolve` equal by BDD.
+
+The corner-spacing and end-of-line markers of SO15 are gone: the ECO stage now checks the
+spliced layout with every net as regular wiring and turns each marker into a keep-out for the
+next routing round (E9, E10). The ECO's project checks on F17e3 in the same `make signoff-eco`
+(SLVT share 8.60%, utilization 53.80%, size, scan flush through all eight chains, four-state
+reset and power sequence, BIST, the netlist cases, the hand-off views with their check, the UPF
+check and `check-eco-cec` with their spoiled cases) all passed; Targets gives their figures.
+SO17 ran before the `nets_rerouted` row went into `signoff/pending`; with it, the same layout
+would end SIGNOFF OPEN, which is not a sign-off either.
 
 **Release 1.0** is commit `698f968`. Its figures were first those of SO13 (`make signoff
 FLOW_VARIANT=rel NUM_CORES=12` at `77d3053` on layout F17v, SIGNOFF PASS with 28 passed) and
@@ -58,7 +75,7 @@ within its tolerance: setup +11.83 ps against +11.88 ps), and every project and 
 of that level passing. `lock` was not applicable there because the rebuild's clone has no
 locked folder beside it.
 
-### The from-empty rebuild FE1
+### The from-empty rebuilds
 
 FE1 is a clean clone with an empty `build/`, run as a new user (`env -i`, an empty `HOME`) on
 12 threads. It is not one `make signoff` from start to end:
@@ -71,9 +88,11 @@ FE1 is a clean clone with an empty `build/`, run as a new user (`env -i`, an emp
 | `make signoff` | `570d7ee` | 05:55 to 06:37 | release 1.0's level passed (SO14); the ECO's stage beside it was killed for memory in its second routing round, and its level was stopped |
 | `make signoff-eco` | `4e0d2da` | 06:38 to 07:43 | the ECO's stage and level again (SO15); exit 2 for the sign-off's failures |
 
-The commits between `698f968` and `4e0d2da` change no input of the stages up to routing (the
-stage keys matched), and only `flow/eco_vt.tcl` among the final stage's. A single `make signoff`
-from an empty `build/` at one commit has not been run; it would take about 4.5 hours here.
+FE2, the same at `d326c9c` (`make signoff FLOW_VARIANT=rel NUM_CORES=12`, from 09:33 UTC), was
+stopped by hand at 10:11 in its detailed routing, once E8 had shown that the ECO stage of that
+commit would run out of memory in its checks. A single `make signoff` from an empty `build/` at
+one commit has therefore still not been run; it takes about four hours here, with nothing else
+running during the router's hour at about 40 GB.
 
 ### Closed
 
@@ -82,18 +101,21 @@ from an empty `build/` at one commit has not been run; it would take about 4.5 h
 - Release 1.1's function: the patched bench (twelve runs, `blocked` among them), coverage and
   mutants on the patched copy, and 1.0's bench on 1.0's RTL (`signoff run --only
   lock,design,bench,coverage,mutants` on both configurations).
-- The ECO's cone copy and placement: 12 changed endpoints, 62 cells added (61 gates and the
-  register `verdict_blocked`, which joins the region's scan chain 6), 33 gates swept, no start
-  cell moved, and every untouched net's wiring equal to 1.0's to the character.
-- On the ECO's final netlist: timing, slew, IR drop, LVS, crossings, `rtl`, the gate-level
-  bench, SLVT share, utilization, size, scan flush through all eight chains, the four-state
-  reset and power sequence, BIST on all eight macros, the hand-off views and the UPF check.
+- The ECO's layout (SO17 on F17e3): routing, DRC and LVS clean, timing, slew, clocks, IR drop,
+  crossings, `rtl`, the gate-level bench; 62 cells added (61 gates and the register
+  `verdict_blocked`, which joins the region's scan chain 6), 33 gates swept, no start cell
+  moved, and every untouched net's wiring equal to 1.0's to the character.
+- On the ECO's final netlist: SLVT share, utilization, size, scan flush through all eight
+  chains, the four-state reset and power sequence, BIST on all eight macros, the hand-off views
+  and the UPF check.
 - The final stage repeats: the threshold-voltage ECO gives the same database in any checkout.
 
 ### Open
 
-- Release 1.1's sign-off: `routing`, `drc`, `equiv` and the `nets_rerouted` goal (SO15, above).
-- A single `make signoff` from an empty `build/` at one commit (see FE1).
+- `nets_rerouted` 236 against the ECO's goal of 200, and `equiv` (tool row, with
+  `check-eco-cec` in its place), both in `signoff/pending` after three attempts each (SO17,
+  above; run record: Release 1.1 ECO on the 1.0 layout).
+- A single `make signoff` from an empty `build/` at one commit (see the from-empty rebuilds).
 - Four gates of the new `verdict_blocked` logic (its gating by slot kind, by the lookup hit and
   by the ownership bus error, and its reset value) cannot change any port's value, so no test
   catches a mutant there. No drawn mutant fell on them (SO15).
@@ -106,7 +128,7 @@ from an empty `build/` at one commit has not been run; it would take about 4.5 h
 
 ### Targets
 
-| target | limit | 1.0, F17w | 1.1, F17e |
+| target | limit | 1.0, F17w | 1.1, F17e3 |
 | --- | --- | --- | --- |
 | hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | 1000 in both modes |
 | hit latency, west to east | at most 7 cycles | 6 in both modes | 6 in both modes |
@@ -116,21 +138,21 @@ from an empty `build/` at one commit has not been run; it would take about 4.5 h
 | cells, final | about 50,000 | 57,774 and 8 macros | 57,803 and 8 macros |
 | utilization, final | 53 +- 2% | 53.79% | 53.80% |
 | die area | 28,300 to 28,700 um2 | 28,481.7 um2 (236.52 x 120.42 um) | 28,481.7 um2 |
-| detailed routing | no violations | 0 after eight passes (18,473 after the first) | 0 in the scratch router after two rounds (188 nets), but 67 markers of the router's rules on the final layout (open) |
-| setup WNS by sign-off, every mode | 0 | +11.83 ps at SS, +163.4 ps at TT, +228.9 ps at FF | +11.8 ps at SS, +175.0 ps at TT, +241.4 ps at FF |
-| hold WNS by sign-off, every mode | 0 | +20.0 ps at SS, +13.9 ps at TT, +4.7 ps at FF | +20.7 ps at SS, +13.8 ps at TT, +5.2 ps at FF |
+| detailed routing | no violations | 0 after eight passes (18,473 after the first) | 0 (sign-off's routing check on the final layout; 204 nets routed in seven rounds with 58 keep-outs) |
+| setup WNS by sign-off, every mode | 0 | +11.83 ps at SS, +163.4 ps at TT, +228.9 ps at FF | +11.8 ps at SS, +159.8 ps at TT, +230.8 ps at FF |
+| hold WNS by sign-off, every mode | 0 | +20.0 ps at SS, +13.9 ps at TT, +4.7 ps at FF | +20.6 ps at SS, +12.5 ps at TT, +5.2 ps at FF |
 | slew, every mode and corner | 0.32 ns | 0 pins over | 0 pins over (electrical 19 of 19) |
 | clock port skew / clock slew | 47.15 ps / 60 ps | 42.0 ps at SS / 32.8 ps | 38.3 ps at SS / 32.8 ps |
 | static IR drop by sign-off | 2.4% at the workload's power | VSS 2.18%, VDD 1.13%, VDD_CC 0.50% (67.4 mW) | 2.18% worst rail (67.4 mW) |
-| supply connection, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass | LVS, crossings, gate-level bench, rtl pass; DRC fails (19 corner-spacing markers) and equiv fails (249 registers, clock-gate names), both open |
+| supply connection, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass | all pass but equiv, which leaves 11 registers undecided (tool row; `check-eco-cec` proves the 94 registers of the ownership lookup by BDD) |
 | SLVT share, final | at most 28% of cells | 8.59%, 4,961 of 57,774 | 8.60%, 4,972 of 57,803 |
 | netlist simulations on the final netlist | pass | scan flush, four-state reset, four-state power sequence, BIST on all eight macros, with their spoiled cases | scan flush (chain 6 now 631), four-state reset, power sequence, BIST and spoiled cases pass |
 | hand-off views and UPF | complete | 17 views, `make check-handoff` and `make check-upf` with their spoiled cases | 17 views, `make check-handoff` and `make check-upf` with their spoiled cases |
-| ECO size (frozen figures) | cells added at most 300, removed at most 180, moved 0, nets rerouted at most 200 | not applicable | 62 added, 33 removed, 0 moved; 221 nets rerouted (open) |
+| ECO size (frozen figures) | cells added at most 300, removed at most 180, moved 0, nets rerouted at most 200 | not applicable | 62 added, 33 removed, 0 moved; 236 nets rerouted (open) |
 | ports, pins, pin order, outline against 1.0's final database | unchanged | not applicable | unchanged (frozen 4 of 4) |
 
-Runs: 1.0's figures are SO14's (`570d7ee`) and FE1's project checks; 1.1's are SO15's (`4e0d2da`)
-and the ECO's project checks in the same `make signoff-eco`.
+Runs: 1.0's figures are SO14's (`570d7ee`) and FE1's project checks; 1.1's are SO17's (`309db9f`,
+layout F17e3 of run E10) and the ECO's project checks in the same `make signoff-eco`.
 
 ## Layout of the repository
 
@@ -162,13 +184,14 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages to GDS, each rerun when the content of its inputs changes; with `ECO=1`, `route` ends with the ECO with new cells (`flow/eco.tcl`), which repairs slew, setup and hold on the extracted layout in the router's own session and routes the changed nets again (off by default, see the open items); `eco` adds fill; `final` starts with the threshold-voltage ECO (`flow/eco_vt.tcl`, found in its own session by `flow/eco_vt_run.tcl`), which swaps cells between RVT, LVT and SLVT for setup, hold, slew and port skew and keeps every wire |
 | `make signoff` | the whole flow, release 1.0's sign-off with the release bars, the ECO's stages beside it, then the ECO's level (`make signoff-eco`), each level with the project's own checks and hand-off views; `FLOW_VARIANT=name` builds and signs off a variant of its own |
 | `make eco-source`, `eco-synth`, `eco-layout`, `eco-final` | the ECO: the patched copy in `build/eco1/src`, its synthesis with 1.0's settings, the cone copy, placement and routing on 1.0's final database (`flow/eco1/stage.tcl`), and the final report and GDS of variant `<variant>_eco1` |
-| `make signoff-eco` | the ECO's sign-off (`signoff/pastoral_otc_eco1.toml`, with `--record`) and the project's checks and hand-off views on the ECO's netlist, in folders of their own |
+| `make signoff-eco` | the ECO's sign-off (`signoff/pastoral_otc_eco1.toml`, with `--record`) and the project's checks and hand-off views on the ECO's netlist, in folders of their own, then `check-eco-cec` and its spoiled case |
+| `make check-eco-cec`, `check-eco-cec-cases` | the stand-in for sign-off's `equiv` where it leaves registers undecided (`signoff/pending`): the next states of every register of `u_cc.u_own_resolve` in the ECO's synthesized and final netlists, proved equal by BDD in ABC (`flow/eco1/cec.py`); the case gives one parity register its neighbour's input and must fail |
 | `make check-slvt`, `check-utilization`, `check-size` | SLVT share, utilization and outline, cell count of a database (`ODB=`) |
 | `make scan-flush`, `x-reset`, `x-power`, `bist-netlist`, `sim-cases` | Icarus runs of a netlist (`NETLIST=`): scan shift through all chains, reset from unknown, VDD_CC off, on and off with hit latency and throughput in each phase, BIST on all eight macros, and the spoiled cases of these runs |
 | `make handoff`, `check-handoff`, `check-upf` | GDS, netlists with and without physical cells, UPF, LEF, Liberty at SS and FF, SPEF at SS, TT and FF, SDC by mode, drop maps of VDD, VDD_CC and VSS; their check; the UPF read against the final netlist |
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `ec39779`, `make test` (as CI runs it, with an
-empty `HOME`) passed in 16 minutes (942 s, run CI16). The commits after it change the ECO's fill
-step, the ECO copy's key, documents and run records.
+Build results go to `build/`. On a clean clone of `309db9f`, `make test` (as CI runs it, with an
+empty `HOME`) passed in 16 minutes (927 s, run CI19, beside an ECO stage). The commits after it
+change documents, run records and `signoff/pending`.
