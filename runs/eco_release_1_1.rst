@@ -263,6 +263,10 @@ layout F17e:
      - EQ2 with ``patience = 12``
      - the same 11 undecided: the conflict limit (``&fraig -x -C 50000; &sat -a -z -C 50000``)
        does not follow patience
+   * - EQ4
+     - the prefixed netlist of EQ1, on E10's layout F17e3, with signoff 1.6d (``signoff run
+       --only equiv``, 13:46 to 13:49 UTC on 2026-12-27)
+     - the same 11 undecided, 140 s
 
 The 11 undecided registers are all in the ownership lookup (``own_hit_q``, ``own_q``,
 ``parity_errors_q``, ``scan_ways_q[3]``, ``touch_valid_q``, ``touch_way_q``), whose next states

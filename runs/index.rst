@@ -969,3 +969,23 @@ estimate. The last column names the record that describes the run.
      - 0 router violations, DRC 0
      - SIGNOFF FAIL, 27 passed; failed goals (``nets_rerouted`` 236); equiv open (tool row)
      - Release 1.1 ECO on the 1.0 layout
+   * - EQ4
+     - ``f793a1d`` on F17e3 (E10)
+     - ``signoff run --only equiv`` with signoff 1.6d
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the same 11 undecided in the ownership lookup, 140 s
+     - Release 1.1 ECO on the 1.0 layout
+   * - CI20
+     - ``d87b75d``, clean clone
+     - ``make test`` as CI runs it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 843 s, beside the synthesis and placement of FE3
+     - Release 1.1 ECO on the 1.0 layout

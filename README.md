@@ -47,8 +47,10 @@ the 1.1 RTL) pass, and the ECO added 62 cells, removed 33 and moved none. Two it
   shorted to new decaps, so that was turned off.
 - `equiv` (a `tool:` row) leaves 11 registers of the ownership lookup undecided against the
   ECO's synthesized netlist: the two syntheses grouped the 64-bit parity XOR trees differently,
-  and the check's SAT engine stops at a fixed conflict limit. `make check-eco-cec` stands in and
-  proves the next states of all 94 registers of `u_cc.u_own_resolve` equal by BDD.
+  and the check's SAT engine stops at a fixed conflict limit. Tried again with signoff 1.6d
+  (EQ4, `signoff run --only equiv` on F17e3 at `f793a1d`), it left the same 11. `make
+  check-eco-cec` stands in and proves the next states of all 94 registers of
+  `u_cc.u_own_resolve` equal by BDD.
 
 The corner-spacing and end-of-line markers of SO15 are gone: the ECO stage now checks the
 spliced layout with every net as regular wiring and turns each marker into a keep-out for the
@@ -192,6 +194,6 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `309db9f`, `make test` (as CI runs it, with an
-empty `HOME`) passed in 16 minutes (927 s, run CI19, beside an ECO stage). The commits after it
-change documents, run records and `signoff/pending`.
+Build results go to `build/`. On a clean clone of `d87b75d`, `make test` (as CI runs it, with an
+empty `HOME`) passed in 14 minutes (843 s, run CI20, beside the synthesis and placement of FE3).
+The commits after it change documents and run records.
