@@ -394,6 +394,33 @@ SO17
      - +11.8 ps, +5.2 ps
      - +11.8 ps, +5.2 ps
 
-With ``nets_rerouted`` now in ``signoff/pending`` beside ``equiv``, the same layout would end
-SIGNOFF OPEN; neither is signed off.
+With ``nets_rerouted`` now in ``signoff/pending`` beside ``equiv``, the same layout ends
+SIGNOFF OPEN (FE3, below); neither is signed off.
+
+FE3: one make signoff from an empty build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff FLOW_VARIANT=rel NUM_CORES=12`` in a clean clone of ``d87b75d`` with an empty
+``build/``, under ``env -i`` with an empty ``HOME`` and no locked folder beside the clone, ran
+from 13:49:58 to 17:46:52 UTC on 2026-12-27 and exited 0. Detailed routing of release 1.0
+went 18,473 violations after the first pass to 0 after the eighth, as F17 and FE1; the final
+stage made 86 swaps, and ``6_final.v`` and the swap list equal F17w's. The ECO stage beside
+1.0's level routed in seven rounds as E10::
+
+  [INFO FLW-0994] ECO routing round 7: 204 nets routed, 58 keep-outs, 0 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 7: 0 markers on routed nets with every net regular (263 near them in all), 0 new keep-outs, 0 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0991] ECO routing: 58002 untouched nets kept their wiring exactly, 0 changed it. 141 existing and 62 new nets were routed, 33 nets were removed.
+  [INFO FLW-0993] VT ECO: 54 cells change flavor, ...
+
+and its ``6_final.def``, ``6_final.v`` and swap list equal F17e3's. The two levels ended::
+
+  SIGNOFF PASS pastoral_otc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN pastoral_otc-eco1 (not signed off): 26 passed; open: equiv, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+  cec: PASS, 94 next states proved equal by BDD
+  check-eco-cec-cases: the spoiled netlist fails: cec: FAIL, ABC found inputs on which the next states differ
+
+1.0's ``record`` passed 17 of 17 against ``runs/signoff.csv``, and the ECO's ``--record`` wrote
+figures equal to the committed file's (SO17's). ``lock`` is not applicable in a clone with no
+locked folder beside it. Sign-off exits 0 on SIGNOFF OPEN, so ``make`` did too. The least free
+memory, sampled every 30 s, was 5 GB of 47, in detailed routing.
 

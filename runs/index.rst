@@ -989,3 +989,13 @@ estimate. The last column names the record that describes the run.
      - 
      - passed in 843 s, beside the synthesis and placement of FE3
      - Release 1.1 ECO on the 1.0 layout
+   * - FE3
+     - ``d87b75d``, clean clone, empty ``build/``
+     - ``make signoff FLOW_VARIANT=rel NUM_CORES=12``, 13:49:58 to 17:46:52, exit 0
+     - +11.83; +11.8 (ECO)
+     - 
+     - +4.7; +5.2 (ECO) at FF
+     - 
+     - 0 router violations on both layouts, DRC 0
+     - SIGNOFF PASS pastoral_otc, 28 passed; SIGNOFF OPEN pastoral_otc-eco1, 26 passed, equiv and goals open; layouts equal to F17w and F17e3
+     - Release 1.1 ECO on the 1.0 layout

@@ -20,7 +20,7 @@ macros in two facing columns in the west half.
 
 ## Status
 
-**Release 1.1 is not signed off.** It gives a request to a blocked granule its own status, 6
+**Release 1.1 is not signed off.** Its candidate is commit `d87b75d`, whose `make signoff` is FE3 (below); the commits after it change documents and run records only. It gives a request to a blocked granule its own status, 6
 (granule blocked), where release 1.0 gave the ownership fault (2), and its `ID` register reads
 0x4F54_4302 (Pastoral-OTC specification, Granule blocked; Pastoral-OTC integration notes,
 Releases). The change reaches the layout as an ECO on release 1.0's final database: the frozen
@@ -28,13 +28,21 @@ RTL, bench and scripts stay as they are, the patches in `eco/` apply to a copy i
 `build/eco1/src`, and `flow/eco1/` copies the changed cones into the database, places the new
 cells with every start cell locked and routes only the nets whose pins changed, checking the
 result with every net as regular wiring and routing again around what the check finds (run
-record: Release 1.1 ECO on the 1.0 layout). Its latest sign-off, SO17 (`make signoff-eco
-FLOW_VARIANT=rel NUM_CORES=12` at `309db9f` on layout F17e3, 12:44 to 13:28 UTC on 2026-12-27,
-the sign-off done at 13:17), ended
+record: Release 1.1 ECO on the 1.0 layout). Its latest sign-off is that of FE3: `make signoff
+FLOW_VARIANT=rel NUM_CORES=12` in a clean clone of `d87b75d` with an empty `build/`, run as a
+new user (`env -i`, an empty `HOME`, no locked folder beside the clone), from 13:49:58 to
+17:46:52 UTC on 2026-12-27 (3 h 57 min), rebuilt release 1.0 and the ECO and ended with
 
-    SIGNOFF FAIL pastoral_otc-eco1 (not signed off): 27 passed; failed: goals; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pastoral_otc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN pastoral_otc-eco1 (not signed off): 26 passed; open: equiv, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+    check-eco-cec-cases: the spoiled netlist fails: cec: FAIL, ABC found inputs on which the next states differ
 
-Routing (0 router violations), DRC (0 markers outside the rules that stock blocks break too),
+and `make` exited 0, since sign-off exits 0 on SIGNOFF OPEN (every failed item is in
+`signoff/pending`); OPEN is not a sign-off. FE3's ECO layout is E10's F17e3 to the byte
+(`6_final.def`, `6_final.v` and the swap list equal), so the figures below are FE3's and
+SO17's alike; SO17 (`make signoff-eco FLOW_VARIANT=rel NUM_CORES=12` at `309db9f`, before the
+`nets_rerouted` row went into `signoff/pending`) had ended SIGNOFF FAIL on the same layout with
+27 passed. Routing (0 router violations), DRC (0 markers outside the rules that stock blocks break too),
 LVS, setup (+11.8 ps at SS), hold (+5.2 ps at FF), slew, clocks, IR drop, crossings, frozen
 ports, pins, pin order and outline, the gate-level bench and `rtl` (the final netlist against
 the 1.1 RTL) pass, and the ECO added 62 cells, removed 33 and moved none. Two items stay open in
@@ -58,10 +66,11 @@ next routing round (E9, E10). The ECO's project checks on F17e3 in the same `mak
 (SLVT share 8.60%, utilization 53.80%, size, scan flush through all eight chains, four-state
 reset and power sequence, BIST, the netlist cases, the hand-off views with their check, the UPF
 check and `check-eco-cec` with their spoiled cases) all passed; Targets gives their figures.
-SO17 ran before the `nets_rerouted` row went into `signoff/pending`; with it, the same layout
-would end SIGNOFF OPEN, which is not a sign-off either.
 
-**Release 1.0** is commit `698f968`. Its figures were first those of SO13 (`make signoff
+**Release 1.0** is commit `698f968`. In FE3 its level passed with the release bars (`record`
+17 of 17 figures within tolerance of `runs/signoff.csv`; setup +11.83 ps, hold +4.7 ps at FF),
+the final stage's 86 swaps, `6_final.v` and the swap list equal to F17w's, and every project
+and hand-off check of the level passing. Its figures were first those of SO13 (`make signoff
 FLOW_VARIANT=rel NUM_CORES=12` at `77d3053` on layout F17v, SIGNOFF PASS with 28 passed) and
 SO13r (the release bars, 29 passed). A new user's rebuild of `698f968` made 85 threshold-voltage
 swaps where SO12 had made 81: the ECO took its cells in the order of their object handles,
@@ -92,18 +101,31 @@ FE1 is a clean clone with an empty `build/`, run as a new user (`env -i`, an emp
 
 FE2, the same at `d326c9c` (`make signoff FLOW_VARIANT=rel NUM_CORES=12`, from 09:33 UTC), was
 stopped by hand at 10:11 in its detailed routing, once E8 had shown that the ECO stage of that
-commit would run out of memory in its checks. A single `make signoff` from an empty `build/` at
-one commit has therefore still not been run; it takes about four hours here, with nothing else
-running during the router's hour at about 40 GB.
+commit would run out of memory in its checks.
+
+FE3 is the single `make signoff FLOW_VARIANT=rel NUM_CORES=12` from an empty `build/` at one
+commit, `d87b75d`, in a clean clone run as a new user (13:49:58 to 17:46:52 UTC, exit 0):
+
+| part | time (UTC) | result |
+| --- | --- | --- |
+| synthesis to global route | 13:50 to 14:16 | as F17 |
+| detailed routing | 14:16 to 15:58 | 18,473 violations after the first pass, 0 after the eighth, pass by pass as F17 and FE1 |
+| final stage and GDS | 15:58 to 16:05 | 86 swaps; `6_final.v` and the swap list equal to F17w's |
+| release 1.0's level, the ECO's stages beside it | 16:05 to 17:10 | SIGNOFF PASS pastoral_otc, 28 passed (16:32); ECO routing in seven rounds, 204 nets, 58 keep-outs, 0 markers on routed nets; 54 swaps; layout equal to F17e3 |
+| the ECO's level, `check-eco-cec` and its case | 17:10 to 17:46 | SIGNOFF OPEN pastoral_otc-eco1, 26 passed, equiv and goals open; every project and hand-off check passed |
+
+The least free memory, sampled every 30 s, was 5 GB of 47, in detailed routing. A script
+beside the run would have paused the ECO stage's sessions below 3 GB free; it never did.
+`runs/signoff.csv` as FE3's `--record` wrote it equals the committed one.
 
 ### Closed
 
-- Release 1.0, rebuilt from an empty `build/` (FE1, SO14): SIGNOFF PASS with the release bars,
+- Release 1.0, rebuilt from an empty `build/` (FE1 with SO14, and FE3): SIGNOFF PASS with the release bars,
   every project check and hand-off check, figures within the recorded tolerance.
 - Release 1.1's function: the patched bench (twelve runs, `blocked` among them), coverage and
   mutants on the patched copy, and 1.0's bench on 1.0's RTL (`signoff run --only
   lock,design,bench,coverage,mutants` on both configurations).
-- The ECO's layout (SO17 on F17e3): routing, DRC and LVS clean, timing, slew, clocks, IR drop,
+- The ECO's layout (SO17 and FE3 on F17e3): routing, DRC and LVS clean, timing, slew, clocks, IR drop,
   crossings, `rtl`, the gate-level bench; 62 cells added (61 gates and the register
   `verdict_blocked`, which joins the region's scan chain 6), 33 gates swept, no start cell
   moved, and every untouched net's wiring equal to 1.0's to the character.
@@ -111,13 +133,15 @@ running during the router's hour at about 40 GB.
   chains, the four-state reset and power sequence, BIST on all eight macros, the hand-off views
   and the UPF check.
 - The final stage repeats: the threshold-voltage ECO gives the same database in any checkout.
+- One `make signoff` from an empty `build/` at one commit (FE3 at `d87b75d`, 3 h 57 min):
+  release 1.0 SIGNOFF PASS with the release bars, the ECO's layout equal to F17e3, every
+  project and hand-off check on both final netlists passing; the ECO's level is OPEN (above).
 
 ### Open
 
 - `nets_rerouted` 236 against the ECO's goal of 200, and `equiv` (tool row, with
-  `check-eco-cec` in its place), both in `signoff/pending` after three attempts each (SO17,
-  above; run record: Release 1.1 ECO on the 1.0 layout).
-- A single `make signoff` from an empty `build/` at one commit (see the from-empty rebuilds).
+  `check-eco-cec` in its place), both in `signoff/pending` after three attempts each (SO17 and
+  FE3, above; run record: Release 1.1 ECO on the 1.0 layout).
 - Four gates of the new `verdict_blocked` logic (its gating by slot kind, by the lookup hit and
   by the ownership bus error, and its reset value) cannot change any port's value, so no test
   catches a mutant there. No drawn mutant fell on them (SO15).
@@ -154,7 +178,10 @@ running during the router's hour at about 40 GB.
 | ports, pins, pin order, outline against 1.0's final database | unchanged | not applicable | unchanged (frozen 4 of 4) |
 
 Runs: 1.0's figures are SO14's (`570d7ee`) and FE1's project checks; 1.1's are SO17's (`309db9f`,
-layout F17e3 of run E10) and the ECO's project checks in the same `make signoff-eco`.
+layout F17e3 of run E10) and the ECO's project checks in the same `make signoff-eco`. FE3
+(`d87b75d`, from an empty `build/`) gave both levels the same recorded figures (its
+`runs/signoff.csv` equals the committed one, and its 1.0 level's `record` passed 17 of 17) and
+passed every project and hand-off check on both final netlists.
 
 ## Layout of the repository
 
