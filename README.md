@@ -20,18 +20,20 @@ macros in two facing columns in the west half.
 
 ## Status
 
-**Release 1.1 is not signed off.** Its candidate is commit `d87b75d`, whose `make signoff` is FE3 (below); the commits after it change documents and run records only. It gives a request to a blocked granule its own status, 6
-(granule blocked), where release 1.0 gave the ownership fault (2), and its `ID` register reads
-0x4F54_4302 (Pastoral-OTC specification, Granule blocked; Pastoral-OTC integration notes,
-Releases). The change reaches the layout as an ECO on release 1.0's final database: the frozen
-RTL, bench and scripts stay as they are, the patches in `eco/` apply to a copy in
-`build/eco1/src`, and `flow/eco1/` copies the changed cones into the database, places the new
-cells with every start cell locked and routes only the nets whose pins changed, checking the
-result with every net as regular wiring and routing again around what the check finds (run
-record: Release 1.1 ECO on the 1.0 layout). Its latest sign-off is that of FE3: `make signoff
-FLOW_VARIANT=rel NUM_CORES=12` in a clean clone of `d87b75d` with an empty `build/`, run as a
-new user (`env -i`, an empty `HOME`, no locked folder beside the clone), from 13:49:58 to
-17:46:52 UTC on 2026-12-27 (3 h 57 min), rebuilt release 1.0 and the ECO and ended with
+**Release 1.1 is not signed off.** Its candidate is commit `d87b75d`, whose `make signoff` is
+FE3 (below); the commits after it change documents and run records only. It gives a request to a
+blocked granule its own status, 6 (granule blocked), where release 1.0 gave the ownership fault
+(2), and its `ID` register reads 0x4F54_4302 (Pastoral-OTC specification, Granule blocked;
+Pastoral-OTC integration notes, Releases). The change reaches the layout as an ECO on release
+1.0's final database: the frozen RTL, bench and scripts stay as they are, the patches in `eco/`
+apply to a copy in `build/eco1/src`, and `flow/eco1/` copies the changed cones into the
+database, places the new cells with every start cell locked and routes only the nets whose pins
+changed, checking the result with every net as regular wiring and routing again around what the
+check finds (run record: Release 1.1 ECO on the 1.0 layout). Its latest sign-off is that of FE3:
+`make signoff FLOW_VARIANT=rel NUM_CORES=12` in a clean clone of `d87b75d` with an empty
+`build/`, run as a new user (`env -i`, an empty `HOME`, no locked folder beside the clone), from
+13:49:58 to 17:46:52 UTC on 2026-12-27 (3 h 57 min), rebuilt release 1.0 and the ECO and ended
+with
 
     SIGNOFF PASS pastoral_otc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF OPEN pastoral_otc-eco1 (not signed off): 26 passed; open: equiv, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
@@ -39,14 +41,14 @@ new user (`env -i`, an empty `HOME`, no locked folder beside the clone), from 13
 
 and `make` exited 0, since sign-off exits 0 on SIGNOFF OPEN (every failed item is in
 `signoff/pending`); OPEN is not a sign-off. FE3's ECO layout is E10's F17e3 to the byte
-(`6_final.def`, `6_final.v` and the swap list equal), so the figures below are FE3's and
-SO17's alike; SO17 (`make signoff-eco FLOW_VARIANT=rel NUM_CORES=12` at `309db9f`, before the
+(`6_final.def`, `6_final.v` and the swap list equal), so the figures below are FE3's and SO17's
+alike; SO17 (`make signoff-eco FLOW_VARIANT=rel NUM_CORES=12` at `309db9f`, before the
 `nets_rerouted` row went into `signoff/pending`) had ended SIGNOFF FAIL on the same layout with
-27 passed. Routing (0 router violations), DRC (0 markers outside the rules that stock blocks break too),
-LVS, setup (+11.8 ps at SS), hold (+5.2 ps at FF), slew, clocks, IR drop, crossings, frozen
-ports, pins, pin order and outline, the gate-level bench and `rtl` (the final netlist against
-the 1.1 RTL) pass, and the ECO added 62 cells, removed 33 and moved none. Two items stay open in
-`signoff/pending`, each after three attempts:
+27 passed. Routing (0 router violations), DRC (0 markers outside the rules that stock blocks
+break too), LVS, setup (+11.8 ps at SS), hold (+5.2 ps at FF), slew, clocks, IR drop, crossings,
+frozen ports, pins, pin order and outline, the gate-level bench and `rtl` (the final netlist
+against the 1.1 RTL) pass, and the ECO added 62 cells, removed 33 and moved none. Two items stay
+open in `signoff/pending`, each after three attempts:
 
 - `nets_rerouted` is 236 against the goal of at most 200, set before the first run from the 184
   nets whose pins changed: sign-off also counts the 33 nets that the sweep removed, and the
@@ -62,10 +64,11 @@ the 1.1 RTL) pass, and the ECO added 62 cells, removed 33 and moved none. Two it
 
 The corner-spacing and end-of-line markers of SO15 are gone: the ECO stage now checks the
 spliced layout with every net as regular wiring and turns each marker into a keep-out for the
-next routing round (E9, E10). The ECO's project checks on F17e3 in the same `make signoff-eco`
-(SLVT share 8.60%, utilization 53.80%, size, scan flush through all eight chains, four-state
-reset and power sequence, BIST, the netlist cases, the hand-off views with their check, the UPF
-check and `check-eco-cec` with their spoiled cases) all passed; Targets gives their figures.
+next routing round (E9, E10). The ECO's project checks on F17e3 in SO17's `make signoff-eco`,
+and again in FE3 (SLVT share 8.60%, utilization 53.80%, size, scan flush through all eight
+chains, four-state reset and power sequence, BIST, the netlist cases, the hand-off views with
+their check, the UPF check and `check-eco-cec` with their spoiled cases) all passed; Targets
+gives their figures.
 
 **Release 1.0** is commit `698f968`. In FE3 its level passed with the release bars (`record`
 17 of 17 figures within tolerance of `runs/signoff.csv`; setup +11.83 ps, hold +4.7 ps at FF),
