@@ -999,3 +999,13 @@ estimate. The last column names the record that describes the run.
      - 0 router violations on both layouts, DRC 0
      - SIGNOFF PASS pastoral_otc, 28 passed; SIGNOFF OPEN pastoral_otc-eco1, 26 passed, equiv and goals open; layouts equal to F17w and F17e3
      - Release 1.1 ECO on the 1.0 layout
+   * - CI21
+     - ``b4f82cd``, clean clone
+     - ``make test`` as CI runs it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 769 s
+     - Release 1.1 ECO on the 1.0 layout

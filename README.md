@@ -224,6 +224,6 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `d87b75d`, `make test` (as CI runs it, with an
-empty `HOME`) passed in 14 minutes (843 s, run CI20, beside the synthesis and placement of FE3).
-The commits after it change documents and run records.
+Build results go to `build/`. On a clean clone of `b4f82cd`, `make test` (as CI runs it, with an
+empty `HOME`) passed in 13 minutes (769 s, run CI21); on `d87b75d`, in 843 s (CI20, beside the
+synthesis and placement of FE3). The commits after `b4f82cd` change the README only.
