@@ -226,4 +226,4 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 
 Build results go to `build/`. On a clean clone of `b4f82cd`, `make test` (as CI runs it, with an
 empty `HOME`) passed in 13 minutes (769 s, run CI21); on `d87b75d`, in 843 s (CI20, beside the
-synthesis and placement of FE3). The commits after `b4f82cd` change the README only.
+synthesis and placement of FE3). The commits after `b4f82cd` change the README and the run table only.
