@@ -173,8 +173,11 @@ $(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.key $(ECO_SOURCE)/design.json $(if
 	touch $@
 
 # ECO LAYOUT
-# The cones are copied into release 1.0's final database, whose layout stays as it is apart
-# from the new cells and the nets that they change. The stock final report and GDS follow.
+# The change goes into release 1.0's final database, whose layout stays as it is apart from
+# the new cells and the nets that they change. cones.py first looks for rectification nets,
+# where one new gate between a net's driver and its loads corrects the changed registers behind
+# it (flow/eco1/rectify.py), and copies the cones of what is left from the ECO's netlist. The
+# stock final report and GDS follow.
 ECO_WORK = $(WORK_HOME)/eco/$(ECO_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/asap7/pastoral_otc/$(ECO_VARIANT)
 ECO_LIBERTY = $(filter-out %SRAM_TT_nldm_211120.lib.gz,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_*.lib*)) \
@@ -194,7 +197,7 @@ $(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.key $(STAMPS)/final.done $(STAMP
 	mkdir -p $(ECO_WORK) $(ECO_LOGS)
 	OTC_ECO_START=$(RESULTS)/6_final.odb OTC_ECO_REGION=$(ECO_WORK)/region.txt \
 	  $(OPENROAD) flow/eco1/region.tcl > $(ECO_WORK)/region.log 2>&1
-	set -o pipefail; python3 flow/eco1/cones.py --liberty $(ECO_LIBERTY) --eco $(ECO_RESULTS)/1_2_yosys.v \
+	set -o pipefail; python3 flow/eco1/cones.py --rectify --liberty $(ECO_LIBERTY) --eco $(ECO_RESULTS)/1_2_yosys.v \
 	  --layout $(RESULTS)/6_final.v --domains $(ECO_WORK)/region.txt --hold scan_en=0 test_mode=0 \
 	  --inserted scan_out --tcl $(ECO_WORK)/patch.tcl --report $(ECO_WORK)/cones.txt 2>&1 | tee $(ECO_LOGS)/5_eco_cones.log
 	set -o pipefail; OTC_ECO_START=$(RESULTS)/6_final.odb OTC_ECO_PATCH=$(ECO_WORK)/patch.tcl \

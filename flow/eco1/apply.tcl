@@ -106,6 +106,24 @@ proc otc_eco_connect { name pin reference } {
   [$inst findITerm $pin] connect $net
 }
 
+# A rectification gate goes between a net's driver and its loads: the driver's pin moves to
+# the new net pre, which the gate reads, and the gate drives the net.
+proc otc_eco_interpose { reference pre } {
+  set net [otc_eco_net $reference]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    utl::error FLW 1115 "ECO: net [$net getName] has no driver to move."
+  }
+  $driver disconnect
+  $driver connect [otc_eco_net $pre]
+  utl::info FLW 1116 "ECO: [[$driver getInst] getName]/[[$driver getMTerm] getName] now drives [string range $pre 4 end] in front of a gate to [$net getName]."
+}
+
 proc otc_eco_endpoint { name pin reference } {
   set inst [otc_eco_find Inst $name]
   if {$inst eq "NULL"} {

@@ -235,14 +235,33 @@ class Netlist:
 
 
 # SIMULATION
-def leaf_value(key):
-    digest = hashlib.sha256(key.encode()).digest()
+# The salt gives a second, independent set of values for the check of the rectified layout.
+# BIAS, where set, is the index of one set of values: every leaf then keeps its value of that
+# set in seven of eight sets and is random in the eighth, so that a condition that random values
+# seldom meet (one register address, say) holds in a good share of them.
+SALT = ""
+BIAS = None
+
+
+def random_value(key, salt=None):
+    digest = hashlib.sha256(((SALT if salt is None else salt) + key).encode()).digest()
     value = 0
     counter = 0
     while value.bit_length() < WIDTH:
         value = (value << 256) | int.from_bytes(hashlib.sha256(digest + counter.to_bytes(4, "big")).digest(), "big")
         counter += 1
     return value & MASK
+
+
+def leaf_value(key):
+    value = random_value(key)
+    if BIAS is None:
+        return value
+    # The held set is always one of the first values, so that the check on the second values
+    # can be biased towards the same condition.
+    held = MASK if (random_value(key, "") >> BIAS) & 1 else 0
+    free = random_value("bias1:" + key) & random_value("bias2:" + key) & random_value("bias3:" + key)
+    return (held & ~free & MASK) | (value & free)
 
 
 class Simulator:
@@ -253,6 +272,13 @@ class Simulator:
         self.functions = {}
         self.registers = netlist.registers()
         self.keys = {}
+        # Nets whose values are given: inputs of a rectification gate that only the ECO's
+        # netlist drives.
+        self.fixed = {}
+
+    def reset(self):
+        self.registers = self.netlist.registers()
+        self.values = dict(self.fixed)
 
     def leaf(self, net):
         """Name of the leaf that drives net, or None for a gate."""
@@ -373,6 +399,227 @@ def pair_registers(eco, layout, eco_sim, layout_sim):
     return pairs
 
 
+# RECTIFICATION
+def rectified_targets(rectified):
+    return [target for item in rectified for target in item[5]]
+
+
+def new_signals_of(eco, eco_sim, added, by_value):
+    """Nets that only the ECO's netlist has and that a rectification gate may read: outputs of
+    new registers, and gates that read only those and nets of the layout."""
+    cells = eco.cells
+    signals = {}
+    outputs = set()
+    for name in added:
+        master, pins = eco.instances[name]
+        for pin, nets in pins.items():
+            if cells[master]["pins"][pin]["direction"] == "output":
+                net = eco.find(nets[0])
+                outputs.add(net)
+                signals[net] = name.startswith("u_cc.")
+    # Up to three gates deep: an inverter in the region and the clamp behind it, say.
+    frontier = set(outputs)
+    for level in range(3):
+        following = set()
+        for net in sorted(frontier):
+            for name, pin, bit in eco.loads.get(net, []):
+                master, pins = eco.instances[name]
+                cell = cells[master]
+                if cell["sequential"]:
+                    continue
+                ok = True
+                for other, info in cell["pins"].items():
+                    if info["direction"] == "input" and other in pins:
+                        source = eco.find(pins[other][0])
+                        if source not in signals and eco_sim.value(source) not in by_value and source not in ("1'b0", "1'b1"):
+                            ok = False
+                if not ok:
+                    continue
+                for other, info in cell["pins"].items():
+                    if info["direction"] == "output" and other in pins and info["function"] is not None:
+                        output = eco.find(pins[other][0])
+                        if output not in signals and eco_sim.value(output) not in by_value:
+                            signals[output] = name.startswith("u_cc.")
+                            following.add(output)
+        frontier = following
+    return [(net, eco_sim.value(net), cc) for net, cc in sorted(signals.items())]
+
+
+def rectify_layout(eco, layout, eco_sim, layout_sim, in_region, changed, added, pairs, nets_by_value, prefix, report):
+    """Corrects changed registers by one gate each at a rectification net (rectify.py), in the
+    layout netlist held here, and checks the result on a second set of values. Returns the
+    rectifications: (net, cells, gate, pre net, in PD_CC, covered targets)."""
+    global SALT, BIAS
+    from rectify import Rectifier
+
+    def note(line):
+        report.append(line)
+        print(line, flush=True)
+
+    eco_inputs = {}
+
+    def resimulate():
+        eco_sim.reset()
+        for pseudo, source in eco_inputs.items():
+            layout_sim.fixed[pseudo] = eco_sim.value(source)
+        layout_sim.reset()
+
+    def targets_now(names):
+        return {(pairs.get(name, name), "D"): eco_sim.value(eco.instances[name][1]["D"][0]) for name in names}
+
+    def differs(name):
+        return eco_sim.value(eco.instances[name][1]["D"][0]) ^ layout_sim.value(
+            layout.instances[pairs.get(name, name)][1]["D"][0])
+
+    def check_second(bias=None):
+        """Every next state, output and macro input of the rectified layout equals the ECO
+        netlist's on a second set of values, but for the registers left to the cone copy, and
+        again on second values biased as the search's were."""
+        global SALT, BIAS
+        if bias is not None:
+            problem, compared = check_second()
+            if problem is not None:
+                return problem, compared
+        SALT = "check:"
+        BIAS = bias
+        try:
+            resimulate()
+            compared = 0
+            for name in sorted(eco.registers()):
+                if name in added or name in left:
+                    continue
+                if differs(name):
+                    return "register %s" % pairs.get(name, name), compared
+                compared += 1
+            for port, kind in eco.ports.items():
+                if kind != "output" or port == "scan_out":
+                    continue
+                width = eco.vectors.get(port)
+                bits = ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)] if width else [port]
+                for bit in bits:
+                    if eco_sim.value(bit) != layout_sim.value(bit):
+                        return "output %s" % bit, compared
+                    compared += 1
+            for name in eco.macros():
+                master, pins = eco.instances[name]
+                for pin, nets in pins.items():
+                    if eco.cells[master]["pins"][pin]["direction"] != "input":
+                        continue
+                    for eco_net, layout_net in zip(nets, layout.instances[name][1][pin]):
+                        if eco_sim.value(eco_net) != layout_sim.value(layout_net):
+                            return "macro input %s/%s" % (name, pin), compared
+                        compared += 1
+            return None, compared
+        finally:
+            SALT = ""
+            BIAS = None
+            resimulate()
+
+    left = [name for name in changed if name not in added]
+    rectifier = Rectifier(eco, layout, eco_sim, layout_sim, in_region, MASK, note)
+    results = []
+    refused = set()
+    while left:
+        candidates = [name for name in left if name not in refused]
+        if not candidates:
+            break
+        by_value = nets_by_value()
+        new_signals = new_signals_of(eco, eco_sim, added, by_value)
+        signals = sorted(by_value.items(), key=lambda item: min(net for net, cc in item[1]))
+        best = rectifier.search(targets_now(candidates), signals, new_signals)
+        biased = None
+        if best is None:
+            # A change that random values seldom show: search again on values biased towards
+            # one set in which it shows.
+            first = candidates[0]
+            difference = differs(first)
+            if difference == 0:
+                refused.add(first)
+                continue
+            biased = (difference & -difference).bit_length() - 1
+            BIAS = biased
+            try:
+                resimulate()
+                by_value = nets_by_value()
+                new_signals = new_signals_of(eco, eco_sim, added, by_value)
+                signals = sorted(by_value.items(), key=lambda item: min(net for net, cc in item[1]))
+                best = rectifier.search(targets_now([first]), signals, new_signals)
+            finally:
+                BIAS = None
+                resimulate()
+            if best is None:
+                note("rectify: no rectification for %s, also on values biased to set %d" % (first, biased))
+                refused.add(first)
+                continue
+        score, net, (master, sources), covered = best
+        index = len(results)
+        driver, driver_pin, bit = layout.drivers[net]
+        in_cc_gate = driver in in_region
+        gate = ("u_cc." if in_cc_gate else "") + "%srect_%d" % (prefix, index)
+        pre = "%spre_%d" % (prefix, index)
+        # The cells of the fix, each with its pins as references of the patch: new:NET,
+        # db:NET, or eco:NET for a net that the cone copy takes from the ECO's netlist.
+        fix_cells = []
+        pins = {"Y": "db:" + net}
+        inputs = {}
+        for pin, (kind, source) in sources.items():
+            if kind == "pre":
+                pins[pin] = "new:" + pre
+            elif kind == "db":
+                pins[pin] = "db:" + source
+            elif kind == "inv":
+                inverted = "%srect_%d_inv" % (prefix, index)
+                fix_cells.append((gate + "_inv", "INVx1_ASAP7_75t_R", in_cc_gate,
+                                  {"A": "db:" + source, "Y": "new:" + inverted}))
+                pins[pin] = "new:" + inverted
+            else:
+                pins[pin] = "eco:" + source
+                inputs["eco:" + source] = source
+        fix_cells.append((gate, master, in_cc_gate, pins))
+        old_pins = list(layout.instances[driver][1][driver_pin])
+        layout.instances[driver][1][driver_pin] = [pre]
+        for name, cell_master, cell_cc, cell_pins in fix_cells:
+            layout.instances[name] = (cell_master, {pin: [reference if reference.startswith("eco:")
+                                                         else reference.split(":", 1)[1]]
+                                                   for pin, reference in cell_pins.items()})
+        eco_inputs.update(inputs)
+        layout.connect()
+        resimulate()
+        rectifier._region_nets = None
+        fixed = {name for name, pin in covered}
+        names = [name for name in left if pairs.get(name, name) in fixed]
+        wrong = [name for name in names if differs(name)]
+        left_before = left
+        left = [name for name in left if pairs.get(name, name) not in fixed]
+        problem, compared = (("registers %s" % " ".join(wrong), 0) if wrong else check_second(biased))
+        description = "net %s, gate %s %s (%s), %d registers: %s" % (
+            net, gate, master, ", ".join("%s=%s" % (pin, source if kind != "pre" else pre)
+                                         for pin, (kind, source) in sorted(sources.items())),
+            len(covered), " ".join(name for name, pin in sorted(covered)))
+        if biased is not None:
+            description += ", found on values biased to set %d, checked on second values also biased to it" % biased
+        if problem is not None:
+            # Undo the fix and leave its registers to the cone copy.
+            note("rectify: refused %s: %s differs" % (description, problem))
+            layout.instances[driver][1][driver_pin] = old_pins
+            for name, cell_master, cell_cc, cell_pins in fix_cells:
+                del layout.instances[name]
+            for pseudo in inputs:
+                eco_inputs.pop(pseudo, None)
+                layout_sim.fixed.pop(pseudo, None)
+            layout.connect()
+            resimulate()
+            rectifier._region_nets = None
+            left = left_before
+            refused.update(names)
+            continue
+        note("rectify: %s; %d next states, outputs and macro inputs equal on a second set of %d values"
+             % (description, compared, WIDTH))
+        results.append((net, fix_cells, gate, pre, in_cc_gate, sorted(covered)))
+    note("rectify: %d rectifications, %d changed registers left to the cone copy" % (len(results), len(left)))
+    return results
+
+
 # ECO
 def main():
     parser = argparse.ArgumentParser()
@@ -383,6 +630,8 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE for inputs held in both")
     parser.add_argument("--inserted", nargs="*", default=[], help="outputs that scan insertion rewired")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--rectify", action="store_true",
+                        help="correct changed registers by one gate at a rectification net where one serves")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -442,26 +691,42 @@ def main():
 
     # LAYOUT NETS BY VALUE
     # A new cell of the always-on domain may read only nets that the always-on domain drives.
-    by_value = {}
-    for net, driver in layout.drivers.items():
-        name, pin, bit = driver
-        master = layout.instances[name][0]
-        if master.startswith(("ICG", "TIE")) or net.startswith("clknet"):
-            continue
-        value = layout_sim.value(net)
-        ones = bin(value).count("1")
-        if ones < MIN_ONES or ones > WIDTH - MIN_ONES:
-            continue
-        by_value.setdefault(value, []).append((net, name in in_region))
-    for port in layout.ports:
-        if layout.ports[port] != "input":
-            continue
-        width = layout.vectors.get(port)
-        bits = ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)] if width else [port]
-        for bit in bits:
-            if bit in held:
+    def nets_by_value():
+        by_value = {}
+        for net, driver in layout.drivers.items():
+            name, pin, bit = driver
+            master = layout.instances[name][0]
+            if master.startswith(("ICG", "TIE")) or net.startswith("clknet") or net.startswith(options.prefix):
                 continue
-            by_value.setdefault(layout_sim.value(bit), []).append((bit, False))
+            value = layout_sim.value(net)
+            ones = bin(value).count("1")
+            if ones < MIN_ONES or ones > WIDTH - MIN_ONES:
+                continue
+            by_value.setdefault(value, []).append((net, name in in_region))
+        for port in layout.ports:
+            if layout.ports[port] != "input":
+                continue
+            width = layout.vectors.get(port)
+            bits = ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)] if width else [port]
+            for bit in bits:
+                if bit in held:
+                    continue
+                by_value.setdefault(layout_sim.value(bit), []).append((bit, False))
+        return by_value
+
+    by_value = nets_by_value()
+
+    # RECTIFICATION
+    rectified = []
+    if options.rectify:
+        rectified = rectify_layout(eco, layout, eco_sim, layout_sim, in_region, changed, added, pairs,
+                                   nets_by_value, options.prefix, report)
+        if rectified:
+            by_value = nets_by_value()
+            fixed = {item[0] for item in rectified_targets(rectified)}
+            changed = [name for name in changed if name in added or pairs.get(name, name) not in fixed]
+            report.append("endpoints left to the cone copy: %d" % len(changed))
+            report.extend("  endpoint %s%s" % (name, " (new)" if name in added else "") for name in changed)
 
     def layout_net(value, region):
         for net, net_region in sorted(by_value.get(value, []), key=lambda item: (item[1] != region, item[0])):
@@ -513,6 +778,19 @@ def main():
         return new_net(net)
 
     work = []
+    interposed = []
+    rect_cells = []
+    for index, item in enumerate(rectified):
+        net, fix_cells, gate, pre, in_region_gate, covered = item
+        interposed.append((net, pre))
+        for name, master, cell_cc, pins in fix_cells:
+            rect_cells.append((name, master, cell_cc))
+            for pin, net_reference in sorted(pins.items()):
+                if net_reference.startswith("eco:"):
+                    net_reference = reference(net_reference[4:], name, work)
+                elif net_reference.startswith("db:") and pin != "Y":
+                    matched += 1
+                connections.append((name, pin, net_reference))
     for name in changed:
         endpoints.append((pairs.get(name, name), "D", reference(eco.instances[name][1]["D"][0], name, work)))
     for name in added:
@@ -542,6 +820,8 @@ def main():
         renamed[name] = name
         if name in layout.instances:
             raise SystemExit("ECO: new register %s exists in the layout" % name)
+    for gate, master, in_region_gate in rect_cells:
+        renamed[gate] = gate
 
     # Each new register takes the clock of the layout register with the same clock and the
     # longest common name.
@@ -562,6 +842,10 @@ def main():
         lines.append("otc_eco_register {%s} %s %d {%s}" % (name, eco.instances[name][0], in_cc(name), siblings[name]))
     for name in sorted(cells_out):
         lines.append("otc_eco_cell {%s} %s %d" % (renamed[name], eco.instances[name][0], cells_out[name][1]))
+    for gate, master, in_region_gate in rect_cells:
+        lines.append("otc_eco_cell {%s} %s %d" % (gate, master, in_region_gate))
+    for net, pre in interposed:
+        lines.append("otc_eco_interpose {db:%s} {new:%s}" % (net, pre))
     for name, pin, net in connections:
         lines.append("otc_eco_connect {%s} %s {%s}" % (renamed[name], pin, net))
     for name, pin, net in endpoints:
@@ -569,11 +853,14 @@ def main():
     Path(options.tcl).write_text("\n".join(lines) + "\n")
 
     report.append("new cells: %d (%d in PD_CC), new registers: %d, new nets: %d, layout nets read: %d"
-                  % (len(cells_out), sum(1 for item in cells_out.values() if item[1]), len(added),
-                     len(nets_out), matched))
+                  % (len(cells_out) + len(rect_cells),
+                     sum(1 for item in cells_out.values() if item[1]) + sum(1 for item in rect_cells if item[2]),
+                     len(added), len(nets_out) + len(interposed), matched))
     masters = {}
     for name in cells_out:
         masters[eco.instances[name][0]] = masters.get(eco.instances[name][0], 0) + 1
+    for gate, master, in_region_gate in rect_cells:
+        masters[master] = masters.get(master, 0) + 1
     report.extend("  %-28s %d" % item for item in sorted(masters.items()))
     Path(options.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
