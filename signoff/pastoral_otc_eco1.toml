@@ -21,7 +21,9 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # ECO SIZE
 # Set from the ECO's dry run on 1.0's final database before its first routing: the patch copies
 # 61 gates and one register and sweeps 33 gates of the old cones, and fill is taken out only
-# around the new cells.
+# around the new cells. The goals stay as they were set then. From 1dae76a the stage corrects
+# the changed registers at rectification nets (flow/eco1/rectify.py): 9 gates and the register,
+# none swept, 29 nets whose pins change.
 [[goal]]
 figure = "cells_added"
 max = 300                      # 62 cells of the patch and up to about 240 fill cells in the gaps beside them (dry run: 211)

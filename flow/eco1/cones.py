@@ -3,9 +3,11 @@
 
 Both netlists are simulated with the same random values on every register, port and macro
 output. A register of the ECO's netlist whose next state differs from the layout's register
-of the same name is a changed endpoint. Its cone is copied from the ECO's netlist, and the copy
-stops at every net whose values equal those of a net of the layout, which it then reads.
-The result is a Tcl file of calls that flow/eco1/apply.tcl defines.
+of the same name is a changed endpoint. With --rectify, changed endpoints are first corrected
+where one new gate at a net in front of them serves (rectify.py). The cone of each endpoint
+left, and of each new register, is copied from the ECO's netlist, and the copy stops at every
+net whose values equal those of a net of the layout, which it then reads. The result is a Tcl
+file of calls that flow/eco1/apply.tcl defines.
 """
 
 import argparse

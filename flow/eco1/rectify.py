@@ -18,7 +18,6 @@ the result formally.
 """
 
 import os
-import sys
 
 # Gates of the kit that the new gate may be, with their pins and functions on (N, X) or
 # (N, A, X), where N is the old value (pin B or A) and X, A the other inputs.
