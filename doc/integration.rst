@@ -448,8 +448,8 @@ The ECO adds one output to PD_CC, the blocked flag of the check stage's verdict.
 verdict's clamp in PD_AON with clamp value 0, so a clamped region can never give status 6, and
 the UPF names it among that clamp's ports. The ECO keeps release 1.0's ports, pin positions,
 pin order and outline, which its own sign-off checks against 1.0's final database (SO15). The
-ECO's layout F17e adds 62 cells, among them one register in the region's scan chain behind
-``scan_in[6]``, which is 631 registers long in 1.1 and 630 in 1.0. Its hand-off views are
+ECO's layout F17e4 (SO18) adds 10 cells and removes none, among them one register in the
+region's scan chain behind ``scan_in[6]``, which is 631 registers long in 1.1 and 630 in 1.0. Its hand-off views are
 written by ``make signoff-eco`` into ``build/handoff_rel_eco1``. The other layout figures of
 these notes are release 1.0's, and the README's target table gives both releases'.
 

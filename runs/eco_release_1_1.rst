@@ -424,3 +424,128 @@ figures equal to the committed file's (SO17's). ``lock`` is not applicable in a 
 locked folder beside it. Sign-off exits 0 on SIGNOFF OPEN, so ``make`` did too. The least free
 memory, sampled every 30 s, was 5 GB of 47, in detailed routing.
 
+
+Rectification nets (EC2, E11, SO18)
+-----------------------------------
+
+This is the fourth attempt at ``nets_rerouted``, on the cause that SO15 to SO17 left standing:
+the patch itself. The cone copy takes each changed register's cone from the ECO's netlist up to
+the first nets that the layout also has. The ECO's synthesis restructured the status
+multiplexer of the egress and the read multiplexer of the register bank, so few of those
+nets have a partner in the layout and the copy reached far back: 61 gates, and 33 old gates
+swept behind them. Each new gate changes the pins of about three nets, hence the 184.
+
+From ``1dae76a``, ``cones.py --rectify`` (``flow/eco1/rectify.py``) first looks for a
+rectification net: a net N of the layout, in front of one or more changed registers, such that
+one new gate between N's driver and N's loads gives every register, macro input and output port
+behind N the ECO netlist's next state, on the same random values as the cone copy (4,096 sets).
+N's driver then drives a new net, which the gate reads with one or two other nets, and the
+gate drives N. Those other nets are nets of the layout (not behind N, and in the always-on
+domain for an always-on gate), or nets that only the ECO's netlist has: a new register's
+outputs and up to three gates behind them that read only those and layout nets, whose cones the
+copy then takes as before. The gates tried are AND2, OR2 and XOR2; AO21 and OA21 with one new
+net; and AO31 with one new net and two layout nets, the second through a new inverter where only
+its complement serves. A fix that acts on fewer than 16 of the values is not taken. A change
+that random values seldom show (a read of one register address) is searched again on values
+biased to one set in which it shows: every leaf keeps its value of that set in seven sets of
+eight and is random in the eighth. A fix stays only if the registers it covers take the ECO's
+next states and every next state, output and macro input of the rectified layout equals the ECO
+netlist's on a second, independent set of 4,096 values, and also on second values biased to the
+same set where the search was biased; otherwise it is undone and its registers go to the cone
+copy. Sign-off's ``equiv`` and ``rtl`` then prove the final netlist.
+
+That check was seen to fail: in the first dry run, before the lower bound of 16 values, the
+search took ``AND2(_31657_, _01168_)`` for ``u_regbank.read_data_q[0]``, which fitted the four
+sets in which the ID register's read showed, and the check stopped the run with ``ECO: the
+rectified layout's register u_regbank.read_data_q[0]_reg differs on the second values``.
+
+EC2, the dry run of ``1dae76a`` on F17w's final netlist (54 s)::
+
+  rectify: net net7763, gate eco1_rect_0 AO31x2_ASAP7_75t_R (A1=u_clamp_verdict.data_out[9], A2=net12289, A3=u_egress.result[1], B=eco1_pre_0), 9 registers: u_egress.fault_status_q[2]_reg u_egress.head_q[2]_reg u_egress.store_q[0][2]_reg ... u_egress.store_q[6][2]_reg; 11760 next states, outputs and macro inputs equal on a second set of 4096 values
+  rectify: net _11089_, gate eco1_rect_1 AND2x2_ASAP7_75t_R (A=eco1_pre_1, B=_30463_), 1 registers: u_regbank.read_data_q[0]_reg, found on values biased to set 2247, checked on second values also biased to it; 11761 next states, outputs and macro inputs equal on a second set of 4096 values
+  rectify: net _31618_, gate eco1_rect_2 OR2x2_ASAP7_75t_R (A=eco1_pre_2, B=_30637_), 1 registers: u_regbank.read_data_q[1]_reg, found on values biased to set 2247, checked on second values also biased to it; 11762 next states, outputs and macro inputs equal on a second set of 4096 values
+  rectify: 3 rectifications, 0 changed registers left to the cone copy
+  new cells: 9 (5 in PD_CC), new registers: 1, new nets: 10, layout nets read: 13
+
+``net7763`` is the buffered bit 2 of the egress result, which feeds all nine status registers:
+status 6 (110) takes the place of 2 (010), so bit 2 rises where the blocked flag from the
+region's clamp meets the old code 2. The copy keeps only the new register ``verdict_blocked``
+with its five-gate cone in PD_CC and its clamp gate. Nothing is swept.
+
+E11, the stage of ``1dae76a`` on F17w in ``make signoff-eco FLOW_VARIANT=rel NUM_CORES=12``
+(18:42 to 18:56 UTC on 2026-12-27, three scratch sessions and three checks)::
+
+  [INFO FLW-1116] ECO: place7764/Y now drives eco1_pre_0 in front of a gate to net7763.
+  [INFO FLW-1116] ECO: _72088_/Y now drives eco1_pre_1 in front of a gate to _11089_.
+  [INFO FLW-1116] ECO: _72047_/Y now drives eco1_pre_2 in front of a gate to _31618_.
+  [INFO FLW-1110] ECO: u_cc.u_check.verdict_blocked_reg joins the scan chain ahead of u_cc.u_check.verdict_pass_reg.
+  [INFO FLW-1108] ECO: 10 new cells legalized with 57774 cells locked, at most 5.198 um from their first places.
+  [INFO FLW-1111] ECO: 10 cells added, 0 removed, 29 nets changed their pins, 0 of them keep their wiring, 29 to route.
+  [INFO FLW-0994] ECO routing round 1: 29 nets routed, 0 keep-outs, 0 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 1: 2 markers on routed nets with every net regular (172 near them in all), 2 new keep-outs, 0 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0994] ECO routing round 2: 29 nets routed, 2 keep-outs, 0 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 2: 1 markers on routed nets with every net regular (171 near them in all), 0 new keep-outs, 1 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0994] ECO routing round 3: 30 nets routed, 1 keep-outs, 0 violations left, 0 held nets in them.
+  [INFO FLW-0995] ECO routing round 3: 0 markers on routed nets with every net regular (170 near them in all), 0 new keep-outs, 0 held nets to route, 0 markers between routed nets only.
+  [INFO FLW-0991] ECO routing: 58157 untouched nets kept their wiring exactly, 0 changed it. 20 existing and 10 new nets were routed, 0 nets were removed.
+  [INFO FLW-1112] ECO: 103994 fill cells back in place under their names, 12 gone, 27 new.
+
+The final stage's threshold-voltage ECO then read setup +11.8 ps and hold +4.7 ps before any
+swap (the copied cones of E10 had read -69.4 ps and needed 54 swaps), and changed only the four
+port-register clock leaves that it always aligns. Layout F17e4 is this database after the final
+stage.
+
+SO18, the sign-off of that ``make signoff-eco`` on F17e4 (19:05 to 19:39 UTC)::
+
+  PASS  frozen       4 of 4 items passed
+  PASS  lvs          7 of 7 items passed
+  OPEN  equiv        5 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  routing      6 of 6 items passed
+  FAIL  goals        8 of 9 items passed
+        fail pending/nets_rerouted: nothing fails under the pending row pastoral_otc_eco1:goals:nets_rerouted: remove the row
+  SIGNOFF FAIL pastoral_otc-eco1 (not signed off): 27 passed; failed: goals; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+The goal passed (30 nets rerouted), and the failure is the pending row that nothing failed under
+any more, which ``243fda0`` removed. ``equiv`` left the same 11 registers of the ownership lookup
+undecided (``points.txt``) and decided the rectified status and read-data registers. Every
+project and hand-off check of the same run on F17e4's netlist passed (SLVT share 4,965 of
+57,784 cells, utilization 53.79%, size, scan flush through all eight chains with chain 6 at 631
+registers, the four-state reset and power sequence with hit latency 6 and 1000 hits per 1000
+cycles in each powered phase, BIST on all eight macros, the netlist cases, 17 hand-off views
+with their check, and the UPF check with its cases).
+
+.. list-table:: The ECO's sign-offs before and after the rectification
+   :header-rows: 1
+
+   * - figure
+     - SO17 (F17e3, cone copy)
+     - SO18 (F17e4, rectification)
+   * - cells added, removed, resized, moved
+     - 62, 33, 52, 0
+     - 10, 0, 4, 0
+   * - nets rerouted (goal at most 200)
+     - 236
+     - 30
+   * - routing rounds, keep-outs
+     - 7, 58
+     - 3, 2 (one held net routed in round 3)
+   * - setup at SS, hold at FF
+     - +11.8 ps, +5.2 ps
+     - +11.8 ps, +4.7 ps
+   * - power, IR drop (worst rail)
+     - 67.43 mW, 2.18%
+     - 67.42 mW, 2.18%
+   * - wire length
+     - 463,427 um
+     - 462,428 um (1.0: 462,096 um)
+   * - router markers, deck markers, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+   * - equiv
+     - 11 undecided
+     - the same 11 undecided
+
+The same ``make`` ran the stage a second time before ``check-eco-cec``, since ``6c9bbfb``
+(a docstring and an unused import) had changed the stage's key meanwhile; see the next
+section for what it gave.

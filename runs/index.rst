@@ -1009,3 +1009,43 @@ estimate. The last column names the record that describes the run.
      - 
      - passed in 769 s
      - Release 1.1 ECO on the 1.0 layout
+   * - EC2
+     - ``1dae76a`` on F17w
+     - ``cones.py --rectify``, dry run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3 rectification nets (AO31, AND2, OR2); 9 gates and 1 register, 0 swept
+     - Release 1.1 ECO on the 1.0 layout
+   * - E11
+     - ``1dae76a`` on F17w
+     - ECO stage in ``make signoff-eco FLOW_VARIANT=rel NUM_CORES=12``, 18:42 to 18:56
+     - +11.8 before the final stage's swaps
+     - 
+     - +4.7 at FF
+     - 
+     - 0 markers on routed nets after three rounds
+     - 10 cells added, 0 removed, 30 nets routed, 2 keep-outs; layout F17e4 after the final stage (4 swaps)
+     - Release 1.1 ECO on the 1.0 layout
+   * - SO18
+     - ``1dae76a`` on F17e4 (E11)
+     - ``make signoff-eco FLOW_VARIANT=rel``, sign-off 19:05 to 19:39
+     - +11.8
+     - 
+     - +4.7 at FF
+     - 
+     - 0 router violations, DRC 0
+     - SIGNOFF FAIL, 27 passed; failed goals only on the stale ``nets_rerouted`` pending row (30 against 200); equiv open (tool row); every project and hand-off check passed
+     - Release 1.1 ECO on the 1.0 layout
+   * - CI22
+     - ``1dae76a``, clean clone
+     - ``make test`` as CI runs it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 1072 s, beside SO18's sign-off
+     - Release 1.1 ECO on the 1.0 layout

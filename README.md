@@ -20,67 +20,65 @@ macros in two facing columns in the west half.
 
 ## Status
 
-**Release 1.1 is not signed off.** Its candidate is commit `d87b75d`, whose `make signoff` is
-FE3 (below); the commits after it change documents and run records only. It gives a request to a
-blocked granule its own status, 6 (granule blocked), where release 1.0 gave the ownership fault
-(2), and its `ID` register reads 0x4F54_4302 (Pastoral-OTC specification, Granule blocked;
-Pastoral-OTC integration notes, Releases). The change reaches the layout as an ECO on release
-1.0's final database: the frozen RTL, bench and scripts stay as they are, the patches in `eco/`
-apply to a copy in `build/eco1/src`, and `flow/eco1/` copies the changed cones into the
-database, places the new cells with every start cell locked and routes only the nets whose pins
-changed, checking the result with every net as regular wiring and routing again around what the
-check finds (run record: Release 1.1 ECO on the 1.0 layout). Its latest sign-off is that of FE3:
-`make signoff FLOW_VARIANT=rel NUM_CORES=12` in a clean clone of `d87b75d` with an empty
-`build/`, run as a new user (`env -i`, an empty `HOME`, no locked folder beside the clone), from
-13:49:58 to 17:46:52 UTC on 2026-12-27 (3 h 57 min), rebuilt release 1.0 and the ECO and ended
-with
+**Release 1.1 is not signed off.** Its candidate is commit `243fda0`; the commits after it
+change documents and run records only. It gives a request to a blocked granule its own status,
+6 (granule blocked), where release 1.0 gave the ownership fault (2), and its `ID` register reads
+0x4F54_4302 (Pastoral-OTC specification, Granule blocked; Pastoral-OTC integration notes,
+Releases). The change reaches the layout as an ECO on release 1.0's final database: the frozen
+RTL, bench and scripts stay as they are, the patches in `eco/` apply to a copy in
+`build/eco1/src`, and `flow/eco1/` corrects the changed registers at rectification nets (one new
+gate between a net's driver and its loads corrects every register behind it), copies the cone
+of the new register, places the new cells with every start cell locked and routes only the nets
+whose pins changed, checking the result with every net as regular wiring and routing again
+around what the check finds (run record: Release 1.1 ECO on the 1.0 layout).
 
-    SIGNOFF PASS pastoral_otc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    SIGNOFF OPEN pastoral_otc-eco1 (not signed off): 26 passed; open: equiv, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
-    check-eco-cec-cases: the spoiled netlist fails: cec: FAIL, ABC found inputs on which the next states differ
+Its latest sign-off is SO18, `make signoff-eco FLOW_VARIANT=rel NUM_CORES=12` at `1dae76a` on
+layout F17e4 (run E11), 18:42 to 19:39 UTC on 2026-12-27 for the stage and the sign-off:
 
-and `make` exited 0, since sign-off exits 0 on SIGNOFF OPEN (every failed item is in
-`signoff/pending`); OPEN is not a sign-off. FE3's ECO layout is E10's F17e3 to the byte
-(`6_final.def`, `6_final.v` and the swap list equal), so the figures below are FE3's and SO17's
-alike; SO17 (`make signoff-eco FLOW_VARIANT=rel NUM_CORES=12` at `309db9f`, before the
-`nets_rerouted` row went into `signoff/pending`) had ended SIGNOFF FAIL on the same layout with
-27 passed. Routing (0 router violations), DRC (0 markers outside the rules that stock blocks
-break too), LVS, setup (+11.8 ps at SS), hold (+5.2 ps at FF), slew, clocks, IR drop, crossings,
-frozen ports, pins, pin order and outline, the gate-level bench and `rtl` (the final netlist
-against the 1.1 RTL) pass, and the ECO added 62 cells, removed 33 and moved none. Two items stay
-open in `signoff/pending`, each after three attempts:
+    SIGNOFF FAIL pastoral_otc-eco1 (not signed off): 27 passed; failed: goals; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
 
-- `nets_rerouted` is 236 against the goal of at most 200, set before the first run from the 184
-  nets whose pins changed: sign-off also counts the 33 nets that the sweep removed, and the
-  router's rounds route 20 held nets beside new wires. Keeping the wiring of the 30 nets that
-  only lost loads gave 197 (SO16), but their dangling branches broke M1 minimum area and
-  shorted to new decaps, so that was turned off.
+Its only failure was the `nets_rerouted` row of `signoff/pending`, under which nothing failed
+any more (30 nets rerouted against the goal of at most 200); `243fda0` removed the row, so the
+ECO's level now ends SIGNOFF OPEN with `equiv` as its one open item. Routing (0 router
+violations), DRC (0 markers outside the rules that stock blocks break too), LVS, setup (+11.8 ps
+at SS), hold (+4.7 ps at FF), slew, clocks, IR drop, crossings, frozen ports, pins, pin order
+and outline, the gate-level bench, `rtl` (the final netlist against the 1.1 RTL) and every ECO
+goal pass: the ECO added 10 cells (9 gates and the register `verdict_blocked`), removed none,
+moved none and rerouted 30 nets. Every project and hand-off check of the same run on F17e4's
+netlist passed (SLVT share, utilization, size, scan flush through all eight chains, the
+four-state reset and power sequence, BIST, the netlist cases, the hand-off views with their
+check, the UPF check, each with its spoiled cases); Targets gives their figures.
+
+The rectification is the fourth attempt at `nets_rerouted`. The first three (SO15 to SO17)
+copied the changed registers' cones from the ECO's netlist, 61 gates with 33 old gates swept,
+and could not come under the goal: 236 nets in SO17, since the 184 nets whose pins changed and
+the 33 removed ones already made 217. The goal stays as it was set before the first run.
+
+One item stays open in `signoff/pending`:
+
 - `equiv` (a `tool:` row) leaves 11 registers of the ownership lookup undecided against the
   ECO's synthesized netlist: the two syntheses grouped the 64-bit parity XOR trees differently,
   and the check's SAT engine stops at a fixed conflict limit. Tried again with signoff 1.6d
-  (EQ4, `signoff run --only equiv` on F17e3 at `f793a1d`), it left the same 11. `make
-  check-eco-cec` stands in and proves the next states of all 94 registers of
-  `u_cc.u_own_resolve` equal by BDD.
+  (EQ4, on F17e3) and in SO18 (on F17e4), it left the same 11; it proves every other register,
+  the rectified status and read-data registers among them. `make check-eco-cec` stands in and
+  proves the next states of all 94 registers of `u_cc.u_own_resolve` equal by BDD.
 
-The corner-spacing and end-of-line markers of SO15 are gone: the ECO stage now checks the
-spliced layout with every net as regular wiring and turns each marker into a keep-out for the
-next routing round (E9, E10). The ECO's project checks on F17e3 in SO17's `make signoff-eco`,
-and again in FE3 (SLVT share 8.60%, utilization 53.80%, size, scan flush through all eight
-chains, four-state reset and power sequence, BIST, the netlist cases, the hand-off views with
-their check, the UPF check and `check-eco-cec` with their spoiled cases) all passed; Targets
-gives their figures.
+Release 1.1's own `make signoff` from an empty `build/` at `243fda0` is FE4 (below), started at
+19:39:32 UTC; until its result is given here, the last from-empty run of the ECO is FE3 at
+`d87b75d`, which built the earlier cone-copy layout F17e3.
 
 **Release 1.0** is commit `698f968`. In FE3 its level passed with the release bars (`record`
 17 of 17 figures within tolerance of `runs/signoff.csv`; setup +11.83 ps, hold +4.7 ps at FF),
 the final stage's 86 swaps, `6_final.v` and the swap list equal to F17w's, and every project
-and hand-off check of the level passing. Its figures were first those of SO13 (`make signoff
-FLOW_VARIANT=rel NUM_CORES=12` at `77d3053` on layout F17v, SIGNOFF PASS with 28 passed) and
-SO13r (the release bars, 29 passed). A new user's rebuild of `698f968` made 85 threshold-voltage
-swaps where SO12 had made 81: the ECO took its cells in the order of their object handles,
-which follow memory addresses. From `bfa3ee1` it takes them by name, and the final stage
-repeats (runs V4 to V6, and FE1). Release 1.0 as `make` now builds it is therefore layout
-F17w, F17's routing with 86 swaps. SO14, release 1.0's level of `make signoff` in FE1 at
-`570d7ee`, ended
+and hand-off check of the level passing. The ECO of `1dae76a` changes no stage input of
+release 1.0, so its stage keys and figures stand. Its figures were first those of SO13 (`make
+signoff FLOW_VARIANT=rel NUM_CORES=12` at `77d3053` on layout F17v, SIGNOFF PASS with 28
+passed) and SO13r (the release bars, 29 passed). A new user's rebuild of `698f968` made 85
+threshold-voltage swaps where SO12 had made 81: the ECO took its cells in the order of their
+object handles, which follow memory addresses. From `bfa3ee1` it takes them by name, and the
+final stage repeats (runs V4 to V6, and FE1). Release 1.0 as `make` now builds it is therefore
+layout F17w, F17's routing with 86 swaps. SO14, release 1.0's level of `make signoff` in FE1
+at `570d7ee`, ended
 
     SIGNOFF PASS pastoral_otc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
@@ -128,28 +126,36 @@ beside the run would have paused the ECO stage's sessions below 3 GB free; it ne
 - Release 1.1's function: the patched bench (twelve runs, `blocked` among them), coverage and
   mutants on the patched copy, and 1.0's bench on 1.0's RTL (`signoff run --only
   lock,design,bench,coverage,mutants` on both configurations).
-- The ECO's layout (SO17 and FE3 on F17e3): routing, DRC and LVS clean, timing, slew, clocks, IR drop,
-  crossings, `rtl`, the gate-level bench; 62 cells added (61 gates and the register
-  `verdict_blocked`, which joins the region's scan chain 6), 33 gates swept, no start cell
-  moved, and every untouched net's wiring equal to 1.0's to the character.
-- On the ECO's final netlist: SLVT share, utilization, size, scan flush through all eight
-  chains, the four-state reset and power sequence, BIST on all eight macros, the hand-off views
-  and the UPF check.
+- The ECO's layout (SO18 on F17e4): routing, DRC and LVS clean, timing, slew, clocks, IR drop,
+  crossings, `rtl`, the gate-level bench; 10 cells added (three rectification gates, the
+  register `verdict_blocked`, which joins the region's scan chain 6, its five-gate cone and its
+  clamp), none removed, no start cell moved, and every untouched net's wiring equal to 1.0's to
+  the character.
+- The ECO's goals (SO18): cells added 10 (at most 300), removed 0 (at most 180), moved 0, nets
+  rerouted 30 (at most 200), after three attempts with copied cones had left 236.
+- On the ECO's final netlist (SO18): SLVT share, utilization, size, scan flush through all
+  eight chains, the four-state reset and power sequence, BIST on all eight macros, the hand-off
+  views and the UPF check.
 - The final stage repeats: the threshold-voltage ECO gives the same database in any checkout.
 - One `make signoff` from an empty `build/` at one commit (FE3 at `d87b75d`, 3 h 57 min):
-  release 1.0 SIGNOFF PASS with the release bars, the ECO's layout equal to F17e3, every
-  project and hand-off check on both final netlists passing; the ECO's level is OPEN (above).
+  release 1.0 SIGNOFF PASS with the release bars, the cone-copy ECO's layout equal to F17e3,
+  every project and hand-off check on both final netlists passing.
 
 ### Open
 
-- `nets_rerouted` 236 against the ECO's goal of 200, and `equiv` (tool row, with
-  `check-eco-cec` in its place), both in `signoff/pending` after three attempts each (SO17 and
-  FE3, above; run record: Release 1.1 ECO on the 1.0 layout).
+- `equiv` (tool row, with `check-eco-cec` in its place) in `signoff/pending` after four tries
+  (above; run record: Release 1.1 ECO on the 1.0 layout). Sign-off exits 0 on SIGNOFF OPEN, so
+  `make signoff` exits 0 although the ECO's level is not signed off.
+- Release 1.1's `make signoff` from an empty `build/` at its candidate `243fda0` (FE4) had not
+  finished when this was written.
 - Four gates of the new `verdict_blocked` logic (its gating by slot kind, by the lookup hit and
   by the ownership bus error, and its reset value) cannot change any port's value, so no test
   catches a mutant there. No drawn mutant fell on them (SO15).
 - Mutants 16, 25 and 99 survive, with the argument for each in the specification's Verification
   section.
+- The rectification search judges its fixes on random values; the fixes are proved only by
+  sign-off's `equiv` and `rtl` on the final netlist, and `equiv` is the open item above (it
+  decides the rectified registers).
 - The ECO with new cells inside the route stage (`flow/eco.tcl`, `ECO=1`) stays off; the 1.1
   ECO's scratch-session routing is the way to route a change on a finished layout.
 - SRAM timing rests on the macros' typical-only Liberty with a 10% derate, so every path that
@@ -157,34 +163,34 @@ beside the run would have paused the ECO stage's sessions below 3 GB free; it ne
 
 ### Targets
 
-| target | limit | 1.0, F17w | 1.1, F17e3 |
+| target | limit | 1.0, F17w | 1.1, F17e4 |
 | --- | --- | --- | --- |
 | hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | 1000 in both modes |
 | hit latency, west to east | at most 7 cycles | 6 in both modes | 6 in both modes |
 | bench runs | all pass | 15 of 15 items | 16 of 16 items |
 | coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | 99.88% of lines, 99.86% of branches |
 | mutants caught | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| cells, final | about 50,000 | 57,774 and 8 macros | 57,803 and 8 macros |
-| utilization, final | 53 +- 2% | 53.79% | 53.80% |
+| cells, final | about 50,000 | 57,774 and 8 macros | 57,784 and 8 macros |
+| utilization, final | 53 +- 2% | 53.79% | 53.79% |
 | die area | 28,300 to 28,700 um2 | 28,481.7 um2 (236.52 x 120.42 um) | 28,481.7 um2 |
-| detailed routing | no violations | 0 after eight passes (18,473 after the first) | 0 (sign-off's routing check on the final layout; 204 nets routed in seven rounds with 58 keep-outs) |
-| setup WNS by sign-off, every mode | 0 | +11.83 ps at SS, +163.4 ps at TT, +228.9 ps at FF | +11.8 ps at SS, +159.8 ps at TT, +230.8 ps at FF |
-| hold WNS by sign-off, every mode | 0 | +20.0 ps at SS, +13.9 ps at TT, +4.7 ps at FF | +20.6 ps at SS, +12.5 ps at TT, +5.2 ps at FF |
+| detailed routing | no violations | 0 after eight passes (18,473 after the first) | 0 (sign-off's routing check on the final layout; 30 nets routed in three rounds with 2 keep-outs) |
+| setup WNS by sign-off, every mode | 0 | +11.83 ps at SS, +163.4 ps at TT, +228.9 ps at FF | +11.8 ps at SS, +162.4 ps at TT, +228.9 ps at FF |
+| hold WNS by sign-off, every mode | 0 | +20.0 ps at SS, +13.9 ps at TT, +4.7 ps at FF | +21.1 ps at SS, +12.9 ps at TT, +4.7 ps at FF |
 | slew, every mode and corner | 0.32 ns | 0 pins over | 0 pins over (electrical 19 of 19) |
-| clock port skew / clock slew | 47.15 ps / 60 ps | 42.0 ps at SS / 32.8 ps | 38.3 ps at SS / 32.8 ps |
-| static IR drop by sign-off | 2.4% at the workload's power | VSS 2.18%, VDD 1.13%, VDD_CC 0.50% (67.4 mW) | 2.18% worst rail (67.4 mW) |
+| clock port skew / clock slew | 47.15 ps / 60 ps | 42.0 ps at SS / 32.8 ps | 38.7 ps at SS / 32.8 ps |
+| static IR drop by sign-off | 2.4% at the workload's power | VSS 2.18%, VDD 1.13%, VDD_CC 0.50% (67.4 mW) | VSS 2.18%, VDD 1.13%, VDD_CC 0.50% (67.4 mW) |
 | supply connection, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass | all pass but equiv, which leaves 11 registers undecided (tool row; `check-eco-cec` proves the 94 registers of the ownership lookup by BDD) |
-| SLVT share, final | at most 28% of cells | 8.59%, 4,961 of 57,774 | 8.60%, 4,972 of 57,803 |
+| SLVT share, final | at most 28% of cells | 8.59%, 4,961 of 57,774 | 8.59%, 4,965 of 57,784 |
 | netlist simulations on the final netlist | pass | scan flush, four-state reset, four-state power sequence, BIST on all eight macros, with their spoiled cases | scan flush (chain 6 now 631), four-state reset, power sequence, BIST and spoiled cases pass |
 | hand-off views and UPF | complete | 17 views, `make check-handoff` and `make check-upf` with their spoiled cases | 17 views, `make check-handoff` and `make check-upf` with their spoiled cases |
-| ECO size (frozen figures) | cells added at most 300, removed at most 180, moved 0, nets rerouted at most 200 | not applicable | 62 added, 33 removed, 0 moved; 236 nets rerouted (open) |
+| ECO size (frozen figures) | cells added at most 300, removed at most 180, moved 0, nets rerouted at most 200 | not applicable | 10 added, 0 removed, 0 moved; 30 nets rerouted |
 | ports, pins, pin order, outline against 1.0's final database | unchanged | not applicable | unchanged (frozen 4 of 4) |
 
-Runs: 1.0's figures are SO14's (`570d7ee`) and FE1's project checks; 1.1's are SO17's (`309db9f`,
-layout F17e3 of run E10) and the ECO's project checks in the same `make signoff-eco`. FE3
-(`d87b75d`, from an empty `build/`) gave both levels the same recorded figures (its
-`runs/signoff.csv` equals the committed one, and its 1.0 level's `record` passed 17 of 17) and
-passed every project and hand-off check on both final netlists.
+Runs: 1.0's figures are SO14's (`570d7ee`) and FE1's project checks; 1.1's are SO18's
+(`1dae76a`, layout F17e4 of run E11) and the ECO's project checks in the same `make
+signoff-eco`. Until SO18 the 1.1 column gave SO17's layout F17e3; its setup at TT and FF and
+hold at SS and TT there (+159.8, +230.8, +20.6 and +12.5 ps) did not match SO17's report
+(+172.5, +241.4, +19.3 and +12.1 ps), and they are replaced here.
 
 ## Layout of the repository
 
@@ -215,7 +221,7 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` and then the ECO copy's `lock,design,bench`, beside the flow through placement, the floorplan check, the layout checks and their spoiled cases, and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages to GDS, each rerun when the content of its inputs changes; with `ECO=1`, `route` ends with the ECO with new cells (`flow/eco.tcl`), which repairs slew, setup and hold on the extracted layout in the router's own session and routes the changed nets again (off by default, see the open items); `eco` adds fill; `final` starts with the threshold-voltage ECO (`flow/eco_vt.tcl`, found in its own session by `flow/eco_vt_run.tcl`), which swaps cells between RVT, LVT and SLVT for setup, hold, slew and port skew and keeps every wire |
 | `make signoff` | the whole flow, release 1.0's sign-off with the release bars, the ECO's stages beside it, then the ECO's level (`make signoff-eco`), each level with the project's own checks and hand-off views; `FLOW_VARIANT=name` builds and signs off a variant of its own |
-| `make eco-source`, `eco-synth`, `eco-layout`, `eco-final` | the ECO: the patched copy in `build/eco1/src`, its synthesis with 1.0's settings, the cone copy, placement and routing on 1.0's final database (`flow/eco1/stage.tcl`), and the final report and GDS of variant `<variant>_eco1` |
+| `make eco-source`, `eco-synth`, `eco-layout`, `eco-final` | the ECO: the patched copy in `build/eco1/src`, its synthesis with 1.0's settings, the rectification and cone copy (`flow/eco1/cones.py --rectify`), placement and routing on 1.0's final database (`flow/eco1/stage.tcl`), and the final report and GDS of variant `<variant>_eco1` |
 | `make signoff-eco` | the ECO's sign-off (`signoff/pastoral_otc_eco1.toml`, with `--record`) and the project's checks and hand-off views on the ECO's netlist, in folders of their own, then `check-eco-cec` and its spoiled case |
 | `make check-eco-cec`, `check-eco-cec-cases` | the stand-in for sign-off's `equiv` where it leaves registers undecided (`signoff/pending`): the next states of every register of `u_cc.u_own_resolve` in the ECO's synthesized and final netlists, proved equal by BDD in ABC (`flow/eco1/cec.py`); the case gives one parity register its neighbour's input and must fail |
 | `make check-slvt`, `check-utilization`, `check-size` | SLVT share, utilization and outline, cell count of a database (`ODB=`) |
@@ -224,6 +230,7 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `b4f82cd`, `make test` (as CI runs it, with an
-empty `HOME`) passed in 13 minutes (769 s, run CI21); on `d87b75d`, in 843 s (CI20, beside the
-synthesis and placement of FE3). The commits after `b4f82cd` change the README and the run table only.
+Build results go to `build/`. On a clean clone of `1dae76a`, `make test` (as CI runs it, with an
+empty `HOME`) passed in 18 minutes (1072 s, run CI22, beside SO18's sign-off); on `b4f82cd`, in
+769 s (CI21). The commits after `1dae76a` change comments, `signoff/pending`, the recorded
+figures and documents, none of which `make test` builds from.
