@@ -65,3 +65,18 @@ models and the error of each broken rule are given in Protocol models (Results).
 
 B5 ran after the bench's egress monitor learned to wait for the first reset to act (G2, in
 Sign-off of the first layouts). It shows that the change left the RTL benches passing.
+
+MP1 is a netlist run for a mutant that sign-off's draw leaves alive. Mutant 25 inverts
+``test_mode`` at the test enable of the region clock gate, and only the netlist's scan shift can
+show it (specification, Verification, Mutants). ``tests/cases/sim_region_gate_test_enable.py``
+makes the same change in a copy of the final netlist (an inverter in front of the ``SE`` pin of
+``u_cc_clock_gate.u_icg``), and MP1 ran ``make scan-flush`` on that copy of release 1.1's
+netlist (F17e4), with the ECO's bench and design::
+
+  ERROR at 2944.0 ns, cycle 3122: chain 5: pattern seen after -1 edges, expected after 629 (the chain's length)
+  ERROR at 2945.0 ns, cycle 3124: chain 6: pattern seen after -1 edges, expected after 631 (the chain's length)
+  scan: chain 7 shifted the pattern through 89 registers
+  SIM FAIL: 2 errors
+
+The case joins the netlist cases of ``make sim-cases``, which expect ``chain 5: pattern seen
+after -1 edges`` from ``scan-flush``.

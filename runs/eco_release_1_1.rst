@@ -547,5 +547,10 @@ with their check, and the UPF check with its cases).
      - the same 11 undecided
 
 The same ``make`` ran the stage a second time before ``check-eco-cec``, since ``6c9bbfb``
-(a docstring and an unused import) had changed the stage's key meanwhile; see the next
-section for what it gave.
+(a docstring and an unused import) had changed the stage's key meanwhile: E11r, 19:44 to
+20:06 UTC, beside the synthesis and the start of detailed routing of FE4. It gave the same
+three rounds and counts, and ``6_final.def``, ``6_final.v`` and the swap list equal to E11's;
+the GDS differs only in the dates of its library record and of 225 cell records (a comparison
+record by record). ``check-eco-cec`` then passed on it (``cec: PASS, 94 next states proved
+equal by BDD``) and its spoiled case failed as it must. ``make signoff-eco`` exited 2 for the
+sign-off's FAIL above.

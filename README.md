@@ -151,8 +151,11 @@ beside the run would have paused the ECO stage's sessions below 3 GB free; it ne
 - Four gates of the new `verdict_blocked` logic (its gating by slot kind, by the lookup hit and
   by the ownership bus error, and its reset value) cannot change any port's value, so no test
   catches a mutant there. No drawn mutant fell on them (SO15).
-- Mutants 16, 25 and 99 survive, with the argument for each in the specification's Verification
-  section.
+- Mutants 16, 25 and 99 survive sign-off's draw, with the argument for each in the
+  specification's Verification section. Mutant 25 can show only in the netlist's scan shift:
+  the spoiled case `sim_region_gate_test_enable` gives a copy of the final netlist its change,
+  and `make scan-flush` fails on it (chains 5 and 6 do not shift; run MP1). Mutant 99 can show
+  only in the four-state power sequence of a netlist, which has not been run with it.
 - The rectification search judges its fixes on random values; the fixes are proved only by
   sign-off's `equiv` and `rtl` on the final netlist, and `equiv` is the open item above (it
   decides the rectified registers).
