@@ -1050,7 +1050,7 @@ estimate. The last column names the record that describes the run.
      - passed in 1072 s, beside SO18's sign-off
      - Release 1.1 ECO on the 1.0 layout
    * - MP1
-     - ``bead31d`` on F17e4's netlist
+     - ``5f0d738``'s case on F17e4's netlist
      - ``make scan-flush`` on a copy with mutant 25's change (``tests/cases/sim_region_gate_test_enable.py``)
      - 
      - 

@@ -119,6 +119,10 @@ The least free memory, sampled every 30 s, was 5 GB of 47, in detailed routing. 
 beside the run would have paused the ECO stage's sessions below 3 GB free; it never did.
 `runs/signoff.csv` as FE3's `--record` wrote it equals the committed one.
 
+FE4 is the same single `make signoff FLOW_VARIANT=rel NUM_CORES=12` at release 1.1's candidate
+`243fda0`, with the rectification ECO, in a clean clone run as a new user from 19:39:32 UTC. It
+had not ended when this was written.
+
 ### Closed
 
 - Release 1.0, rebuilt from an empty `build/` (FE1 with SO14, and FE3): SIGNOFF PASS with the release bars,
