@@ -135,6 +135,10 @@ had not ended when this was written.
   register `verdict_blocked`, which joins the region's scan chain 6, its five-gate cone and its
   clamp), none removed, no start cell moved, and every untouched net's wiring equal to 1.0's to
   the character.
+- The rectification's fixes: its search judges them on random values, and in SO18 sign-off's
+  `equiv` (against the ECO's synthesized netlist) and `rtl` (against the 1.1 RTL) both proved
+  the next states of the eleven rectified registers; neither lists them among the points it
+  left undecided (`equiv` 11, `rtl` 46, all elsewhere).
 - The ECO's goals (SO18): cells added 10 (at most 300), removed 0 (at most 180), moved 0, nets
   rerouted 30 (at most 200), after three attempts with copied cones had left 236.
 - On the ECO's final netlist (SO18): SLVT share, utilization, size, scan flush through all
@@ -160,9 +164,6 @@ had not ended when this was written.
   the spoiled case `sim_region_gate_test_enable` gives a copy of the final netlist its change,
   and `make scan-flush` fails on it (chains 5 and 6 do not shift; run MP1). Mutant 99 can show
   only in the four-state power sequence of a netlist, which has not been run with it.
-- The rectification search judges its fixes on random values; the fixes are proved only by
-  sign-off's `equiv` and `rtl` on the final netlist, and `equiv` is the open item above (it
-  decides the rectified registers).
 - The ECO with new cells inside the route stage (`flow/eco.tcl`, `ECO=1`) stays off; the 1.1
   ECO's scratch-session routing is the way to route a change on a finished layout.
 - SRAM timing rests on the macros' typical-only Liberty with a 10% derate, so every path that
