@@ -20,8 +20,10 @@ macros in two facing columns in the west half.
 
 ## Status
 
-**Release 1.1 is not signed off.** Its candidate is commit `243fda0`; the commits after it
-change documents and run records only. It gives a request to a blocked granule its own status,
+**Release 1.1 is not signed off.** Its candidate is commit `243fda0`. The commits after it
+change documents and run records, and add one netlist case for mutant 25
+(`tests/cases/sim_region_gate_test_enable.py`), which `243fda0`'s `make signoff` does not run;
+it was run on its own (MP1). It gives a request to a blocked granule its own status,
 6 (granule blocked), where release 1.0 gave the ownership fault (2), and its `ID` register reads
 0x4F54_4302 (Pastoral-OTC specification, Granule blocked; Pastoral-OTC integration notes,
 Releases). The change reaches the layout as an ECO on release 1.0's final database: the frozen
