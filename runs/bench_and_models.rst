@@ -78,5 +78,7 @@ netlist (F17e4), with the ECO's bench and design::
   scan: chain 7 shifted the pattern through 89 registers
   SIM FAIL: 2 errors
 
-The case joins the netlist cases of ``make sim-cases``, which expect ``chain 5: pattern seen
-after -1 edges`` from ``scan-flush``.
+MP2 ran the same on release 1.0's netlist (F17w), with 1.0's bench, and failed the same way
+(chain 6 expected after 630 registers there). The case joins the netlist cases of ``make
+sim-cases``, which expect ``chain 5: pattern seen after -1 edges`` from ``scan-flush``, on both
+levels from ``5f0d738``.

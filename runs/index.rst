@@ -1059,3 +1059,13 @@ estimate. The last column names the record that describes the run.
      - 
      - fails as it must: chains 5 and 6 never show the pattern (``pattern seen after -1 edges``), the always-on chains shift it; 283 s of simulation
      - Bench and models
+   * - MP2
+     - ``5f0d738``'s case on F17w's netlist
+     - ``make scan-flush`` on a copy of release 1.0's netlist with mutant 25's change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails as it must: chains 5 and 6 never show the pattern; 217 s of simulation
+     - Bench and models

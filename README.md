@@ -23,7 +23,7 @@ macros in two facing columns in the west half.
 **Release 1.1 is not signed off.** Its candidate is commit `243fda0`. The commits after it
 change documents and run records, and add one netlist case for mutant 25
 (`tests/cases/sim_region_gate_test_enable.py`), which `243fda0`'s `make signoff` does not run;
-it was run on its own (MP1). It gives a request to a blocked granule its own status,
+it was run on its own on both final netlists (MP1, MP2). It gives a request to a blocked granule its own status,
 6 (granule blocked), where release 1.0 gave the ownership fault (2), and its `ID` register reads
 0x4F54_4302 (Pastoral-OTC specification, Granule blocked; Pastoral-OTC integration notes,
 Releases). The change reaches the layout as an ECO on release 1.0's final database: the frozen
@@ -164,7 +164,7 @@ had not ended when this was written.
 - Mutants 16, 25 and 99 survive sign-off's draw, with the argument for each in the
   specification's Verification section. Mutant 25 can show only in the netlist's scan shift:
   the spoiled case `sim_region_gate_test_enable` gives a copy of the final netlist its change,
-  and `make scan-flush` fails on it (chains 5 and 6 do not shift; run MP1). Mutant 99 can show
+  and `make scan-flush` fails on it (chains 5 and 6 do not shift; runs MP1 and MP2 on both final netlists). Mutant 99 can show
   only in the four-state power sequence of a netlist, which has not been run with it.
 - The ECO with new cells inside the route stage (`flow/eco.tcl`, `ECO=1`) stays off; the 1.1
   ECO's scratch-session routing is the way to route a change on a finished layout.
