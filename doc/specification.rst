@@ -1010,8 +1010,8 @@ in an AON chain and shifts, and the test enable keeps the region clock running f
 mutant. The spoiled case ``sim_region_gate_test_enable`` gives a copy of the final netlist the
 mutant's change (the region clock gate's test enable reads ``test_mode`` through an inverter),
 and ``make scan-flush`` fails on it: chains 5 and 6 never show the pattern, while the always-on
-chains shift it through (run MP1, on release 1.1's final netlist). The case runs with the other
-netlist cases in every ``make signoff``.
+chains shift it through (runs MP1 and MP2, on release 1.1's and release 1.0's final netlists).
+The case runs with the other netlist cases in every ``make signoff``.
 
 **Power-up region reset (99).** The mutant releases the region reset whenever the sequencer's
 counter reads 15 outside ``DOWN_RESET``: 15 cycles into the quiet period after a core reset and

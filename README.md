@@ -23,10 +23,10 @@ macros in two facing columns in the west half.
 **Release 1.1 is not signed off.** Its candidate is commit `243fda0`. The commits after it
 change documents and run records, and add one netlist case for mutant 25
 (`tests/cases/sim_region_gate_test_enable.py`), which `243fda0`'s `make signoff` does not run;
-it was run on its own on both final netlists (MP1, MP2). It gives a request to a blocked granule its own status,
-6 (granule blocked), where release 1.0 gave the ownership fault (2), and its `ID` register reads
-0x4F54_4302 (Pastoral-OTC specification, Granule blocked; Pastoral-OTC integration notes,
-Releases). The change reaches the layout as an ECO on release 1.0's final database: the frozen
+it was run on its own on both final netlists (MP1, MP2). It gives a request to a blocked
+granule its own status, 6 (granule blocked), where release 1.0 gave the ownership fault (2),
+and its `ID` register reads 0x4F54_4302 (Pastoral-OTC specification, Granule blocked;
+Pastoral-OTC integration notes, Releases). The change reaches the layout as an ECO on release 1.0's final database: the frozen
 RTL, bench and scripts stay as they are, the patches in `eco/` apply to a copy in
 `build/eco1/src`, and `flow/eco1/` corrects the changed registers at rectification nets (one new
 gate between a net's driver and its loads corrects every register behind it), copies the cone
@@ -164,8 +164,9 @@ had not ended when this was written.
 - Mutants 16, 25 and 99 survive sign-off's draw, with the argument for each in the
   specification's Verification section. Mutant 25 can show only in the netlist's scan shift:
   the spoiled case `sim_region_gate_test_enable` gives a copy of the final netlist its change,
-  and `make scan-flush` fails on it (chains 5 and 6 do not shift; runs MP1 and MP2 on both final netlists). Mutant 99 can show
-  only in the four-state power sequence of a netlist, which has not been run with it.
+  and `make scan-flush` fails on it (chains 5 and 6 do not shift; runs MP1 and MP2 on both
+  final netlists). Mutant 99 can show only in the four-state power sequence of a netlist,
+  which has not been run with it.
 - The ECO with new cells inside the route stage (`flow/eco.tcl`, `ECO=1`) stays off; the 1.1
   ECO's scratch-session routing is the way to route a change on a finished layout.
 - SRAM timing rests on the macros' typical-only Liberty with a 10% derate, so every path that
