@@ -554,3 +554,30 @@ the GDS differs only in the dates of its library record and of 225 cell records 
 record by record). ``check-eco-cec`` then passed on it (``cec: PASS, 94 next states proved
 equal by BDD``) and its spoiled case failed as it must. ``make signoff-eco`` exited 2 for the
 sign-off's FAIL above.
+
+FE4: release 1.1's make signoff from an empty build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff FLOW_VARIANT=rel NUM_CORES=12`` in a clean clone of ``243fda0`` with an empty
+``build/``, under ``env -i`` with an empty ``HOME`` and no locked folder beside the clone, ran
+from 19:39:32 to 23:41:05 UTC on 2026-12-27 and exited 0. Detailed routing of release 1.0
+went 18,473 violations after the first pass to 0 after the eighth, as F17, FE1 and FE3; the
+final stage made 86 swaps, and ``6_final.def``, ``6_final.v`` and the swap list equal F17w's.
+The ECO stage beside 1.0's level routed as E11::
+
+  [INFO FLW-1111] ECO: 10 cells added, 0 removed, 29 nets changed their pins, 0 of them keep their wiring, 29 to route.
+  [INFO FLW-0994] ECO routing round 3: 30 nets routed, 1 keep-outs, 0 violations left, 0 held nets in them.
+  [INFO FLW-0991] ECO routing: 58157 untouched nets kept their wiring exactly, 0 changed it. 20 existing and 10 new nets were routed, 0 nets were removed.
+  [INFO FLW-0993] VT ECO: 4 cells change flavor, ...
+
+and its ``6_final.def``, ``6_final.v`` and swap list equal F17e4's. The two levels ended::
+
+  SIGNOFF PASS pastoral_otc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN pastoral_otc-eco1 (not signed off): 27 passed; open: equiv; not applicable: lock, antenna, rebuilt, levels, faults, record
+  cec: PASS, 94 next states proved equal by BDD
+  check-eco-cec-cases: the spoiled netlist fails: cec: FAIL, ABC found inputs on which the next states differ
+
+1.0's ``record`` passed 17 of 17 against ``runs/signoff.csv``, and the ECO's ``--record`` wrote
+figures equal to the committed file's (SO18's). Every project and hand-off check on both final
+netlists passed. The least free memory, sampled every 30 s, was 5 GB of 47, in detailed routing.
+The netlist case for mutant 25 (MP1, MP2) came after ``243fda0`` and is not part of this run.

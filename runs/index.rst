@@ -1069,3 +1069,13 @@ estimate. The last column names the record that describes the run.
      - 
      - fails as it must: chains 5 and 6 never show the pattern; 217 s of simulation
      - Bench and models
+   * - FE4
+     - ``243fda0``, clean clone, empty ``build/``
+     - ``make signoff FLOW_VARIANT=rel NUM_CORES=12``, 19:39:32 to 23:41:05, exit 0
+     - +11.83; +11.8 (ECO)
+     - 
+     - +4.7; +4.7 (ECO) at FF
+     - 
+     - 0 router violations on both layouts, DRC 0
+     - SIGNOFF PASS pastoral_otc, 28 passed; SIGNOFF OPEN pastoral_otc-eco1, 27 passed, equiv open; layouts equal to F17w and F17e4
+     - Release 1.1 ECO on the 1.0 layout

@@ -65,9 +65,19 @@ One item stays open in `signoff/pending`:
   the rectified status and read-data registers among them. `make check-eco-cec` stands in and
   proves the next states of all 94 registers of `u_cc.u_own_resolve` equal by BDD.
 
-Release 1.1's own `make signoff` from an empty `build/` at `243fda0` is FE4 (below), started at
-19:39:32 UTC; until its result is given here, the last from-empty run of the ECO is FE3 at
-`d87b75d`, which built the earlier cone-copy layout F17e3.
+Release 1.1's own `make signoff` is FE4: `make signoff FLOW_VARIANT=rel NUM_CORES=12` in a
+clean clone of `243fda0` with an empty `build/`, run as a new user (`env -i`, an empty `HOME`,
+no locked folder beside the clone), from 19:39:32 to 23:41:05 UTC on 2026-12-27 (4 h 02 min),
+exit 0. It rebuilt release 1.0 and the ECO, with layouts equal to F17w and F17e4 (`6_final.def`,
+`6_final.v` and the swap lists), every project and hand-off check passing on both final
+netlists, and ended with
+
+    SIGNOFF PASS pastoral_otc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN pastoral_otc-eco1 (not signed off): 27 passed; open: equiv; not applicable: lock, antenna, rebuilt, levels, faults, record
+    cec: PASS, 94 next states proved equal by BDD
+    check-eco-cec-cases: the spoiled netlist fails: cec: FAIL, ABC found inputs on which the next states differ
+
+`make` exited 0 since sign-off exits 0 on SIGNOFF OPEN; OPEN is not a sign-off.
 
 **Release 1.0** is commit `698f968`. In FE3 its level passed with the release bars (`record`
 17 of 17 figures within tolerance of `runs/signoff.csv`; setup +11.83 ps, hold +4.7 ps at FF),
@@ -122,8 +132,19 @@ beside the run would have paused the ECO stage's sessions below 3 GB free; it ne
 `runs/signoff.csv` as FE3's `--record` wrote it equals the committed one.
 
 FE4 is the same single `make signoff FLOW_VARIANT=rel NUM_CORES=12` at release 1.1's candidate
-`243fda0`, with the rectification ECO, in a clean clone run as a new user from 19:39:32 UTC. It
-had not ended when this was written.
+`243fda0`, with the rectification ECO, in a clean clone run as a new user (19:39:32 to 23:41:05
+UTC, exit 0):
+
+| part | time (UTC) | result |
+| --- | --- | --- |
+| synthesis to global route | 19:40 to 20:08 | as F17 |
+| detailed routing | 20:08 to 22:16 | 18,473 violations after the first pass, 0 after the eighth, pass by pass as F17, FE1 and FE3 (the first pass took 41 min, beside the end of SO18's `make`) |
+| final stage and GDS | 22:16 to 22:23 | 86 swaps; `6_final.def`, `6_final.v` and the swap list equal to F17w's |
+| release 1.0's level, the ECO's stages beside it | 22:23 to 22:59 | SIGNOFF PASS pastoral_otc, 28 passed (22:50), `record` 17 of 17; ECO routing in three rounds, 30 nets, 0 markers on routed nets; 4 swaps; layout equal to F17e4 |
+| the ECO's level, `check-eco-cec` and its case | 22:59 to 23:41 | SIGNOFF OPEN pastoral_otc-eco1, 27 passed, equiv open; every project and hand-off check passed |
+
+The least free memory, sampled every 30 s, was 5 GB of 47, in detailed routing. `runs/signoff.csv`
+as FE4's `--record` wrote it equals the committed one (SO18's figures).
 
 ### Closed
 
@@ -147,17 +168,16 @@ had not ended when this was written.
   eight chains, the four-state reset and power sequence, BIST on all eight macros, the hand-off
   views and the UPF check.
 - The final stage repeats: the threshold-voltage ECO gives the same database in any checkout.
-- One `make signoff` from an empty `build/` at one commit (FE3 at `d87b75d`, 3 h 57 min):
-  release 1.0 SIGNOFF PASS with the release bars, the cone-copy ECO's layout equal to F17e3,
-  every project and hand-off check on both final netlists passing.
+- Release 1.1's `make signoff` from an empty `build/` at its candidate (FE4 at `243fda0`,
+  4 h 02 min): release 1.0 SIGNOFF PASS with the release bars, the ECO's layout equal to F17e4,
+  every project and hand-off check on both final netlists passing; the ECO's level is OPEN
+  on `equiv` alone. FE3 (`d87b75d`, 3 h 57 min) had done the same for the cone-copy layout F17e3.
 
 ### Open
 
 - `equiv` (tool row, with `check-eco-cec` in its place) in `signoff/pending` after four tries
   (above; run record: Release 1.1 ECO on the 1.0 layout). Sign-off exits 0 on SIGNOFF OPEN, so
   `make signoff` exits 0 although the ECO's level is not signed off.
-- Release 1.1's `make signoff` from an empty `build/` at its candidate `243fda0` (FE4) had not
-  finished when this was written.
 - Four gates of the new `verdict_blocked` logic (its gating by slot kind, by the lookup hit and
   by the ownership bus error, and its reset value) cannot change any port's value, so no test
   catches a mutant there. No drawn mutant fell on them (SO15).
@@ -199,7 +219,8 @@ had not ended when this was written.
 
 Runs: 1.0's figures are SO14's (`570d7ee`) and FE1's project checks; 1.1's are SO18's
 (`1dae76a`, layout F17e4 of run E11) and the ECO's project checks in the same `make
-signoff-eco`. Until SO18 the 1.1 column gave SO17's layout F17e3; its setup at TT and FF and
+signoff-eco`. FE4 (`243fda0`, from an empty `build/`) gave both levels the same recorded
+figures and passed every project and hand-off check on both final netlists. Until SO18 the 1.1 column gave SO17's layout F17e3; its setup at TT and FF and
 hold at SS and TT there (+159.8, +230.8, +20.6 and +12.5 ps) did not match SO17's report
 (+172.5, +241.4, +19.3 and +12.1 ps), and they are replaced here.
 
