@@ -148,12 +148,13 @@ as FE4's `--record` wrote it equals the committed one (SO18's figures).
 
 ### Closed
 
-- Release 1.0, rebuilt from an empty `build/` (FE1 with SO14, and FE3): SIGNOFF PASS with the release bars,
-  every project check and hand-off check, figures within the recorded tolerance.
+- Release 1.0, rebuilt from an empty `build/` (FE1 with SO14, FE3 and FE4): SIGNOFF PASS with
+  the release bars, every project check and hand-off check, figures within the recorded
+  tolerance.
 - Release 1.1's function: the patched bench (twelve runs, `blocked` among them), coverage and
   mutants on the patched copy, and 1.0's bench on 1.0's RTL (`signoff run --only
   lock,design,bench,coverage,mutants` on both configurations).
-- The ECO's layout (SO18 on F17e4): routing, DRC and LVS clean, timing, slew, clocks, IR drop,
+- The ECO's layout (SO18 and FE4 on F17e4): routing, DRC and LVS clean, timing, slew, clocks, IR drop,
   crossings, `rtl`, the gate-level bench; 10 cells added (three rectification gates, the
   register `verdict_blocked`, which joins the region's scan chain 6, its five-gate cone and its
   clamp), none removed, no start cell moved, and every untouched net's wiring equal to 1.0's to
@@ -175,8 +176,8 @@ as FE4's `--record` wrote it equals the committed one (SO18's figures).
 
 ### Open
 
-- `equiv` (tool row, with `check-eco-cec` in its place) in `signoff/pending` after four tries
-  (above; run record: Release 1.1 ECO on the 1.0 layout). Sign-off exits 0 on SIGNOFF OPEN, so
+- `equiv` (tool row, with `check-eco-cec` in its place) in `signoff/pending`, the same 11
+  registers undecided in every try, the last in SO18 and FE4 (above; run record: Release 1.1 ECO on the 1.0 layout). Sign-off exits 0 on SIGNOFF OPEN, so
   `make signoff` exits 0 although the ECO's level is not signed off.
 - Four gates of the new `verdict_blocked` logic (its gating by slot kind, by the lookup hit and
   by the ownership bus error, and its reset value) cannot change any port's value, so no test
