@@ -1079,3 +1079,13 @@ estimate. The last column names the record that describes the run.
      - 0 router violations on both layouts, DRC 0
      - SIGNOFF PASS pastoral_otc, 28 passed; SIGNOFF OPEN pastoral_otc-eco1, 27 passed, equiv open; layouts equal to F17w and F17e4
      - Release 1.1 ECO on the 1.0 layout
+   * - CI23
+     - ``c87f0ee``, clean clone
+     - ``make test`` as CI runs it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 1240 s
+     - Release 1.1 ECO on the 1.0 layout

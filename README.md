@@ -263,7 +263,6 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make report`, `make ir`, `make image` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
-Build results go to `build/`. On a clean clone of `1dae76a`, `make test` (as CI runs it, with an
-empty `HOME`) passed in 18 minutes (1072 s, run CI22, beside SO18's sign-off); on `b4f82cd`, in
-769 s (CI21). The commits after `1dae76a` change comments, `signoff/pending`, the recorded
-figures and documents, none of which `make test` builds from.
+Build results go to `build/`. On a clean clone of `c87f0ee`, `make test` (as CI runs it, with an
+empty `HOME`) passed in 21 minutes (1240 s, run CI23); on `1dae76a`, in 1072 s (CI22, beside
+SO18's sign-off). The commits after `c87f0ee` change the README only.
