@@ -265,4 +265,4 @@ Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 
 Build results go to `build/`. On a clean clone of `c87f0ee`, `make test` (as CI runs it, with an
 empty `HOME`) passed in 21 minutes (1240 s, run CI23); on `1dae76a`, in 1072 s (CI22, beside
-SO18's sign-off). The commits after `c87f0ee` change the README only.
+SO18's sign-off). The commits after `c87f0ee` change the README and the run table only.
