@@ -41,24 +41,17 @@ PLACE_INPUTS = $(wildcard flow/post_global_place.tcl flow/cc_fence.tcl flow/regi
 CTS_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/clock_balance.tcl flow/cc_supply.tcl flow/pre_cts.tcl flow/post_cts.tcl)
 ROUTE_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_supply.tcl flow/pre_global_route.tcl \
   flow/pre_detail_route.tcl)
-ECO_INPUTS = $(wildcard flow/eco.tcl flow/region_hooks.tcl flow/cc_legalize.tcl flow/cc_fence.tcl flow/cc_supply.tcl)
 FINAL_INPUTS = $(wildcard flow/pre_final_report.tcl flow/eco_vt.tcl flow/eco_vt_run.tcl flow/clock_balance.tcl)
 
-# The router stops after pass ROUTE_END_ITERATION when it is given (counted from 0). ECO=1 runs
-# the ECO with new cells (flow/eco.tcl) at the end of the route stage's session, and keeps the
-# database before it as 5_2_route_drt.odb. Its router takes up the whole die again (F15: 167
-# violations at 30% of its first pass), so it is off by default, and the threshold-voltage ECO
-# of the final stage (flow/eco_vt.tcl) is the one that reaches the layout (F16v, SO10). These
-# are set ahead of the keys, which take their values when they are defined.
+# The router stops after pass ROUTE_END_ITERATION when it is given (counted from 0). It is set
+# ahead of the keys, which take their values when they are defined.
 ROUTE_END_ITERATION ?=
-ECO ?= 0
-ECO_ROUTE_END_ITERATION ?=
 
 KEY_synth := $(call digest,$(SYNTH_INPUTS)) $(MQ_DEPTH)
 KEY_floorplan := $(KEY_synth) $(call digest,$(FLOORPLAN_INPUTS))
 KEY_place := $(KEY_floorplan) $(call digest,$(PLACE_INPUTS)) $(DETAIL_PLACEMENT_ARGS)
 KEY_cts := $(KEY_place) $(call digest,$(CTS_INPUTS)) $(FLOW_CORNERS)
-KEY_route := $(KEY_cts) $(call digest,$(ROUTE_INPUTS) $(ECO_INPUTS)) $(ROUTE_END_ITERATION) $(ECO) $(ECO_ROUTE_END_ITERATION)
+KEY_route := $(KEY_cts) $(call digest,$(ROUTE_INPUTS)) $(ROUTE_END_ITERATION)
 KEY_eco := $(KEY_route)
 KEY_final := $(KEY_eco) $(call digest,$(FINAL_INPUTS))
 
@@ -109,13 +102,8 @@ $(STAMPS)/grt.done: $(STAMPS)/route.key $(STAMPS)/cts.done $(call rerun_without,
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done $(call rerun_without,5_2_route.odb)
-	OTC_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
-	  $(ORFS_CORNERS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_detail_route.tcl \
-	  $(if $(filter 1,$(ECO)),POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/eco.tcl) \
+	$(ORFS_CORNERS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_detail_route.tcl \
 	  $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) do-5_2_route
-ifneq ($(ECO),1)
-	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
-endif
 	touch $@
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done $(call rerun_without,5_route.odb)
@@ -381,11 +369,8 @@ early: place
 test:
 	$(MAKE) -j2 test-function test-flow
 
-# The ECO's patched copy runs its lock, design and bench checks after release 1.0's.
 test-function:
 	signoff run signoff/pastoral_otc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) eco-source
-	signoff run signoff/pastoral_otc_$(ECO_NAME).toml --only lock,design,bench --out build/signoff/function_$(ECO_NAME)
 
 test-flow:
 	$(MAKE) place check-floorplan check-floorplan-cases check-views-cases early

@@ -76,7 +76,8 @@
       "+test=reset_sweep",
       "+test=bist",
       "+test=backpressure",
-      "+test=parity +fakeram_flip=8000:40:0:15:u_ram"
+      "+test=parity +fakeram_flip=8000:40:0:15:u_ram",
+      "+test=blocked"
     ]
   },
   "spec": "doc/specification.rst",

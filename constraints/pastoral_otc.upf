@@ -44,6 +44,7 @@ set_isolation iso_cc_zero -domain PD_CC -applies_to outputs \
     {u_clamp_lookup u_cc/own}
     {u_clamp_verdict u_cc/verdict_pass}
     {u_clamp_verdict u_cc/verdict_key}
+    {u_clamp_verdict u_cc/verdict_blocked}
     {u_clamp_parity u_cc/parity_errors}
     {u_clamp_walker u_cc/own_start_ready}
     {u_clamp_walker u_cc/own_done_valid}

@@ -2,6 +2,14 @@ set core_period 943
 source $::env(CONSTRAINTS_DIR)/pastoral_otc_clocks.sdc
 source $::env(CONSTRAINTS_DIR)/pastoral_otc_ports.sdc
 
+# TEST MODE
+# Every mode holds test_mode by case analysis, at 0 in both functional modes. Left free here,
+# it timed paths into the region clock gate's test enable and into the load enable of the
+# sequencer's scan-excluded registers, which no mode times, and the flow repaired them. In scan shift it stands at 1,
+# where those registers hold and the region gate passes the clock, so no timed path of that
+# mode depends on it.
+set_case_analysis 0 [get_ports test_mode]
+
 # SCAN ENABLE
 # The flow leaves scan_en free, so that shift paths get hold repair. Its delay on each clock
 # times the registers of that clock; the pairings across the two clocks are no path.

@@ -94,12 +94,6 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/region_hooks.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/region_hooks.tcl
 export POST_FILLCELL_TCL = $(FLOW_DIR)/cc_supply.tcl
 
-# ECO AFTER DETAILED ROUTING
-# Repair on extracted parasitics, then the changed nets are routed again (eco.tcl). The
-# margin covers the difference between the flow's extraction and sign-off's, which was under
-# 1 ps of setup and hold on F8.
-export OTC_ECO_MARGIN = 3
-
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 export PWR_NETS_VOLTAGES = VDD 0.63 VDD_CC 0.63

@@ -8,6 +8,7 @@ package otc_ref_model_pkg;
   localparam bit [2:0] STATUS_PAGE_FAULT = 3'd3;
   localparam bit [2:0] STATUS_PERMISSION_FAULT = 3'd4;
   localparam bit [2:0] STATUS_BUS_ERROR = 3'd5;
+  localparam bit [2:0] STATUS_GRANULE_BLOCKED = 3'd6;
 
   // GRANULE STATES
   localparam bit [1:0] STATE_SHARED = 2'd0;
@@ -340,7 +341,7 @@ package otc_ref_model_pkg;
       return {walk.base[43:16], va[15:0]};
     endfunction
 
-    // Precedence: bus error, page fault, permission fault, ownership fault.
+    // Precedence: bus error, page fault, permission fault, granule blocked, ownership fault.
     function prediction_t predict(bit [7:0] td, bit [47:0] va, bit [3:0] access, bit cc_on);
       prediction_t prediction;
       address_t pa;
@@ -371,6 +372,10 @@ package otc_ref_model_pkg;
       end
       if (prediction.owner.bus_error) begin
         prediction.result.status = STATUS_BUS_ERROR;
+        return prediction;
+      end
+      if (prediction.owner.state == STATE_BLOCKED) begin
+        prediction.result.status = STATUS_GRANULE_BLOCKED;
         return prediction;
       end
       if (!owner_permits(prediction.owner, td, access)) begin
@@ -456,7 +461,7 @@ package otc_ref_model_pkg;
         large_present[{td, va[47:21]}] = 1'b1;
       else
         page_present[{td, va[47:16]}] = 1'b1;
-      if (status == STATUS_PASS || status == STATUS_OWNER_FAULT)
+      if (status == STATUS_PASS || status == STATUS_OWNER_FAULT || status == STATUS_GRANULE_BLOCKED)
         owner_present[prediction.granule] = 1'b1;
     endfunction
 

@@ -17,6 +17,7 @@ module otc_cc_region
   output own_result_t own,
   output logic verdict_pass,
   output logic [KEY_BITS-1:0] verdict_key,
+  output logic verdict_blocked,
   output logic [2:0] parity_errors,
 
   // OWNERSHIP WALKER
@@ -108,7 +109,8 @@ module otc_cc_region
     .own_hit      (own_hit),
     .own          (own),
     .verdict_pass (verdict_pass),
-    .verdict_key  (verdict_key)
+    .verdict_key  (verdict_key),
+    .verdict_blocked (verdict_blocked)
   );
 
   // OWNERSHIP WALKER

@@ -12,13 +12,15 @@ module otc_check
   input  own_result_t own,
 
   output logic verdict_pass,
-  output logic [KEY_BITS-1:0] verdict_key
+  output logic [KEY_BITS-1:0] verdict_key,
+  output logic verdict_blocked
 );
 
   logic owner_match;
   logic read_only;
   logic state_pass;
   logic pass;
+  logic blocked;
 
   assign owner_match = own.owner == stage4.request.td;
   assign read_only = !stage4.request.access[ACCESS_WRITE] && !stage4.request.access[ACCESS_ATOMIC];
@@ -34,13 +36,19 @@ module otc_check
 
   assign pass = (stage4.kind == SLOT_REQUEST || stage4.kind == SLOT_RELEASE) && own_hit && !own.bus_error && state_pass;
 
+  // A lookup that missed also reads as blocked, so the flag needs a hit.
+  assign blocked = (stage4.kind == SLOT_REQUEST || stage4.kind == SLOT_RELEASE) && own_hit && !own.bus_error
+    && own.state == GRANULE_BLOCKED;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       verdict_pass <= 1'b0;
       verdict_key <= '0;
+      verdict_blocked <= 1'b0;
     end else begin
       verdict_pass <= pass;
       verdict_key <= pass ? own.key : '0;
+      verdict_blocked <= blocked;
     end
   end
 

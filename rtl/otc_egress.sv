@@ -14,6 +14,7 @@ module otc_egress
   // CLAMPED VERDICT
   input  logic verdict_pass,
   input  logic [KEY_BITS-1:0] verdict_key,
+  input  logic verdict_blocked,
 
   // EGRESS LINK
   output logic out_valid,
@@ -44,7 +45,8 @@ module otc_egress
   } result_t;
 
   // STATUS SELECT
-  // Precedence: bus error, page fault, permission fault, then the ownership verdict.
+  // Precedence: bus error, page fault, permission fault, then the ownership verdict, in which
+  // a blocked granule comes before an owner mismatch.
   logic bus_error;
   status_t status;
   logic passed;
@@ -63,6 +65,8 @@ module otc_egress
       status = STATUS_BYPASS;
     end else if (verdict_pass) begin
       status = STATUS_PASS;
+    end else if (verdict_blocked) begin
+      status = STATUS_GRANULE_BLOCKED;
     end else begin
       status = STATUS_OWNER_FAULT;
     end

@@ -29,7 +29,8 @@ package otc_pkg;
     STATUS_OWNER_FAULT = 3'd2,
     STATUS_PAGE_FAULT = 3'd3,
     STATUS_PERM_FAULT = 3'd4,
-    STATUS_BUS_ERROR = 3'd5
+    STATUS_BUS_ERROR = 3'd5,
+    STATUS_GRANULE_BLOCKED = 3'd6
   } status_t;
 
   // GRANULE STATE

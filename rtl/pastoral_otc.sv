@@ -510,6 +510,7 @@ module pastoral_otc
   own_result_t cc_own;
   logic cc_verdict_pass;
   logic [KEY_BITS-1:0] cc_verdict_key;
+  logic cc_verdict_blocked;
   logic [2:0] cc_parity_errors;
   logic own_start_valid;
   logic [4:0] own_start_entry;
@@ -541,6 +542,7 @@ module pastoral_otc
     .own               (cc_own),
     .verdict_pass      (cc_verdict_pass),
     .verdict_key       (cc_verdict_key),
+    .verdict_blocked   (cc_verdict_blocked),
     .parity_errors     (cc_parity_errors),
     .own_base          (own_base),
     .own_start_valid   (own_start_valid),
@@ -574,7 +576,7 @@ module pastoral_otc
   // A lookup clamps to a miss with state blocked, the verdict to deny, the walker to idle and
   // the BIST comparators to not run.
   localparam int LOOKUP_BITS = 1 + $bits(own_result_t);
-  localparam int VERDICT_BITS = 1 + KEY_BITS;
+  localparam int VERDICT_BITS = 2 + KEY_BITS;
   localparam int WALKER_BITS = 2 + 5 + $bits(own_result_t) + 1 + (PA_BITS - 5) + 2;
 
   logic own_start_ready;
@@ -586,6 +588,7 @@ module pastoral_otc
   logic [1:0] own_req_id;
   logic verdict_pass;
   logic [KEY_BITS-1:0] verdict_key;
+  logic verdict_blocked;
   logic [2:0] own_parity_errors;
 
   otc_iso_clamp #(
@@ -601,9 +604,9 @@ module pastoral_otc
     .WIDTH       (VERDICT_BITS),
     .CLAMP_VALUE ('0)
   ) u_clamp_verdict (
-    .data_in  ({cc_verdict_pass, cc_verdict_key}),
+    .data_in  ({cc_verdict_blocked, cc_verdict_pass, cc_verdict_key}),
     .clamp    (clamp),
-    .data_out ({verdict_pass, verdict_key})
+    .data_out ({verdict_blocked, verdict_pass, verdict_key})
   );
 
   otc_iso_clamp #(
@@ -650,6 +653,7 @@ module pastoral_otc
     .stage5_to_egress (stage5_to_egress),
     .verdict_pass     (verdict_pass),
     .verdict_key      (verdict_key),
+    .verdict_blocked  (verdict_blocked),
     .out_valid        (out_valid),
     .out_ready        (out_ready),
     .out_pa           (out_pa),

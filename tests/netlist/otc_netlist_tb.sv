@@ -13,7 +13,7 @@ module otc_netlist_tb;
   localparam bit [11:0] STATUS_ADDRESS = 12'h008;
   localparam bit [11:0] OWN_BASE_ADDRESS = 12'h010;
   localparam bit [11:0] BIST_STATUS_ADDRESS = 12'h034;
-  localparam bit [31:0] ID_VALUE = 32'h4F54_4301;
+  localparam bit [31:0] ID_VALUE = 32'h4F54_4302;
 
   // STATUS CODES
   localparam bit [2:0] STATUS_PASS = 3'd0;
