@@ -14,7 +14,7 @@ SIM_BENCH ?= tests/netlist/otc_netlist_tb.sv
 SIM_DESIGN ?= design.json
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN))
 
-.PHONY: scan-flush x-reset x-power bist-netlist sim-cases sim-all SIM_FORCE
+.PHONY: scan-flush x-reset x-power x-power-rtl bist-netlist sim-cases sim-all SIM_FORCE
 SIM_FORCE:
 
 # CELL MODELS
@@ -82,6 +82,20 @@ x-power: $(SIM_NETLIST)/bench_reference.vvp
 	rm -f $(SIM_NETLIST)/power_phases.txt
 	$(call run_bench,$<,power,+random_start +figure_file=$(SIM_NETLIST)/power_phases.txt,$(SIM_NETLIST)/power.log)
 	test -s $(SIM_NETLIST)/power_phases.txt
+
+# The same power run on the RTL as Yosys elaborates it, with every region register held unknown
+# while VDD_CC is off, so that an unknown from a region register shows before there is a layout.
+$(SIM_RTL)/netlist_hooks.svh: $(SIM_RTL)/bench.vvp scripts/sim/rtl_hooks.py
+	python3 scripts/sim/rtl_hooks.py --rtl $(@D)/pastoral_otc.v --hooks $@
+
+$(SIM_RTL)/bench_reference.vvp: $(SIM_RTL)/netlist_hooks.svh
+	iverilog -g2012 -DNETLIST_HOOKS -DREFERENCE_DUT -I $(@D) -s otc_netlist_tb -o $@ $(SIM_BENCH) \
+	  $(SIM_CELLS)/asap7_cells.v $(SRAM_MODEL) $(@D)/pastoral_otc.v
+
+x-power-rtl: $(SIM_RTL)/bench_reference.vvp
+	rm -f $(SIM_RTL)/power_phases.txt
+	$(call run_bench,$<,power,+random_start +figure_file=$(SIM_RTL)/power_phases.txt,$(SIM_RTL)/power.log)
+	test -s $(SIM_RTL)/power_phases.txt
 
 bist-netlist: $(SIM_NETLIST)/bench.vvp
 	rm -f $(SIM_NETLIST)/bist_macros.txt

@@ -4,9 +4,10 @@ Pastoral-OTC integration notes
 Pastoral-OTC is a flat hard block, and the GPU places eight copies of it, one per GPC. Every
 copy is the same layout with the same views, so these notes hold for each of them. Ports and
 registers are given in the interface document (Pastoral-OTC interface) and the behaviour in
-the specification (Pastoral-OTC specification). These notes describe release 1.0, layout F17v,
-which signs off in SO13, and the one change that release 1.1 makes to it (see Releases). The
-open items that touch integration are listed at the end.
+the specification (Pastoral-OTC specification). These notes describe the function of release
+1.2 (see Releases). The layout, timing and drop figures are those of release 1.0's layout F17v,
+which signs off in SO13 at the same outline. The open items that touch integration are listed
+at the end.
 
 Outline
 -------
@@ -414,14 +415,13 @@ macro's delays, and are estimates:
 Releases
 --------
 
-Release 1.1 is a functional ECO on release 1.0's routed layout. It changes one result. With CC
-on, a request whose granule is blocked leaves with status 6 (granule blocked) in place of status
-2 (ownership fault), and the fault log records it with ``FAULT_INFO`` status 6. The precedence
-is bus error, page fault, permission fault, granule blocked, ownership fault. With CC off both
-releases give the same results, and code 7 is never sent.
+Release 1.2 is the design of these notes. With CC on, a request whose granule is blocked leaves
+with status 6 (granule blocked), and the fault log records it with ``FAULT_INFO`` status 6. The
+precedence is bus error, page fault, permission fault, granule blocked, ownership fault. With CC
+off no granule is checked, and code 7 is never sent.
 
 Software tells the releases apart by the low byte of ``ID``, the revision. The upper three bytes
-name the block and are the same in both.
+name the block and are the same in every release.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -430,28 +430,35 @@ name the block and are the same in both.
      - ``ID``
      - revision
      - blocked granule with CC on
+     - layout
    * - 1.0
      - 0x4F54_4301
      - 0x01
      - status 2, logged as 2
+     - F17v (SO13)
    * - 1.1
      - 0x4F54_4302
      - 0x02
      - status 6, logged as 6
+     - F17v with a functional ECO, F17e4 (SO18)
+   * - 1.2
+     - 0x4F54_4303
+     - 0x03
+     - status 6, logged as 6
+     - its own, from its RTL at the same outline
 
-A driver that serves both reads ``ID`` once after the core reset and its 128 cycles of APB
-refusal. On revision 0x02 it treats status 6 as an access to retry once the granule has been
-reassigned, and status 2 as a violation. On revision 0x01 a status 2 can be either, and the
+A driver that serves every release reads ``ID`` once after the core reset and its 128 cycles of
+APB refusal. From revision 0x02 on it treats status 6 as an access to retry once the granule has
+been reassigned, and status 2 as a violation. On revision 0x01 a status 2 can be either, and the
 driver has to read the granule's state in the ownership table to tell them apart.
 
-The ECO adds one output to PD_CC, the blocked flag of the check stage's verdict. It passes the
-verdict's clamp in PD_AON with clamp value 0, so a clamped region can never give status 6, and
-the UPF names it among that clamp's ports. The ECO keeps release 1.0's ports, pin positions,
-pin order and outline, which its own sign-off checks against 1.0's final database (SO15). The
-ECO's layout F17e4 (SO18) adds 10 cells and removes none, among them one register in the
-region's scan chain behind ``scan_in[6]``, which is 631 registers long in 1.1 and 630 in 1.0. Its hand-off views are
-written by ``make signoff-eco`` into ``build/handoff_rel_eco1``. The other layout figures of
-these notes are release 1.0's, and the README's target table gives both releases'.
+Releases 1.1 and 1.2 give the same results at every port and register apart from ``ID``. The
+blocked flag of the check stage's verdict is a PD_CC output that passes the verdict's clamp in
+PD_AON with clamp value 0, so a clamped region can never give status 6, and the UPF names it among
+that clamp's ports. Release 1.1 keeps release 1.0's ports, pin positions and outline, and its
+region chain behind ``scan_in[6]`` is one register longer (631 registers against 630). It also
+keeps four points of the check stage's logic that no port can observe, which release 1.2 removes
+(Pastoral-OTC specification, Check stage).
 
 Open items
 ----------

@@ -93,7 +93,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
      - out
      - 3
      - ``clk``
-     - result status, codes 0 to 6 in release 1.1 and 0 to 5 in release 1.0
+     - result status, codes 0 to 6
    * - ``mem_req_valid``
      - out
      - 1
@@ -224,11 +224,10 @@ has no effect and also returns ``apb_pslverr``. A write to a read-only register 
 no error, and a read of ``FAULT_POP`` returns zero. While the core is in reset, and for 128
 ``clk`` cycles after, every transfer ends with ``apb_pslverr`` and has no effect.
 
-The fault log holds up to 8 faults, oldest at the head. Every result with a fault status enters
-it in the order in which the results leave, with its VA, TD, access type and status. In release
-1.1 these are codes 2 to 6, so a blocked granule is logged with ``FAULT_INFO`` status 6. Release
-1.0 logs codes 2 to 5 and logs a blocked granule with status 2. When the fault log is full, a new
-fault is not logged and sets the overflow flag, which a read of ``FAULT_STATUS`` clears.
+The fault log holds up to 8 faults, oldest at the head. Every result with a fault status (codes
+2 to 6) enters it in the order in which the results leave, with its VA, TD, access type and
+status, so a blocked granule is logged with ``FAULT_INFO`` status 6. When the fault log is full,
+a new fault is not logged and sets the overflow flag, which a read of ``FAULT_STATUS`` clears.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -240,7 +239,7 @@ fault is not logged and sets the overflow flag, which a read of ``FAULT_STATUS``
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F54_4302 in release 1.1 and 0x4F54_4301 in release 1.0, with the revision in [7:0]
+     - 0x4F54_4303, with the revision in [7:0]
    * - 0x004
      - ``CTRL``
      - RW
@@ -293,3 +292,10 @@ fault is not logged and sets the overflow flag, which a read of ``FAULT_STATUS``
      - ``BIST_STATUS``
      - RO
      - [7:0] failed, [15:8] run, [16] done; bits 3:0 are the page-TLB ways, 7:4 the ownership ways
+
+Earlier releases
+----------------
+
+Release 1.1 has the same ports and registers, and its ``ID`` reads 0x4F54_4302. Release 1.0
+never sends status 6. It sends a blocked granule with status 2 and logs it with ``FAULT_INFO``
+status 2, and its ``ID`` reads 0x4F54_4301.

@@ -20,7 +20,6 @@ module otc_check
   logic read_only;
   logic state_pass;
   logic pass;
-  logic blocked;
 
   assign owner_match = own.owner == stage4.request.td;
   assign read_only = !stage4.request.access[ACCESS_WRITE] && !stage4.request.access[ACCESS_ATOMIC];
@@ -36,20 +35,21 @@ module otc_check
 
   assign pass = (stage4.kind == SLOT_REQUEST || stage4.kind == SLOT_RELEASE) && own_hit && !own.bus_error && state_pass;
 
-  // A lookup that missed also reads as blocked, so the flag needs a hit.
-  assign blocked = (stage4.kind == SLOT_REQUEST || stage4.kind == SLOT_RELEASE) && own_hit && !own.bus_error
-    && own.state == GRANULE_BLOCKED;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       verdict_pass <= 1'b0;
-      verdict_key <= '0;
-      verdict_blocked <= 1'b0;
     end else begin
       verdict_pass <= pass;
-      verdict_key <= pass ? own.key : '0;
-      verdict_blocked <= blocked;
     end
+  end
+
+  // KEY AND BLOCKED FLAG
+  // No reset, and the flag has no gate. The egress reads both only for a request or release that
+  // leaves with CC on and no earlier fault, which always holds a hit, and the region clock runs
+  // through the region reset at power-up, so both are known before the clamps open.
+  always_ff @(posedge clk) begin
+    verdict_key <= pass ? own.key : '0;
+    verdict_blocked <= own.state == GRANULE_BLOCKED;
   end
 
 endmodule

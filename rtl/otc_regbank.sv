@@ -103,7 +103,7 @@ module otc_regbank
   localparam logic [11:2] ADDRESS_BIST_CTRL = 10'h00C;
   localparam logic [11:2] ADDRESS_BIST_STATUS = 10'h00D;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F54_4302;
+  localparam logic [31:0] ID_VALUE = 32'h4F54_4303;
 
   // REQUEST SYNCHRONIZER
   logic request_sync;

@@ -17,7 +17,7 @@ module pastoral_otc_tb;
   localparam bit [11:0] REG_PARITY_COUNT = 12'h02C;
   localparam bit [11:0] REG_BIST_CTRL = 12'h030;
   localparam bit [11:0] REG_BIST_STATUS = 12'h034;
-  localparam bit [31:0] ID_VALUE = 32'h4F54_4302;
+  localparam bit [31:0] ID_VALUE = 32'h4F54_4303;
 
   // TIMING RULES
   localparam int HIT_LATENCY = 6;

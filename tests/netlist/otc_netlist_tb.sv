@@ -13,7 +13,7 @@ module otc_netlist_tb;
   localparam bit [11:0] STATUS_ADDRESS = 12'h008;
   localparam bit [11:0] OWN_BASE_ADDRESS = 12'h010;
   localparam bit [11:0] BIST_STATUS_ADDRESS = 12'h034;
-  localparam bit [31:0] ID_VALUE = 32'h4F54_4302;
+  localparam bit [31:0] ID_VALUE = 32'h4F54_4303;
 
   // STATUS CODES
   localparam bit [2:0] STATUS_PASS = 3'd0;
@@ -205,10 +205,16 @@ module otc_netlist_tb;
   bit apb_outputs_armed;
   longint cycle;
 
+  // A run that reaches the limit ends there, so a spoiled netlist that stalls the pipeline does
+  // not run on to the watchdog.
+  localparam int ERROR_LIMIT = 1000;
+
   task automatic report_error(string message);
     error_count++;
     if (error_count <= 20)
       $display("ERROR at %0t, cycle %0d: %s", $time, cycle, message);
+    if (error_count == ERROR_LIMIT)
+      finish();
   endtask
 
   task automatic finish();

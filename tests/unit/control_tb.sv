@@ -667,7 +667,7 @@ module control_tb;
     do begin
       apb_transfer(1'b0, 12'h000, 32'd0, data, error);
       tries++;
-    end while ((error || data != 32'h4F54_4301) && tries < 50);
+    end while ((error || data != 32'h4F54_4303) && tries < 50);
     check(tries < 50, "core never answered after reset");
   endtask
 
@@ -693,7 +693,7 @@ module control_tb;
     logic [31:0] data;
     logic error;
 
-    apb_expect(12'h000, 32'hFFFF_FFFF, 32'h4F54_4301);
+    apb_expect(12'h000, 32'hFFFF_FFFF, 32'h4F54_4303);
     apb_write(12'h00C, 32'hDEAD_BEEF);
     apb_write(12'h010, 32'h0012_3456);
     apb_expect(12'h00C, 32'hFFFF_FFFF, 32'hDEAD_BEEF);
