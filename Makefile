@@ -35,7 +35,7 @@ digest = $(shell for file in $(sort $(1)); do echo "$$file"; cat "$$file"; done 
 SYNTH_INPUTS = $(wildcard design.json rtl/*.sv rtl/*.svh constraints/*.sdc flow/synth.mk \
   flow/synth/* flow/config.mk flow/mq_depth.sv) $(patsubst $(CURDIR)/%,%,$(DESIGN_CONFIG))
 FLOORPLAN_INPUTS = $(wildcard flow/floorplan.tcl flow/bumps.tcl flow/pdn.tcl flow/post_pdn.tcl \
-  flow/cc_supply.tcl flow/post_floorplan.tcl flow/scan/*)
+  flow/cc_supply.tcl flow/post_floorplan.tcl flow/spares.tcl flow/scan/*)
 PLACE_INPUTS = $(wildcard flow/post_global_place.tcl flow/cc_fence.tcl flow/region_hooks.tcl flow/cc_legalize.tcl \
   flow/post_detail_place.tcl flow/scan/*)
 CTS_INPUTS = $(wildcard flow/region_hooks.tcl flow/cc_legalize.tcl flow/clock_balance.tcl flow/cc_supply.tcl flow/pre_cts.tcl flow/post_cts.tcl)

@@ -87,17 +87,15 @@ A request with several bits set needs the permission of each of them. A request 
      - ``mem_rsp_err`` on a read of either walk
    * - 6
      - granule blocked
-     - CC on, the granule's state is blocked (release 1.1)
+     - CC on, the granule's state is blocked
 
 Code 7 is never sent. On every fault ``out_pa`` and ``out_key`` are zero. The order of
 precedence is bus error, page fault, permission fault, granule blocked, ownership fault.
 
-Release 1.0 sends a blocked granule as an ownership fault (code 2) and never sends code 6. A
-blocked granule is one that is being reassigned, so software retries the access later, whereas
-an owner mismatch is a violation. Release 1.1 gives the blocked granule a code of its own so
-that software can tell the two apart, and the ``ID`` register tells the releases apart
-(Pastoral-OTC interface, Registers). Nothing else changes between them. With CC off both
-releases send the same codes, since a blocked granule is checked only with CC on.
+A blocked granule is one that is being reassigned, so software retries the access later,
+whereas an owner mismatch is a violation. The blocked granule has a code of its own so that
+software can tell the two apart. With CC off no granule is checked, so code 6 is never sent.
+Release 1.0 sent code 2 for both (Releases).
 
 Page table
 ~~~~~~~~~~
@@ -180,9 +178,9 @@ bits 17:16 the state. Other bits are ignored.
      - nobody
 
 With CC on, a request that its granule's state does not pass leaves with status 6 when the state
-is blocked, whoever the owner is, and with status 2 otherwise. Release 1.0 sends status 2 in both
-cases. Only a lookup that hits or an ownership walk that ends gives the state, because a lookup
-that misses sends nothing and waits for the walk, so a miss can never give status 6.
+is blocked, whoever the owner is, and with status 2 otherwise. Only a lookup that hits or an
+ownership walk that ends gives the state, because a lookup that misses sends nothing and waits
+for the walk, so a miss can never give status 6.
 
 Memories
 --------
@@ -296,6 +294,59 @@ If both TLBs hit, the page TLB wins. Then, at stage 5:
 The hit latency is 6 cycles, from the clock edge that accepts ``in_valid`` to the edge that
 raises ``out_valid`` for that request, in both modes. Results leave in slot order, and a miss
 leaves after later hits.
+
+Check stage
+~~~~~~~~~~~
+
+The check stage registers the verdict at stage 5 from the stage-4 ownership result, and the
+egress picks the status at stage 6 by the precedence of the Formats section. The egress reads the
+verdict only for a request or release slot that leaves with CC on and without a bus error, page
+fault or permission fault, and such a slot always holds an ownership result. A request that
+misses the ownership cache allocates a miss-queue entry instead of leaving, and a release with CC
+on carries the result of its walk or lookup unless it ends in one of those faults.
+
+.. list-table:: Verdict registers (PD_CC)
+   :header-rows: 1
+
+   * - register
+     - next value
+     - reset
+   * - ``verdict_pass``
+     - request or release slot, ownership hit, no ownership bus error, state passes
+     - 0
+   * - ``verdict_key``
+     - the key ID when the next pass bit is 1, else 0
+     - none
+   * - ``verdict_blocked``
+     - the stage-4 state is blocked
+     - none
+
+Only the pass bit is qualified and reset. Release 1.1 also gated the blocked flag by the slot
+kind, by the ownership hit and by the ownership bus error, and reset it to 0. We removed these
+four points, because no port can observe them:
+
+- Slot kind. Only request and release slots leave, and the egress reads the flag for no other.
+- Ownership hit. A lookup that missed reads as state blocked, so the flag is set on a miss. A
+  request that misses with CC on never leaves, a release with CC on lacks an ownership result
+  only when a bus error, page fault or permission fault comes first, and with CC off the status
+  is bypass or a fault. The clamp also turns a lookup into a miss with state blocked, but it
+  clamps the whole verdict to 0 at the same time, and the mode is CC off whenever the clamps are
+  closed, since the sequencer sets the mode after the clamp release and clears it before the
+  clamp. In test mode a core reset leaves the clamps open with the mode CC off, in which the
+  verdict is not read.
+- Ownership bus error. Only a release carries one, and the egress then sends status 5 from the
+  release's own copy of the result.
+- Reset value. The flag loads at every edge of the region clock, at the same edge as the slot's
+  stage-5 registers. At an edge in the core reset the stage-5 slot register is reset too, so no
+  slot leaves in the next cycle, and the sequencer's region reset acts only while the clamps are
+  closed.
+
+The key's reset goes for the same reason, since the egress takes the key only with status 0,
+which needs the pass bit of the same edge. Neither register may carry an unknown into PD_AON.
+When VDD_CC comes up both are unknown, in silicon and in the four-state power simulation. The
+sequencer holds the region reset for 16 cycles with the region clock running, so from the second
+of those edges both load from the reset stage-4 registers, and the clamps open only after the 256
+ownership clear slots that follow. The power run on the RTL checks this (Verification, Mutants).
 
 Credits
 ~~~~~~~
@@ -448,10 +499,10 @@ Power domains
 PD_CC holds the ownership cache with its four macros, the ownership walker, the check stage and
 the ownership BIST comparators. Every PD_CC output passes an ``otc_iso_clamp`` in AON. Ownership
 results and the verdict clamp to deny (miss, state blocked), the walker's request valid and
-result valid clamp to 0, the BIST comparators to not run, and everything else to 0. In release
-1.1 the verdict carries a blocked flag beside its pass bit, and the flag clamps to 0, so a clamped
-verdict can never give status 6. The clamp enable and the region reset are registers of the
-sequencer that reset to clamped and asserted.
+result valid clamp to 0, the BIST comparators to not run, and everything else to 0. The
+verdict's blocked flag clamps to 0 with its pass bit and key, so a clamped verdict can never give
+status 6. The clamp enable and the region reset are registers of the sequencer that reset to
+clamped and asserted.
 
 Sequencer
 ~~~~~~~~~
@@ -744,6 +795,113 @@ shared between VDD and VSS as three each, placed so that both rails have a site 
 centre and the east (map B of the estimate, Power grid and bumps). The map with each site's
 rail is given in the integration notes (Pastoral-OTC integration notes, Bumps).
 
+Spare cells
+~~~~~~~~~~~
+
+Clusters of spare cells stand in both domains, so that a later change of function can be made in
+the metal layers alone. A change takes its cells from the clusters nearest to it, cuts their
+inputs from the tie cells and wires them between the nets that it changes. A new register takes
+a spare flip-flop, whose clock pin is already on a leaf of its domain's tree. Spares that are not
+used stay tied, and the base layers, the flavors and the place of every cell stay as they are.
+
+We bound the distance from any row site of a domain to the nearest cluster of that domain at
+25 um (Manhattan). A new gate then adds at most 50 um of wire, out to its cluster and back, or
+8.7 fF at the platform's 0.173 fF/um. By the SS Liberty tables that takes an LVT ``NAND2x1`` from
+20.9 ps with one input load to 65.8 ps, and an RVT one from 25.7 ps to 82.0 ps (wire resistance
+left out). A change on a path with less room uses a nearer cluster or drives the wire with the
+cluster's buffer.
+
+The clusters stand on a lattice of about 23 um in each domain's box: 10 x 5 points at 23.22 um
+over the core for PD_AON, and 4 x 3 points at 25.72 x 23.49 um over the fence for PD_CC. A point
+stays where three rows of its own domain run at least 1.5 um on each side of it. A point on a
+macro or its halo, on the other domain or on a single row between two macros moves to the
+nearest such place, unless a point already taken lies within half a pitch. A lattice leaves
+every site within one pitch of a point, and the 2 um above the pitch cover the points moved round
+the macros and the fence. This gives 38 clusters in PD_AON, in the channels, the ingress strip,
+the page-TLB compare channel, the centre column and the east strip, and 10 in PD_CC: four south
+and four north of the macro row and one in each compare channel.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - cell
+     - PD_AON
+     - PD_CC
+     - use
+   * - ``SDFHx1`` (RVT)
+     - 1
+     - 1
+     - a new register
+   * - ``INVx2``
+     - 2
+     - 2
+     - inversion, a select for ``AO22``
+   * - ``BUFx4``
+     - 1
+     - 1
+     - a long wire, or hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 2 each
+     - the cone of a new register
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - 1 each
+     - compound terms
+   * - ``AND2x2``, ``OR2x2``, ``AO31x2``
+     - 1 each
+     - 1 each
+     - the gates of release 1.1's change
+   * - ``AO22x1``
+     - 1
+     - 1
+     - a 2:1 multiplexer with an inverter, since the kit has no multiplexer cell
+   * - ``XOR2x1``
+     - 1
+     - 2
+     - parity and tag compare, most of the logic of PD_CC
+   * - ``TIELOx1`` (RVT)
+     - 4
+     - 4
+     - ties, at most 10 inputs each
+
+Release 1.1's change needed one ``AO31``, one ``AND2``, one ``OR2`` and a register with a cone of
+five gates, which one cluster holds. The plan holds 970 cells (38 x 20 + 10 x 21) of 107.4 um2.
+In run SP1 that is 1.60% of the 60,654 cells at global routing, and it adds 0.40 points of
+utilization (54.82% with the spares, 54.42% without).
+
+- Flavor. A metal-only change can never swap a flavor, so the spare logic is LVT. Over the loads
+  above it is 5 to 16 ps faster than RVT, and its 768 cells leak under 1 uW at TT. The flip-flop
+  is RVT like every register of the block, so that a new register holds like its neighbours.
+- Ties. Each spare input is tied low through one of its cluster's ``TIELOx1``, in the same
+  domain. Neither the SDC nor the kit's Liberty sets a fanout limit and the tie cell has no
+  capacitance limit, so the fanout of 10 only keeps each tie net within its cluster.
+- Flip-flops. D, SI and SE are tied low. The clock pin hangs on the ``clk`` root in PD_AON and on
+  the region clock gate's output in PD_CC, where the tree builder takes it as a sink, so a change
+  rewires only data pins and never a clock net. A tied clock pin would be an unclocked register,
+  which ``check_setup`` reports at placement and sign-off rejects (run SP2). The spare flip-flops
+  stay out of the scan chains. A new register that must be scanned is spliced into a chain of its
+  own domain between two neighbours.
+- Names. Every spare and spare tie is named ``otc_spare_<domain>_<cluster>_<cell>_<n>``, with the
+  domain ``aon`` or ``cc``, and its tie nets ``otc_spare_<domain>_<cluster>_low_<n>``. Scripts and
+  sign-off entries find them by ``otc_spare_*``. The PD_CC spares are not named under ``u_cc``.
+  They belong to PD_CC by the region's group and fence, like every buffer that the flow adds there.
+
+The spares are created after the grid and before global placement, each on the free site
+nearest its cluster's point, clear of other cells by the flow's padding. They are FIRM, so that
+no placement or legalization moves them, and dont_touch with their tie nets, so that no repair
+sizes, buffers or removes them. The flip-flops are marked only once the tree stands, because the
+tree builder stops at a dont_touch sink (ODB-0370, run SP3). The threshold-voltage ECO and the
+scan stitch pass over the spares by name. The same procedure inserts the plan into a placed or
+routed database whose fill has been removed.
+
+The floorplan check holds the placed spares to this plan: their count by domain and master, each
+spare fixed, on its own side of the fence and on its domain's supply, within 8 um of its
+cluster's centre, and every row site within 25 um of a cluster of its own domain. The size check
+leaves the spares out of the planned cell count, utilization counts their area, and the SLVT
+share is judged over the functional cells, since the spares hold no SLVT and would only lower
+it. Each check prints its figures with and without the spares.
+
 Clocking
 --------
 
@@ -843,14 +1001,12 @@ parity count reads zero, or in the ``parity`` run the count that its faults must
    * - ``parity``
      - words with bad parity planted in both caches, lookups that must miss them, the parity count after every request
    * - ``blocked``
-     - release 1.1: status 6 on blocked granules after a walk and on a hit, its precedence, the fault log, CC off, a power cycle
+     - status 6 on blocked granules after a walk and on a hit, its precedence, the fault log, CC off, a power cycle
 
-The bench of release 1.1 runs the eleven runs above and ``blocked``, against a reference model
-that gives status 6 for a blocked granule with CC on. In the other runs the random ownership
-entries make one granule in twenty blocked for its own TD, so those granules now leave with
-status 6, and any result with code 7, or with code 6 for a request accepted with CC off, fails
-the run. Every run reads ``ID`` at its start and expects its release's value. Release 1.0's
-bench has the first eleven runs alone and checks code 2 there.
+In the runs other than ``blocked`` the random ownership entries make one granule in twenty
+blocked for its own TD, so those granules leave with status 6, and any result with code 7, or
+with code 6 for a request accepted with CC off, fails the run. Every run reads ``ID`` at its
+start and expects the value of the interface document.
 
 Replacement
 ~~~~~~~~~~~
@@ -970,26 +1126,22 @@ which an output or a readable register differs, and the reasons follow the table
      - caught by ``parity``
    * - 16
      - bit 3 of the reset value of ``u_cc.u_check.verdict_key`` inverted
-     - survives
+     - gone with the reset (Check stage)
    * - 25
      - ``test_mode`` inverted at the test enable of the region clock gate
-     - survives
+     - survives, caught by a netlist case
    * - 99
      - the ``UP_RESET`` decode of the sequencer's next region reset stuck at 1
-     - survives
+     - survives, caught by a netlist case
    * - 106
      - the touch condition of the ownership cache's pseudo-LRU entry of set 45 stuck at 1
      - caught by ``sharing``
 
 **Verdict key reset (16).** The egress takes the key only with the status pass, and pass needs
-``verdict_pass``, which resets to 0 at the same edge. The key register loads on every edge after
-the reset, so its reset value lasts one cycle, in which the status cannot be pass. This holds in
-test mode too, where a core reset leaves the clamps open. The reset also does no work: during
-any reset of two cycles or more the register loads zero anyway, because the stage-4 ownership
-hit is itself reset and holds pass low. It is a reset that serves nothing. We keep it in the
-frozen RTL of this release, because taking it out changes nothing at the ports, would remove at
-most one gate for each of the key's eight bits, and would change the design only to remove a
-mutant. It goes with the next change of the check stage.
+``verdict_pass``, which resets to 0 at the same edge, so the key's reset value can never reach a
+port, test mode included. Releases 1.0 and 1.1 kept that reset in their frozen RTL. Release 1.2
+removes it together with the blocked flag's four points (Check stage), so the draw no longer
+holds this mutant.
 
 **Region clock gate test enable (25).** ``test_mode`` reaches only the sequencer's held
 registers and this pin. With ``test_mode`` low the mutant keeps the region clock running, but
@@ -1025,22 +1177,45 @@ of the next power-up. Those cannot be seen: from any value of the bits, four ins
 empty set take four different ways, and once two installs have touched the set every bit has
 been written, so the old bits choose only which of two equal ways an install takes. The region
 reset at power-up serves its function in silicon, where the region's registers are unknown when
-VDD_CC comes up. The four-state netlist simulation of VDD_CC off, on and off sets every region
-register to X while the supply is off and is the test that can show this mutant; it has not been
-run with it.
+VDD_CC comes up. The four-state power simulation of VDD_CC off, on and off sets every region
+register to X while the supply is off and is the test that shows this mutant. Synthesis merges
+the mutant's decode into the sequencer's next-state logic, so the spoiled case
+``sim_region_reset_power_up`` cuts the sequencer's region-reset register out of the gate that
+joins it to the core reset. The region then sees the core reset alone, which at a power-up is
+what the mutant does. The case also loses the region reset of the power-down, which acts behind
+closed clamps just before the supply goes off, so the power run cannot tell the two apart.
+``make x-power`` fails on the case as the clamps open, with 44 always-on registers unknown,
+among them the sector port's request, while the same netlist unspoiled passes (runs MP3 and
+MP4, on release 1.0's and release 1.1's final netlists). The case runs with the other netlist
+cases in every ``make signoff``.
 
-**Release 1.1.** Run h1_function, ``signoff run signoff/pastoral_otc_eco1.toml --only
-lock,design,bench,coverage,mutants`` on the patched copy (release 1.0 with the patches in eco/),
-passes with the twelve runs. It catches 28 of 30 in the all-modules draw and 19 of 20 in the
-control draw (one more proved equivalent), with 99.88% of lines (1622 of 1624) and 99.86% of
-branches (720 of 721), and the twelve runs take 1.4 s of simulation together. The survivors are
-16, 25 and 99 again, for the reasons above, and the patch of release 1.1 keeps the verdict key's
-reset. No mutant of the draw falls in the logic that release 1.1 adds. Four points of that logic
-cannot be seen at the ports, for the same kind of reason as mutant 16: the blocked flag's
-gating by slot kind, by the lookup's hit and by the ownership bus error, and its reset value. The
-egress reads the flag only for a request or release slot that leaves, after a bus error, a page
-fault and a permission fault. A request whose lookup missed goes to the miss queue and never
-reaches the egress, and a release with CC on carries an ownership result unless it leaves with a
-page fault, a permission fault or a bus error, which come first. Only a hit or a walk result
-reaches the flag, and a bus error there already gives status 5. The flag's reset value lasts one
-cycle, in which no slot leaves.
+The same power run also goes on the RTL as Yosys elaborates it (``make x-power-rtl``), with
+every region register and ownership word set unknown while VDD_CC is off, so that an unknown
+from a region register shows before there is a layout. It passes on the RTL of release 1.2 (run
+XR1), and it fails as the clamps open on two spoiled copies of that RTL: one whose region reset
+follows the core reset alone, as in the case above (XR2), and one whose blocked flag loads only
+on release slots and so stays unknown after the power-up (XR3).
+
+**Release 1.2.** Run B9, ``signoff run --only lock,design,bench,coverage,mutants`` on the
+sources of release 1.2, passes with the twelve runs, which take 1.3 s of simulation together:
+1000 hits per 1000 cycles at a hit latency of 6 cycles, 99.88% of lines (1621 of 1623) and
+99.86% of branches (720 of 721). It catches 29 of 30 in the all-modules draw and 19 of 20 in
+the control draw (one more proved equivalent). The survivors are 25 and 99, for the reasons
+above, and each fails its netlist case. The draw now holds one mutant of the check stage's new
+form, the blocked flag's state compare inverted (7), which the ``blocked`` run catches (and
+``inval`` in run B8).
+
+Releases
+--------
+
+This specification describes release 1.2. At the ports the releases before it differ from it
+only in ``ID`` (Pastoral-OTC interface, Registers) and, for release 1.0, in the blocked granule.
+They were built differently.
+
+- Release 1.0 has no status 6. With CC on it sends a blocked granule with status 2 and logs it
+  with status 2.
+- Release 1.1 brought status 6 as a functional ECO on release 1.0's routed layout. Its function is
+  that of release 1.2, but its check stage keeps the blocked flag's gating by slot kind, by the
+  ownership hit and by the ownership bus error, the flag's reset and the key's reset.
+- Release 1.2 has that function in its own RTL, without those five points (Check stage), and is
+  implemented anew at the same outline.

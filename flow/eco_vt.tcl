@@ -62,13 +62,17 @@ read_sdc $::env(OTC_VT_SDC)
 set_propagated_clock [all_clocks]
 
 # CELLS THAT STAY
+# Spare cells keep their flavor whatever their dont_touch mark, since a metal-only ECO can
+# never change it later.
+source [file join [file dirname [file normalize [info script]]] spares.tcl]
 set ::otc_vt_kept [dict create]
 set ::otc_vt_original [dict create]
 foreach inst [$block getInsts] {
   dict set ::otc_vt_original [$inst getName] [[$inst getMaster] getName]
   set master [$inst getMaster]
   set keep [expr {[$inst isDoNotTouch] || [$master isBlock] || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName]]
-                  || [regexp {^(ICG|SDF|DFF|ASYNC|DLL|DHL|TIE|DECAP|FILL|TAP)} [$master getName]]}]
+                  || [regexp {^(ICG|SDF|DFF|ASYNC|DLL|DHL|TIE|DECAP|FILL|TAP)} [$master getName]]
+                  || [otc_is_spare $inst]}]
   if {!$keep} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {

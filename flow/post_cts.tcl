@@ -74,6 +74,12 @@ otc_balance_gates clk
 otc_trim_port_registers
 otc_repair_clock_slew {clk pclk}
 
+# SPARE FLIP-FLOPS
+# The spare flip-flops hang on their domain's leaves now, and are held like the other spares
+# from here on. The tree builder stops at a dont_touch sink, so they were free until now.
+source [file join [file dirname [info script]] spares.tcl]
+utl::info FLW 959 "[otc_hold_spares 1] spare flip-flops held on the built tree."
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1

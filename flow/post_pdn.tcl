@@ -101,3 +101,8 @@ for {set row 0} {$row < [llength $bump_nets]} {incr row} {
 foreach net {VDD VDD_CC VSS} {
   check_power_grid -net $net -floorplanning
 }
+
+# SPARE CELLS
+# The spare clusters are placed and fixed now, so that global placement plans round them.
+source [file join [file dirname [info script]] spares.tcl]
+otc_insert_spares

@@ -109,6 +109,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 984 "$clock_cells clock tree buffers are kept from timing repair."
 
+# SPARE CELLS
+# The spares and their tie nets stay as placed through the repair here, whatever marks an
+# earlier step may have cleared.
+source [file join [file dirname [info script]] spares.tcl]
+utl::info FLW 969 "Spare cells held through global routing, [otc_hold_spares 1] of them flip-flops."
+
 # REPAIR MARGINS
 # Routing moved F8's slack by up to 10 ps for setup and 14 ps for hold against global routing's
 # estimate, while the ECO stage that should take these up cannot yet run. Global routing's

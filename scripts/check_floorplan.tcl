@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. flow spares.tcl]
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set failures 0
@@ -40,15 +41,21 @@ set core_height [expr {[$core yMax] - [$core yMin]}]
 # The outline was fixed at RTL freeze from the routed area of cells and macros, so the target
 # is met on the routed database (check-utilization), after the tree, repair and hold buffers
 # have been added. Those only add area, so a placed design already over the band can never
-# meet it. Taps, fill and decap are left out, as on the routed database.
+# meet it. Taps, fill and decap are left out, as on the routed database. Spare cells take
+# their room like any other cell, so they count.
 set placed_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
   if {$type in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]} {
     continue
   }
-  set placed_area [expr {$placed_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set placed_area [expr {$placed_area + $area}]
+  if {[otc_is_spare $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 set core_area [expr {[ord::dbu_to_microns $core_width] * [ord::dbu_to_microns $core_height]}]
 set utilization [expr {100.0 * $placed_area / $core_area}]
@@ -60,6 +67,7 @@ if {$utilization > $target + $tolerance} {
 } else {
   pass utilization $summary
 }
+puts "INFO utilization: [format %.1f [expr {100.0 * ($placed_area - $spare_area) / $core_area}]]% without the [format %.0f $spare_area] um2 of spare cells"
 
 # The die must be the outline of the specification's limits.
 set die_area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
@@ -503,9 +511,16 @@ for {set index 0} {$index < 8} {incr index} {
 
 set unchained 0
 set excluded 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_power_seq[./](pwr_req_q|clamp_q|region_reset_q)} $name]} {
+  if {[otc_is_spare $inst]} {
+    if {[dict exists $chained $name]} {
+      fail scan "spare $name is on chain [dict get $chained $name]"
+      incr chain_faults
+    }
+    incr spare_flops [otc_spare_is_flop $inst]
+  } elseif {[regexp {^u_power_seq[./](pwr_req_q|clamp_q|region_reset_q)} $name]} {
     incr excluded
     if {[dict exists $chained $name]} {
       fail scan "$name is on chain [dict get $chained $name]"
@@ -524,7 +539,148 @@ if {$unchained > 0} {
   incr chain_faults
 }
 if {$chain_faults == 0} {
-  pass scan "8 chains with [dict size $chained] registers, one clock and one domain each, the power sequencer's registers kept out"
+  pass scan "8 chains with [dict size $chained] registers, one clock and one domain each, the power sequencer's registers and $spare_flops spare flip-flops kept out"
+}
+
+# SPARE CELLS
+# The placed spares against their plan: cells by domain and master, every cluster on its own
+# side of the fence and on its own supply, each cell near its cluster's centre, and the
+# farthest row site of each domain from the nearest cluster of that domain. Row sites are
+# taken every 1 um and at both ends of each row.
+set names {aon PD_AON cc PD_CC}
+set spare_faults 0
+set spares 0
+set clusters [dict create]
+set counts [dict create]
+set fence [lindex [[$block findRegion PD_CC] getBoundaries] 0]
+foreach inst [$block getInsts] {
+  if {![otc_is_spare $inst]} {
+    continue
+  }
+  incr spares
+  set name [$inst getName]
+  if {![regexp "^${::otc_spare_prefix}(aon|cc)_(\\d+)_" $name -> domain cluster]} {
+    fail spares "$name names no domain and cluster"
+    incr spare_faults
+    continue
+  }
+  dict incr counts "$domain [[$inst getMaster] getName]"
+  dict lappend clusters "$domain $cluster" $inst
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail spares "$name is [$inst getPlacementStatus], not fixed"
+    incr spare_faults
+  }
+  if {$domain eq "cc"} {
+    set home [expr {[in_cc $inst] && [inside $box $fence]}]
+    set supply VDD_CC
+  } else {
+    set home [expr {[$inst getGroup] eq "NULL" && ![overlaps $box $fence]}]
+    set supply VDD
+  }
+  if {!$home} {
+    fail spares "$name of [dict get $names $domain] lies [expr {[overlaps $box $fence] ? "across or inside" : "outside"}] the fence or out of its group"
+    incr spare_faults
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "POWER" && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $supply)} {
+      fail spares "$name of [dict get $names $domain] is not on $supply"
+      incr spare_faults
+    }
+  }
+}
+
+dict for {domain planned} $::otc_spare_clusters {
+  set found [llength [lsearch -all -index 0 [dict keys $clusters] $domain]]
+  if {$found != $planned} {
+    fail spares "[dict get $names $domain] has $found spare clusters, the plan $planned"
+    incr spare_faults
+  }
+  set wanted [dict create]
+  foreach {master count} [dict get $::otc_spare_mix $domain] {
+    dict incr wanted $master [expr {$count * $planned}]
+  }
+  dict for {key count} $counts {
+    lassign $key other master
+    if {$other eq $domain && ![dict exists $wanted $master]} {
+      fail spares "[dict get $names $domain] has $count spare $master, the plan none"
+      incr spare_faults
+    }
+  }
+  dict for {master count} $wanted {
+    set have [expr {[dict exists $counts "$domain $master"] ? [dict get $counts "$domain $master"] : 0}]
+    if {$have != $count} {
+      fail spares "[dict get $names $domain] has $have spare $master, the plan $count"
+      incr spare_faults
+    }
+  }
+}
+
+set radius [ord::microns_to_dbu $::otc_spare_radius]
+set centres [dict create aon {} cc {}]
+set spread 0
+dict for {key members} $clusters {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  dict lappend centres [lindex $key 0] [list $x $y]
+  foreach inst $members {
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set spread [expr {max($spread, $distance)}]
+    if {$distance > $radius} {
+      fail spares "[$inst getName] lies [microns $distance] um from its cluster's centre, over $::otc_spare_radius um"
+      incr spare_faults
+    }
+  }
+}
+
+set step [ord::microns_to_dbu 1.0]
+set bound [ord::microns_to_dbu $::otc_spare_bound]
+set reach [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set domain [expr {[inside $box $fence] ? "cc" : "aon"}]
+  set points [dict get $centres $domain]
+  if {![llength $points]} {
+    continue
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set xs {}
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+    lappend xs $x
+  }
+  lappend xs [$box xMax]
+  foreach x $xs {
+    set nearest -1
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {![dict exists $reach $domain] || $nearest > [lindex [dict get $reach $domain] 0]} {
+      dict set reach $domain [list $nearest $x $y]
+    }
+  }
+}
+dict for {domain farthest} $reach {
+  lassign $farthest distance x y
+  if {$distance > $bound} {
+    fail spares "a [dict get $names $domain] row site at ([microns $x], [microns $y]) lies [microns $distance] um from the nearest spare cluster of its domain, over the plan's $::otc_spare_bound um"
+    incr spare_faults
+  }
+}
+
+if {$spare_faults == 0} {
+  set farthest [join [lmap domain [dict keys $reach] {format "%s %s um" [dict get $names $domain] [microns [lindex [dict get $reach $domain] 0]]}] {, }]
+  pass spares "$spares spare cells in [dict size $clusters] clusters as planned, each within [microns $spread] um of its centre; farthest row site from a cluster of its domain: $farthest, bound $::otc_spare_bound um"
 }
 
 # VERDICT

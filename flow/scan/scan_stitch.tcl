@@ -258,9 +258,11 @@ proc ::scan_chain_order {members start end} {
 }
 
 # MEMBERS
+# Spare flip-flops stay off the chains.
+source [file join [file dirname [info script]] .. spares.tcl]
 set members {core {} region {} apb {}}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [otc_is_spare $inst]} continue
   set clock [::scan_clock_port [[$inst findITerm CLK] getNet]]
   if {$clock eq "pclk"} {
     set domain apb

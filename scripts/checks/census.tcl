@@ -17,14 +17,17 @@ if {$block eq "NULL"} {
 
 # CENSUS
 # Cells are the core instances other than taps, fill and decap, which is how sign-off counts
-# placed cells. The threshold voltage is the suffix of the master's name.
+# placed cells. The threshold voltage is the suffix of the master's name. Spare cells are
+# counted among the cells and once more on their own, with their flavors.
+source [file join [file dirname [info script]] .. .. flow spares.tcl]
+
 proc square_microns { master } {
   return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
 proc census { block } {
   set figures [dict create cells 0 cell_area_um2 0.0 taps 0 tap_area_um2 0.0 macros 0 macro_area_um2 0.0 \
-    RVT 0 LVT 0 SLVT 0 other 0]
+    RVT 0 LVT 0 SLVT 0 other 0 spares 0 spare_area_um2 0.0 spare_RVT 0 spare_LVT 0 spare_SLVT 0 spare_other 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -40,10 +43,16 @@ proc census { block } {
       dict incr figures cells
       dict set figures cell_area_um2 [expr {[dict get $figures cell_area_um2] + [square_microns $master]}]
       switch -regexp -- [$master getName] {
-        {_SL$} { dict incr figures SLVT }
-        {_L$} { dict incr figures LVT }
-        {_R$} { dict incr figures RVT }
-        default { dict incr figures other }
+        {_SL$} { set flavor SLVT }
+        {_L$} { set flavor LVT }
+        {_R$} { set flavor RVT }
+        default { set flavor other }
+      }
+      dict incr figures $flavor
+      if {[otc_is_spare $inst]} {
+        dict incr figures spares
+        dict incr figures spare_$flavor
+        dict set figures spare_area_um2 [expr {[dict get $figures spare_area_um2] + [square_microns $master]}]
       }
     }
   }

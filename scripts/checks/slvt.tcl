@@ -10,11 +10,19 @@ if {[dict get $figures other] > 0} {
   utl::error FLW 973 "[dict get $figures other] cells have no RVT, LVT or SLVT suffix."
 }
 
-set share [expr {100.0 * [dict get $figures SLVT] / $cells}]
+# SHARE
+# The share is judged over the functional cells. The spares hold no SLVT, so counting them
+# would only lower it. The share with them is printed beside.
+set spares [dict get $figures spares]
+set functional [expr {$cells - $spares}]
+set slvt [expr {[dict get $figures SLVT] - [dict get $figures spare_SLVT]}]
+set share [expr {100.0 * $slvt / $functional}]
 figure slvt_share_pct [format %.2f $share]
-figure lvt_share_pct [format %.2f [expr {100.0 * [dict get $figures LVT] / $cells}]]
-figure rvt_share_pct [format %.2f [expr {100.0 * [dict get $figures RVT] / $cells}]]
-set summary "[dict get $figures SLVT] SLVT of $cells cells in $odb, at most $limit%"
+figure lvt_share_pct [format %.2f [expr {100.0 * ([dict get $figures LVT] - [dict get $figures spare_LVT]) / $functional}]]
+figure rvt_share_pct [format %.2f [expr {100.0 * ([dict get $figures RVT] - [dict get $figures spare_RVT]) / $functional}]]
+figure slvt_share_with_spares_pct [format %.2f [expr {100.0 * [dict get $figures SLVT] / $cells}]]
+figure spare_cells $spares
+set summary "$slvt SLVT of $functional cells in $odb, spares aside, at most $limit%"
 if {$share > $limit} {
   puts "FAIL slvt: $summary"
   utl::error FLW 974 "SLVT share [format %.2f $share]% is over $limit%."

@@ -2,15 +2,20 @@ source [file join [file dirname [info script]] census.tcl]
 set failures 0
 
 # UTILIZATION
-# Cells and macros over the core, as the floorplan sized the outline. Taps are reported beside.
+# Cells and macros over the core, as the floorplan sized the outline. Spare cells take their
+# room like any other, so they count. Taps, and the figure without spares, are reported beside.
 set figures [census $block]
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set used [expr {[dict get $figures cell_area_um2] + [dict get $figures macro_area_um2]}]
 set utilization [expr {100.0 * $used / $core_area}]
 set with_taps [expr {100.0 * ($used + [dict get $figures tap_area_um2]) / $core_area}]
+set without_spares [expr {100.0 * ($used - [dict get $figures spare_area_um2]) / $core_area}]
 figure utilization_pct [format %.2f $utilization]
 figure utilization_with_taps_pct [format %.2f $with_taps]
+figure utilization_without_spares_pct [format %.2f $without_spares]
+figure cells [dict get $figures cells]
+figure cells_without_spares [expr {[dict get $figures cells] - [dict get $figures spares]}]
 figure core_area_um2 [format %.1f $core_area]
 
 set target $::env(UTILIZATION_TARGET)

@@ -4,6 +4,7 @@ import re
 import sys
 
 CHAIN_COUNT = 8
+SPARE_PREFIX = "otc_spare_"
 SEQUENCER_REGISTERS = {
     "request": r"u_power_seq\.pwr_req_q",
     "clamp": r"u_power_seq\.clamp_q",
@@ -204,7 +205,9 @@ def main():
     region = {by_plain[name] for name in region_names}
 
     flops = [name for name, (cell, _) in netlist.instances.items() if cell in netlist.flop_cells]
-    scan_flops = {name for name in flops if "SI" in netlist.instances[name][1]}
+    # Spare flip-flops hold their shift inputs tied and stand on no chain.
+    scan_flops = {name for name in flops if "SI" in netlist.instances[name][1]
+                  and not plain(name).startswith(SPARE_PREFIX)}
     macros = [name for name, (cell, _) in netlist.instances.items() if cell in macro_cells]
     if not flops or not macros:
         fail("no registers or no macros found")

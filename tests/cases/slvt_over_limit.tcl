@@ -5,7 +5,7 @@ set db [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regsub {_R$} $name _SL twin] && [incr swapped] % 2 == 0} {
+  if {![$inst isDoNotTouch] && [regsub {_R$} $name _SL twin] && [incr swapped] % 2 == 0} {
     $inst swapMaster [$db findMaster $twin]
   }
 }
