@@ -24,6 +24,15 @@ B5   ``2af00a5``  ``signoff run --only                     bench 14 of 14 items,
                   bench,coverage,mutants``                 mutants as in B4
 B6   ``a86338a``  ``signoff run --only                     27 of 30 and 19 of 20 caught
                   lock,design,bench,coverage,mutants``
+B7   ``1a772fa``  the same, on 1.1's function in the RTL   16 of 16 items, 28 of 30 and 19 of 20
+                                                           caught, survivors 16, 25 and 99
+B8   ``47e880d``  the same, with the blocked flag's four   29 of 30 and 19 of 20 caught (one more
+     sources      points and the key's reset removed       proved equivalent), survivors 25 and 99
+B9   ``47e880d``  the same, on the final sources           as B8; 1000 hits per 1000 cycles, hit
+                                                           latency 6, 1621 of 1623 lines, 720 of 721
+                                                           branches, 1.3 s of simulation
+U1   ``47e880d``  unit benches under Verilator (control,   every bench passes
+                  pipe, miss at depths 16, 12 and 20)
 ===  ===========  =======================================  =========================================
 
 C1 here is the coverage run, and the clock-tree run of the same name is in First clock trees.
@@ -55,4 +64,38 @@ on that copy of release 1.1's netlist (F17e4) with the ECO's bench and design::
 MP2 ran the same on release 1.0's netlist (F17w) with 1.0's bench and failed the same way (chain 6
 expected after 630 registers there). From ``5f0d738`` the case is one of the netlist cases of ``make
 sim-cases`` on both levels, which expect ``chain 5: pattern seen after -1 edges`` from
-``scan-flush``. Mutant 99 has no netlist case and was not run on a netlist.
+``scan-flush``.
+
+Release 1.2's function, B7 to B9
+--------------------------------
+
+B7 ran on 1.1's patches applied to the sources. B8 removed the blocked flag's gating by slot kind,
+by the lookup hit and by the ownership bus error and its reset, and the verdict key's reset, for
+the reasons in the specification (Check stage). Mutant 16, which changed the key's reset, has no
+target left, and the flag's compare is caught as mutant 7 of the new draw. The survivors 25 and 99
+are caught by the netlist cases below. The unit bench of the control path expected 1.0's ``ID``
+and now expects 0x4F54_4303.
+
+XR1 to XR3, the power sequence on the RTL
+-----------------------------------------
+
+``make -f sim.mk x-power-rtl`` runs the netlist bench's power run on the RTL as Yosys elaborates
+it, with every region register held unknown while VDD_CC is off (about 30 s). XR1 passed on
+``47e880d``'s RTL with no unknown from the region, as did the RTL reset run. Two scratch copies of
+the RTL, not committed, were seen failing: the region reset cut (XR2, unknowns as the clamps
+open) and the blocked flag loading only on release slots (XR3, ``u_egress.fault_status_q``
+unknown).
+
+MP3 and MP4, mutant 99 on the netlists
+--------------------------------------
+
+Mutant 99 drops the region reset at power-up. Synthesis merges its decode into other logic, so
+``tests/cases/sim_region_reset_power_up.py`` cuts the region-reset register out of the NAND that
+joins it to the core reset, which also drops the reset at power-down that the power run cannot
+see. Its target is ``make x-power``. On release 1.0's netlist (MP3, F17w) the unspoiled power run
+passed in 153 s with 1000 hits per 1000 cycles and a hit latency of 6 in each phase, and the case
+failed at cycle 2381 as the clamps opened, with 44 always-on registers and ``mem_req_valid``
+unknown. On release 1.1's netlist (MP4, F17e4) the unspoiled run passed in 146 s, and this case
+and the other seven netlist cases failed as they must. The netlist bench now stops at 1000
+errors, so a spoiled run ends in 105 to 150 s instead of at the watchdog (1031 s). The reset run,
+which reads the ``ID``, was not run on the old netlists with 1.2's bench.

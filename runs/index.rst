@@ -1058,7 +1058,7 @@ estimate. The last column names the record that describes the run.
      - 
      - 
      - fails as it must: chains 5 and 6 never show the pattern (``pattern seen after -1 edges``), the always-on chains shift it; 283 s of simulation
-     - Bench and models
+     - Bench, coverage, mutant and model runs
    * - MP2
      - ``5f0d738``'s case on F17w's netlist
      - ``make scan-flush`` on a copy of release 1.0's netlist with mutant 25's change
@@ -1068,7 +1068,7 @@ estimate. The last column names the record that describes the run.
      - 
      - 
      - fails as it must: chains 5 and 6 never show the pattern; 217 s of simulation
-     - Bench and models
+     - Bench, coverage, mutant and model runs
    * - FE4
      - ``243fda0``, clean clone, empty ``build/``
      - ``make signoff FLOW_VARIANT=rel NUM_CORES=12``, 19:39:32 to 23:41:05, exit 0
@@ -1089,3 +1089,143 @@ estimate. The last column names the record that describes the run.
      - 
      - passed in 1240 s
      - Release 1.1 ECO on the 1.0 layout
+   * - B7
+     - ``1a772fa``
+     - ``signoff run --only lock,design,bench,coverage,mutants``, 1.1's function in the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 items; 28 of 30 and 19 of 20 caught, survivors 16, 25, 99
+     - Bench, coverage, mutant and model runs
+   * - B8
+     - ``47e880d`` sources
+     - the same, the blocked flag's four points and the key's reset removed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29 of 30 and 19 of 20 caught, survivors 25, 99
+     - Bench, coverage, mutant and model runs
+   * - B9
+     - ``47e880d``
+     - the same, final sources
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as B8; 1000 hits per 1000 cycles, hit latency 6; 1621 of 1623 lines, 720 of 721 branches
+     - Bench, coverage, mutant and model runs
+   * - U1
+     - ``47e880d``
+     - unit benches under Verilator
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every bench passes
+     - Bench, coverage, mutant and model runs
+   * - XR1
+     - ``47e880d``
+     - ``make -f sim.mk x-power-rtl`` and the RTL reset run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both pass, no unknown from the region
+     - Bench, coverage, mutant and model runs
+   * - XR2
+     - scratch copy of ``47e880d``'s RTL
+     - ``x-power-rtl`` with the region reset cut
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails as it must, unknowns as the clamps open
+     - Bench, coverage, mutant and model runs
+   * - XR3
+     - scratch copy of ``47e880d``'s RTL
+     - ``x-power-rtl`` with the blocked flag loading only on releases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails as it must on ``u_egress.fault_status_q``
+     - Bench, coverage, mutant and model runs
+   * - MP3
+     - ``47e880d``'s case on F17w's netlist
+     - ``make x-power`` unspoiled and with mutant 99's change (``tests/cases/sim_region_reset_power_up.py``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - unspoiled passes (153 s); the case fails as it must at cycle 2381, 44 always-on registers unknown
+     - Bench, coverage, mutant and model runs
+   * - MP4
+     - ``47e880d``'s cases on F17e4's netlist
+     - ``make x-power`` unspoiled, and every netlist case
+     - 
+     - 
+     - 
+     - 
+     - 
+     - unspoiled passes (146 s); all 8 cases fail as they must
+     - Bench, coverage, mutant and model runs
+   * - SP0
+     - ``1a772fa``
+     - global routing (variant ``b12``), no spares, 4 threads
+     - -51.8 placement; -40.8 global route
+     - -2.059 placement
+     - +2.4
+     - 0
+     - 
+     - 59,679 cells, 54.45%
+     - Spare cells at placement and global routing
+   * - SP1
+     - ``1a772fa`` with ``d67eae4``'s spare scripts
+     - global routing (variant ``sp``), 970 spares
+     - -67.4 placement; +12.2 global route
+     - -1.459 placement
+     - -2.7
+     - 0
+     - 
+     - 60,654 cells (59,684 without spares), 54.82%
+     - Spare cells at placement and global routing
+   * - SP2
+     - SP1's placement
+     - clock tree with spare flip-flops tied and held
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tree built in 648 s; 48 unclocked register pins, so tied clocks were dropped
+     - Spare cells at placement and global routing
+   * - SP3
+     - SP1's placement
+     - clock tree with held spare flip-flops on the root
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stops with ODB-0370
+     - Spare cells at placement and global routing
+   * - SP4
+     - working sources of 01:17 UTC
+     - global routing (variant ``sp``), ``check-floorplan`` and its cases
+     - -115.1 placement; +12.0 global route
+     - -0.865 placement
+     - +10.5
+     - 0
+     - 
+     - 59,830 cells, 54.56%; floorplan check and 5 cases pass
+     - Spare cells at placement and global routing
