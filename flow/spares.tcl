@@ -8,7 +8,7 @@ set ::otc_spare_prefix otc_spare_
 # domain, and the farthest a spare may lie from its cluster's centre, Manhattan, in um.
 set ::otc_spare_pitch 23.0
 set ::otc_spare_bound 25.0
-set ::otc_spare_radius 8.0
+set ::otc_spare_radius 3.0
 
 # Clusters that the lattice gives on this floorplan, and the cells of one cluster. The logic
 # is LVT and the flip-flop RVT like every register of the block. Each cluster's tie cells share
