@@ -1,9 +1,9 @@
 Pastoral-OTC design review
 ==========================
 
-The plan was reviewed twice against the requirements alone, by working concrete cases through it.
-Each row gives the failing case, its severity, the fix that the specification now carries, and
-the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed three times against the requirements alone, by working concrete cases
+through it. Each row gives the failing case, its severity, the fix that the specification now
+carries, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 The run on the closed layout is SO13, the sign-off of layout F17v (Runs, run table):
 every bench run named here passed in its ``bench`` check (15 of 15 items) and in its
@@ -181,3 +181,101 @@ Second review
      - BIST stops ingress and drains first, holds power and invalidation commands, and clears
        every tested array before ingress opens.
      - bench ``test=bist``
+
+Third review
+------------
+
+The third review read release 1.2's spare-cell plan and folded function (the blocked flag without
+its gating and resets) against the requirements and the specification alone, at ``d67eae4``. The
+rows below are the faults that it showed. The other areas that it worked through held: the
+distance bound (where the margin of the PD_CC lattice is 0.4 um, not 2 um, now corrected), the
+spare counts and shares, the ties, the spare flip-flops' clock pins and their exclusion from
+scan, locking, the SLVT share without spares, the precedence of status 6 in every worked case,
+the releases, the removed gating, resets and modes, the fault log and ``ID``. Release 1.2 has no
+final netlist yet, so the netlist runs named here are still to be run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The plan stated no utilization limit. The outline was rounded down, so F8's area already
+       stood at 53.06%, and SP1 reaches 54.42% without spares and 54.82% with them, which fails
+       a bare 53% at a frozen outline.
+     - medium
+     - The Outline section states the band that the checks apply: 53 +- 2% of the fixed core,
+       spares counted, judged on the routed database and, at placement, against 55%. It gives
+       SP1's and SP4's figures with and without spares.
+     - ``make check-utilization`` and its spoiled cases (``util_crowded`` fails the band);
+       ``make check-floorplan``
+   * - T2
+     - PD_CC spares are named outside ``u_cc``, by which the UPF declares PD_CC. A PD_CC spare
+       flip-flop used by an ECO as a check-stage register would look always-on, and the power
+       run had no stated way to set it unknown while VDD_CC is off.
+     - medium
+     - No change of the design. Flow-added cells already belong to PD_CC by its group or fence,
+       take VDD_CC, count in PD_CC in the UPF check, and the power run lists region registers
+       from the cells on VDD_CC. Power domains now states this rule, and that the power-aware
+       netlist carries every cell's supply pins.
+     - ``make check-upf`` (domains and connections); ``make x-power`` on the final netlist of
+       release 1.2
+   * - T3
+     - One cluster cannot hold release 1.1's change. The flag register is in PD_CC and its clamp
+       in PD_AON. Taken from a PD_AON cluster the register reads stage 4 unknown while VDD_CC is
+       off, and taken from a PD_CC cluster the clamp is on VDD_CC and isolates nothing.
+     - low
+     - Spare cells restates the change by place: a PD_CC cluster for the register and five gates,
+       a PD_AON cluster by the clamps for the clamp ``AND2`` and the ``AO31``, and one by the
+       register bank for the ``ID`` gates. Every new net from PD_CC into PD_AON takes a PD_AON
+       spare as its clamp, driven by the sequencer's clamp enable and named in the UPF.
+     - ``make check-upf`` (clamps and outputs); ``make x-power`` on an ECO's netlist
+   * - T4
+     - The ``ID`` change had no place in the plan. Synthesis folds the constant ``ID`` into the
+       read multiplexer, so a metal change of one bit needs a gate at the register bank. The
+       review proposed a dont_touch tie cell for each bit.
+     - low
+     - No change of the design. Release 1.1 changed ``ID`` with one ``AND2`` and one ``OR2`` on
+       the read multiplexer's nets (E11), every PD_AON cluster holds both, and the register bank
+       lies within 25 um of one. The flow's tie-fanout repair would rebuild tie cells of the RTL
+       before placement. Spare cells says so.
+     - ``make check-floorplan`` (distance bound); run E11
+   * - T5
+     - The detour charged 50 um (8.7 fF, 65.8 ps) to the new gate alone, but the wire out also
+       loads the changed net's driver, about 71 ps in all at 25 um. The floorplan check let a
+       spare stand 8 um from its cluster's centre, about 88 ps.
+     - low
+     - ``be2c9fc`` holds every spare within 3 um of its centre (1.64 um at most in SP4). The
+       budget takes 28 um each way: 46.2 ps for the new LVT gate with the wire back and 31.6 ps
+       more on an RVT driver, 56.9 ps above a gate beside the net.
+     - ``make check-floorplan``
+   * - T6
+     - The plan counted 768 spare logic cells, where the mix gives 38 x 15 + 10 x 16 = 730.
+     - low
+     - Spare cells gives 730 and their leakage again (0.99 uW at TT).
+     - ``make check-floorplan`` (count by domain and master)
+   * - T7
+     - The blocked flag was shown known when the clamps open only for the reset edges. If stage
+       4 took the macro read after the region reset, the ungated flag would be unknown, and
+       whether a request with CC off reads the macros was left open.
+     - medium
+     - No change of the design. Stage 4 loads state blocked, a constant, on every slot that is
+       not a lookup, and a release carries its own result. A request with CC off does read the
+       macros, and one accepted at the end of the region reset can load an unknown flag behind
+       closed clamps. The 256 clear slots then load the constant and write every word before the
+       clamps open. The Check stage section gives this as the reason that the flag needs no gate.
+     - ``make x-power-rtl`` (XR1 passes, XR3 with the flag loaded only on releases fails on
+       ``u_egress.fault_status_q``); ``make x-power`` on the final netlist of release 1.2
+   * - T8
+     - Resets gave the region reset 16 cycles, while Mutants said that the power-down holds it
+       for 15.
+     - low
+     - The RTL holds it for 16 region clock edges at both ends: 16 cycles of ``UP_RESET`` after
+       the clock starts, and at power-down from ``DOWN_RESET`` through 16 cycles of
+       ``DOWN_RELEASE`` before the clock stops. Mutants now says 16, and the RTL is unchanged.
+     - bench ``test=power``; ``make x-power``, which holds the power-up's region reset to the
+       specification's 16 cycles

@@ -348,6 +348,17 @@ sequencer holds the region reset for 16 cycles with the region clock running, so
 of those edges both load from the reset stage-4 registers, and the clamps open only after the 256
 ownership clear slots that follow. The power run on the RTL checks this (Verification, Mutants).
 
+After the region reset the flag stays known, because stage 4 loads a constant on every slot that
+reads no ownership word. A release carries its own result in the always-on payload. A lookup
+result is taken only by an ownership lookup and by a request that hits a TLB without a permission
+fault. Every other slot has no lookup and so no lookup hit, and the stage-4 state loads blocked.
+Requests read the ownership macros in both modes, so a request accepted with CC off in the last
+cycles of the region reset can read a word not yet written since VDD_CC came up and load an
+unknown flag. That flag stays behind the closed clamps, and the drain and the 256 clear slots
+that follow load the constant before the clamps open. From then on every word has been written,
+so every lookup reads a known word. The pass bit and the key likewise load 0 on every slot that
+is not a request or release. The flag therefore needs no gating by slot kind or by the hit.
+
 Credits
 ~~~~~~~
 
@@ -504,6 +515,15 @@ verdict's blocked flag clamps to 0 with its pass bit and key, so a clamped verdi
 status 6. The clamp enable and the region reset are registers of the sequencer that reset to
 clamped and asserted.
 
+The UPF declares PD_CC by its RTL instance, ``u_cc``. Cells that the flow adds (repair buffers,
+taps, tie cells and the PD_CC spare cells) stand outside ``u_cc`` and belong to PD_CC by the
+region's group or by standing inside the fence. The flow connects the power pin of every such
+cell to VDD_CC, ``make check-upf`` counts them in PD_CC by the same rule, and the four-state power
+run takes its list of region registers from the cells on VDD_CC in the database. A PD_CC spare
+flip-flop that a change puts to use is therefore unknown while VDD_CC is off, like every other
+region register. The hand-off's power-aware netlist carries every cell's supply pins, so the
+domain of each flow-added cell can be read from it.
+
 Sequencer
 ~~~~~~~~~
 
@@ -646,6 +666,35 @@ The macro grid of 2.16 um is where rows (0.27 um) and M4 tracks (0.048 um) meet,
 pin lies on a track. With that margin the core's vertical centre lies at y = 60.21 um, the
 centre of the VDD_CC bump block, and the region can be centred on its bumps in both directions.
 Each ``fakeram_256x64`` is 16.72 x 42.00 um (702.2 um2).
+
+The fixed core is held to 53 +- 2% utilization. Utilization is the area of cells and macros over
+the core area, with the spare cells counted and taps, fill and decap left out. ``make
+check-utilization`` judges the whole band on the routed database. The floorplan check at
+placement fails only above 55%, because the clock tree and the repair and hold buffers add area
+after placement and never remove it. The design has grown since F8, and the spare cells take
+0.40 points of the band:
+
+.. list-table:: Utilization at global routing
+   :header-rows: 1
+
+   * - run
+     - cells with spares
+     - cells without spares
+     - utilization with spares
+     - utilization without spares
+   * - SP1
+     - 60,654
+     - 59,684
+     - 54.82%
+     - 54.42%
+   * - SP4
+     - 59,830
+     - 58,860
+     - 54.56%
+     - 54.16%
+
+SP4's figures without spares were read by the utilization check from its global-route
+database. Both runs stay within the band, SP1 by 0.18 points and SP4 by 0.44 points.
 
 Macro rows
 ~~~~~~~~~~
@@ -804,22 +853,33 @@ inputs from the tie cells and wires them between the nets that it changes. A new
 a spare flip-flop, whose clock pin is already on a leaf of its domain's tree. Spares that are not
 used stay tied, and the base layers, the flavors and the place of every cell stay as they are.
 
-We bound the distance from any row site of a domain to the nearest cluster of that domain at
-25 um (Manhattan). A new gate then adds at most 50 um of wire, out to its cluster and back, or
-8.7 fF at the platform's 0.173 fF/um. By the SS Liberty tables that takes an LVT ``NAND2x1`` from
-20.9 ps with one input load to 65.8 ps, and an RVT one from 25.7 ps to 82.0 ps (wire resistance
-left out). A change on a path with less room uses a nearer cluster or drives the wire with the
-cluster's buffer.
+We bound the distance from any row site of a domain to the centre of the nearest cluster of that
+domain at 25 um (Manhattan), and every spare stands within 3 um of its cluster's centre, so a new
+gate stands at most 28 um from the net that it changes. The wire out to the gate loads the changed
+net's driver, and the new gate drives the wire back, 28 um or 4.8 fF each at the platform's
+0.173 fF/um. By the SS Liberty tables at a 30 ps input slew (wire resistance left out):
+
+- the new gate, an LVT ``NAND2x1``, takes 46.2 ps with the wire and one input load, against
+  20.9 ps with the input load alone;
+- the changed net's driver, taken as an RVT ``NAND2x1``, goes from 25.7 ps with one input load
+  to 57.3 ps with the wire added.
+
+A change through a cluster therefore costs 25.3 + 31.6 = 56.9 ps more than the same gate placed
+beside the net (58.5 ps when OpenSTA times both gates together, since the driver's slower edge
+also slows the new gate). A change on a path with less room uses a nearer cluster or drives the
+wire with the cluster's buffer.
 
 The clusters stand on a lattice of about 23 um in each domain's box: 10 x 5 points at 23.22 um
 over the core for PD_AON, and 4 x 3 points at 25.72 x 23.49 um over the fence for PD_CC. A point
 stays where three rows of its own domain run at least 1.5 um on each side of it. A point on a
 macro or its halo, on the other domain or on a single row between two macros moves to the
 nearest such place, unless a point already taken lies within half a pitch. A lattice leaves
-every site within one pitch of a point, and the 2 um above the pitch cover the points moved round
-the macros and the fence. This gives 38 clusters in PD_AON, in the channels, the ingress strip,
-the page-TLB compare channel, the centre column and the east strip, and 10 in PD_CC: four south
-and four north of the macro row and one in each compare channel.
+every site within half a pitch of a point in each direction, 23.22 um (Manhattan) in PD_AON and
+24.61 um in PD_CC, and the rest of the 25 um covers the points moved round the macros and the
+fence. The floorplan check measures the bound on the placed design (24.07 um in PD_AON and
+24.20 um in PD_CC in run SP4). This gives 38 clusters in PD_AON, in the channels, the ingress
+strip, the page-TLB compare channel, the centre column and the east strip, and 10 in PD_CC: four
+south and four north of the macro row and one in each compare channel.
 
 .. list-table:: Cells of one cluster
    :header-rows: 1
@@ -865,14 +925,36 @@ and four north of the macro row and one in each compare channel.
      - 4
      - ties, at most 10 inputs each
 
-Release 1.1's change needed one ``AO31``, one ``AND2``, one ``OR2`` and a register with a cone of
-five gates, which one cluster holds. The plan holds 970 cells (38 x 20 + 10 x 21) of 107.4 um2.
-In run SP1 that is 1.60% of the 60,654 cells at global routing, and it adds 0.40 points of
-utilization (54.82% with the spares, 54.42% without).
+Release 1.1's change (run E11, Release 1.1 ECO on the 1.0 layout) falls into three places in two
+domains, and each place has a cluster of its own domain within 25 um that holds its part:
+
+- PD_CC, by the check stage: the blocked-flag register and five gates, four in its cone and an
+  inverter on its output, since the scan flip-flop has only QN.
+- PD_AON, by the clamps and the egress: the flag's clamp (an ``AND2`` on the clamp's inverted
+  enable) and the ``AO31`` at bit 2 of the egress status.
+- PD_AON, by the register bank: one ``AND2`` and one ``OR2`` on the read multiplexer's nets for
+  bits 0 and 1 of ``ID``.
+
+Synthesis folds the constant ``ID`` into the read multiplexer, so a new ``ID`` is made the same
+way, with an ``AND2`` or an ``OR2`` on a net of that multiplexer, and every PD_AON cluster holds
+both. We keep no ``ID`` tie cells in the RTL for this, because the flow's tie-fanout repair
+rebuilds every tie cell before placement.
+
+Every new net from PD_CC into PD_AON takes a PD_AON spare as its clamp, in the form of the
+``otc_iso_clamp`` cells. A bit that clamps to 0 takes an ``AND2`` whose other input is the
+inverted clamp enable of a nearby clamp (or a spare inverter on the enable), and a bit that
+clamps to 1 takes an ``OR2`` on the sequencer's clamp enable itself (``u_power_seq.clamp_q``, 1
+while clamped). The change names that spare in the UPF's isolation strategy. ``make check-upf``
+fails on a PD_CC net that reaches PD_AON without a clamp and on a gate on the clamp enable that
+the UPF does not name.
+
+The plan holds 970 cells (38 x 20 + 10 x 21) of 107.4 um2. In run SP1 that is 1.60% of the
+60,654 cells at global routing, and it takes 0.40 points of utilization (Outline).
 
 - Flavor. A metal-only change can never swap a flavor, so the spare logic is LVT. Over the loads
-  above it is 5 to 16 ps faster than RVT, and its 768 cells leak under 1 uW at TT. The flip-flop
-  is RVT like every register of the block, so that a new register holds like its neighbours.
+  above it is 5 to 11 ps faster than RVT, and its 730 cells leak 0.99 uW at TT by the Liberty's
+  default leakage values. The flip-flop is RVT like every register of the block, so that a new
+  register holds like its neighbours.
 - Ties. Each spare input is tied low through one of its cluster's ``TIELOx1``, in the same
   domain. Neither the SDC nor the kit's Liberty sets a fanout limit and the tie cell has no
   capacitance limit, so the fanout of 10 only keeps each tie net within its cluster.
@@ -885,7 +967,8 @@ utilization (54.82% with the spares, 54.42% without).
 - Names. Every spare and spare tie is named ``otc_spare_<domain>_<cluster>_<cell>_<n>``, with the
   domain ``aon`` or ``cc``, and its tie nets ``otc_spare_<domain>_<cluster>_low_<n>``. Scripts and
   sign-off entries find them by ``otc_spare_*``. The PD_CC spares are not named under ``u_cc``.
-  They belong to PD_CC by the region's group and fence, like every buffer that the flow adds there.
+  They belong to PD_CC by the region's group and fence, like every buffer that the flow adds there
+  (Power domains).
 
 The spares are created after the grid and before global placement, each on the free site
 nearest its cluster's point, clear of other cells by the flow's padding. They are FIRM, so that
@@ -896,11 +979,12 @@ scan stitch pass over the spares by name. The same procedure inserts the plan in
 routed database whose fill has been removed.
 
 The floorplan check holds the placed spares to this plan: their count by domain and master, each
-spare fixed, on its own side of the fence and on its domain's supply, within 8 um of its
-cluster's centre, and every row site within 25 um of a cluster of its own domain. The size check
-leaves the spares out of the planned cell count, utilization counts their area, and the SLVT
-share is judged over the functional cells, since the spares hold no SLVT and would only lower
-it. Each check prints its figures with and without the spares.
+spare fixed, on its own side of the fence and on its domain's supply, within 3 um of its
+cluster's centre (1.64 um at most in SP4), and every row site within 25 um of a cluster of its
+own domain. The size check leaves the spares out of the planned cell count, utilization counts
+their area (Outline), and the SLVT share is judged over the functional cells, since the spares
+hold no SLVT and would only lower it. Each check prints its figures with and without the
+spares.
 
 Clocking
 --------
@@ -1153,9 +1237,9 @@ enable, which is high while PD_CC is on, as the Test section requires before ``t
 rises. The one exception is a core reset in test mode: it clears the enable while the held
 registers keep the region out of reset and unclamped. The block is then in CC off. There the
 verdict is ignored, no ownership walk is issued and BIST leaves the ownership macros out, and
-only the parity count takes a lookup result. No run plants a faulty ownership word in this state,
-and whether a lookup with CC off reads the ownership macros at all is left open above, so the
-count stays zero here. CC comes on again only through a core reset after ``test_mode`` falls and a power-up that resets
+only the parity count takes a lookup result. A request with CC off that hits a TLB reads the
+ownership macros (Check stage), so a faulty ownership word would be counted here, but no run
+plants one in this state and the count stays zero. CC comes on again only through a core reset after ``test_mode`` falls and a power-up that resets
 the region. The pin serves its function in scan shift, where the clock-enable register is itself
 in an AON chain and shifts, and the test enable keeps the region clock running for chains 5 and
 6. Only the netlist has those chains, so only the netlist scan shift simulation can show this
@@ -1169,7 +1253,7 @@ The case runs with the other netlist cases in every ``make signoff``.
 counter reads 15 outside ``DOWN_RESET``: 15 cycles into the quiet period after a core reset and
 at the end of the power-down, so the power-up no longer resets the region. In the RTL the region
 keeps its registers while VDD_CC is off, and every power-up finds them as the last region reset
-left them, since the power-down holds that reset for 15 cycles with the clock running and a core
+left them, since the power-down holds that reset for 16 cycles with the clock running and a core
 reset with CC on acts on a running clock. Before the first power-up they hold their initial
 values, which the testbench cannot choose. After a core reset in test mode the region runs out
 of reset in CC off, but only its pseudo-LRU bits then outlive the drain and the 256 clear slots
