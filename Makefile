@@ -115,22 +115,30 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done $(call rerun_withou
 	$(ORFS_CORNERS) do-gds
 	touch $@
 
-# RELEASE 1.1 ECO
-# The ECO changes release 1.0's final database and leaves every stage above untouched. Its
-# sources are a copy of the frozen ones with the patches in eco/ applied, and their paths in the
-# copy's design.json are named from the checkout.
-ECO_NAME = eco1
-ECO_SOURCE = build/$(ECO_NAME)/src
+# ECO
+# An ECO changes the final database of FLOW_VARIANT and leaves every stage above untouched. Its
+# patch set is the folder ECO_DIR: changes of the RTL, model and tests as patches (*.patch),
+# which make applies to a copy of the sources, and scripts on the database (*.tcl), which the
+# stage runs after the cones that the patches change. The copy's paths in its design.json are
+# named from the checkout. The ECO's name gives its variant, its sign-off configuration
+# (signoff/pastoral_otc_NAME.toml) and the prefix of the cells and nets that it adds.
+ECO_NAME ?= eco
+ECO_DIR ?= eco
+ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_SCRIPTS = $(sort $(wildcard $(ECO_DIR)/*.tcl))
+ECO_SET = $(strip $(ECO_PATCHES) $(ECO_SCRIPTS))
+ECO_SOURCE ?= build/$(ECO_NAME)/src
 ECO_VARIANT = $(FLOW_VARIANT)_$(ECO_NAME)
 ECO_RESULTS = $(WORK_HOME)/results/asap7/pastoral_otc/$(ECO_VARIANT)
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = design.json rtl model tb constraints tests/netlist
-ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(ECO_NAME)/config.mk \
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) \
   OTC_ECO_DESIGN=$(CURDIR)/$(ECO_SOURCE)/design.json
 
-KEY_eco_source := $(call digest,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null))
-KEY_eco_synth := $(KEY_eco_source) $(KEY_synth) $(call digest,flow/$(ECO_NAME)/config.mk)
+# The ECO's keys take their values only when its stamps are made, so that the flow's targets
+# and CI never read its inputs.
+KEY_eco_source = $(call digest,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null))
+KEY_eco_synth = $(KEY_eco_source) $(KEY_synth) $(call digest,flow/eco/config.mk)
 
 .PHONY: eco-source eco-synth
 eco-source: $(ECO_SOURCE)/design.json
@@ -151,7 +159,7 @@ $(ECO_SOURCE)/design.json: $(ECO_SOURCE_KEY)
 	set -e; for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch; done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = lambda f: sys.argv[2] + "/" + f; \
 	  d["files"] = [p(f) for f in d["files"]]; d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; \
-	  d["model"] = p(d["model"]); d["flow"]["config"] = "flow/$(ECO_NAME)/config.mk"; \
+	  d["model"] = p(d["model"]); d["flow"]["config"] = "flow/eco/config.mk"; \
 	  d["flow"]["sdc"] = [p(f) for f in d["flow"]["sdc"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' \
 	  $(ECO_SOURCE)/design.json $(ECO_SOURCE)
 
@@ -161,10 +169,11 @@ $(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.key $(ECO_SOURCE)/design.json $(if
 	touch $@
 
 # ECO LAYOUT
-# The change goes into release 1.0's final database, whose layout stays as it is apart from
-# the new cells and the nets that they change. cones.py first looks for rectification nets,
-# where one new gate between a net's driver and its loads corrects the changed registers behind
-# it (flow/eco1/rectify.py), and copies the cones of what is left from the ECO's netlist. The
+# The change goes into the final database, whose layout stays as it is apart from the new cells
+# and the nets that they change. cones.py first looks for rectification nets, where one new gate
+# between a net's driver and its loads corrects the changed registers behind it
+# (flow/eco/rectify.py), and copies the cones of what is left from the ECO's netlist. Without a
+# patch of the sources nothing is synthesized, and the scripts alone change the layout. The
 # stock final report and GDS follow.
 ECO_WORK = $(WORK_HOME)/eco/$(ECO_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/asap7/pastoral_otc/$(ECO_VARIANT)
@@ -173,24 +182,27 @@ ECO_LIBERTY = $(filter-out %SRAM_TT_nldm_211120.lib.gz,$(wildcard $(FLOW_HOME)/p
 ECO_SETTINGS = $(shell $(ORFS) print-FILL_CELLS print-TECH_LEF print-OTC_CELL_PAD print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
   print-MIN_CLK_ROUTING_LAYER 2>/dev/null \
   | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1="\2"/p')
-KEY_eco_layout := $(KEY_final) $(KEY_eco_synth) $(call digest,$(wildcard flow/eco1/*.tcl flow/eco1/*.py))
+KEY_eco_layout = $(KEY_final) $(if $(ECO_PATCHES),$(KEY_eco_synth)) $(ECO_NAME) \
+  $(call digest,$(wildcard flow/eco/*.tcl flow/eco/*.py) $(ECO_SCRIPTS))
 eco_rerun_without = $(if $(wildcard $(ECO_RESULTS)/$(1)),,FORCE)
+ECO_CONES = OTC_ECO_START=$(RESULTS)/6_final.odb OTC_ECO_REGION=$(ECO_WORK)/region.txt \
+  $(OPENROAD) flow/eco/region.tcl > $(ECO_WORK)/region.log 2>&1 && \
+  python3 flow/eco/cones.py --rectify --prefix $(ECO_NAME)_ --liberty $(ECO_LIBERTY) --eco $(ECO_RESULTS)/1_2_yosys.v \
+  --layout $(RESULTS)/6_final.v --domains $(ECO_WORK)/region.txt --hold scan_en=0 test_mode=0 \
+  --inserted scan_out --tcl $(ECO_WORK)/patch.tcl --report $(ECO_WORK)/cones.txt 2>&1 | tee $(ECO_LOGS)/5_eco_cones.log
 
 .PHONY: eco-layout eco-final
 eco-layout: $(STAMPS)/eco_layout.done
 eco-final: $(STAMPS)/eco_final.done
 
-$(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.key $(STAMPS)/final.done $(STAMPS)/eco_synth.done \
-    $(call eco_rerun_without,5_route.odb)
-	mkdir -p $(ECO_WORK) $(ECO_LOGS)
-	OTC_ECO_START=$(RESULTS)/6_final.odb OTC_ECO_REGION=$(ECO_WORK)/region.txt \
-	  $(OPENROAD) flow/eco1/region.tcl > $(ECO_WORK)/region.log 2>&1
-	set -o pipefail; python3 flow/eco1/cones.py --rectify --liberty $(ECO_LIBERTY) --eco $(ECO_RESULTS)/1_2_yosys.v \
-	  --layout $(RESULTS)/6_final.v --domains $(ECO_WORK)/region.txt --hold scan_en=0 test_mode=0 \
-	  --inserted scan_out --tcl $(ECO_WORK)/patch.tcl --report $(ECO_WORK)/cones.txt 2>&1 | tee $(ECO_LOGS)/5_eco_cones.log
-	set -o pipefail; OTC_ECO_START=$(RESULTS)/6_final.odb OTC_ECO_PATCH=$(ECO_WORK)/patch.tcl \
-	  OTC_ECO_REPORT=$(ECO_WORK)/eco.txt OTC_ECO_RESULTS=$(ECO_RESULTS) OTC_ECO_WORK=$(ECO_WORK) OTC_ECO_THREADS=$(NUM_CORES) \
-	  OTC_FLOW_DIR=$(CURDIR)/flow $(ECO_SETTINGS) $(OPENROAD) flow/eco1/stage.tcl 2>&1 | tee $(ECO_LOGS)/5_eco.log
+$(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.key $(STAMPS)/final.done $(ECO_SOURCE)/design.json \
+    $(if $(ECO_PATCHES),$(STAMPS)/eco_synth.done) $(call eco_rerun_without,5_route.odb)
+	mkdir -p $(ECO_WORK) $(ECO_LOGS) $(ECO_RESULTS)
+	set -o pipefail; $(if $(ECO_PATCHES),$(ECO_CONES),: > $(ECO_WORK)/patch.tcl)
+	set -o pipefail; OTC_ECO_NAME=$(ECO_NAME) OTC_ECO_START=$(RESULTS)/6_final.odb OTC_ECO_PATCH=$(ECO_WORK)/patch.tcl \
+	  OTC_ECO_SCRIPTS="$(abspath $(ECO_SCRIPTS))" OTC_ECO_REPORT=$(ECO_WORK)/eco.txt OTC_ECO_RESULTS=$(ECO_RESULTS) \
+	  OTC_ECO_WORK=$(ECO_WORK) OTC_ECO_THREADS=$(NUM_CORES) OTC_FLOW_DIR=$(CURDIR)/flow $(ECO_SETTINGS) \
+	  $(OPENROAD) flow/eco/stage.tcl 2>&1 | tee $(ECO_LOGS)/5_eco.log
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	touch $@
 
@@ -202,42 +214,17 @@ $(STAMPS)/eco_final.done: $(STAMPS)/eco_layout.done $(call eco_rerun_without,6_f
 # ECO EQUIVALENCE
 # Sign-off's equiv reads the ECO's synthesized netlist with its numbered names prefixed, since
 # the ECO's synthesis numbers them afresh and the same numbers name unrelated nets of the
-# layout (flow/eco1/rename.py). Its SAT engine leaves the ownership lookup's parity and match
-# cones undecided (signoff/pending); check-eco-cec proves the next states of those registers
-# by BDD instead, and check-eco-cec-cases shows it failing on a spoiled netlist.
+# layout (flow/eco/rename.py).
 ECO_SYNTH_NETLIST = $(ECO_RESULTS)/1_2_eco.v
-ECO_CEC = $(WORK_HOME)/checks/$(ECO_VARIANT)/cec
-ECO_CEC_REGISTERS = u_cc.u_own_resolve.*
-ECO_CEC_RUN = python3 flow/eco1/cec.py --liberty $(ECO_LIBERTY) --layout $(ECO_RESULTS)/6_final.v \
-  --hold scan_en=0 test_mode=0 --registers '$(ECO_CEC_REGISTERS)'
 
-$(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.done flow/eco1/rename.py
-	python3 flow/eco1/rename.py $(ECO_RESULTS)/1_2_yosys.v $@
-
-.PHONY: check-eco-cec check-eco-cec-cases
-check-eco-cec: eco-final
-	set -o pipefail; $(ECO_CEC_RUN) --eco $(ECO_RESULTS)/1_2_yosys.v --work $(ECO_CEC) 2>&1 | tee $(ECO_CEC).log
-
-# The spoiled netlist gives one parity register the data input of its neighbour.
-check-eco-cec-cases: eco-final
-	mkdir -p $(ECO_CEC)_spoiled
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  find = lambda name: re.search(r"\\" + re.escape(name) + r"\s*\((.*?)\);", text, re.S); \
-	  first, second = find(sys.argv[3]), find(sys.argv[4]); \
-	  data = lambda match: re.search(r"\.D\(([^)]*)\)", match.group(1)).group(1); \
-	  spoiled = text[:first.start()] + first.group(0).replace(data(first), data(second)) + text[first.end():]; \
-	  assert spoiled != text; open(sys.argv[2], "w").write(spoiled)' \
-	  $(ECO_RESULTS)/1_2_yosys.v $(ECO_CEC)_spoiled/eco.v 'u_cc.u_own_resolve.parity_errors_q[0]_reg' \
-	  'u_cc.u_own_resolve.parity_errors_q[1]_reg'
-	if $(ECO_CEC_RUN) --eco $(ECO_CEC)_spoiled/eco.v --work $(ECO_CEC)_spoiled > $(ECO_CEC)_spoiled.log 2>&1; then \
-	  echo "check-eco-cec-cases: the spoiled netlist passed"; exit 1; fi
-	grep -q "cec: FAIL" $(ECO_CEC)_spoiled.log || { echo "check-eco-cec-cases: no 'cec: FAIL'"; cat $(ECO_CEC)_spoiled.log; exit 1; }
-	@echo "check-eco-cec-cases: the spoiled netlist fails: $$(grep 'cec: FAIL' $(ECO_CEC)_spoiled.log)"
+$(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.done flow/eco/rename.py
+	python3 flow/eco/rename.py $(ECO_RESULTS)/1_2_yosys.v $@
 
 # SIGN-OFF
-# Sign-off and the project's own checks all run, for release 1.0 and then for the ECO, and the
-# target fails when any of them failed. The reports are in build/signoff/pastoral_otc and
-# build/signoff/pastoral_otc_eco1, with the variant's name appended.
+# Sign-off and the project's own checks all run for the release and, while ECO_DIR holds a
+# patch set, for the ECO after it, and the target fails when any of them failed. The reports
+# are in build/signoff/pastoral_otc and build/signoff/pastoral_otc_ECO_NAME, with the
+# variant's name appended.
 # The checks of the layout and netlist run beside the sign-off. The hand-off views come after
 # it, since their drop maps are drawn from its IR results.
 LAYOUT_CHECKS = check-slvt check-utilization check-size scan-flush x-reset x-power bist-netlist sim-cases
@@ -261,26 +248,23 @@ signoff_level = signoff run $(1) $(3) --out $(2) -j $(SIGNOFF_JOBS) > $(2).log 2
   cat $(2).log; \
   $(MAKE) -k $(4) $(HANDOFF_CHECKS) || status=1
 
-# Release 1.0 is frozen, so its sign-off runs with the release bars, which hold its figures to
-# those recorded in runs/signoff.csv. The ECO's stages run beside it, and its sign-off records
-# its own figures.
+# The release's level runs with the release bars, which hold its figures to those recorded in
+# runs/signoff.csv. An ECO's stages run beside it, and the ECO's sign-off records its own
+# figures.
 .PHONY: signoff-eco
 signoff: final
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) eco-final > $(ECO_SIGNOFF_OUT).stages.log 2>&1 & eco_job=$$!; \
+	$(if $(ECO_SET),$(MAKE) eco-final > $(ECO_SIGNOFF_OUT).stages.log 2>&1 & eco_job=$$!;) \
 	$(call signoff_level,signoff/pastoral_otc.toml,$(SIGNOFF_OUT),-D variant=$(FLOW_VARIANT) --release,); \
-	wait $$eco_job || status=1; \
-	tail -n 20 $(ECO_SIGNOFF_OUT).stages.log; \
-	$(MAKE) signoff-eco || status=1; \
+	$(if $(ECO_SET),wait $$eco_job || status=1; tail -n 20 $(ECO_SIGNOFF_OUT).stages.log; $(MAKE) signoff-eco || status=1;) \
 	exit $$status
 
 # The ECO's level alone, on the ECO's final layout.
-signoff-eco: eco-final $(ECO_SYNTH_NETLIST)
+signoff-eco: eco-final $(if $(ECO_PATCHES),$(ECO_SYNTH_NETLIST))
 	mkdir -p build/signoff
 	status=0; \
 	$(call signoff_level,signoff/pastoral_otc_$(ECO_NAME).toml,$(ECO_SIGNOFF_OUT),-D variant=$(FLOW_VARIANT) -D eco_variant=$(ECO_VARIANT) --record,$(ECO_CHECK_VARIABLES)); \
-	$(MAKE) check-eco-cec check-eco-cec-cases || status=1; \
 	exit $$status
 
 # FLOORPLAN CHECK
@@ -364,10 +348,11 @@ early: place
 	signoff run signoff/pastoral_otc.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # CI
-# The function checks and the flow run side by side, each with its own sign-off folder.
+# The function checks, the power sequence on the RTL and the flow run side by side, each with
+# its own sign-off or simulation folder.
 .PHONY: test test-function test-flow
 test:
-	$(MAKE) -j2 test-function test-flow
+	$(MAKE) -j3 test-function x-power-rtl test-flow
 
 test-function:
 	signoff run signoff/pastoral_otc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -2,9 +2,9 @@
 """Give the ECO's synthesized netlist names of its own.
 
 Yosys numbers the nets and cells that it names itself (_41120_), and the ECO's synthesis
-numbers them afresh, so one number names unrelated nets in the ECO's netlist and in release
-1.0's final layout, which the ECO's final netlist keeps. Sign-off's equiv pairs clock gates by
-those names, and read the collisions as 249 differing registers (SO15). This script writes a
+numbers them afresh, so one number names unrelated nets in the ECO's netlist and in the
+release's final layout, which the ECO's final netlist keeps. Sign-off's equiv pairs clock gates
+by those names, and read the collisions as 249 differing registers (SO15). This script writes a
 copy of the netlist in which every such name gains the prefix 'eco' (_41120_ becomes
 eco_41120_). Named wires and registers keep their names, and the function is unchanged.
 

@@ -7,7 +7,7 @@ of the same name is a changed endpoint. With --rectify, changed endpoints are fi
 where one new gate at a net in front of them serves (rectify.py). The cone of each endpoint
 left, and of each new register, is copied from the ECO's netlist, and the copy stops at every
 net whose values equal those of a net of the layout, which it then reads. The result is a Tcl
-file of calls that flow/eco1/apply.tcl defines.
+file of calls that flow/eco/apply.tcl defines.
 """
 
 import argparse
@@ -631,7 +631,7 @@ def main():
     parser.add_argument("--domains", required=True, help="layout instances of PD_CC, a name a line")
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE for inputs held in both")
     parser.add_argument("--inserted", nargs="*", default=[], help="outputs that scan insertion rewired")
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--rectify", action="store_true",
                         help="correct changed registers by one gate at a rectification net where one serves")
     parser.add_argument("--tcl", required=True)

@@ -183,7 +183,7 @@ proc otc_eco_route { changed } {
           lappend outside $name
         }
       }
-      # A marker between held nets alone was in release 1.0's layout too.
+      # A marker between held nets alone was in the start layout too.
       if {[llength $inside] == 0} {
         continue
       }

@@ -1,4 +1,5 @@
 set ::otc_eco_block [ord::get_db_block]
+set ::otc_eco_prefix "$::env(OTC_ECO_NAME)_"
 set ::otc_eco_new {}
 set ::otc_eco_touched {}
 
@@ -36,8 +37,8 @@ proc otc_eco_net { reference } {
     tie {
       set master [expr {$name ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
       set index [llength $::otc_eco_new]
-      set inst [otc_eco_create eco1_tie_$index $master 0]
-      set net [odb::dbNet_create $block eco1_tie_net_$index]
+      set inst [otc_eco_create ${::otc_eco_prefix}tie_$index $master 0]
+      set net [odb::dbNet_create $block ${::otc_eco_prefix}tie_net_$index]
       [$inst findITerm [expr {$name ? "H" : "L"}]] connect $net
       return $net
     }
@@ -250,7 +251,15 @@ proc otc_eco_seed {} {
   set block $::otc_eco_block
   set ::otc_eco_macros [otc_eco_macro_boxes]
   set region [lindex [[$block findRegion PD_CC] getBoundaries] 0]
-  set pending $::otc_eco_new
+  # A cell that the ECO's script placed itself keeps its place.
+  set pending {}
+  foreach inst $::otc_eco_new {
+    if {[$inst isPlaced]} {
+      dict set ::otc_eco_seeds [$inst getName] [$inst getLocation]
+    } else {
+      lappend pending $inst
+    }
+  }
   for {set pass 0} {$pass < 8 && [llength $pending] > 0} {incr pass} {
     set later {}
     foreach inst $pending {
@@ -453,7 +462,7 @@ proc otc_eco_restore_fill { fill_cells } {
         foreach choice $choices {
           lassign $choice width name
           if {$a + $width <= $b && ![otc_eco_fill_shorts [$db findMaster $name] $a $y0 [expr {$a + $width}] $y1 $landings]} {
-            set inst [odb::dbInst_create $block [$db findMaster $name] ECO1_FILLER_$added]
+            set inst [odb::dbInst_create $block [$db findMaster $name] [string toupper $::otc_eco_prefix]FILLER_$added]
             $inst setOrient $orient
             $inst setLocation $a $y0
             $inst setPlacementStatus PLACED

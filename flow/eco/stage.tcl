@@ -23,7 +23,12 @@ set ::otc_eco_route_args {-droute_end_iter 10}
 otc_eco_route_begin
 
 # PATCH
+# The cones that the patched sources change come first, then the ECO's own scripts, which
+# add what they create to ::otc_eco_new.
 source $::env(OTC_ECO_PATCH)
+foreach script $::env(OTC_ECO_SCRIPTS) {
+  source $script
+}
 otc_eco_stitch
 set removed [otc_eco_sweep]
 set report [open $::env(OTC_ECO_REPORT) w]

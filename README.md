@@ -37,32 +37,41 @@ and its `ID` reads 0x4F54_4302 (Pastoral-OTC integration notes, Releases). It is
 final database that added 10 cells and rerouted 30 nets (run record: Release 1.1 ECO on the 1.0
 layout).
 
-Release 1.2, in progress on main from `1a772fa`, is a base-layer release. It has no layout and no
-sign-off yet, so every figure below is 1.0's or 1.1's.
+Release 1.2, in progress on main, is a base-layer release. It has no routed layout and no
+sign-off yet, so every figure in the table below is 1.0's or 1.1's. What it has so far:
 
-- 1.1's function is written into the RTL, model, bench and UPF, so `eco/` holds no patch.
-- Spare cells are to be placed by plan in both domains, so that a later change can be made in metal.
-- The flow SDC holds `test_mode` at 0 as every functional mode does, so the flow no longer times
-  the region clock gate's test enable (-18.8 ps at global routing in F16 and F17).
-- The ECO with new cells inside the route stage (`flow/eco.tcl`) is removed, and the 1.1 ECO's
-  scripts are to become the project's ECO stage.
-- The block is to be implemented again at the same outline and signed off from an empty build.
+- 1.1's function is in the RTL, model, bench and UPF (`1a772fa`), and `eco/` holds no patch. The
+  blocked flag and the verdict key lost the logic that no port can observe (specification, Check
+  stage), and `ID` reads 0x4F54_4303 (`47e880d`). The bench, coverage and both mutant draws pass
+  (B9: 29 of 30 and 19 of 20 caught); survivors 25 and 99 are each caught by a netlist case (MP1
+  to MP4), and `make -f sim.mk x-power-rtl` runs the power sequence on the RTL (XR1 to XR3).
+- 970 spare cells stand in 48 clusters, 38 in PD_AON and 10 in PD_CC, placed and held before
+  global placement (specification, Floorplan, Spare cells; `d67eae4`). The floorplan check holds
+  them to the plan. At global routing they cost 0.40 points of utilization and no overflow (SP1
+  against SP0).
+- The flow SDC holds `test_mode` at 0 as both functional modes do, so the flow no longer times the
+  region clock gate's test enable (-18.8 ps at global routing in F16 and F17).
+- The ECO with new cells inside the route stage (`flow/eco.tcl`) is removed.
+- A third design review of the spare-cell plan and the folded function found eight faults in the
+  plan, each fixed in the specification (Pastoral-OTC design review, Third review).
 
 Open items:
 
+- Release 1.2 is not implemented and signed off yet: its first full flow (F18) is running.
+- The ECO stage is being reduced to what a next ECO reuses (`flow/eco`), and the spares are being
+  tried in release 1.0's final database against sign-off's structure, equivalence, RTL, LVS and DRC
+  checks.
 - `equiv` on 1.1's ECO leaves 11 registers of the ownership lookup undecided in every try (EQ1 to
-  EQ4, SO18, FE4), since the two syntheses grouped the 64-bit parity trees differently. It is a
+  EQ4, SO18, FE4), since the two syntheses grouped the 64-bit parity trees differently. It stays a
   `tool:` row in `signoff/pending` at `243fda0`, where `make check-eco-cec` proves the next states
   of all 94 registers of `u_cc.u_own_resolve` equal by BDD in its place.
-- Four gates of the `verdict_blocked` logic (its gating by slot kind, by the lookup hit and by the
-  ownership bus error, and its reset value) cannot change any port, so no test catches a mutant
-  there.
-- Mutants 16, 25 and 99 survive sign-off's draw (specification, Verification, Mutants). A netlist
-  case catches 25 in `make scan-flush` on both final netlists (MP1, MP2). Mutant 99 can show only
-  in the four-state power sequence of a netlist and has not been run there.
+- Mutants 25 and 99 survive sign-off's draw on the RTL and are caught only by netlist cases. A
+  bench run that plants a bad-parity ownership word before a core reset in test mode could catch
+  25 on the RTL, since requests with CC off read the ownership macros; it has not been written.
 - SRAM timing rests on the macros' typical-only Liberty with a 10% derate, so every path that
   touches a `fakeram_256x64` is an estimate.
-- CI took 1240 s on a clean clone of `c87f0ee` (CI23), above the 20 minutes it aims at.
+- CI took 1240 s on a clean clone of `c87f0ee` (CI23), above the 20 minutes it aims at; the bench
+  of the patched copy, about 600 s of it, is gone with the patches.
 
 ## Targets
 
