@@ -1229,3 +1229,13 @@ estimate. The last column names the record that describes the run.
      - 
      - 59,830 cells, 54.56%; floorplan check and 5 cases pass
      - Spare cells at placement and global routing
+   * - CI24
+     - ``a12a814``, clean clone
+     - ``make test`` as CI runs it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 839 s (bench 515 s, coverage 558 s, mutants 641 s, beside the flow to placement and ``x-power-rtl``)
+     - Spare cells at placement and global routing

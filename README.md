@@ -54,6 +54,8 @@ sign-off yet, so every figure in the table below is 1.0's or 1.1's. What it has 
 - The ECO with new cells inside the route stage (`flow/eco.tcl`) is removed.
 - A third design review of the spare-cell plan and the folded function found eight faults in the
   plan, each fixed in the specification (Pastoral-OTC design review, Third review).
+- CI passed in 839 s on a clean clone of `a12a814` (CI24), against 1240 s for CI23, since the
+  bench no longer runs a second time on a patched copy.
 
 Open items:
 
@@ -70,8 +72,6 @@ Open items:
   25 on the RTL, since requests with CC off read the ownership macros; it has not been written.
 - SRAM timing rests on the macros' typical-only Liberty with a 10% derate, so every path that
   touches a `fakeram_256x64` is an estimate.
-- CI took 1240 s on a clean clone of `c87f0ee` (CI23), above the 20 minutes it aims at; the bench
-  of the patched copy, about 600 s of it, is gone with the patches.
 
 ## Targets
 
