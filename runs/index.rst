@@ -1238,4 +1238,14 @@ estimate. The last column names the record that describes the run.
      - 
      - 
      - passed in 839 s (bench 515 s, coverage 558 s, mutants 641 s, beside the flow to placement and ``x-power-rtl``)
-     - Spare cells at placement and global routing
+     - Release 1.2 first full flow
+   * - F18
+     - ``d67eae4`` (RTL of ``47e880d``), separate checkout, empty ``build/``
+     - global routing; detailed routing running (pass 2 at 05:00 UTC)
+     - +12.0 global route (flow)
+     - 
+     - +10.5 global route (flow)
+     - 0
+     - 18,940 after the first pass, 2,158 after the second
+     - 59,830 cells (58,860 without spares), 54.56% at global routing
+     - Release 1.2 first full flow

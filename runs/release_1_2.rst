@@ -1,0 +1,56 @@
+Release 1.2 first full flow
+===========================
+
+F18 is the first implementation of release 1.2 from synthesis: 1.1's function in the RTL, the
+blocked flag without its unobservable logic, 970 spare cells placed and held after the power
+grid, and the flow SDC holding ``test_mode`` at 0. It runs in a separate checkout of ``d67eae4``
+(RTL of ``47e880d``) with an empty ``build/``, as flow variant ``rel`` on eight threads
+(``make FLOW_VARIANT=rel NUM_CORES=8``, to global routing and then ``final``).
+
+Placement to global routing
+---------------------------
+
+The stages to global routing took 35 minutes (01:53 to 02:28 UTC). The spares went in as
+planned and held through the tree and global routing::
+
+  [INFO FLW-0958] 970 spare cells in 48 clusters, 0 flip-flops held.
+  [INFO FLW-0959] 48 spare flip-flops held on the built tree.
+  [INFO FLW-0969] Spare cells held through global routing, 48 of them flip-flops.
+  [INFO FLW-0987] Hold delay: 16 cells at 8 capture pins that missed hold, in 2 passes; worst hold 10.5 ps, worst setup 12.0 ps.
+
+The flow's worst setup at global routing is now a real path (+12.0 ps), where F16 and F17 read
+-18.8 ps on the region gate's test enable, which no mode times. The project's checks on the
+global-routing database (``scripts/checks``, run read-only):
+
+===========================  ==============================
+figure at global routing     F18
+===========================  ==============================
+setup / hold, flow's view    +12.0 / +10.5 ps
+utilization                  54.56% (54.16% without spares)
+cells                        59,830 (58,860 without spares)
+SLVT share                   4,501 of 58,860, spares aside
+===========================  ==============================
+
+F17 read -18.8 ps (the test enable) and +10.4 ps there, and release 1.0's final layout holds
+57,774 cells at 53.79%. The global-routing figures equal SP4's, which ran the same RTL and
+spare scripts on four threads.
+
+Detailed routing
+----------------
+
+Detailed routing waited 35 minutes for memory while the spare-cell trial's scratch router held
+about 26 GB, and started at 03:02. The router's first passes left 18,940 and 2,158 violations
+(FE4 on release 1.0: 18,473 after the first), at 36 to 39 GB.
+
+CI
+--
+
+CI24 ran ``make test`` on a clean clone of ``a12a814`` as CI does and passed in 839 s, against
+1240 s for CI23. The bench no longer runs a second time on a patched copy (about 600 s), and
+``make x-power-rtl`` runs beside the function checks. The floorplan check on CI's placement::
+
+  PASS spares: 970 spare cells in 48 clusters as planned, each within 1.64 um of its centre; farthest row site from a cluster of its domain: PD_AON 24.07 um, PD_CC 24.20 um, bound 25.0 um
+  PASS scan: 8 chains with 10985 registers, one clock and one domain each, the power sequencer's registers and 48 spare flip-flops kept out
+
+Not run yet: the rest of detailed routing, fill, the threshold-voltage ECO, GDS, sign-off and the
+project's checks on the final netlist.

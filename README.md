@@ -59,7 +59,10 @@ sign-off yet, so every figure in the table below is 1.0's or 1.1's. What it has 
 
 Open items:
 
-- Release 1.2 is not implemented and signed off yet: its first full flow (F18) is running.
+- Release 1.2 is not implemented and signed off yet. Its first full flow, F18 on `d67eae4`, reached
+  global routing with +12.0 ps of setup and +10.5 ps of hold in the flow's view, no overflow and
+  54.56% utilization (54.16% without spares), and was in detailed routing when this README was
+  written (run record: Release 1.2 first full flow).
 - The ECO stage is being reduced to what a next ECO reuses (`flow/eco`), and the spares are being
   tried in release 1.0's final database against sign-off's structure, equivalence, RTL, LVS and DRC
   checks.
