@@ -1249,3 +1249,13 @@ estimate. The last column names the record that describes the run.
      - 18,940 after the first pass, 2,158 after the second
      - 59,830 cells (58,860 without spares), 54.56% at global routing
      - Release 1.2 first full flow
+   * - SD1
+     - ``a12a814``'s ECO stage and ``d67eae4``'s spare scripts on F17w (variant ``rel_dry_spares``)
+     - spares inserted into release 1.0's final database by the ECO stage; stopped in routing round 4 for memory
+     - 
+     - 
+     - 
+     - 
+     - 5 markers after round 3
+     - 970 cells added, 239 nets routed with every other net held; sign-off's checks not finished
+     - Release 1.2 first full flow

@@ -42,6 +42,30 @@ Detailed routing waited 35 minutes for memory while the spare-cell trial's scrat
 about 26 GB, and started at 03:02. The router's first passes left 18,940 and 2,158 violations
 (FE4 on release 1.0: 18,473 after the first), at 36 to 39 GB.
 
+Spare-cell trial on release 1.0's database
+------------------------------------------
+
+SD1 inserts the planned spares into a copy of release 1.0's final database (F17w, variant
+``rel_dry_spares``) through the ECO stage (``flow/eco``), to see how sign-off's structure,
+equivalence, RTL, LVS and DRC checks treat them before release 1.2's own sign-off. A first run
+of one tie cell and one gate (variant ``rel_dry_smoke``) routed its one net in one round and kept
+the wiring of the 58,177 other nets exactly. With all 970 spares the stage placed every cell
+round the clusters of the layout with its fill removed, and routed the 239 nets whose pins
+changed (the spares' tie nets and the clock leaves that the spare flip-flops join) with every
+other net held::
+
+  [INFO FLW-1111] ECO: 970 cells added, 0 removed, 239 nets changed their pins, 0 of them keep their wiring, 239 to route.
+  [INFO FLW-0994] ECO routing round 1: 239 nets routed, 0 keep-outs, 40 violations left, 33 held nets in them.
+  [INFO FLW-0994] ECO routing round 2: 272 nets routed, 0 keep-outs, 2 violations left, 1 held nets in them.
+  [INFO FLW-0994] ECO routing round 3: 273 nets routed, 0 keep-outs, 5 violations left, 1 held nets in them.
+
+Round 3 left end-of-line spacing on M2 between two held nets and one M3 spacing marker between a
+spare tie net and VSS. Each scratch session of the router took 25 GB (a first try was killed for
+memory at 47 GB, at 01:12, beside other jobs), so the trial was stopped in its fourth round at
+03:02 to let F18 route, and sign-off's checks on its layout did not finish. How structure,
+equivalence, RTL, LVS and DRC treat the spares is therefore still open; the spare entries that
+sign-off may need in ``signoff/pastoral_otc.common.toml`` are not written yet.
+
 CI
 --
 

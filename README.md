@@ -51,7 +51,9 @@ sign-off yet, so every figure in the table below is 1.0's or 1.1's. What it has 
   against SP0).
 - The flow SDC holds `test_mode` at 0 as both functional modes do, so the flow no longer times the
   region clock gate's test enable (-18.8 ps at global routing in F16 and F17).
-- The ECO with new cells inside the route stage (`flow/eco.tcl`) is removed.
+- The ECO with new cells inside the route stage (`flow/eco.tcl`) is removed, and 1.1's ECO scripts
+  are reduced to the project's ECO stage (`flow/eco`: rectification, cone copy, scratch-session
+  routing with held nets, keep-outs, fill put back by name), with no patch in `eco/`.
 - A third design review of the spare-cell plan and the folded function found eight faults in the
   plan, each fixed in the specification (Pastoral-OTC design review, Third review).
 - CI passed in 839 s on a clean clone of `a12a814` (CI24), against 1240 s for CI23, since the
@@ -63,9 +65,10 @@ Open items:
   global routing with +12.0 ps of setup and +10.5 ps of hold in the flow's view, no overflow and
   54.56% utilization (54.16% without spares), and was in detailed routing when this README was
   written (run record: Release 1.2 first full flow).
-- The ECO stage is being reduced to what a next ECO reuses (`flow/eco`), and the spares are being
-  tried in release 1.0's final database against sign-off's structure, equivalence, RTL, LVS and DRC
-  checks.
+- The spares' trial in release 1.0's final database (SD1) placed all 970 and routed their 239
+  nets through the ECO stage, but was stopped in its fourth routing round (5 markers left) to give
+  F18 the memory, so how sign-off's structure, equivalence, RTL, LVS and DRC checks treat spares
+  is not known yet, and no sign-off entry for them is written.
 - `equiv` on 1.1's ECO leaves 11 registers of the ownership lookup undecided in every try (EQ1 to
   EQ4, SO18, FE4), since the two syntheses grouped the 64-bit parity trees differently. It stays a
   `tool:` row in `signoff/pending` at `243fda0`, where `make check-eco-cec` proves the next states
