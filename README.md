@@ -22,7 +22,7 @@ half.
 | --- | --- | --- | --- |
 | 1.0 | `698f968` | SO13 on F17v (`77d3053`), and from an empty `build/` on F17w in FE1 (SO14), FE3 and FE4 | signed off: SIGNOFF PASS (SO13, 28 passed), with the release bars in SO13r and in every rebuild, `record` 17 of 17, every project and hand-off check passing |
 | 1.1 | `243fda0` | FE4, from an empty `build/`, 4 h 02 min, exit 0 | not signed off: SIGNOFF PASS for 1.0's level, SIGNOFF OPEN for the ECO's level with only the `equiv` tool row open |
-| 1.2 | from `1a772fa` | none yet | in progress, no layout yet |
+| 1.2 | main, from `1a772fa` | none yet | in progress: first full flow F18 in detailed routing, no sign-off |
 
 FE4 ended:
 
@@ -135,13 +135,14 @@ gives F17w with 86 swaps in any checkout.
 
 | command | what it does |
 | --- | --- |
-| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, the floorplan check, the layout checks' spoiled cases and `signoff run --early` on the placed database |
+| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` and `make x-power-rtl` beside the flow through placement, the floorplan check (spares included), the layout checks' spoiled cases and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages to GDS, each rerun when the content of its inputs changes, where `eco` adds fill and `final` starts with the threshold-voltage ECO (`flow/eco_vt.tcl`, run by `flow/eco_vt_run.tcl`), which swaps cells between RVT, LVT and SLVT for setup, hold, slew and port skew and keeps every wire |
 | `make signoff` | the whole flow, sign-off with the project's own checks beside it and the hand-off views after it; `FLOW_VARIANT=name` builds and signs off a variant of its own |
 | ECO targets | the ECO stage (`flow/eco`) |
 | `make check-floorplan`, `check-floorplan-cases` | the floorplan and scan check on the placed design, and its spoiled cases |
 | `make check-slvt`, `check-utilization`, `check-size` | SLVT share, utilization and outline, cell count of a database (`ODB=`) |
-| `make scan-flush`, `x-reset`, `x-power`, `bist-netlist`, `sim-cases` | Icarus runs of a netlist (`NETLIST=`): scan shift through all chains, reset from unknown, VDD_CC off, on and off with hit latency and throughput in each phase, BIST on all eight macros, and the spoiled cases of these runs |
+| `make scan-flush`, `x-reset`, `x-power`, `bist-netlist`, `sim-cases` | Icarus runs of a netlist (`NETLIST=`): scan shift through all chains, reset from unknown, VDD_CC off, on and off with hit latency and throughput in each phase, BIST on all eight macros, and the spoiled cases of these runs (mutants 25 and 99 among them) |
+| `make x-power-rtl` | the power sequence of `x-power` on the RTL as Yosys elaborates it |
 | `make handoff`, `check-handoff`, `check-upf` | GDS, netlists with and without physical cells, UPF, LEF, Liberty at SS and FF, SPEF at SS, TT and FF, SDC by mode, drop maps of VDD, VDD_CC and VSS; their check; the UPF read against the final netlist |
 | `make report`, `ir`, `image`, `early`, `depths` | placed paths (with the stage-2 and stage-4 paths), static IR estimate, layout picture, `signoff run --early` on the placed database, placement at miss-queue depths 12 and 20 |
 | `make model` | the two Murphi models (outside CI) |
