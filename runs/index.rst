@@ -1241,12 +1241,12 @@ estimate. The last column names the record that describes the run.
      - Release 1.2 first full flow
    * - F18
      - ``d67eae4`` (RTL of ``47e880d``), separate checkout, empty ``build/``
-     - global routing; detailed routing running (pass 2 at 05:00 UTC)
-     - +12.0 global route (flow)
+     - detailed routing, 0 violations after seven passes (2 h 46 min, 39.0 GB); final stage running
+     - +12.0 global route (flow); +0.2 routed, before the VT ECO (flow)
      - 
-     - +10.5 global route (flow)
+     - +10.5 global route (flow); -0.5 routed, before the VT ECO (flow)
      - 0
-     - 18,940 after the first pass, 2,158 after the second
+     - 0 router violations (18,940 after the first pass)
      - 59,830 cells (58,860 without spares), 54.56% at global routing
      - Release 1.2 first full flow
    * - SD1

@@ -39,8 +39,11 @@ Detailed routing
 ----------------
 
 Detailed routing waited 35 minutes for memory while the spare-cell trial's scratch router held
-about 26 GB, and started at 03:02. The router's first passes left 18,940 and 2,158 violations
-(FE4 on release 1.0: 18,473 after the first), at 36 to 39 GB.
+about 26 GB, and started at 03:02. It ended with no violations after seven passes (18,940,
+2,158, 1,115, 39, 1, 1, 0; FE4 on release 1.0 had 18,473 after the first) in 2 h 46 min, with a
+peak of 39.0 GB. The threshold-voltage ECO of the final stage then read the extracted layout::
+
+  [INFO FLW-0990] VT ECO before: worst setup 0.2 ps, worst hold -0.5 ps, 0 slew and 0 capacitance misses.
 
 Spare-cell trial on release 1.0's database
 ------------------------------------------
@@ -76,5 +79,5 @@ CI24 ran ``make test`` on a clean clone of ``a12a814`` as CI does and passed in 
   PASS spares: 970 spare cells in 48 clusters as planned, each within 1.64 um of its centre; farthest row site from a cluster of its domain: PD_AON 24.07 um, PD_CC 24.20 um, bound 25.0 um
   PASS scan: 8 chains with 10985 registers, one clock and one domain each, the power sequencer's registers and 48 spare flip-flops kept out
 
-Not run yet: the rest of detailed routing, fill, the threshold-voltage ECO, GDS, sign-off and the
-project's checks on the final netlist.
+Not run yet when this record was written: the end of the final stage (the threshold-voltage ECO's
+swaps, the final report and GDS), sign-off and the project's checks on the final netlist.
