@@ -1241,13 +1241,13 @@ estimate. The last column names the record that describes the run.
      - Release 1.2 first full flow
    * - F18
      - ``d67eae4`` (RTL of ``47e880d``), separate checkout, empty ``build/``
-     - detailed routing, 0 violations after seven passes (2 h 46 min, 39.0 GB); final stage running
-     - +12.0 global route (flow); +0.2 routed, before the VT ECO (flow)
+     - GDS (exit 0): detailed routing 0 violations after seven passes (2 h 46 min, 39.0 GB), VT ECO 46 swaps; no sign-off yet
+     - +12.0 global route, +12.7 final (flow's view)
      - 
-     - +10.5 global route (flow); -0.5 routed, before the VT ECO (flow)
+     - +10.5 global route, +3.2 final (flow's view)
      - 0
-     - 0 router violations (18,940 after the first pass)
-     - 59,830 cells (58,860 without spares), 54.56% at global routing
+     - 0 router violations (18,940 after the first pass); sign-off's DRC not run
+     - 59,830 cells (58,860 without spares), 54.56% (54.16% without spares); SLVT 4,498 of 58,860
      - Release 1.2 first full flow
    * - SD1
      - ``a12a814``'s ECO stage and ``d67eae4``'s spare scripts on F17w (variant ``rel_dry_spares``)

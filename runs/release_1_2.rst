@@ -44,6 +44,14 @@ about 26 GB, and started at 03:02. It ended with no violations after seven passe
 peak of 39.0 GB. The threshold-voltage ECO of the final stage then read the extracted layout::
 
   [INFO FLW-0990] VT ECO before: worst setup 0.2 ps, worst hold -0.5 ps, 0 slew and 0 capacitance misses.
+  [INFO FLW-0991] VT ECO: 27 swaps for setup, 0 for slew, 11 for hold and 6 in the clock branches of late registers in 2 passes.
+  [INFO FLW-0990] VT ECO after: worst setup 12.7 ps, worst hold 3.2 ps, 0 slew and 0 capacitance misses.
+
+The final stage wrote the GDS at 05:56, and ``make`` ended with exit 0 (route to GDS 3 h 01 min).
+The project's checks read the final database (run by hand, read-only): utilization 54.56%
+(54.16% without spares) against 53 +- 2%, 59,830 cells of which 970 spares and 4,724 taps, SLVT
+4,498 of 58,860 functional cells (7.64%, 7.52% with spares), all within their limits. These are
+the flow's figures; sign-off's own are not known yet.
 
 Spare-cell trial on release 1.0's database
 ------------------------------------------
@@ -79,5 +87,5 @@ CI24 ran ``make test`` on a clean clone of ``a12a814`` as CI does and passed in 
   PASS spares: 970 spare cells in 48 clusters as planned, each within 1.64 um of its centre; farthest row site from a cluster of its domain: PD_AON 24.07 um, PD_CC 24.20 um, bound 25.0 um
   PASS scan: 8 chains with 10985 registers, one clock and one domain each, the power sequencer's registers and 48 spare flip-flops kept out
 
-Not run yet when this record was written: the end of the final stage (the threshold-voltage ECO's
-swaps, the final report and GDS), sign-off and the project's checks on the final netlist.
+Not run yet: sign-off, the netlist simulations (scan flush, four-state reset and power sequence,
+BIST), the hand-off views and the UPF check on the final netlist.

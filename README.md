@@ -22,7 +22,7 @@ half.
 | --- | --- | --- | --- |
 | 1.0 | `698f968` | SO13 on F17v (`77d3053`), and from an empty `build/` on F17w in FE1 (SO14), FE3 and FE4 | signed off: SIGNOFF PASS (SO13, 28 passed), with the release bars in SO13r and in every rebuild, `record` 17 of 17, every project and hand-off check passing |
 | 1.1 | `243fda0` | FE4, from an empty `build/`, 4 h 02 min, exit 0 | not signed off: SIGNOFF PASS for 1.0's level, SIGNOFF OPEN for the ECO's level with only the `equiv` tool row open |
-| 1.2 | main, from `1a772fa` | none yet | in progress: first full flow F18 routed with no violations, no sign-off |
+| 1.2 | main, from `1a772fa` | none yet | in progress: first full flow F18 to GDS, routed with no violations, not yet signed off |
 
 FE4 ended:
 
@@ -64,8 +64,10 @@ Open items:
 - Release 1.2 is not implemented and signed off yet. Its first full flow, F18 on `d67eae4`, reached
   global routing with +12.0 ps of setup and +10.5 ps of hold in the flow's view, no overflow and
   54.56% utilization (54.16% without spares). Detailed routing ended with no violations after
-  seven passes, and the final stage (threshold-voltage ECO, GDS) was running when this README was
-  written (run record: Release 1.2 first full flow).
+  seven passes, and the final stage's threshold-voltage ECO left +12.7 ps of setup and +3.2 ps of
+  hold in the flow's view with 46 swaps, up to GDS (run record: Release 1.2 first full flow).
+  Sign-off, the `--record` run, the netlist simulations and hand-off views of F18, and `make
+  signoff` from an empty build are the next steps; no 1.2 figure is signed off.
 - The spares' trial in release 1.0's final database (SD1) placed all 970 and routed their 239
   nets through the ECO stage, but was stopped in its fourth routing round (5 markers left) to give
   F18 the memory, so how sign-off's structure, equivalence, RTL, LVS and DRC checks treat spares
