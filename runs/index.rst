@@ -1258,4 +1258,44 @@ estimate. The last column names the record that describes the run.
      - 
      - 5 markers after round 3
      - 970 cells added, 239 nets routed with every other net held; sign-off's checks not finished
-     - Release 1.2 first full flow
+     - Spare cells on release 1.0's layout (dry run)
+   * - SD2
+     - as SD1, ``-droute_end_iter 5``
+     - stopped in the first round's sixth pass at 30.6 GB
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 970 cells added
+     - Spare cells on release 1.0's layout (dry run)
+   * - SD3
+     - as SD1, ``-droute_end_iter 4``
+     - three ECO routing rounds, spliced, GDS; sign-off's structure, equiv, rtl, lvs and drc
+     - 
+     - 
+     - 
+     - 
+     - lvs: 73 shorts; drc: 26 corner and M4 spacing markers
+     - 970 cells added, 273 nets routed; structure, equiv and rtl pass
+     - Spare cells on release 1.0's layout (dry run)
+   * - SD4
+     - as SD3
+     - stopped in the first round
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 970 cells added
+     - Spare cells on release 1.0's layout (dry run)
+   * - SD5
+     - SD3 with the nets under new cells routed again (``otc_eco_covered_nets``)
+     - three ECO routing rounds; not spliced, no sign-off
+     - 
+     - 
+     - 
+     - 
+     - 1 router violation, 223 markers of the stage's check after round 3
+     - 970 cells added, 391 nets routed
+     - Spare cells on release 1.0's layout (dry run)

@@ -339,6 +339,120 @@ proc otc_eco_place {} {
   utl::info FLW 1108 "ECO: [llength $::otc_eco_new] new cells legalized with [llength $locked] cells locked, at most [expr {$far / 1000.0}] um from their first places."
 }
 
+# NETS UNDER NEW CELLS
+# A new cell stands on sites that the start's wiring may cross. The scratch session holds that
+# wiring as fixed, and its router neither mends nor reports a held wire on a new cell's metal
+# (SD3: 73 LVS shorts, many with the M2 inside of SDFHx1), so a net is routed again where its
+# wiring comes within spacing of a new cell's pins or obstructions on their layer.
+proc otc_eco_cell_boxes { inst } {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set orient [$inst getOrient]
+  set flip_x [expr {$orient in {MY R180}}]
+  set flip_y [expr {$orient in {MX R180}}]
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  set boxes {}
+  foreach item $shapes {
+    set layer [$item getTechLayer]
+    if {$layer eq "NULL"} {
+      continue
+    }
+    set xl [$item xMin]
+    set xh [$item xMax]
+    set yl [$item yMin]
+    set yh [$item yMax]
+    if {$flip_x} {
+      lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+    }
+    if {$flip_y} {
+      lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+    }
+    lappend boxes [list $layer [expr {$x0 + $xl}] [expr {$y0 + $yl}] [expr {$x0 + $xh}] [expr {$y0 + $yh}]]
+  }
+  return $boxes
+}
+
+proc otc_eco_covered_nets { } {
+  set block $::otc_eco_block
+  set bucket [expr {5 * [$block getDbUnitsPerMicron]}]
+  set areas [dict create]
+  foreach inst $::otc_eco_new {
+    foreach box [otc_eco_cell_boxes $inst] {
+      lassign $box layer xl yl xh yh
+      set grow [expr {max([$layer getSpacing], 1)}]
+      set area [list [expr {$xl - $grow}] [expr {$yl - $grow}] [expr {$xh + $grow}] [expr {$yh + $grow}]]
+      for {set i [expr {[lindex $area 0] / $bucket}]} {$i <= [lindex $area 2] / $bucket} {incr i} {
+        for {set j [expr {[lindex $area 1] / $bucket}]} {$j <= [lindex $area 3] / $bucket} {incr j} {
+          dict lappend areas [$layer getName],$i,$j $area
+        }
+      }
+    }
+  }
+
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set covered {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          foreach box [$via getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        } else {
+          lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    set hit 0
+    foreach box $boxes {
+      lassign $box layer xl yl xh yh
+      for {set i [expr {$xl / $bucket}]} {!$hit && $i <= $xh / $bucket} {incr i} {
+        for {set j [expr {$yl / $bucket}]} {!$hit && $j <= $yh / $bucket} {incr j} {
+          if {![dict exists $areas $layer,$i,$j]} {
+            continue
+          }
+          foreach area [dict get $areas $layer,$i,$j] {
+            lassign $area al bl ah bh
+            if {$xl < $ah && $xh > $al && $yl < $bh && $yh > $bl} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} {
+        lappend covered [$net getName]
+        break
+      }
+    }
+  }
+  return $covered
+}
+
 # NETS TO ROUTE
 # A net is routed again when any of its pins is new, gone or moved.
 proc otc_eco_signatures {} {

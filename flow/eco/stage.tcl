@@ -74,17 +74,25 @@ foreach name $changed {
     lappend route $name
   }
 }
+set covered {}
+foreach name [otc_eco_covered_nets] {
+  if {[lsearch -exact $changed $name] < 0} {
+    lappend covered $name
+    lappend route $name
+  }
+}
 puts $report "nets whose pins changed: [llength $changed]"
 puts $report "nets that only lost loads and keep their wiring: [llength $kept]"
 foreach name $kept {
   puts $report "  keep $name"
 }
+puts $report "nets under new cells: [llength $covered]"
 puts $report "nets to route: [llength $route]"
 foreach name $route {
   puts $report "  route $name"
 }
 close $report
-utl::info FLW 1111 "ECO: [llength $::otc_eco_new] cells added, [llength $removed] removed, [llength $changed] nets changed their pins, [llength $kept] of them keep their wiring, [llength $route] to route."
+utl::info FLW 1111 "ECO: [llength $::otc_eco_new] cells added, [llength $removed] removed, [llength $changed] nets changed their pins, [llength $kept] of them keep their wiring, [llength $covered] more lie under new cells, [llength $route] to route."
 set ::otc_eco_route_kept $kept
 otc_eco_route $route
 
