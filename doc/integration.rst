@@ -204,8 +204,11 @@ Clocks and resets
      - 10 ns
      - APB front end, asynchronous to ``clk``
 
-The 40 ns bound holds because the register bank refuses transfers for 128 ``clk`` cycles after
-``rst_n`` rises, which must cover any APB transfer that overlaps a core reset.
+The 40 ns bound holds because the register bank refuses transfers for at least 128 ``clk``
+cycles after ``rst_n`` rises, which must cover any APB transfer that overlaps a core reset. The
+refusal ends at the latest 132 ``clk`` cycles and three ``pclk`` cycles after ``rst_n`` rises. A
+driver starts its first transfer after a core reset no earlier than that, since an earlier one
+can end with ``apb_pslverr``.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -340,8 +343,9 @@ Memory BIST runs March C- on all eight macros at once. It starts on a rising edg
 synchronized ``mbist_start`` or from ``BIST_CTRL``. ``mbist_done`` rises when BIST ends and stays
 high until the next start, and ``mbist_fail`` then tells whether any macro that was run failed.
 ``BIST_STATUS`` gives the result per macro. With PD_CC off the four ownership macros are reported
-as not run. A rising edge of ``mbist_start`` within three cycles after the core reset ends is
-ignored.
+as not run. An edge of ``mbist_start`` less than two ``clk`` cycles after ``rst_n`` rises is
+ignored, and one more than four cycles after it starts BIST. The pin must stay low and then high
+for at least two ``clk`` cycles each.
 
 Hand-off views
 --------------
@@ -447,9 +451,10 @@ name the block and are the same in every release.
      - status 6, logged as 6
      - its own, from its RTL at the same outline
 
-A driver that serves every release reads ``ID`` once after the core reset and its 128 cycles of
-APB refusal. From revision 0x02 on it treats status 6 as an access to retry once the granule has
-been reassigned, and status 2 as a violation. On revision 0x01 a status 2 can be either, and the
+A driver that serves every release reads ``ID`` once after a core reset, no earlier than 132
+``clk`` cycles and three ``pclk`` cycles after ``rst_n`` rises (Clocks and resets). From
+revision 0x02 on it treats status 6 as an access to retry once the granule has been reassigned,
+and status 2 as a violation. On revision 0x01 a status 2 can be either, and the
 driver has to read the granule's state in the ownership table to tell them apart.
 
 Releases 1.1 and 1.2 give the same results at every port and register apart from ``ID``. The

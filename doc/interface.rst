@@ -163,7 +163,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
      - out
      - 1
      - ``pclk``
-     - transfer failed (core in reset, or an address that is not mapped)
+     - transfer failed (core reset and the refusal after it, or an address that is not mapped)
    * - ``apb_irq``
      - out
      - 1
@@ -215,19 +215,33 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
      - ``clk``
      - some macro that was tested failed
 
+A request that has not been accepted may be withdrawn or changed in any cycle.
+
 Registers
 ---------
 
-APB registers are 32 bits at word addresses. Every register reads zero after a core reset,
-``ID`` aside. A read of an unmapped address returns zero with ``apb_pslverr``, and a write there
-has no effect and also returns ``apb_pslverr``. A write to a read-only register has no effect and
-no error, and a read of ``FAULT_POP`` returns zero. While the core is in reset, and for 128
-``clk`` cycles after, every transfer ends with ``apb_pslverr`` and has no effect.
+APB registers are 32 bits at word addresses. Bits that the map does not name read 0, and writes
+to them are ignored. A read of an unmapped address returns zero with ``apb_pslverr``, and a write
+there has no effect and also returns ``apb_pslverr``. A write to a read-only register has no
+effect and no error, and a read of ``FAULT_POP`` returns zero.
+
+After a core reset every register reads zero, ``ID`` and ``STATUS`` aside. ``STATUS`` shows [4]
+during the TLB clear and [1] during the sequencer's hold after the reset (Pastoral-OTC
+specification, Sequencer).
+
+The register bank refuses transfers during a core reset and for at least 128 ``clk`` cycles
+after ``rst_n`` rises. The refusal ends at the latest 132 ``clk`` cycles and three ``pclk``
+cycles after ``rst_n`` rises. A transfer that the core served before its reset acted can still
+end normally during the reset or the refusal. A read then returns the value from before the
+reset, and the reset clears what a write set. Every other transfer that ends in that time ends
+with ``apb_pslverr`` and has no effect.
 
 The fault log holds up to 8 faults, oldest at the head. Every result with a fault status (codes
-2 to 6) enters it in the order in which the results leave, with its VA, TD, access type and
-status, so a blocked granule is logged with ``FAULT_INFO`` status 6. When the fault log is full,
-a new fault is not logged and sets the overflow flag, which a read of ``FAULT_STATUS`` clears.
+2 to 6) is logged with its VA, TD, access type and status, so a blocked granule is logged with
+``FAULT_INFO`` status 6. A fault enters the log when its result enters the egress FIFO, so with
+``out_ready`` low it already counts in ``FAULT_STATUS`` and raises ``apb_irq`` before its result
+leaves. When the fault log is full, a new fault is not logged and sets the overflow flag, which a
+read of ``FAULT_STATUS`` clears.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -247,7 +261,7 @@ a new fault is not logged and sets the overflow flag, which a read of ``FAULT_ST
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] CC on, [1] power sequence busy, [2] invalidation busy, [3] BIST busy, [4] initialisation busy, [5] ingress stopped
+     - [0] CC on, [1] power sequence busy, [2] invalidation busy, [3] BIST busy, [4] TLB clear after a core reset, [5] ingress stopped by an invalidation, a power sequence or BIST
    * - 0x00C
      - ``PT_ROOT_BASE``
      - RW
@@ -259,7 +273,7 @@ a new fault is not logged and sets the overflow flag, which a read of ``FAULT_ST
    * - 0x014
      - ``INVAL``
      - RW
-     - write [7:0] ID, [8] kind (0 TD, 1 key ID), [31] go; read [31] busy, [8:0] last command
+     - write [7:0] ID, [8] kind (0 TD, 1 key ID), [31] go; read [31] busy, [8:0] ID and kind of the last invalidation started
    * - 0x018
      - ``FAULT_STATUS``
      - RO

@@ -197,9 +197,9 @@ Memories
 
 The parity bit makes the XOR of all 64 bits zero. Every word with wrong parity that a lookup
 reads adds one to ``PARITY_COUNT``, whether its tag matches or not. If a way whose tag matches
-has wrong parity, the whole lookup counts as a miss, even when another way matches with good
-parity, and the walk then answers the request. A cleared word (all zero) has
-correct parity and valid 0.
+has wrong parity, the lookup of that cache counts as a miss, even when another way matches with
+good parity. The large-page TLB then answers a page-TLB miss if it hits, and otherwise the walk
+answers the request. A cleared word (all zero) has correct parity and valid 0.
 
 The large-page TLB holds 24 entries in flip-flops (valid, VA[47:21], TD, PA[43:21], write,
 atomic), fully associative, written at the first free entry, else round robin. The page-walk
@@ -500,8 +500,9 @@ queue and both walkers' outstanding reads are empty. For a TD, it then clears th
 large-page TLB and page-walk cache entries in one cycle. It then sweeps all 256 sets with a scan
 read, an idle slot and a scan write, which clears the page-TLB ways of the TD and the ownership
 ways whose owner is that TD (or, for a key ID, whose key ID matches). The ownership ways are
-swept only with CC on. ``INVAL`` reads busy until the sweep has left the pipeline, and ingress
-then opens. A request accepted after busy clears never uses an entry of the invalidated TD or key
+swept only with CC on. Scan reads add nothing to ``PARITY_COUNT``, and the scan write also clears
+every word with wrong parity in the ways that it sweeps. ``INVAL`` reads busy until the sweep
+has left the pipeline, and ingress then opens. A request accepted after busy clears never uses an entry of the invalidated TD or key
 that was present before.
 
 Power domains
@@ -569,11 +570,13 @@ lasts at least 8 + 260 cycles, which covers the TLB clear and the quiet period.
 
 - ``rst_n`` alone empties the pipeline, the miss queue, the egress FIFO and the walkers, clears
   both TLBs and the page-walk cache, sets the mode to CC off, clamps PD_CC and asserts its reset,
-  and resets the register bank. Requests in flight are lost. An APB transfer during the core
-  reset completes with ``apb_pslverr`` and has no effect.
-- The register bank refuses transfers for 128 ``clk`` cycles after ``rst_n`` rises, so every
-  APB transfer that overlaps a core reset either completes normally, before or after it, or ends
-  with ``apb_pslverr`` and has no effect. This relies on ``pclk`` being no slower than 40 ns.
+  and resets the register bank. Requests in flight are lost.
+- The register bank refuses APB transfers during the core reset and for 128 ``clk`` cycles after
+  its own reset ends, and the front end sees the end through its two-flop ``pclk`` synchronizer.
+  The refusal therefore ends at the latest 132 ``clk`` cycles and three ``pclk`` cycles after
+  ``rst_n`` rises. A refused transfer ends with ``apb_pslverr`` and has no effect. A transfer
+  that the core served before the reset acted completes normally, even during the reset or the
+  refusal. This relies on ``pclk`` being no slower than 40 ns.
 - ``presetn`` alone resets the APB front end. A transfer already handed to the core completes
   there, and its response is dropped. The core keeps translating.
 
@@ -582,12 +585,15 @@ Commands
 
 - Only one command runs at a time. BIST goes first, then a power sequence, then an
   invalidation. A waiting invalidation also waits through a whole power sequence.
-- A ``go`` written to ``INVAL`` while it is busy is ignored.
+- A ``go`` written to ``INVAL`` while it is busy is ignored. A BIST start while BIST is busy is
+  ignored.
 - Power-up keeps ingress stopped from the end of the region reset until the mode is CC on.
   Power-down opens ingress again once the clamps and the region reset are on, before the
   acknowledge falls.
-- A rising edge of ``mbist_start`` within three cycles after the core reset ends is ignored, so a
-  pin held high through reset starts nothing. ``mbist_done`` stays high until the next start.
+- An edge of ``mbist_start`` less than two ``clk`` cycles after ``rst_n`` rises is ignored, and
+  one more than four cycles after it starts BIST, so a pin held high through reset starts nothing.
+  The pin must stay low and then high for at least two ``clk`` cycles each. ``mbist_done`` stays
+  high until the next start.
 
 Test
 ----
