@@ -14,7 +14,7 @@ SIM_BENCH ?= tests/netlist/otc_netlist_tb.sv
 SIM_DESIGN ?= design.json
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN))
 
-.PHONY: scan-flush x-reset x-power x-power-rtl bist-netlist sim-cases sim-all SIM_FORCE
+.PHONY: scan-flush x-reset x-power x-power-rtl bist-netlist sim-cases sim-all window-case SIM_FORCE
 SIM_FORCE:
 
 # CELL MODELS
@@ -130,3 +130,24 @@ sim-cases: $(SIM_NETLIST)/bench.vvp
 	  grep -q -- "$$expected" $$directory/run.log || { echo "$$name: no '$$expected' in $$directory/run.log"; exit 1; }; \
 	  echo "$$name: $$target failed as expected"; \
 	done
+
+# SUSTAINED WINDOW
+# Power is taken over the window that the workload run prints. Started at the warm-up instead,
+# the window carries idle cycles, and the run must fail on it.
+WINDOW_BUILD = $(SIM_BUILD)/window
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(SIM_DESIGN))
+
+$(WINDOW_BUILD)/bench: $(SIM_DESIGN) $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODEL) $(SIM_CELLS)/asap7_cells.v
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+	  --Mdir $(@D)/obj --top-module pastoral_otc_tb -o $(abspath $@) \
+	  -Imodel -Itb -Irtl $(SIM_CELLS)/asap7_cells.v $(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1
+
+window-case: $(WINDOW_BUILD)/bench
+	if $< +test=workload +window_from_warm_up > $(WINDOW_BUILD)/run.log 2>&1 \
+	    && grep -qx 'BENCH PASS' $(WINDOW_BUILD)/run.log; then \
+	  echo "window-case: the workload passed a window that takes in the warm-up"; exit 1; \
+	fi
+	grep 'ERROR.*sustained window: [0-9]* requests in the 1000 cycles' $(WINDOW_BUILD)/run.log
+	echo "window-case: the window check failed as expected"

@@ -52,10 +52,10 @@ foreach corner $::env(CORNERS) {
 }
 
 # CONSTRAINTS OF THE MODE
-# The flow's constraints leave scan_en and test_mode free, which times paths that no mode has
-# (the region gate's test enable, -23.3 ps on F16), and their port delays count from the
-# reference register that the flow found after the tree. The stage reads the func_cc_on
-# constraints on the routed tree instead, as sign-off does, with every corner loaded at once.
+# The flow's constraints leave scan_en free, which times shift paths that no functional mode
+# has, and their port delays count from the reference register that the flow found after the
+# tree. The stage reads the func_cc_on constraints on the routed tree instead, as sign-off does,
+# with every corner loaded at once.
 # The final report that follows times with these constraints too.
 set ::clock_tree_built 1
 read_sdc $::env(OTC_VT_SDC)

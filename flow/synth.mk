@@ -6,7 +6,8 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
 
 # CONSTRAINTS
-# The flow SDC leaves scan_en and test_mode free, so that shift paths get hold repair.
+# The flow SDC leaves scan_en free, so that shift paths get hold repair, and holds test_mode
+# at 0 as both functional modes do.
 export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
 export SDC_FILE = $(CONSTRAINTS_DIR)/pastoral_otc_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943

@@ -2,6 +2,9 @@
 # Each bump feeds two M9 straps of its rail under its 16 um pad. The sites lie on the 48 um
 # array, and the VDD_CC sites stand only over the region.
 [power]
+# Power and drop are taken over the workload's sustained stream, one request a cycle with CC on.
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 sources.VDD = [["M9", 81.50, 36.21], ["M9", 75.50, 36.21], ["M9", 225.50, 36.21], ["M9", 219.50, 36.21], ["M9", 33.50, 84.21], ["M9", 27.50, 84.21]]
 sources.VDD_CC = [["M9", 129.50, 36.21], ["M9", 123.50, 36.21], ["M9", 177.50, 36.21], ["M9", 171.50, 36.21], ["M9", 129.50, 84.21], ["M9", 123.50, 84.21], ["M9", 177.50, 84.21], ["M9", 171.50, 84.21]]
 sources.VSS = [["M9", 30.50, 36.21], ["M9", 24.50, 36.21], ["M9", 78.50, 84.21], ["M9", 72.50, 84.21], ["M9", 222.50, 84.21], ["M9", 216.50, 84.21]]
@@ -139,3 +142,7 @@ reason = "held while the request is up; the register bank captures them one cycl
 scheme = "qualified"
 from = ["u_regbank.read_data_q*", "u_regbank.error_q_reg"]
 reason = "held while the acknowledge is up; the front end captures them when the synchronized acknowledge rises"
+
+# SPARE CELLS
+# The spares need no entry. Their outputs drive nothing, so structure finds no constant or
+# unread net on them, and equiv and rtl compare the same registers as without them (SD3).

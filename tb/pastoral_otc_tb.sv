@@ -204,6 +204,13 @@ module pastoral_otc_tb;
   longint last_accept_cycle;
   longint first_ready_after_release;
 
+  // SUSTAINED WINDOW
+  // Power is taken over the sustained stream, so the workload logs its accepts and checks that
+  // the window it prints carries one request a cycle.
+  bit window_logging;
+  longint window_accept_cycles [$];
+  realtime window_accept_times [$];
+
   // SCOREBOARD
   typedef struct {
     bit [7:0] td;
@@ -460,6 +467,10 @@ module pastoral_otc_tb;
       $display("%t accept %h td %h va %h access %b must_hit %b", $realtime, tag, entry.td, entry.va, entry.access, entry.must_hit);
     accepted_count++;
     last_accept_cycle = cycle;
+    if (window_logging) begin
+      window_accept_cycles.push_back(cycle);
+      window_accept_times.push_back($realtime);
+    end
   endfunction
 
   function automatic void retire_sectors(pending_t entry);
@@ -1701,10 +1712,63 @@ module pastoral_otc_tb;
     fault_records.delete();
   endtask
 
+  // With +window_from_warm_up the window starts at the warm-up, which must fail the check.
+  task automatic report_sustained_window(int first, int last, longint warm_up_cycle, realtime warm_up_time);
+    longint start_cycle;
+    longint end_cycle;
+    realtime start_time;
+    realtime end_time;
+    longint length;
+    int per_cycle [];
+    int running;
+    int fewest;
+    longint fewest_from;
+    start_cycle = window_accept_cycles[first];
+    start_time = window_accept_times[first];
+    if ($test$plusargs("window_from_warm_up")) begin
+      start_cycle = warm_up_cycle;
+      start_time = warm_up_time;
+    end
+    end_cycle = window_accept_cycles[last];
+    end_time = window_accept_times[last];
+    length = end_cycle - start_cycle + 1;
+    $display("%t sustained window: cycles %0d to %0d, %0d requests", $realtime, start_cycle, end_cycle,
+             last - first + 1);
+    if (length < 1000) begin
+      report_error($sformatf("sustained window: only %0d cycles", length));
+      return;
+    end
+
+    per_cycle = new[length];
+    foreach (window_accept_cycles[i])
+      if (window_accept_cycles[i] >= start_cycle && window_accept_cycles[i] <= end_cycle)
+        per_cycle[window_accept_cycles[i] - start_cycle]++;
+    running = 0;
+    fewest = 1000;
+    fewest_from = start_cycle;
+    for (longint i = 0; i < length; i++) begin
+      running += per_cycle[i];
+      if (i >= 1000)
+        running -= per_cycle[i - 1000];
+      if (i >= 999 && running < fewest) begin
+        fewest = running;
+        fewest_from = start_cycle + i - 999;
+      end
+    end
+    if (fewest < 1000)
+      report_error($sformatf("sustained window: %0d requests in the 1000 cycles from cycle %0d", fewest, fewest_from));
+
+    $display("FIGURE sustained_start_ns %0d", longint'($ceil(start_time)));
+    $display("FIGURE sustained_end_ns %0d", longint'($floor(end_time)));
+  endtask
+
   // WORKLOAD: CC ON, HITS WITH MISSES UNDER THEM
   task automatic test_workload();
     int hot_last;
     int per_kcycle;
+    int stream_first;
+    longint warm_up_cycle;
+    realtime warm_up_time;
     start_bench(1'b1);
     build_pages(6, 14, 1, 10, 20);
     hot_last = pages.size() - 1;
@@ -1717,6 +1781,9 @@ module pastoral_otc_tb;
     mem_ready_percent = 95;
 
     phase = 1;
+    window_logging = 1'b1;
+    warm_up_cycle = cycle;
+    warm_up_time = $realtime;
     warm_up(0, hot_last);
 
     phase = 2;
@@ -1724,7 +1791,13 @@ module pastoral_otc_tb;
     random_traffic(2500, hot_last, hot_last + 1, 6, 2);
     wait_idle(100000, "mixed traffic");
 
+    stream_first = window_accept_cycles.size();
     sustained_hits(3000, 3, per_kcycle);
+    window_logging = 1'b0;
+    if (window_accept_cycles.size() - stream_first < 3000)
+      report_error("sustained window: the stream was not accepted whole");
+    else
+      report_sustained_window(stream_first, window_accept_cycles.size() - 1, warm_up_cycle, warm_up_time);
 
     phase = 4;
     ingress_gap_percent = 0;
