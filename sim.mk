@@ -141,6 +141,7 @@ $(WINDOW_BUILD)/bench: $(SIM_DESIGN) $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODEL) $
 	mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
 	  --Mdir $(@D)/obj --top-module pastoral_otc_tb -o $(abspath $@) \
 	  -Imodel -Itb -Irtl $(SIM_CELLS)/asap7_cells.v $(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1
 

@@ -1732,8 +1732,6 @@ module pastoral_otc_tb;
     end_cycle = window_accept_cycles[last];
     end_time = window_accept_times[last];
     length = end_cycle - start_cycle + 1;
-    $display("%t sustained window: cycles %0d to %0d, %0d requests", $realtime, start_cycle, end_cycle,
-             last - first + 1);
     if (length < 1000) begin
       report_error($sformatf("sustained window: only %0d cycles", length));
       return;
@@ -1743,6 +1741,8 @@ module pastoral_otc_tb;
     foreach (window_accept_cycles[i])
       if (window_accept_cycles[i] >= start_cycle && window_accept_cycles[i] <= end_cycle)
         per_cycle[window_accept_cycles[i] - start_cycle]++;
+    $display("%t sustained window: cycles %0d to %0d, %0d requests", $realtime, start_cycle, end_cycle,
+             per_cycle.sum());
     running = 0;
     fewest = 1000;
     fewest_from = start_cycle;
