@@ -111,7 +111,11 @@ pins in the abstract, and each pad must land on the straps of its rail under it.
      - VDD
 
 The four VDD_CC sites stand over the PD_CC region and nowhere else. On F12's workload (sign-off
-run SO4, ``4f0aca5``) one copy draws the currents below at the typical corner (0.70 V).
+run SO4, ``4f0aca5``) one copy draws the currents below at the typical corner (0.70 V). They are
+averages over the whole workload run, from the core reset on, in which the current testbench
+accepts 0.53 requests a cycle (run B10). Sustained checked traffic, one request a cycle, draws more, and the drop limit
+applies at that power. It has not been measured on a layout yet, so these currents are a lower
+bound and must not size the chip's grid or package.
 
 .. list-table:: Supply current of one copy (SO4)
    :header-rows: 1
@@ -142,9 +146,10 @@ The split by rail was measured in SO4 and not again. On the closed layout (SO13)
 VDD_CC (0.50%) and 15.3 mV on VSS (2.18%).
 
 The drop figures are measured from ideal bump supplies. The specification allows 3% of each rail
-at 1.25 times the workload's power for block and chip together, and the block signs off at 2.4%
-at the workload's own power, so the package, the bumps and the chip's own grid must keep the rest
-of the budget at each site.
+at 1.25 times the power of the sustained checked workload for block and chip together, and the
+block signs off at 2.4% at the power of the workload's sustained stream (Pastoral-OTC
+specification, Verification), so the package, the bumps and the chip's own grid must keep the
+rest of the budget at each site.
 
 Power domains
 -------------
@@ -395,8 +400,8 @@ placement estimate, and ``drop.txt`` names which.
 We built and checked the views on F17v's layout, the closed layout of release 1.0 (RTL of
 ``0c5cfc7``, routing of ``e981f65``, final stage of ``f6dc6a2``, views and sign-off of SO13 at
 ``77d3053``), at the fixed outline. Every view passed its check there, the drop maps were drawn
-from SO13's pin voltages (VSS 2.18%, VDD 1.13%, VDD_CC 0.50%), and the UPF check passed with
-110 clamp gates (108 AND, 2 OR), each enabled by ``u_power_seq.clamp_q_reg``.
+from SO13's pin voltages at the whole workload run's average power (VSS 2.18%, VDD 1.13%,
+VDD_CC 0.50%), and the UPF check passed with 110 clamp gates (108 AND, 2 OR), each enabled by ``u_power_seq.clamp_q_reg``.
 
 In SO13, on F17v's layout, setup and hold are met in every mode and corner: setup +11.9 ps at
 SS, hold +20.0 ps at SS, +13.9 ps at TT and +4.7 ps at FF at the worst. The ``clk`` port

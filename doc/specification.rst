@@ -1093,6 +1093,11 @@ parity count reads zero, or in the ``parity`` run the count that its faults must
    * - ``blocked``
      - status 6 on blocked granules after a walk and on a hit, its precedence, the fault log, CC off, a power cycle
 
+Power and static drop are taken over the workload's sustained stream, from the first to the last
+of its 3000 accepted requests, which the run prints as ``sustained_start_ns`` and
+``sustained_end_ns``. The run fails if any 1000 cycles of that window carry fewer than 1000
+requests.
+
 In the runs other than ``blocked`` the random ownership entries make one granule in twenty
 blocked for its own TD, so those granules leave with status 6, and any result with code 7, or
 with code 6 for a request accepted with CC off, fails the run. Every run reads ``ID`` at its

@@ -1299,3 +1299,63 @@ estimate. The last column names the record that describes the run.
      - 1 router violation, 223 markers of the stage's check after round 3
      - 970 cells added, 391 nets routed
      - Spare cells on release 1.0's layout (dry run)
+   * - B10
+     - ``e3f3d45``
+     - bench with the power window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 items; window 7584 to 10411 ns, 3000 requests in cycles 8042 to 11041; 1000 hits per 1000 cycles, latency 6
+     - Power over the sustained stream
+   * - WC1
+     - ``90786a2``
+     - ``make window-case``, window started at the warm-up
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails as it must: 34 requests in the 1000 cycles from cycle 4071
+     - Power over the sustained stream
+   * - CI25
+     - ``90786a2`` (clean clone, ``make test`` as CI)
+     - passed in 1398 s beside FE5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2 first full flow
+   * - FE5
+     - ``e3f3d45``, clean clone, ``make signoff FLOW_VARIANT=rel NUM_CORES=12``
+     - in detailed routing at this record
+     - +12.0 global route (flow's view)
+     - 
+     - +10.5 global route
+     - 0
+     - 18,940 after the first pass, 2,158 after the second
+     - as F18 at global routing
+     - Release 1.2 first full flow
+   * - PE1
+     - FE5's global-routing database, ``--only power,ir`` over the window
+     - stopped for memory beside the router
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no figure
+     - Power over the sustained stream
+   * - PE2
+     - the same over the whole run
+     - stopped for memory beside the router
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no figure
+     - Power over the sustained stream

@@ -76,6 +76,8 @@ memory at 47 GB, at 01:12, beside other jobs), so the trial was stopped in its f
 03:02 to let F18 route, and sign-off's checks on its layout did not finish. How structure,
 equivalence, RTL, LVS and DRC treat the spares is therefore still open; the spare entries that
 sign-off may need in ``signoff/pastoral_otc.common.toml`` are not written yet.
+SD2 to SD5 and the sign-off of SD3 are in the run record Spare cells on release 1.0's layout
+(dry run).
 
 CI
 --
@@ -87,5 +89,47 @@ CI24 ran ``make test`` on a clean clone of ``a12a814`` as CI does and passed in 
   PASS spares: 970 spare cells in 48 clusters as planned, each within 1.64 um of its centre; farthest row site from a cluster of its domain: PD_AON 24.07 um, PD_CC 24.20 um, bound 25.0 um
   PASS scan: 8 chains with 10985 registers, one clock and one domain each, the power sequencer's registers and 48 spare flip-flops kept out
 
+CI25 on ``90786a2`` passed in 1398 s, run beside FE5 and two builds of the window case.
+
 Not run yet: sign-off, the netlist simulations (scan flush, four-state reset and power sequence,
 BIST), the hand-off views and the UPF check on the final netlist.
+
+FE5, release 1.2 from an empty build
+------------------------------------
+
+F18's build was lost with the machine's cache, so release 1.2 starts again from an empty
+``build/``. FE5 is ``make signoff FLOW_VARIANT=rel NUM_CORES=12`` in a clean clone of
+``e3f3d45`` as a new user (``env -i``, empty ``HOME``), started at 19:14 UTC on 2026-12-28. Its
+RTL, flow, constraints and grid equal F18's, since ``e3f3d45`` changes only the testbench, the
+sign-off configuration's power window, comments and documents.
+
+.. list-table:: FE5 by stage
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - figures
+   * - synthesis
+     - 19:18
+     - 3 min 39 s
+   * - floorplan and grid
+     - 19:21
+     - 970 spare cells in 48 clusters
+   * - placement
+     - 19:34
+     - global placement 7 min 31 s
+   * - clock tree
+     - 19:51
+     - +0.7 ps setup, +5.0 ps hold in the flow's view
+   * - global routing
+     - 20:12
+     - +12.0 ps setup, +10.5 ps hold (``FLW-0987``), 958 hold buffers, no overflow
+   * - detailed routing
+     - 
+     - 18,940 violations after the first pass (62 min), 2,158 after the second (103 min, 42.3 GB peak)
+
+Every figure so far equals F18's, which ran the same inputs on eight threads, so the thread count
+does not change the result up to here. The first two routing passes took 2 h 45 min on twelve
+threads, where F18 needed 2 h 11 min for all seven on eight. The first pass ran beside the
+bench (B10), two builds of the window case (WC1) and CI25, and the second beside two power
+estimates (PE1, PE2), which the cause of the difference may lie in or not.
