@@ -1336,7 +1336,7 @@ estimate. The last column names the record that describes the run.
      - 
      - +10.5 global route
      - 0
-     - 18,940 after the first pass, 2,158 after the second
+     - 18,940, 2,158 and 1,115 after the first three passes
      - as F18 at global routing
      - Release 1.2 first full flow
    * - PE1

@@ -126,7 +126,7 @@ sign-off configuration's power window, comments and documents.
      - +12.0 ps setup, +10.5 ps hold (``FLW-0987``), 958 hold buffers, no overflow
    * - detailed routing
      - 
-     - 18,940 violations after the first pass (62 min), 2,158 after the second (103 min, 42.3 GB peak)
+     - 18,940 violations after the first pass (62 min), 2,158 after the second (103 min, 42.3 GB peak), 1,115 after the third (61 min)
 
 Every figure so far equals F18's, which ran the same inputs on eight threads, so the thread count
 does not change the result up to here. The first two routing passes took 2 h 45 min on twelve

@@ -38,8 +38,8 @@ Open items:
 
 - Release 1.2 is not signed off. FE5 (`make signoff FLOW_VARIANT=rel NUM_CORES=12` in a clean
   clone of `e3f3d45` as a new user) repeats F18 so far: +12.0 ps of setup and +10.5 ps of hold
-  in the flow's view at global routing, no overflow, and 18,940 and 2,158 violations after the
-  first two routing passes. F18 (`d67eae4`, same RTL, flow and grid) reached GDS with no routing
+  in the flow's view at global routing, no overflow, and 18,940, 2,158 and 1,115 violations
+  after the first three routing passes. F18 (`d67eae4`, same RTL, flow and grid) reached GDS with no routing
   violations, +12.7 ps of setup and +3.2 ps of hold in the flow's view, 54.56% utilization
   (54.16% without spares) and 7.64% SLVT (run record: Release 1.2 first full flow), but its
   build is lost and it was never signed off. Still to run: sign-off of FE5, its `--record` run
