@@ -1331,12 +1331,12 @@ estimate. The last column names the record that describes the run.
      - Release 1.2 first full flow
    * - FE5
      - ``e3f3d45``, clean clone, ``make signoff FLOW_VARIANT=rel NUM_CORES=12``
-     - in detailed routing at this record
+     - stopped in the seventh detailed-routing pass by the session's landing
      - +12.0 global route (flow's view)
      - 
      - +10.5 global route
      - 0
-     - 18,940, 2,158 and 1,115 after the first three passes
+     - 18,940, 2,158, 1,115, 39, 1, 1 after the first six passes
      - as F18 at global routing
      - Release 1.2 first full flow
    * - PE1

@@ -126,10 +126,15 @@ sign-off configuration's power window, comments and documents.
      - +12.0 ps setup, +10.5 ps hold (``FLW-0987``), 958 hold buffers, no overflow
    * - detailed routing
      - 
-     - 18,940 violations after the first pass (62 min), 2,158 after the second (103 min, 42.3 GB peak), 1,115 after the third (61 min)
+     - 18,940 violations after the first pass (62 min), 2,158 after the second (103 min, 42.3 GB peak), 1,115 after the third (61 min), 39, 1 and 1 after the fourth to sixth (34, 7 and 0 min); stopped in the seventh
 
 Every figure so far equals F18's, which ran the same inputs on eight threads, so the thread count
 does not change the result up to here. The first two routing passes took 2 h 45 min on twelve
 threads, where F18 needed 2 h 11 min for all seven on eight. The first pass ran beside the
 bench (B10), two builds of the window case (WC1) and CI25, and the second beside two power
 estimates (PE1, PE2), which the cause of the difference may lie in or not.
+
+The session landed during the seventh pass, which F18 finished with no violation, so FE5 has no
+routed database, and its final stage, sign-off, ``--record`` run, netlist simulations and
+hand-off views did not run. Release 1.2 needs ``make signoff`` from an empty build again, with
+nothing beside detailed routing.

@@ -22,7 +22,7 @@ half.
 | --- | --- | --- | --- |
 | 1.0 | `698f968` | SO13 on F17v (`77d3053`), and from an empty `build/` on F17w in FE1 (SO14), FE3 and FE4 | signed off: SIGNOFF PASS (SO13, 28 passed), with the release bars in SO13r and in every rebuild, every project and hand-off check passing |
 | 1.1 | `243fda0` | FE4, from an empty `build/`, 4 h 02 min, exit 0 | not signed off: SIGNOFF PASS for 1.0's level, SIGNOFF OPEN for the ECO's level with only the `equiv` tool row open |
-| 1.2 | main | FE5 at `e3f3d45`, from an empty `build/`, in detailed routing | in progress: not routed, not signed off |
+| 1.2 | main | FE5 at `e3f3d45`, from an empty `build/`, stopped in detailed routing | in progress: not routed, not signed off |
 
 Release 1.2 is a base-layer release at 1.0's outline. Its RTL holds 1.1's function, with the
 blocked flag and the verdict key rid of the logic that no port can observe, and `ID` reads
@@ -38,8 +38,9 @@ Open items:
 
 - Release 1.2 is not signed off. FE5 (`make signoff FLOW_VARIANT=rel NUM_CORES=12` in a clean
   clone of `e3f3d45` as a new user) repeats F18 so far: +12.0 ps of setup and +10.5 ps of hold
-  in the flow's view at global routing, no overflow, and 18,940, 2,158 and 1,115 violations
-  after the first three routing passes. F18 (`d67eae4`, same RTL, flow and grid) reached GDS with no routing
+  in the flow's view at global routing, no overflow, and 18,940, 2,158, 1,115, 39, 1 and 1
+  violations after the first six routing passes. The session's landing stopped it in the seventh
+  pass, before the routed database was written, so 1.2 must be routed again. F18 (`d67eae4`, same RTL, flow and grid) reached GDS with no routing
   violations, +12.7 ps of setup and +3.2 ps of hold in the flow's view, 54.56% utilization
   (54.16% without spares) and 7.64% SLVT (run record: Release 1.2 first full flow), but its
   build is lost and it was never signed off. Still to run: sign-off of FE5, its `--record` run
@@ -75,7 +76,7 @@ Open items:
 | cells, final | about 50,000 | 57,774 and 8 macros | not signed off (F18's flow: 59,830 with 970 spares) |
 | utilization, final | 53 +- 2% | 53.79% | not signed off (F18's flow: 54.56%) |
 | die area | 28,300 to 28,700 um2 | 28,481.7 um2 (236.52 x 120.42 um) | the same outline |
-| detailed routing | no violations | 0 after eight passes | in FE5; F18: 0 after seven passes |
+| detailed routing | no violations | 0 after eight passes | FE5: 1 after six passes, stopped; F18: 0 after seven |
 | setup / hold WNS by sign-off, every mode | 0 / 0 | +11.83 ps at SS / +4.7 ps at FF at the worst | not run |
 | slew, clock port skew, clock slew | 0.32 ns, 47.15 ps, 60 ps | 0 pins over, 42.0 ps, 32.8 ps | not run |
 | static IR drop by sign-off | 2.4% at the power of the sustained checked stream | VSS 2.18%, VDD 1.13%, VDD_CC 0.50% at the whole run's average (67.4 mW), not over the stream | not run |
