@@ -5,10 +5,11 @@ The plan was reviewed three times against the requirements alone, by working con
 through it. Each row gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
-The run on the closed layout is SO13, the sign-off of layout F17v (Runs, run table):
-every bench run named here passed in its ``bench`` check (15 of 15 items) and in its
-gate-level bench on the final netlist (``gatesim``, 22 of 22 items), and the netlist
-simulations named here passed on F17v's final netlist in the same run (NS6). The pipeline and
+The run on release 1.2's layout is SO19, the sign-off of FE6 (Runs, run table): every bench run
+named here passed in its ``bench`` check (16 of 16 items) and in its gate-level bench on the
+final netlist (``gatesim``, 24 of 24 items), and the netlist simulations named here passed on
+FE6's final netlist in the same ``make signoff``. Release 1.0's closed layout is F17v, signed off
+in SO13, where the netlist simulations ran as NS6. The pipeline and
 message models are models of the specification, not of a layout: their runs are M1 and M2.
 
 First review
@@ -118,7 +119,7 @@ First review
      - high
      - The region covers a 2 x 2 block of bump sites, all VDD_CC. VDD and VSS sites follow the
        first IR estimate.
-     - IR estimate at placement; signoff ``ir`` (SO3: VDD 1.13%, VDD_CC 0.50%, VSS 2.32%; SO7 on F15: 1.14%, 0.50%, 2.19%; SO10 on F16v: 1.13%, 0.50%, 2.18%; SO13 on F17v, the closed layout: 1.13%, 0.50%, 2.18%)
+     - IR estimate at placement; signoff ``ir`` (SO3: VDD 1.13%, VDD_CC 0.50%, VSS 2.32%; SO7 on F15: 1.14%, 0.50%, 2.19%; SO10 on F16v: 1.13%, 0.50%, 2.18%; SO13 on F17v, release 1.0's closed layout: 1.13%, 0.50%, 2.18%, at the whole run's average; SO19 on FE6, release 1.2, over the workload's sustained stream: 1.19%, 0.54%, 2.33%, and 1.18%, 0.50%, 2.19% over the whole run in PW3)
    * - R13
      - Two stacked ownership macros (84 um) do not fit an 85 um region with its channels.
      - high

@@ -5,9 +5,9 @@ Pastoral-OTC is a flat hard block, and the GPU places eight copies of it, one pe
 copy is the same layout with the same views, so these notes hold for each of them. Ports and
 registers are given in the interface document (Pastoral-OTC interface) and the behaviour in
 the specification (Pastoral-OTC specification). These notes describe the function of release
-1.2 (see Releases). The layout, timing and drop figures are those of release 1.0's layout F17v,
-which signs off in SO13 at the same outline. The open items that touch integration are listed
-at the end.
+1.2 (see Releases). The layout, timing and drop figures are those of release 1.2's layout from
+FE6, at the outline of the earlier releases, in its sign-off run SO19 (run record: Release 1.2
+first full flow). The open items that touch integration are listed at the end.
 
 Outline
 -------
@@ -110,40 +110,39 @@ pins in the abstract, and each pad must land on the straps of its rail under it.
      - VDD_CC
      - VDD
 
-The four VDD_CC sites stand over the PD_CC region and nowhere else. On F12's workload (sign-off
-run SO4, ``4f0aca5``) one copy draws the currents below at the typical corner (0.70 V). They are
-averages over the whole workload run, from the core reset on, in which the current testbench
-accepts 0.53 requests a cycle (run B10). Sustained checked traffic, one request a cycle, draws more, and the drop limit
-applies at that power. It has not been measured on a layout yet, so these currents are a lower
-bound and must not size the chip's grid or package.
+The four VDD_CC sites stand over the PD_CC region and nowhere else. One copy draws the currents
+below at the typical corner (0.70 V) on release 1.2's final layout (FE6). The drop limit applies
+at the power of the workload's sustained stream, one checked request a cycle with CC on, which
+sign-off takes over the window from the stream's first to its last accepted request (sign-off run
+SO19). The average over the whole workload run, from the core reset on, is given beside it (run
+PW3) and must not size the chip's grid or package.
 
-.. list-table:: Supply current of one copy (SO4)
+.. list-table:: Supply current of one copy (release 1.2, FE6)
    :header-rows: 1
 
    * - rail
      - sites
-     - power
-     - current
-     - worst static drop in the block
+     - sustained stream (SO19)
+     - worst static drop in the block (SO19)
+     - whole-run average (PW3)
    * - VDD
      - 3
-     - 41.1 mW
-     - 58.7 mA
-     - 7.93 mV (1.13%)
+     - 42.2 mW, 60.3 mA
+     - 8.31 mV (1.19%)
+     - 41.5 mW, 59.3 mA; 8.25 mV (1.18%)
    * - VDD_CC
      - 4
-     - 26.9 mW
-     - 38.4 mA
-     - 3.50 mV (0.50%)
+     - 28.7 mW, 41.0 mA
+     - 3.76 mV (0.54%)
+     - 26.5 mW, 37.9 mA; 3.49 mV (0.50%)
    * - VSS
      - 3
-     - 68.0 mW returned
-     - 97.1 mA
+     - 70.8 mW returned, 101.2 mA
      - 16.3 mV (2.33%)
+     - 67.9 mW returned, 97.0 mA; 15.4 mV (2.19%)
 
-The split by rail was measured in SO4 and not again. On the closed layout (SO13) the block draws
-67.4 mW in all at the same workload, and its worst drops are 7.92 mV on VDD (1.13%), 3.48 mV on
-VDD_CC (0.50%) and 15.3 mV on VSS (2.18%).
+The eight macros draw 51.95 mW of the 70.81 mW over the stream. Their power rests on the typical-only
+Liberty of ``fakeram_256x64`` and is an estimate.
 
 The drop figures are measured from ideal bump supplies. The specification allows 3% of each rail
 at 1.25 times the power of the sustained checked workload for block and chip together, and the
@@ -292,8 +291,9 @@ delays are 0.
      - ``test_mode`` and ``scan_en`` 1
 
 The hand-off has one SDC for each mode, written by the timer on the final layout, so that each
-budget stands against the measured clock arrival. On F12 (SO4) that arrival at the ``clk`` port
-registers is 586 ps at SS, 410 ps at TT and 309 ps at FF, and 161 ps for ``pclk`` at SS. The
+budget stands against the measured clock arrival. On FE6's layout (SO19) the mean arrival at the
+``clk`` port registers is 656 ps at SS, 467 ps at TT and 358 ps at FF, and 178 ps for ``pclk`` at
+SS. The
 Liberty views at SS and FF are written on the propagated clock tree of the same layout.
 
 Sector read port
@@ -397,16 +397,15 @@ the three files carry the same parasitics and differ only in their date. The dro
 from the pin voltages of sign-off's ir check where its run holds them, and otherwise from the
 placement estimate, and ``drop.txt`` names which.
 
-We built and checked the views on F17v's layout, the closed layout of release 1.0 (RTL of
-``0c5cfc7``, routing of ``e981f65``, final stage of ``f6dc6a2``, views and sign-off of SO13 at
-``77d3053``), at the fixed outline. Every view passed its check there, the drop maps were drawn
-from SO13's pin voltages at the whole workload run's average power (VSS 2.18%, VDD 1.13%,
-VDD_CC 0.50%), and the UPF check passed with 110 clamp gates (108 AND, 2 OR), each enabled by ``u_power_seq.clamp_q_reg``.
+The views of release 1.2 are those that FE6 built on its final layout (``make signoff`` at
+``e597b4a``). Every view passed its check there, and the drop maps are drawn from SO19's pin
+voltages over the workload's sustained stream (VSS 2.33%, VDD 1.19%, VDD_CC 0.54%), and the UPF
+check passed with 111 clamp gates (109 AND, 2 OR), each enabled by ``u_power_seq.clamp_q_reg``.
 
-In SO13, on F17v's layout, setup and hold are met in every mode and corner: setup +11.9 ps at
-SS, hold +20.0 ps at SS, +13.9 ps at TT and +4.7 ps at FF at the worst. The ``clk`` port
-registers lie within 42.0 ps of their mean at SS (47.15 ps allowed), and no pin exceeds the
-0.32 ns slew limit (worst 0.285 ns at FF). The port budgets count from that mean, so a top that
+In SO19, on FE6's layout, setup and hold are met in every mode and corner: setup +15.2 ps at
+SS, hold +17.0 ps at SS, +14.0 ps at TT and +3.2 ps at FF at the worst. The ``clk`` port
+registers lie within 42.4 ps of their mean at SS (47.15 ps allowed), and no pin exceeds the
+0.32 ns slew limit (worst 0.276 ns at SS). The port budgets count from that mean, so a top that
 clocks the block with a different insertion delay must move them by the difference.
 
 Estimates
@@ -417,8 +416,8 @@ macro's delays, and are estimates:
 
 - every setup and hold figure of a path that starts or ends at a macro pin (the TLB read and
   resolve, stages 1 and 2, the ownership read and resolve, stages 3 and 4, and BIST);
-- the macros' share of the block's power, 50.2 mW of 67.4 mW in SO13, which includes the 3.5 mW
-  that each macro is given for IR;
+- the macros' share of the block's power, 51.95 mW of 70.81 mW over the sustained stream in
+  SO19;
 - the static drop of every rail, which follows from that power.
 
 Releases
@@ -454,7 +453,7 @@ name the block and are the same in every release.
      - 0x4F54_4303
      - 0x03
      - status 6, logged as 6
-     - its own, from its RTL at the same outline
+     - its own, from its RTL at the same outline (FE6, SO19)
 
 A driver that serves every release reads ``ID`` once after a core reset, no earlier than 132
 ``clk`` cycles and three ``pclk`` cycles after ``rst_n`` rises (Clocks and resets). From

@@ -847,7 +847,10 @@ and 84.21 um. The rows are centred on the core's middle, and the third and fourt
 on x = 149 um, east of the core's centre (118.26 um), which places PD_CC east of centre with the
 east strip beside it. Those four sites are VDD_CC and stand over the region. The other six are
 shared between VDD and VSS as three each, placed so that both rails have a site in the west, the
-centre and the east (map B of the estimate, Power grid and bumps). The map with each site's
+centre and the east (map B of the estimate, Power grid and bumps). Over the workload's
+sustained stream this map meets 2.4% on every rail, and the map with four VSS sites that the drop
+estimate ranked best puts VDD over it in the east strip (run record: Power over the sustained
+stream). The map with each site's
 rail is given in the integration notes (Pastoral-OTC integration notes, Bumps).
 
 Spare cells

@@ -1359,3 +1359,163 @@ estimate. The last column names the record that describes the run.
      - 
      - no figure
      - Power over the sustained stream
+   * - PW1
+     - FE6's placed database (``e597b4a``), ``--only power,ir`` over the window
+     - error: no routed net to extract; the gate-level run wrote the window's activities (8347 to 11174 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no power or drop figure
+     - Power over the sustained stream
+   * - PW2
+     - the same over the whole run
+     - error as PW1; activities of the whole run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no power or drop figure
+     - Power over the sustained stream
+   * - BM0
+     - FE6's placed database, ``scripts/ir_estimate.tcl`` with the window's activities
+     - drop estimate, bump map (south / north) VSS VDD CC CC VDD / VDD VSS CC CC VSS (the layout's)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 1.79%, VDD_CC 0.55%, VSS 2.30% (estimate)
+     - Power over the sustained stream
+   * - BM1
+     - FE6's placed database, ``scripts/ir_estimate.tcl`` with the window's activities
+     - drop estimate, bump map (south / north) VSS VSS CC CC VDD / VDD VSS CC CC VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 3.07%, VDD_CC 0.55%, VSS 1.83% (estimate)
+     - Power over the sustained stream
+   * - BM2
+     - FE6's placed database, ``scripts/ir_estimate.tcl`` with the window's activities
+     - drop estimate, bump map (south / north) VSS VDD CC CC VSS / VDD VSS CC CC VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 2.30%, VDD_CC 0.55%, VSS 1.96% (estimate)
+     - Power over the sustained stream
+   * - BM3
+     - FE6's placed database, ``scripts/ir_estimate.tcl`` with the window's activities
+     - drop estimate, bump map (south / north) VSS VDD CC CC VDD / VSS VSS CC CC VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 4.66%, VDD_CC 0.55%, VSS 2.13% (estimate)
+     - Power over the sustained stream
+   * - BM4
+     - FE6's placed database, ``scripts/ir_estimate.tcl`` with the window's activities
+     - drop estimate, bump map (south / north) VSS VDD CC CC VSS / VSS VSS CC CC VDD
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 4.63%, VDD_CC 0.55%, VSS 2.14% (estimate)
+     - Power over the sustained stream
+   * - BM5
+     - FE6's placed database, ``scripts/ir_estimate.tcl`` with the window's activities
+     - drop estimate, bump map (south / north) VDD VSS CC CC VSS / VSS VDD CC CC VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 2.41%, VDD_CC 0.55%, VSS 2.00% (estimate)
+     - Power over the sustained stream
+   * - BM6
+     - FE6's placed database, ``scripts/ir_estimate.tcl`` with the window's activities
+     - drop estimate, bump map (south / north) VSS VSS CC CC VSS / VDD VDD CC CC VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 2.71%, VDD_CC 0.55%, VSS 2.20% (estimate)
+     - Power over the sustained stream
+   * - BM7
+     - FE6's placed database, ``scripts/ir_estimate.tcl`` with the window's activities
+     - drop estimate, bump map (south / north) VSS VDD CC CC VSS / VSS VDD CC CC VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 3.10%, VDD_CC 0.55%, VSS 2.49% (estimate)
+     - Power over the sustained stream
+   * - FE6
+     - ``e597b4a``, clean clone, ``make signoff FLOW_VARIANT=rel NUM_CORES=12`` from an empty build
+     - GDS, sign-off, hand-off; make exit 2 for ``record`` alone (3 h 26 min)
+     - +12.7 final (flow's view)
+     - 
+     - +3.2 final
+     - 0
+     - 0 after seven passes (18,940, 2,158, 1,115, 39, 1, 1, 0), 2 h 05 min, 43.2 GB
+     - 59,830 cells (970 spares), 54.56%, SLVT 7.64%
+     - Release 1.2 first full flow
+   * - SO19
+     - FE6's ``--release`` sign-off (``e597b4a``)
+     - SIGNOFF FAIL, 27 passed; failed: record (1.0's figures in ``runs/signoff.csv``)
+     - +15.18 SS
+     - 
+     - +3.17 FF
+     - 
+     - DRC 0
+     - 70.81 mW over the window; IR VSS 2.33%, VDD 1.19%, VDD_CC 0.54%
+     - Release 1.2 first full flow; Power over the sustained stream
+   * - PW3
+     - FE6's final database, ``--only power,ir`` over the whole run
+     - PASS power, ir
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 67.95 mW; IR VSS 2.19%, VDD 1.18%, VDD_CC 0.50%
+     - Power over the sustained stream
+   * - PW4
+     - FE6's final database, window, BM2's bump map as sources
+     - FAIL ir: VDD 3.31% at ``clkbuf_repeat_6``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 70.81 mW; IR VSS 1.96%, VDD 3.31%, VDD_CC 0.54%
+     - Power over the sustained stream
+   * - PW5
+     - the same over the whole run
+     - FAIL ir: VDD 3.14%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 67.95 mW; IR VSS 1.85%, VDD 3.14%, VDD_CC 0.50%
+     - Power over the sustained stream
+   * - SO20
+     - FE6's final layout, ``signoff run signoff/pastoral_otc.toml -D variant=rel --record`` (checkout of ``e597b4a``)
+     - SIGNOFF PASS, 27 passed; ``record`` wrote 17 figures to ``runs/signoff.csv``
+     - +15.18 SS
+     - 
+     - +3.17 FF
+     - 
+     - DRC 0
+     - figures as SO19
+     - Release 1.2 first full flow

@@ -136,5 +136,71 @@ estimates (PE1, PE2), which the cause of the difference may lie in or not.
 
 The session landed during the seventh pass, which F18 finished with no violation, so FE5 has no
 routed database, and its final stage, sign-off, ``--record`` run, netlist simulations and
-hand-off views did not run. Release 1.2 needs ``make signoff`` from an empty build again, with
-nothing beside detailed routing.
+hand-off views did not run.
+
+FE6, release 1.2 from an empty build
+------------------------------------
+
+FE6 is the same command in a clean clone of ``e597b4a`` as a new user, started at 03:05:06 UTC
+on 2026-12-29 with nothing beside it until detailed routing ended, apart from the drop estimates
+BM0 to BM7 (one thread each, during global routing) and the two gate-level activity runs PW1 and
+PW2 (run record: Power over the sustained stream). ``e597b4a`` changes only documents and run
+records from ``e3f3d45``, so FE6 runs FE5's and F18's inputs.
+
+.. list-table:: FE6 by stage (times from the flow's logs)
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - figures
+   * - synthesis
+     - 03:07
+     - 52,393 cells
+   * - floorplan and grid
+     - 03:08
+     - 970 spare cells in 48 clusters
+   * - placement
+     - 03:14
+     - global placement 2 min 44 s
+   * - clock tree
+     - 03:23
+     - 9 min 13 s
+   * - global routing
+     - 03:35
+     - +12.0 ps setup, +10.5 ps hold (``FLW-0987``), 958 hold buffers, no overflow
+   * - detailed routing
+     - 05:40
+     - 18,940, 2,158, 1,115, 39, 1, 1 and 0 violations after the seven passes (31, 48, 26, 13, 2, 0 and 3 min), 2 h 05 min in all, 43.2 GB peak
+   * - final stage and GDS
+     - 05:48
+     - VT ECO 46 swaps (27 for setup, 11 for hold, 6 clock branches, 2 port-register leaves), +12.7 ps setup and +3.2 ps hold in the flow's view; 26,340 cells on VDD_CC
+
+Every figure equals F18's, which ran the same inputs on eight threads, and FE5's as far as FE5
+went. Detailed routing took 2 h 05 min here, against FE5's 4 h 27 min for its first six passes
+beside other jobs, so those jobs were the cause of FE5's slow passes.
+
+SO19, the ``--release`` sign-off that ``make signoff`` starts on the final layout, ended::
+
+    FAIL  record       13 of 17 items passed, 0 s
+            fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_sustained_end_ns, bench_sustained_start_ns
+    SIGNOFF FAIL pastoral_otc (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every check but ``record`` passed: setup +15.18 ps at SS and hold +3.17 ps at FF at the worst
+over the three modes, routing with 0 violations, DRC 0, LVS, equivalence, RTL to final netlist,
+crossings, the gate-level bench, port skew 42.4 ps, clock slew 46.9 ps, power 70.81 mW over the
+window, and static drop VSS 2.33%, VDD 1.19% and VDD_CC 0.54%. ``record`` failed on four items,
+all because ``runs/signoff.csv`` held release 1.0's figures: cell area 9,090.5 um2 (recorded
+8,882.8), power 70.811 mW (67.416, a whole-run figure), wire length 471,730 um (462,100), and the
+window's two figures, which 1.0's file does not list. Beside it the project's checks passed: utilization 54.56%
+(54.16% without spares, 55.07% with taps) against 53 +- 2%, SLVT 4,498 of 58,860 cells (7.64%)
+spares aside, the outline, scan flush, four-state reset and power sequence and BIST on the final
+netlist, and every netlist case failed as it must. After it, ``make`` built the 17 hand-off views,
+and ``check-handoff`` (drop maps from SO19's pin voltages), ``check-upf`` (111 clamp gates, 109 AND
+and 2 OR) and their spoiled cases passed. ``make`` exited 2 at 06:31:40 UTC, 3 h 26 min after the
+start, for ``record`` alone.
+
+SO20 ran ``signoff run signoff/pastoral_otc.toml -D variant=rel --record`` in a checkout of
+``e597b4a`` on FE6's build, from 06:25 to 06:57 UTC beside the end of FE6's hand-off. It ended
+``SIGNOFF PASS pastoral_otc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults, record`` with the same figures as SO19, and wrote 17 figures for ``pastoral_otc`` into
+``runs/signoff.csv``, the window's start and end among them.

@@ -20,9 +20,17 @@ estimate_parasitics -placement
 
 # POWER
 # Until the workload gives activities, every net toggles in a fraction of the cycles given by
-# ACTIVITY. Each macro draws 3.5 mW on top of its own Liberty power.
-set_power_activity -global -activity $::env(ACTIVITY)
-set_power_activity -input -activity $::env(ACTIVITY)
+# ACTIVITY, and each macro draws MACRO_MW (3.5 mW unless set) on top of its own Liberty power.
+# ACTIVITY_TCL names instead a file of pin activities from a simulation, such as the one that
+# sign-off's power check writes (activity/activity.tcl), to be sourced here.
+if {[info exists ::env(ACTIVITY_TCL)]} {
+  namespace eval ::so {}
+  source $::env(ACTIVITY_TCL)
+} else {
+  set_power_activity -global -activity $::env(ACTIVITY)
+  set_power_activity -input -activity $::env(ACTIVITY)
+}
+set macro_w [expr {([info exists ::env(MACRO_MW)] ? $::env(MACRO_MW) : 3.5) / 1000.0}]
 report_power
 
 set supply $::env(SUPPLY_VOLTS)
@@ -34,7 +42,7 @@ set corner [sta::cmd_scene]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set own [lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3]
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$own + 0.0035}]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$own + $macro_w}]
   }
 }
 
@@ -43,7 +51,7 @@ set net_power [dict create VDD 0.0 VDD_CC 0.0]
 foreach inst [$block getInsts] {
   set total [lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3]
   if {[[$inst getMaster] isBlock]} {
-    set total [expr {$total + 0.0035}]
+    set total [expr {$total + $macro_w}]
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
@@ -60,7 +68,7 @@ set half [expr {$bump_size / 2.0}]
 set folder [file dirname $::env(IR_REPORT)]
 set signoff_sources [open $folder/sources.toml w]
 set report [open $::env(IR_REPORT) w]
-puts $report "activity $::env(ACTIVITY), supply $supply V"
+puts $report "activity [expr {[info exists ::env(ACTIVITY_TCL)] ? $::env(ACTIVITY_TCL) : $::env(ACTIVITY)}], macro [expr {1000.0 * $macro_w}] mW, supply $supply V"
 puts $report [format "%-7s %8s %6s %10s %10s %8s" net power_mw bumps worst_mv average_mv worst_pct]
 foreach net {VDD VDD_CC VSS} {
   set sites 0

@@ -9,12 +9,11 @@ or with a fault. Misses wait in a 12-entry miss queue served by a page-table wal
 ownership walker over one 256-bit sector read port. The ownership side runs on the switched
 supply VDD_CC in its own fenced region. The block is one flat ASAP7 level at 1.06 GHz (SS).
 
-![Routed layout](runs/routed_f17.png)
+![Routed layout](runs/routed_fe6.png)
 
-Release 1.0's routing (layout F17v, die 236.52 x 120.42 um), the routing view of its final
-report scaled to 640 pixels wide (`convert -resize 640x`). The four ownership macros stand in one
-row inside PD_CC, east of centre, and the four page-TLB macros in two facing columns in the west
-half.
+Release 1.2's routing (FE6, die 236.52 x 120.42 um), the routing view of its final report scaled
+to 640 pixels wide (`convert -resize 640x`). The four ownership macros stand in one row inside
+PD_CC, east of centre, and the four page-TLB macros in two facing columns in the west half.
 
 ## Status
 
@@ -22,67 +21,67 @@ half.
 | --- | --- | --- | --- |
 | 1.0 | `698f968` | SO13 on F17v (`77d3053`), and from an empty `build/` on F17w in FE1 (SO14), FE3 and FE4 | signed off: SIGNOFF PASS (SO13, 28 passed), with the release bars in SO13r and in every rebuild, every project and hand-off check passing |
 | 1.1 | `243fda0` | FE4, from an empty `build/`, 4 h 02 min, exit 0 | not signed off: SIGNOFF PASS for 1.0's level, SIGNOFF OPEN for the ECO's level with only the `equiv` tool row open |
-| 1.2 | main | FE5 at `e3f3d45`, from an empty `build/`, stopped in detailed routing | in progress: not routed, not signed off |
+| 1.2 | main | FE6 from an empty `build/` at `e597b4a` (3 h 26 min); SO20, the `--record` run on its layout | SIGNOFF PASS in SO20 (27 passed, `record` writing); `make signoff` with the release bars at main not run yet |
 
 Release 1.2 is a base-layer release at 1.0's outline. Its RTL holds 1.1's function, with the
 blocked flag and the verdict key rid of the logic that no port can observe, and `ID` reads
 0x4F54_4303 (Pastoral-OTC specification, Check stage and Releases). 970 spare cells stand in 48
-clusters, placed and held before global placement (specification, Spare cells). The bench,
-coverage and both mutant draws pass on this RTL (B9). Power and static drop are now taken over
-the workload's sustained stream, from its first to its last accepted request, and the run fails
-if any 1000 cycles of that window carry fewer than 1000 requests (B10; WC1 shows the check
-failing on a window that takes in the warm-up). The figures in this README are those of the runs
-named beside them; the table below holds no 1.2 figure from sign-off.
+clusters, placed and held before global placement (specification, Spare cells). Power and static
+drop are taken over the workload's sustained stream, from its first to its last accepted
+request, and the run fails if any 1000 cycles of that window carry fewer than 1000 requests (B10;
+WC1 shows the check failing on a window that takes in the warm-up).
+
+FE6 is `make signoff FLOW_VARIANT=rel NUM_CORES=12` in a clean clone of `e597b4a` as a new user,
+from an empty `build/` (run record: Release 1.2 first full flow). Detailed routing reached 0
+violations after seven passes in 2 h 05 min. Its sign-off (SO19) passed every check but
+`record`, which failed only because `runs/signoff.csv` held release 1.0's figures; every project
+check, netlist simulation, hand-off view and their spoiled cases passed, and `make` exited 2 for
+`record` alone. SO20 (`signoff run signoff/pastoral_otc.toml -D variant=rel --record` on FE6's
+layout) ended SIGNOFF PASS with 27 passed and wrote 1.2's figures into `runs/signoff.csv`.
 
 Open items:
 
-- Release 1.2 is not signed off. FE5 (`make signoff FLOW_VARIANT=rel NUM_CORES=12` in a clean
-  clone of `e3f3d45` as a new user) repeats F18 so far: +12.0 ps of setup and +10.5 ps of hold
-  in the flow's view at global routing, no overflow, and 18,940, 2,158, 1,115, 39, 1 and 1
-  violations after the first six routing passes. The session's landing stopped it in the seventh
-  pass, before the routed database was written, so 1.2 must be routed again. F18 (`d67eae4`, same RTL, flow and grid) reached GDS with no routing
-  violations, +12.7 ps of setup and +3.2 ps of hold in the flow's view, 54.56% utilization
-  (54.16% without spares) and 7.64% SLVT (run record: Release 1.2 first full flow), but its
-  build is lost and it was never signed off. Still to run: sign-off of FE5, its `--record` run
-  for `runs/signoff.csv` (which holds 1.0's figures, so the release bars cannot pass before it),
-  the netlist simulations and hand-off views, and the RTL freeze of 1.2 in the specification.
-- Power and static drop over the sustained stream have not been measured on any layout. Two
-  estimates on FE5's global-routing database, over the window and over the whole run, were
-  stopped for memory beside the router (PE1, PE2). The drop figures in this README and in the
-  integration notes are 1.0's, at the whole run's average of 67.4 mW, where VSS reads 2.18%
-  against 2.4%. The whole run accepts 0.53 requests a cycle and the window one, so VSS may miss
-  the limit over the window; the power grid is unchanged since 1.0.
+- `make signoff` with the release bars has not run at main yet. Between `e597b4a` and main only
+  documents, run records, the drop estimate's script (`scripts/ir_estimate.tcl`, which
+  no flow stage reads) and `runs/signoff.csv` changed, so every stage key stays FE6's.
+- VSS's static drop over the sustained stream is 2.33% against 2.4% (SO19), 0.07 points from the
+  limit, at the macros' estimated power. A map with four VSS sites lowers it to 1.96% but takes
+  VDD to 3.31% in the east strip (PW4), so the map stays (run record: Power over the sustained
+  stream).
 - `equiv` on 1.1's ECO leaves 11 registers of the ownership lookup undecided in every try (EQ1 to
   EQ4, SO18, FE4). It stays a `tool:` row in `signoff/pending` at `243fda0`, where `make
   check-eco-cec` proves the next states of all 94 registers of `u_cc.u_own_resolve` equal by BDD
   in its place.
 - Mutants 25 and 99 survive sign-off's draw on the RTL and are caught only by netlist cases (MP1
-  to MP4). A bench run that plants a bad-parity ownership word before a core reset in test mode
-  could catch 25 on the RTL; it has not been written.
+  to MP4, and on FE6's final netlist in its `make signoff`). A bench run that plants a bad-parity
+  ownership word before a core reset in test mode could catch 25 on the RTL; it has not been
+  written.
 - The ECO stage's insertion of spares into a routed layout (SD1 to SD5) has not reached a clean
   routing check. Release 1.2 does not use it.
 - SRAM timing and power rest on the macros' typical-only Liberty with a 10% derate on delay, so
-  every path that touches a `fakeram_256x64`, and the macros' share of power, is an estimate.
+  every path that touches a `fakeram_256x64`, and the macros' share of power (51.95 of 70.81 mW
+  in SO19), is an estimate.
+- The RTL freeze of 1.2 is not declared in the specification.
 
 ## Targets
 
-| target | limit | 1.0, F17w (SO14) | 1.2 |
+| target | limit | 1.0, F17w (SO14) | 1.2, FE6 (SO19) |
 | --- | --- | --- | --- |
-| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | 1000 in both modes (B10) |
-| hit latency, west to east | at most 7 cycles | 6 in both modes | 6 in both modes (B10) |
-| bench runs | all pass | 15 of 15 items | 16 of 16 items (B10) |
-| coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | 1621 of 1623 lines, 720 of 721 branches (B9) |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 (B9) |
-| cells, final | about 50,000 | 57,774 and 8 macros | not signed off (F18's flow: 59,830 with 970 spares) |
-| utilization, final | 53 +- 2% | 53.79% | not signed off (F18's flow: 54.56%) |
+| hit throughput, sustained hits | at least 1000 per 1000 cycles | 1000 in both modes | 1000 in both modes |
+| hit latency, west to east | at most 7 cycles | 6 in both modes | 6 in both modes |
+| bench runs | all pass | 15 of 15 items | 16 of 16 items |
+| coverage | 90% of lines and branches | 99.88% of lines, 99.86% of branches | 99.88% of lines, 99.86% of branches |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| cells, final | about 50,000 | 57,774 and 8 macros | 59,830 with 970 spares, and 8 macros |
+| utilization, final | 53 +- 2% | 53.79% | 54.56% (54.16% without spares) |
 | die area | 28,300 to 28,700 um2 | 28,481.7 um2 (236.52 x 120.42 um) | the same outline |
-| detailed routing | no violations | 0 after eight passes | FE5: 1 after six passes, stopped; F18: 0 after seven |
-| setup / hold WNS by sign-off, every mode | 0 / 0 | +11.83 ps at SS / +4.7 ps at FF at the worst | not run |
-| slew, clock port skew, clock slew | 0.32 ns, 47.15 ps, 60 ps | 0 pins over, 42.0 ps, 32.8 ps | not run |
-| static IR drop by sign-off | 2.4% at the power of the sustained checked stream | VSS 2.18%, VDD 1.13%, VDD_CC 0.50% at the whole run's average (67.4 mW), not over the stream | not run |
-| supply connection, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass | not run |
-| SLVT share, final | at most 28% of cells | 8.59% | not signed off (F18's flow: 7.64%) |
-| netlist simulations, hand-off views, UPF | pass | all pass with their spoiled cases | not run |
+| detailed routing | no violations | 0 after eight passes | 0 after seven passes |
+| setup / hold WNS by sign-off, every mode | 0 / 0 | +11.83 ps at SS / +4.7 ps at FF at the worst | +15.18 ps at SS / +3.17 ps at FF at the worst |
+| slew, clock port skew, clock slew | 0.32 ns, 47.15 ps, 60 ps | 0 pins over, 42.0 ps, 32.8 ps | 0 pins over (worst 0.276 ns), 42.4 ps, 46.9 ps |
+| static IR drop by sign-off | 2.4% at the power of the sustained checked stream | VSS 2.18%, VDD 1.13%, VDD_CC 0.50% at the whole run's average (67.4 mW), not over the stream | VSS 2.33%, VDD 1.19%, VDD_CC 0.54% over the stream (70.81 mW); 2.19%, 1.18%, 0.50% over the whole run (67.95 mW, PW3) |
+| supply connection, DRC, LVS, equivalence, RTL to final netlist, crossings, gate-level bench | pass | all pass | all pass |
+| SLVT share, final | at most 28% of cells | 8.59% | 7.64% (4,498 of 58,860, spares aside) |
+| netlist simulations, hand-off views, UPF | pass | all pass with their spoiled cases | all pass with their spoiled cases |
 
 ## Rebuilding a release
 
@@ -93,15 +92,17 @@ new user:
     env -i PATH="$PATH" FLOW_HOME="$FLOW_HOME" PYTHON_EXE="$PYTHON_EXE" HOME="$(mktemp -d)" \
       make signoff FLOW_VARIANT=rel NUM_CORES=12
 
-At `243fda0` this builds release 1.0 from synthesis (layout F17w), signs it off with the release
-bars, runs the 1.1 ECO on it and signs off the ECO's level (4 h 02 min in FE4, 3 h 57 min in
-FE3). At `698f968` it builds and signs off release 1.0 alone. No run from an empty `build/` was
-made at that commit, whose threshold-voltage ECO made 81 to 85 swaps on the same routing from
-session to session (run record: Repeatable threshold-voltage ECO), so `243fda0` is the repeatable
-way to F17w. For 1.2 the same command on main is FE5, not finished.
+At main this builds release 1.2 (FE6's stages, which took 3 h 26 min to the end of the hand-off
+checks at `e597b4a`). At `243fda0` it builds release
+1.0 from synthesis (layout F17w), signs it off with the release bars, runs the 1.1 ECO on it and
+signs off the ECO's level (4 h 02 min in FE4, 3 h 57 min in FE3). At `698f968` it builds and
+signs off release 1.0 alone. No run from an empty `build/` was made at that commit, whose
+threshold-voltage ECO made 81 to 85 swaps on the same routing from session to session (run
+record: Repeatable threshold-voltage ECO), so `243fda0` is the repeatable way to F17w.
 
 Detailed routing takes about 40 to 43 GB of the machine's 47, so nothing heavy may run beside
-it. `lock` is not applicable in a checkout without the locked folder beside it.
+it; FE5's routing, beside other jobs, took more than twice FE6's. `lock` is not applicable in a
+checkout without the locked folder beside it.
 
 ## Commands
 
