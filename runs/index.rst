@@ -1519,3 +1519,23 @@ estimate. The last column names the record that describes the run.
      - DRC 0
      - figures as SO19
      - Release 1.2 first full flow
+   * - SO21
+     - ``0295ceb``, ``make signoff FLOW_VARIANT=rel NUM_CORES=12`` as a new user on FE6's build
+     - SIGNOFF PASS, 28 passed, release bars (``record`` 19 of 19); no flow stage rerun; every project and hand-off check passed; make exit 0 (34 min)
+     - +15.18 SS
+     - 
+     - +3.17 FF
+     - 
+     - DRC 0
+     - figures as SO19
+     - Release 1.2 first full flow
+   * - CI26
+     - ``0295ceb`` (clean clone, ``make test`` as CI)
+     - passed in 1037 s, beside SO21
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2 first full flow

@@ -94,7 +94,7 @@ power,ir`` on the same final database (``6_final.odb``) from configurations that
 committed one only in ``[power]``: PW3 leaves out ``from_ns`` and ``to_ns`` and so takes the whole
 run; PW4 (window) and PW5 (whole run) feed the sources of BM2's map, two M9 points under each pad
 as for the committed map. The gate-level workload's window runs from 8347 to 11174 ns (2827 ns,
-3000 requests) of its 13,268 ns. The power of each rail is the total that sign-off's drop
+2998 cycles) of its 13,268 ns. The power of each rail is the total that sign-off's drop
 analysis gives for its net (``ir/NET.log``); the current is that power at 0.70 V.
 
 .. list-table:: Power and static drop by rail on FE6's final layout (typical corner, 0.70 V)
@@ -128,10 +128,9 @@ which runs in most cycles of the whole run too. Every rail meets 2.4% over the w
 
 BM2's map does not hold up in sign-off. It lowers VSS to 1.96% over the window (PW4) and 1.85%
 over the whole run (PW5), but VDD rises to 3.31% and 3.14%, at ``clkbuf_repeat_6`` (202.9, 71.6)
-in the east strip, whose nearest VDD site is then 130 um away. The estimate had put that point at
-2.30% and under-rated the east strip's current, as the first estimate had over-rated it. The
-sign-off figures decide, and the map of the layout is the only one of the two that meets the
-limit on every rail.
+in the east strip, whose nearest VDD site is then 130 um away. The estimate had read VDD's worst
+in the east strip at 2.30%; its resistances and power are not sign-off's, and sign-off's figures
+decide. Of the two maps, only the layout's meets the limit on every rail.
 
 Not run
 -------

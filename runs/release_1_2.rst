@@ -204,3 +204,19 @@ SO20 ran ``signoff run signoff/pastoral_otc.toml -D variant=rel --record`` in a 
 ``SIGNOFF PASS pastoral_otc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
 faults, record`` with the same figures as SO19, and wrote 17 figures for ``pastoral_otc`` into
 ``runs/signoff.csv``, the window's start and end among them.
+
+SO21 is ``make signoff FLOW_VARIANT=rel NUM_CORES=12`` at ``0295ceb`` as a new user, in FE6's
+checkout brought to that commit, from 06:58 to 07:31 UTC. ``0295ceb`` changes from ``e597b4a``
+only documents, run records, ``runs/signoff.csv`` and ``scripts/ir_estimate.tcl``, which no flow
+stage reads, so every stage key was FE6's and no flow stage ran again. The sign-off ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pastoral_otc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +15.18 ps, hold +3.17 ps, 70.81 mW, VSS drop 2.329%, 59,830 cells, port skew 42.4 ps
+and clock slew 46.9 ps as in SO19. The project's checks, netlist simulations, hand-off views,
+their check (drop maps from SO21's pin voltages), the UPF check and every spoiled case passed
+again, and ``make`` exited 0. CI26, ``make test`` on a clean clone of ``0295ceb`` as CI, passed in
+1037 s beside it.
+
+Not run: ``make signoff`` from an empty build at ``0295ceb`` itself.

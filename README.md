@@ -21,7 +21,7 @@ PD_CC, east of centre, and the four page-TLB macros in two facing columns in the
 | --- | --- | --- | --- |
 | 1.0 | `698f968` | SO13 on F17v (`77d3053`), and from an empty `build/` on F17w in FE1 (SO14), FE3 and FE4 | signed off: SIGNOFF PASS (SO13, 28 passed), with the release bars in SO13r and in every rebuild, every project and hand-off check passing |
 | 1.1 | `243fda0` | FE4, from an empty `build/`, 4 h 02 min, exit 0 | not signed off: SIGNOFF PASS for 1.0's level, SIGNOFF OPEN for the ECO's level with only the `equiv` tool row open |
-| 1.2 | main | FE6 from an empty `build/` at `e597b4a` (3 h 26 min); SO20, the `--record` run on its layout | SIGNOFF PASS in SO20 (27 passed, `record` writing); `make signoff` with the release bars at main not run yet |
+| 1.2 | `0295ceb` | SO21 at `0295ceb` on FE6's build, 34 min, exit 0; FE6 from an empty `build/` at `e597b4a`, 3 h 26 min | signed off: SIGNOFF PASS (SO21, 28 passed) with the release bars, every project and hand-off check passing |
 
 Release 1.2 is a base-layer release at 1.0's outline. Its RTL holds 1.1's function, with the
 blocked flag and the verdict key rid of the logic that no port can observe, and `ID` reads
@@ -37,13 +37,24 @@ violations after seven passes in 2 h 05 min. Its sign-off (SO19) passed every ch
 `record`, which failed only because `runs/signoff.csv` held release 1.0's figures; every project
 check, netlist simulation, hand-off view and their spoiled cases passed, and `make` exited 2 for
 `record` alone. SO20 (`signoff run signoff/pastoral_otc.toml -D variant=rel --record` on FE6's
-layout) ended SIGNOFF PASS with 27 passed and wrote 1.2's figures into `runs/signoff.csv`.
+layout) ended SIGNOFF PASS with 27 passed and wrote 1.2's figures into `runs/signoff.csv`,
+committed at `0295ceb`. SO21, `make signoff FLOW_VARIANT=rel NUM_CORES=12` at `0295ceb` as a new
+user on FE6's build, reran no flow stage and ended:
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pastoral_otc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with every project check, netlist simulation, hand-off view, UPF check and spoiled case passing
+and `make` exiting 0. The 1.2 figures in this README are SO19's, which SO21 repeats (setup, hold,
+power, drop, cells, port skew and clock slew read alike): FE6's layout, built at `e597b4a` and
+signed off at `0295ceb`. CI26 (`make test` on a clean clone of `0295ceb`, as CI) passed in
+1037 s.
 
 Open items:
 
-- `make signoff` with the release bars has not run at main yet. Between `e597b4a` and main only
-  documents, run records, the drop estimate's script (`scripts/ir_estimate.tcl`, which
-  no flow stage reads) and `runs/signoff.csv` changed, so every stage key stays FE6's.
+- No `make signoff` from an empty `build/` has run at `0295ceb` itself. Between `e597b4a` and it
+  only documents, run records, the drop estimate's script (`scripts/ir_estimate.tcl`, which no flow
+  stage reads) and `runs/signoff.csv` changed, so every stage key is FE6's, and SO21 reran none.
 - VSS's static drop over the sustained stream is 2.33% against 2.4% (SO19), 0.07 points from the
   limit, at the macros' estimated power. A map with four VSS sites lowers it to 1.96% but takes
   VDD to 3.31% in the east strip (PW4), so the map stays (run record: Power over the sustained
@@ -92,8 +103,8 @@ new user:
     env -i PATH="$PATH" FLOW_HOME="$FLOW_HOME" PYTHON_EXE="$PYTHON_EXE" HOME="$(mktemp -d)" \
       make signoff FLOW_VARIANT=rel NUM_CORES=12
 
-At main this builds release 1.2 (FE6's stages, which took 3 h 26 min to the end of the hand-off
-checks at `e597b4a`). At `243fda0` it builds release
+At `0295ceb` this builds release 1.2 and signs it off with the release bars (FE6's stages, 3 h 26 min
+to the end of the hand-off checks at `e597b4a`, and SO21's sign-off). At `243fda0` it builds release
 1.0 from synthesis (layout F17w), signs it off with the release bars, runs the 1.1 ECO on it and
 signs off the ECO's level (4 h 02 min in FE4, 3 h 57 min in FE3). At `698f968` it builds and
 signs off release 1.0 alone. No run from an empty `build/` was made at that commit, whose
