@@ -103,8 +103,9 @@ new user:
     env -i PATH="$PATH" FLOW_HOME="$FLOW_HOME" PYTHON_EXE="$PYTHON_EXE" HOME="$(mktemp -d)" \
       make signoff FLOW_VARIANT=rel NUM_CORES=12
 
-At `0295ceb` this builds release 1.2 and signs it off with the release bars (FE6's stages, 3 h 26 min
-to the end of the hand-off checks at `e597b4a`, and SO21's sign-off). At `243fda0` it builds release
+At `0295ceb` it builds release 1.2 with the stage keys of `e597b4a`, where FE6 took 3 h 26 min
+from an empty `build/`, and signs it off with the release bars as SO21 did on FE6's build; no run
+from an empty `build/` was made at `0295ceb` itself. At `243fda0` it builds release
 1.0 from synthesis (layout F17w), signs it off with the release bars, runs the 1.1 ECO on it and
 signs off the ECO's level (4 h 02 min in FE4, 3 h 57 min in FE3). At `698f968` it builds and
 signs off release 1.0 alone. No run from an empty `build/` was made at that commit, whose
